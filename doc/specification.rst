@@ -1,0 +1,573 @@
+.. ============================================================================
+.. specification.rst  Garda-RFI block specification
+.. ============================================================================
+
+==================================
+Garda-RFI interference canceller
+==================================
+
+1. Design
+=========
+
+Garda-RFI removes the signal of a tracked satellite from the 16 ports of a
+phased-array feed and forms two beams from the cleaned ports. One block serves
+one 33 MHz slice of 128 channels. It is built in IHP SG13G2 and runs at
+133 MHz (clk, 7.518 ns). The top level ``garda_rfi`` holds four copies of one
+hardened partition ``garda_part`` (``u_part0`` to ``u_part3``). Channel ``c``
+is served by partition ``c mod 4`` as its local channel ``c div 4``.
+
+For every channel vector, the partition works port by port:
+
+.. table:: Arithmetic of one port
+   :widths: 12 40 48
+
+   ========  ================================  ===================================
+   Step      Operation                         Formats
+   ========  ================================  ===================================
+   estimate  y = w r                           w 16+16 (Q1.15), r 8+8 integer
+   clean     e = x - y                         x 8+8 integer, e 12+12 (Q10.2)
+   update    w = w + 2^-s e conj(r)            s from the partition control register
+   beams     b_k = b_k + c_k e, k = 0, 1       c 12+12 (Q1.11), b 29+29
+   ========  ================================  ===================================
+
+The top applies the per-channel 2x2 correction z = K b with 12+12 (Q1.11)
+coefficients at full width, then rounds and saturates each component to 16 bits
+by a programmable right shift. Like the dot-product architecture in
+*Dot Product Verification by Symbolic Computer Algebra* (Section II.A), the
+beam sums add product terms, but here every sum keeps its full width and no
+carry is truncated.
+
+The partition has ``LANES = 4`` complex multiply-accumulate lanes. 16 ports
+divide evenly only among 4 lanes, so a partition takes one vector every 16
+cycles and the block one vector every 4 cycles, which is full-rate ingress.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+Both clocks enter as ports. The chip's clock generator derives axi_aclk from
+the source of clk, and every rising edge of axi_aclk coincides with a rising
+edge of clk at the ports. The two clocks are timed together, and every
+transfer between them is a synchronous path.
+
+.. table:: Clocks by mode
+
+   =========  ==========  ==========  ==========================================
+   Clock      func        shift       Domain
+   =========  ==========  ==========  ==========================================
+   clk        7.518 ns    40 ns       datapaths, register file, partitions
+   axi_aclk   15.036 ns   40 ns       AXI4-Lite slave
+   =========  ==========  ==========  ==========================================
+
+Clock gates use the wrapper ``garda_clock_gate`` around ``sg13g2_slgcp_1``,
+with the test enable on scan_en.
+
+2.2 Reset synchronizers
+-----------------------
+
+Each domain has its own active-low reset input (rst_n, axi_aresetn). Every
+reset is brought into each domain that it clears through the wrapper
+``garda_reset_sync``. The wrapper has two forms, selected by its parameter
+``SYNC_ASSERT``:
+
+.. table:: Reset synchronizers
+
+   =============================  ===========  =====================  =========
+   Reset into domain              Form         Used at                Stages
+   =============================  ===========  =====================  =========
+   rst_n into clk                 sync assert  top and partition      2 + 1
+   axi_aresetn into clk           sync assert  top                    2 + 1
+   rst_n into axi_aclk            sync assert  top                    2 + 1
+   axi_aresetn into axi_aclk      async assert top                    2
+   =============================  ===========  =====================  =========
+
+The synchronous form samples the reset input in two flip-flops with no reset
+of their own and adds a third register. The output of the second stage
+(``rst_n_early``) turns off SRAM enables, and the output of the third stage
+(``rst_n_out``) clears every other register one cycle later. An assertion of
+rst_n therefore cannot cut an SRAM write short or let an address register
+capture a half-cleared counter: the last SRAM edge that can act is the one at
+which the enables are already low. A reset takes effect at the third rising
+clock edge after its input falls, and is released at the third rising edge
+after its input rises. The AXI domain holds no SRAM, so axi_aresetn clears the
+AXI slave at once, as AXI requires, and is released through two stages.
+
+test_mode bypasses every synchronizer, so scan sees each reset input directly.
+
+Registers have asynchronous clears driven by the synchronized resets. Edge n
+below is the rising clk edge at the end of cycle n, and rst_n is first low in
+cycle t and first high again in cycle u:
+
+.. table:: Timing of a core reset
+
+   ===========================================  ==============================
+   Event                                        When
+   ===========================================  ==============================
+   last SRAM edge that acts                     edge t+1
+   every other register cleared                 just after edge t+2
+   out_valid low                                from cycle t+3
+   registers run again                          from edge u+3
+   first ingress word that can be taken         the word in cycle u+3
+   ===========================================  ==============================
+
+A reset input must stay low for at least four cycles of the clock of every
+domain that it clears (eight clk cycles for axi_aresetn).
+
+2.3 Reset of one domain alone
+-----------------------------
+
+SRAM contents survive every reset. Registers return to their reset values
+(section 9).
+
+.. table:: What each port does around a reset
+
+   ===================  ===============================  ==================================
+   Port                 rst_n alone                       axi_aresetn alone
+   ===================  ===============================  ==================================
+   in_*, ref_*          ignored in reset, then ignored    unaffected
+                        until a word with in_sos
+   out_*                out_valid low from the reset      unaffected
+                        until the first vector after
+                        in_sos reaches egress; vectors
+                        in flight give no word
+   s_axi_awready,       low while the core is in reset,   low in reset and until the
+   wready, arready      until the transfer is idle        transfer is idle
+   s_axi_bvalid,        an accepted access that the       low in reset; a response that
+   rvalid               core has not answered gets        was pending is dropped
+                        SLVERR; a response already
+                        pending stays until taken
+   cfg_*, beam_*        partitions are reset with         unaffected
+                        the core
+   ===================  ===============================  ==================================
+
+The AXI slave passes each access to the core as a request toggle, answered by
+an acknowledge toggle.
+
+- While the core is in reset, the slave answers an access that it had
+  accepted and passed on with SLVERR (read data zero), clears its request
+  toggle to the acknowledge's reset value, and keeps its ready outputs low.
+  A write answered so may or may not have taken effect.
+- While the AXI slave is in reset, an access that has reached the core
+  completes there, and its response is dropped. The core then sets its
+  acknowledge toggle to the request's reset value.
+- The ready outputs rise only when both domains are out of reset, the core is
+  idle and the toggles agree.
+
+3. Interfaces
+=============
+
+3.1 Top-level ports
+-------------------
+
+The top's ports are listed below by edge. Input and output delays count from
+the mean arrival of the clock at the registers.
+
+.. table:: garda_rfi ports
+
+   ==========================  ====  =====  =========  =====  ==================
+   Port                        Dir   Width  Clock      Edge   Budget
+   ==========================  ====  =====  =========  =====  ==================
+   in_valid, in_sos            in    1      clk        west   input 3.4 ns
+   in_data                     in    64     clk        west   input 3.4 ns
+   ref_valid                   in    1      clk        west   input 3.8 ns
+   ref_data                    in    16     clk        west   input 3.8 ns
+   out_valid, out_sos          out   1      clk        east   output 3.0 ns
+   out_data                    out   64     clk        east   output 3.0 ns
+   s_axi_awvalid, awready      in,   1      axi_aclk   north  7.5 ns each way
+                               out
+   s_axi_awaddr                in    16     axi_aclk   north  7.5 ns
+   s_axi_wvalid, wready        in,   1      axi_aclk   north  7.5 ns
+                               out
+   s_axi_wdata                 in    32     axi_aclk   north  7.5 ns
+   s_axi_wstrb                 in    4      axi_aclk   north  7.5 ns
+   s_axi_bvalid, bready        out,  1      axi_aclk   north  7.5 ns
+                               in
+   s_axi_bresp                 out   2      axi_aclk   north  7.5 ns
+   s_axi_arvalid, arready      in,   1      axi_aclk   north  7.5 ns
+                               out
+   s_axi_araddr                in    16     axi_aclk   north  7.5 ns
+   s_axi_rvalid, rready        out,  1      axi_aclk   north  7.5 ns
+                               in
+   s_axi_rdata                 out   32     axi_aclk   north  7.5 ns
+   s_axi_rresp                 out   2      axi_aclk   north  7.5 ns
+   clk, axi_aclk               in    1                 south
+   rst_n, axi_aresetn          in    1                 south  bound 7.5 ns
+   scan_en, test_mode          in    1                 south  25% of shift period
+   scan_in, scan_out           in,   21                south  25% of shift period
+                               out
+   ==========================  ====  =====  =========  =====  ==================
+
+Samples are two's complement, real part in the low half:
+
+.. table:: Word formats at the ports
+
+   ===========  ===========================================================
+   Word         Bits
+   ===========  ===========================================================
+   in_data      word k of a vector: port 4k+i in bits 16i+15:16i, each
+                {im[7:0], re[7:0]}, i = 0 to 3
+   ref_data     {im[7:0], re[7:0]}
+   out_data     {z1.im, z1.re, z0.im, z0.re}, 16 bits each, z0.re in 15:0
+   ===========  ===========================================================
+
+scan_in and scan_out bits 15:0 carry the partitions' chains (bit 4p+i is chain
+i of u_part\ *p*), bits 19:16 the top's clk chains and bit 20 the top's
+axi_aclk chain.
+
+3.2 Partition ports
+-------------------
+
+Every partition input is registered right behind its pin, and every output
+comes straight from a register, so a path between the top and a partition
+runs from register to register through wire and repeaters.
+
+.. table:: garda_part ports
+
+   ================  ====  =====  ==============================================
+   Port              Dir   Width  Function
+   ================  ====  =====  ==============================================
+   clk, rst_n        in    1      core clock and reset (the top's rst_n input)
+   vec_valid         in    1      a word of a vector for this partition
+   vec_first         in    1      word 0 of a vector
+   vec_chan          in    5      local channel, valid with vec_first
+   vec_ref           in    16     reference sample, valid with vec_first
+   vec_data          in    64     vector word, as in_data
+   beam_valid        out   1      high for the two beats of a beam burst
+   beam_data         out   58     beat 0 beam 0, beat 1 beam 1, {im, re} 29 bits
+   cfg_req_valid     in    1      a request beat
+   cfg_req_data      in    16     request beat
+   cfg_rsp_valid     out   1      a response beat
+   cfg_rsp_data      out   16     response beat
+   scan_en           in    1      scan shift enable, clock gates' test enable
+   test_mode         in    1      reset bypass, SRAM enables off
+   scan_in           in    4      chains 0 to 3
+   scan_out          out   4      chains 0 to 3
+   ================  ====  =====  ==============================================
+
+vec_data and vec_ref are broadcast to all four partitions. Each partition has
+its own vec_valid, vec_first and vec_chan.
+
+3.3 Configuration bus
+---------------------
+
+A configuration request is three beats on consecutive cycles with
+cfg_req_valid high, and its response is two beats on consecutive cycles with
+cfg_rsp_valid high. One access is outstanding at a time.
+
+.. table:: Configuration beats
+
+   ========  =====================================================
+   Beat      cfg_req_data / cfg_rsp_data
+   ========  =====================================================
+   req 0     {write, strobe[3:0], word address[10:0]}
+   req 1     write data 15:0 (zero for a read)
+   req 2     write data 31:16 (zero for a read)
+   rsp 0     read data 15:0 (zero for a write)
+   rsp 1     read data 31:16 (zero for a write)
+   ========  =====================================================
+
+The word address is the byte offset inside the partition's window divided by
+four. A word address that maps nothing reads zero and ignores writes.
+
+4. Arithmetic
+=============
+
+All values are two's complement. ``>>>`` is an arithmetic right shift,
+``sat_n`` saturates to the range of an n-bit signed number, and rounding is to
+nearest with halves rounded up (toward plus infinity).
+
+4.1 Estimate and clean
+----------------------
+
+For each port, with weight w (Q1.15), reference r and sample x:
+
+.. code-block:: none
+
+   y.re = w.re r.re - w.im r.im                    25 bits
+   y.im = w.re r.im + w.im r.re
+   e.re = sat_12(((x.re << 15) - y.re + 2^12) >>> 13)
+   e.im = sat_12(((x.im << 15) - y.im + 2^12) >>> 13)
+
+e has two fractional bits (Q10.2), so it spans -512 to +511.75 sample units.
+
+4.2 Weight update
+-----------------
+
+.. code-block:: none
+
+   p.re = e.re r.re + e.im r.im                    21 bits
+   p.im = e.im r.re - e.re r.im
+   d    = p                                        when s = 0
+   d    = (p + 2^(s-1)) >>> s                      when s = 1 to 15
+   w.re = sat_16(w.re + d.re)
+   w.im = sat_16(w.im + d.im)
+
+The step s is bits 3:0 of the partition control register. In real units the
+step size is 2^(-13-s), so the loop is stable for s of 2 or more at full-scale
+references. The update saturates at the Q1.15 limits and never wraps.
+
+4.3 Beams
+---------
+
+.. code-block:: none
+
+   b_k.re = sum over p of (c_k,p.re e_p.re - c_k,p.im e_p.im)     29 bits
+   b_k.im = sum over p of (c_k,p.re e_p.im + c_k,p.im e_p.re)
+
+Each product has 24 bits and the sum of 16 ports 29 bits, so nothing is
+truncated or saturated.
+
+4.4 Correction and egress
+-------------------------
+
+.. code-block:: none
+
+   z_0 = K_00 b_0 + K_01 b_1                       complex, 43 bits
+   z_1 = K_10 b_0 + K_11 b_1
+   o   = sat_16((z + 2^(h-1)) >>> h)              h = 1 to 63
+   o   = sat_16(z)                                 h = 0
+
+h is the output shift, bits 5:0 of the top's CONTROL register (reset value
+22). A component that saturates sets STATUS.SAT.
+
+5. Vector handling
+==================
+
+5.1 Normal operation
+--------------------
+
+A vector is four ingress words on consecutive cycles. Word k holds ports 4k to
+4k+3. in_sos marks word 0 of channel 0, and the reference sample is valid with
+word 0 (ref_valid high in the same cycle). Channel numbers count vectors from
+the word with in_sos. Every vector that starts while the block is out of reset
+and synchronized gives exactly one egress word, at a fixed latency of 40
+cycles from the cycle in which its word 0 is on in_data to the cycle in which
+its egress word is on out_data. out_sos marks the word of channel 0.
+
+5.2 Vectors that cannot be processed
+------------------------------------
+
+A vector that cannot be processed still gives one egress word at the fixed
+latency, with out_data zero, and sets a sticky bit of STATUS. It does not
+change any weight.
+
+.. table:: Error cases
+
+   ===========================  ============================  ==================  ======================================
+   Case                         Detected                      STATUS bit          What follows
+   ===========================  ============================  ==================  ======================================
+   missing reference            ref_valid low with word 0     NOREF (1)           only this vector is voided
+   gap inside a vector          in_valid low where word       GAP (0)             the vector is voided, and the
+                                1, 2 or 3 is due                                  ingress enters the lost state
+   early start of spectrum      in_sos on a word other        EARLY_SOS (3)       a vector cut short is voided, and
+                                than word 0 of channel 0                          the in_sos word starts channel 0
+   missing start of spectrum    word 0 after channel 127      MISSING_SOS (4)     the vector is taken as channel 0
+                                without in_sos                                    and carries out_sos
+   partition overrun            word 0 within 16 cycles of    OVERRUN (2)         the vector is voided and not sent
+                                the previous vector sent to                       to its partition
+                                the same partition
+   ===========================  ============================  ==================  ======================================
+
+In the lost state the ingress keeps counting valid words in groups of four,
+continuing the count of the vector that had the gap. Each group gives a zero
+word at the fixed latency, with out_sos low, until a word with in_sos starts
+channel 0 again. After a reset of the core the ingress ignores every word
+until a word with in_sos.
+
+A partition overrun happens only after an early in_sos, because at full rate
+a partition receives a vector every 16 cycles exactly. A vector voided before
+its word 0 reaches its partition is never sent there. A vector voided by a
+gap after its word 0 was sent is aborted inside the partition, which sees
+vec_valid low in one of the three cycles after vec_first, and then skips the
+weight write-backs and the beam burst of that vector.
+
+6. Partition frame
+==================
+
+6.1 Lanes and memories
+----------------------
+
+Lane l serves ports l, l+4, l+8 and l+12, which it takes in that order as
+index j = 0 to 3. Its one pipelined complex multiplier runs four products per
+port (estimate, update, beam 0 and beam 1), so a vector occupies the
+multiplier for exactly 16 issue cycles.
+
+.. table:: Partition memories
+
+   =================  ========================  ===============  =================================
+   Instance           Macro                     Word             Address
+   =================  ========================  ===============  =================================
+   weight store 0, 1  RM_IHPSG13_2P_256x32      {w.im, w.re}     {local channel, lane & 1, j}
+   coefficient 0, 1   RM_IHPSG13_1P_256x48      {c1, c0}, each   {local channel, lane & 1, j}
+                                                {im, re} 12 bits
+   =================  ========================  ===============  =================================
+
+Memory pair s holds lanes 2s and 2s+1. In the weight store, lane 2s uses port A
+and lane 2s+1 port B, so the two ports never address one word on the datapath.
+
+6.2 Slot table
+--------------
+
+Frame cycle 0 is the cycle in which word 0 is in the partition's input
+register. The table gives the cycle of each step for index j (0 to 3) and beam
+k (0, 1). An SRAM edge is the rising edge at the end of the named cycle, at
+which the macro samples its address.
+
+.. table:: Frame of one vector
+
+   ====================================  ==========================  ===========
+   Step                                  Cycle                       Cycles used
+   ====================================  ==========================  ===========
+   word j in input register              j                           0 to 3
+   weight read, SRAM edge                j + 1                       1 to 4
+   weight in its register                j + 3                       3 to 6
+   estimate issue                        j + 3                       3 to 6
+   e in its register                     j + 7                       7 to 10
+   update issue                          j + 7                       7 to 10
+   weight write-back, SRAM edge          j + 11                      11 to 14
+   coefficient read, lane 2s, SRAM edge  2j + 8                      8, 10, 12, 14
+   coefficient read, lane 2s+1           2j + 9                      9, 11, 13, 15
+   beam issue                            2j + k + 11                 11 to 18
+   last beam product accumulated         21                          21
+   lane sum                              22, 23                      22 to 23
+   beam burst on beam_data               24 (beam 0), 25 (beam 1)    24 to 25
+   ====================================  ==========================  ===========
+
+The multiplier takes its operands in the issue cycle, forms the four real
+products in the next cycle and combines them in the one after, so a product
+is in its register three cycles after issue.
+
+Each weight port is used at four SRAM edges and each coefficient macro at
+eight, so every macro port is free at least half of the time. A vector's
+write-backs end at edge 14, before the first weight read of a vector 16 cycles
+later (edge 17), so even a vector of the same channel repeated at the shortest
+interval reads the updated weights.
+
+6.3 Configuration slots
+-----------------------
+
+A configuration access to a weight uses port A of its weight store, and one to
+a coefficient uses its coefficient macro. It takes the first SRAM edge that the
+datapath leaves free, so it never stalls the datapath. An access to a local
+channel whose frame is running (cycles 0 to 15) waits until that frame ends.
+A host write therefore lands either before a vector's first read or after its
+last write-back, and a host read returns either the weight before the vector
+or the updated one, never a mix. The two ports of a weight store never address
+one word in the same cycle.
+
+A coefficient word holds both beams of one port, so a write of one beam's
+coefficient uses the macro's bit mask and leaves the other half unchanged.
+
+7. Top level
+============
+
+7.1 Data path
+-------------
+
+.. table:: Latency of one vector
+
+   ==============================================  ==========  ==========
+   Stage                                           Cycles      Cycle
+   ==============================================  ==========  ==========
+   word 0 on in_data                                           0
+   ingress register                                1           1
+   distribution stations 1 and 2                   2           3
+   partition input register (frame cycle 0)        1           4
+   partition frame to the beam 0 register          24          28
+   return stations 1 and 2                         2           30
+   merge register (beam 0, then beam 1)            1           31
+   correction issues 31 to 34, last product        6           37
+   sum z_1 (z_0 at cycle 36)                       1           38
+   rounding and saturation of z_1                  1           39
+   egress register                                 1           40
+   ==============================================  ==========  ==========
+
+The fixed latency is 40 cycles against the limit of 48. The distribution and
+return stations have the same depth for all four partitions.
+
+The correction unit has one pipelined complex multiplier (29 by 12 bits) that
+issues K_00 b_0, K_01 b_1, K_10 b_0 and K_11 b_1 on four consecutive cycles.
+Its coefficient memory (RM_IHPSG13_1P_256x48) holds {K_01, K_00} at address
+2c and {K_11, K_10} at address 2c+1 for channel c. The datapath reads both
+words of a vector at two SRAM edges out of every four, and configuration
+accesses take the other edges.
+
+Every SRAM output goes straight into a register placed at its pin, because the
+macros' clock-to-output is about 5.3 ns at the slow corner.
+
+7.2 Register file and configuration master
+------------------------------------------
+
+The core-domain register file decodes each access that the AXI slave passes
+on. It serves the top registers and the correction coefficients itself, and
+forwards partition addresses as configuration requests, through one register
+station each way. Addresses that map nothing answer SLVERR with read data
+zero. The map and the registers are in the interface specification.
+
+8. Floorplan and budgets
+========================
+
+8.1 Partition
+-------------
+
+A partition's width is set by its macro rows (702.83 + 596.48 um plus halos)
+and its height by its area at 53% utilization. One weight store and one
+coefficient macro sit along the north edge with pins facing south, and the
+other pair along the south edge, mirrored, with pins facing north. Lanes 0 and
+1 lie beside the north macros and lanes 2 and 3 beside the south ones. vec_
+pins are on the west edge at its south end, beam_ and cfg_ pins on the east
+edge at its north end, and clock, reset and scan pins on the south edge.
+Signals route on Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
+Metal5 straps across the SRAMs' Metal4 supply pins, and the supply pins on
+TopMetal1.
+
+The partition's port budgets leave the top a register-to-register path of one
+period with the wire between.
+
+.. table:: Partition port budgets (func)
+
+   ==============================  ==========  =======================================
+   Ports                           Delay       Reason
+   ==============================  ==========  =======================================
+   vec_*, cfg_req_*                input 4.0   top station clock-to-output and up to
+                                               2 mm of repeated wire
+   beam_*, cfg_rsp_*               output 4.0  top station setup and wire
+   rst_n                           bound 7.5   synchronized inside
+   scan_*, test_mode               25% of the  shift mode
+                                   period
+   ==============================  ==========  =======================================
+
+8.2 Top
+-------
+
+The die is a rectangle 1.6 wide to 1 tall, with data flowing west to east.
+The four partitions form a 2 x 2 array with 40 um channels: u_part0
+north-west, u_part1 south-west, u_part2 north-east, u_part3 south-east.
+u_part1 and u_part3 are mirrored about the x axis, so every vec_ group faces
+the horizontal channel and every beam_ group faces away from it. A west strip
+holds the ingress registers and the first distribution stations, an east
+strip the return merge, the correction unit with its SRAM and the egress
+registers. u_part2 and u_part3 return straight into the east strip. u_part0
+and u_part1 return along north and south bands, which also take up the height
+that the ratio leaves. The AXI slave and the register file sit at the east end
+of the north band, below the AXI pins. The top routes signals through
+TopMetal1, and its grid is TopMetal1 and TopMetal2, joined to the partitions'
+TopMetal1 pins.
+
+The static IR-drop limit of 3% is shared as 1.5% inside a partition and 1.5%
+in the top's grid down to the partition pins.
+
+9. Test and the late change
+===========================
+
+Every flip-flop is scanned. Each partition has four chains, the top has four
+chains of clk flip-flops and one of axi_aclk flip-flops, and no chain holds
+more than 1,000 flip-flops. test_mode forces every SRAM enable low and
+bypasses the reset synchronizers.
+
+The partition control register (word address 0) holds the step s in bits 3:0
+(reset value 6) and reserved bits 31:16 (reset value zero), which are stored
+and read back. Bit 16 (LEAK) is reserved for leaky LMS. In this design it has
+no effect.
