@@ -22,6 +22,37 @@ and a read are both offered to an idle slave in one cycle, the write is taken
 first. Responses are OKAY, or SLVERR for an address that maps nothing and for
 an access cut short by a core reset.
 
+After it accepts an access, the slave keeps awready, wready and arready low
+until the response of that access has been taken. A write has taken effect
+in its register or memory word before its response is given, so an access
+accepted after the response finds it done. Read data is the value of the word
+in one cycle between the acceptance of the read and its response.
+
+2.1 Responses
+-------------
+
+The response of every kind of access is listed below. EXOKAY and DECERR are
+never given.
+
+.. table:: AXI responses
+
+   ================================  ========  ===================================
+   Access                            Response  Effect
+   ================================  ========  ===================================
+   register or memory word           OKAY      read or written as in section 3
+   ID, WORDS, ZERO_WORDS, SPECTRA    OKAY      a write is ignored
+   partition window, byte offsets    OKAY      reads zero, a write is ignored
+   0x0004 to 0x07FF
+   byte addresses 0x0018 to 0x00FF,  SLVERR    reads zero, a write is ignored
+   0x0100 to 0x0FFF, 0x1800 to
+   0x7FFF
+   an access cut short by a core     SLVERR    reads zero, a write may or may not
+   reset (section 5)                           have taken effect
+   ================================  ========  ===================================
+
+An access whose response is pending when axi_aresetn is asserted gets no
+response (section 5).
+
 3. Address map
 ==============
 
@@ -92,10 +123,128 @@ The word at 0x1000 + 16 c + 4 i holds coefficient i of channel c (i = 0 K_00,
    Word                 Bits
    ===================  ===========================================================
    weight               {w.im[15:0], w.re[15:0]}
-   coefficient          {sign x4, c.im[11:0], sign x4, c.re[11:0]}; a write takes
-                        bits 27:16 and 11:0, a read returns them sign-extended
+   coefficient, beam    {sign x4, c.im[11:0], sign x4, c.re[11:0]}; a write takes
+   or correction        bits 27:16 and 11:0, a read returns them sign-extended
    ===================  ===========================================================
 
 Byte strobes apply to every register and memory word. For a coefficient, bits
 15:12 and 31:28 are not stored, so strobe 1 writes c.re[11:8] and strobe 3
 writes c.im[11:8].
+
+4. Access rules
+===============
+
+Host accesses, the LMS loop, the datapath and the counters can meet on one
+word or one memory. The outcome of each such meeting is listed below. Where
+the order is free, either outcome is correct and a testbench must accept both.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Host write or read of a weight, and the LMS loop on that weight
+     - The access waits while a frame of its channel runs (frame cycles 0 to
+       15). A write lands before the frame's first weight read, and the frame
+       updates the written value, or after the frame's last write-back, and
+       replaces the updated value. A read returns the weight from before or
+       after a frame, never a mix. Whether an access falls before or after a
+       given frame is free.
+   * - Host write or read of a beam coefficient of a channel in flight
+     - The same wait applies. A vector uses the old or the new value of a
+       written coefficient, and the order is free per vector. A write of one
+       beam's coefficient leaves the other beam's half of the word unchanged.
+   * - Host write of a correction coefficient, and the correction unit's
+       reads of it
+     - The write takes the next SRAM edge that the datapath leaves free and
+       does not wait for the channel. Each vector uses the old or the new
+       value, and the order is free per vector. A vector whose egress word
+       left before the write was accepted used the old value, and a vector
+       whose word 0 is on in_data after the write's response uses the new
+       one. While the host rewrites the four coefficients of a channel one at
+       a time, a vector of that channel can combine old and new coefficients.
+   * - Write of CONTROL.h while words are in flight
+     - A word rounded after the write uses the new value, and all four
+       components of one egress word are rounded with the same h. A word on
+       out_data before the write was accepted has the old value, and a word
+       on out_data after the write's response has the new one. Between these,
+       the order is free per word, but no word has the old value after a word
+       with the new one.
+   * - Write of a partition's CTRL while its frames run
+     - Each weight update uses the old or the new step s, and the order is
+       free per update. A vector whose word 0 is on in_data after the write's
+       response is updated with the new step. LEAK of the late change
+       follows the same rule.
+   * - STATUS write-one-to-clear, and a new event of the same bit in the same
+       cycle
+     - The event wins and the bit stays set. A bit whose write data or byte
+       strobe is zero is not changed.
+   * - Read of WORDS, ZERO_WORDS or SPECTRA while it counts
+     - The read returns the count of one cycle between the acceptance of the
+       read and its response, with all 32 bits from that cycle. Whether a
+       count made in that cycle is included is free.
+   * - A write and a read of one address offered at once
+     - The slave holds one access at a time, and takes the write first when
+       both are offered in one cycle. The read is accepted after the write's
+       response and returns the written value, unless a row above changes the
+       word in between.
+   * - The two ports of a weight store
+     - Lane 2s uses port A and lane 2s+1 port B, always at different words,
+       and host accesses use port A and wait for a running frame. The two
+       ports therefore never address one word in the same cycle.
+   * - Host access and the datapath on a single-port memory (beam
+       coefficients, correction coefficients)
+     - The host uses only SRAM edges that the datapath leaves free, and the
+       datapath is never stalled.
+
+WORDS counts every word sent with out_valid, zero words included.
+ZERO_WORDS counts the words that are zero because their vector could not be
+processed, and those given for groups of four words after a gap (block
+specification, section 5.2). SPECTRA counts
+the words with in_sos that the ingress takes. Each counter counts in the cycle
+of its event.
+
+5. Reset behaviour
+==================
+
+Each reset can be asserted alone, at any time. What the host sees of a reset
+of one domain is listed below. The timing of each reset and its effect on the
+streams are given in the block specification, sections 2.2 and 2.3.
+
+.. list-table:: Reset of one domain, as seen at the registers
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - rst_n alone
+     - axi_aresetn alone
+   * - CONTROL, STATUS, WORDS, ZERO_WORDS, SPECTRA
+     - reset values (section 3.1)
+     - unchanged
+   * - partition CTRL
+     - step 6, reserved bits zero
+     - unchanged
+   * - weights, beam and correction coefficients
+     - kept
+     - kept
+   * - access accepted and not yet answered by the core
+     - answered SLVERR, read data zero. A write may or may not have taken
+       effect.
+     - completes in the core, and its response is dropped
+   * - response already pending
+     - stays until taken
+     - dropped, with bvalid and rvalid low
+   * - awready, wready, arready
+     - low while the core is in reset and until the transfer is idle
+     - low in reset and until the transfer is idle
+
+A write that a core reset cuts short, and a frame whose write-backs it cuts
+short, leave every memory word whole, holding either its old or its new
+value. This is because the SRAM enables turn off one cycle before any
+address or data register is cleared. A frame can therefore leave some
+weights of its channel updated and others not.
+
+An access offered in the first cycle after either reset ends waits, with its
+valid held high, until the ready outputs rise once both domains are out of
+reset and the transfer is idle. It is then served as any other access.

@@ -74,14 +74,14 @@ reset is brought into each domain that it clears through the wrapper
 
 .. table:: Reset synchronizers
 
-   =============================  ===========  =====================  =========
-   Reset into domain              Form         Used at                Stages
-   =============================  ===========  =====================  =========
-   rst_n into clk                 sync assert  top and partition      2 + 1
-   axi_aresetn into clk           sync assert  top                    2 + 1
-   rst_n into axi_aclk            sync assert  top                    2 + 1
-   axi_aresetn into axi_aclk      async assert top                    2
-   =============================  ===========  =====================  =========
+   =============================  ============  =====================  =========
+   Reset into domain              Form          Used at                Stages
+   =============================  ============  =====================  =========
+   rst_n into clk                 sync assert   top and partition      2 + 1
+   axi_aresetn into clk           sync assert   top                    2 + 1
+   rst_n into axi_aclk            sync assert   top                    2 + 1
+   axi_aresetn into axi_aclk      async assert  top                    2
+   =============================  ============  =====================  =========
 
 The synchronous form samples the reset input in two flip-flops with no reset
 of their own and adds a third register. The output of the second stage
@@ -113,7 +113,8 @@ cycle t and first high again in cycle u:
    ===========================================  ==============================
 
 A reset input must stay low for at least four cycles of the clock of every
-domain that it clears (eight clk cycles for axi_aresetn).
+domain that it clears, which is eight clk cycles for both inputs, because each
+also clears logic on axi_aclk.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -287,10 +288,12 @@ For each port, with weight w (Q1.15), reference r and sample x:
 
    y.re = w.re r.re - w.im r.im                    25 bits
    y.im = w.re r.im + w.im r.re
-   e.re = sat_12(((x.re << 15) - y.re + 2^12) >>> 13)
-   e.im = sat_12(((x.im << 15) - y.im + 2^12) >>> 13)
+   e.re = ((x.re << 15) - y.re + 2^12) >>> 13      12 bits
+   e.im = ((x.im << 15) - y.im + 2^12) >>> 13
 
-e has two fractional bits (Q10.2), so it spans -512 to +511.75 sample units.
+e has two fractional bits (Q10.2). Since the magnitude of y is at most 2^23
+and that of x at most 2^7, e never exceeds 1,536 in magnitude, so it fits 12 bits with no
+saturation.
 
 4.2 Weight update
 -----------------
@@ -332,6 +335,48 @@ truncated or saturated.
 h is the output shift, bits 5:0 of the top's CONTROL register (reset value
 22). A component that saturates sets STATUS.SAT.
 
+4.5 Convergence
+---------------
+
+The weight update was run through the bit-exact arithmetic of sections 4.1
+and 4.2 for one case with a strong interferer. A satellite of constant
+amplitude 56 and random phase is the reference on 32 channels, and every port
+of every channel sees it through its own gain of magnitude 0.5 to 0.95 and
+random phase, with noise of 1 sample unit rms in each component. The weights
+start at zero and the step s is 4. With the reference power near 3,136, the step gives
+a loop gain of 2^-17 times that power, 0.024, so the error power falls by 0.21 dB per spectrum and the
+weight noise adds about 1% to the floor. A step of 2 would converge four times
+faster with four times that excess.
+
+The residual power of e, averaged over the 512 ports of each spectrum, is
+given below in dB of one squared sample unit.
+
+.. table:: Residual power of e (model/convergence.py, seed 1)
+
+   ========  =============  ===========
+   Spectrum  Residual (dB)  Change (dB)
+   ========  =============  ===========
+   0         32.2           0.0
+   25        27.0           -5.2
+   50        21.8           -10.4
+   100       12.0           -20.3
+   150       5.3            -26.9
+   200       3.9            -28.4
+   300       3.3            -28.9
+   399       3.2            -29.0
+   ========  =============  ===========
+
+The residual is 20 dB below its start from spectrum 99 on, and its 10-spectrum
+mean stays within 1 dB of the floor from spectrum 161 on. The floor, 3.6 dB
+over the last 100 spectra, is 28.7 dB below the start and is set by the port
+noise and the 8-bit quantization of the samples. The figure below shows the
+whole run.
+
+.. figure:: figures/lms_convergence.png
+   :width: 90%
+
+   Residual power of e over 400 spectra, s = 4 (model/convergence.py, seed 1)
+
 5. Vector handling
 ==================
 
@@ -344,7 +389,8 @@ word 0 (ref_valid high in the same cycle). Channel numbers count vectors from
 the word with in_sos. Every vector that starts while the block is out of reset
 and synchronized gives exactly one egress word, at a fixed latency of 40
 cycles from the cycle in which its word 0 is on in_data to the cycle in which
-its egress word is on out_data. out_sos marks the word of channel 0.
+its egress word is on out_data. out_sos marks the word of channel 0. Vectors
+still in flight when a core reset takes effect give no word.
 
 5.2 Vectors that cannot be processed
 ------------------------------------
@@ -370,13 +416,23 @@ change any weight.
                                 the same partition
    ===========================  ============================  ==================  ======================================
 
+A word with in_sos that ends the wait after a reset or the lost state is the
+normal start of a spectrum and sets no status bit. A zero word for a vector of
+channel 0 carries out_sos like any other word of channel 0. A vector taken as
+channel 0 after a missing in_sos is processed normally. SPECTRA counts the
+words with in_sos that are taken.
+
 In the lost state the ingress keeps counting valid words in groups of four,
-continuing the count of the vector that had the gap. Each group gives a zero
-word at the fixed latency, with out_sos low, until a word with in_sos starts
-channel 0 again. After a reset of the core the ingress ignores every word
+continuing the count of the vector that had the gap. The rest of that vector
+gives no further word, since the vector already has its zero word. Each later
+group gives a zero word 40 cycles after its first word, with out_sos low,
+until a word with in_sos starts channel 0 again. An early in_sos is a word with
+in_sos that the count holds as word 1, 2 or 3 of a vector, or as word 0 of
+channel 1 to 127. After a reset of the core the ingress ignores every word
 until a word with in_sos.
 
-A partition overrun happens only after an early in_sos, because at full rate
+A partition overrun happens only when in_sos restarts the count early, after
+an early in_sos or at the end of the lost state, because at full rate
 a partition receives a vector every 16 cycles exactly. A vector voided before
 its word 0 reaches its partition is never sent there. A vector voided by a
 gap after its word 0 was sent is aborted inside the partition, which sees
@@ -396,13 +452,13 @@ multiplier for exactly 16 issue cycles.
 
 .. table:: Partition memories
 
-   =================  ========================  ===============  =================================
-   Instance           Macro                     Word             Address
-   =================  ========================  ===============  =================================
-   weight store 0, 1  RM_IHPSG13_2P_256x32      {w.im, w.re}     {local channel, lane & 1, j}
-   coefficient 0, 1   RM_IHPSG13_1P_256x48      {c1, c0}, each   {local channel, lane & 1, j}
+   =================  ========================  ================  =================================
+   Instance           Macro                     Word              Address
+   =================  ========================  ================  =================================
+   weight store 0, 1  RM_IHPSG13_2P_256x32      {w.im, w.re}      {local channel, lane & 1, j}
+   coefficient 0, 1   RM_IHPSG13_1P_256x48      {c1, c0}, each    {local channel, lane & 1, j}
                                                 {im, re} 12 bits
-   =================  ========================  ===============  =================================
+   =================  ========================  ================  =================================
 
 Memory pair s holds lanes 2s and 2s+1. In the weight store, lane 2s uses port A
 and lane 2s+1 port B, so the two ports never address one word on the datapath.
@@ -439,8 +495,8 @@ The multiplier takes its operands in the issue cycle, forms the four real
 products in the next cycle and combines them in the one after, so a product
 is in its register three cycles after issue.
 
-Each weight port is used at four SRAM edges and each coefficient macro at
-eight, so every macro port is free at least half of the time. A vector's
+Each weight port is used at eight SRAM edges (four reads and four
+write-backs) and each coefficient macro at eight, so every macro port is free at least half of the time. A vector's
 write-backs end at edge 14, before the first weight read of a vector 16 cycles
 later (edge 17), so even a vector of the same channel repeated at the shortest
 interval reads the updated weights.
@@ -516,8 +572,8 @@ A partition's width is set by its macro rows (702.83 + 596.48 um plus halos)
 and its height by its area at 53% utilization. One weight store and one
 coefficient macro sit along the north edge with pins facing south, and the
 other pair along the south edge, mirrored, with pins facing north. Lanes 0 and
-1 lie beside the north macros and lanes 2 and 3 beside the south ones. vec_
-pins are on the west edge at its south end, beam_ and cfg_ pins on the east
+1 lie beside the north macros and lanes 2 and 3 beside the south ones. ``vec_``
+pins are on the west edge at its south end, ``beam_`` and ``cfg_`` pins on the east
 edge at its north end, and clock, reset and scan pins on the south edge.
 Signals route on Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
 Metal5 straps across the SRAMs' Metal4 supply pins, and the supply pins on
@@ -545,8 +601,8 @@ period with the wire between.
 The die is a rectangle 1.6 wide to 1 tall, with data flowing west to east.
 The four partitions form a 2 x 2 array with 40 um channels: u_part0
 north-west, u_part1 south-west, u_part2 north-east, u_part3 south-east.
-u_part1 and u_part3 are mirrored about the x axis, so every vec_ group faces
-the horizontal channel and every beam_ group faces away from it. A west strip
+u_part1 and u_part3 are mirrored about the x axis, so every ``vec_`` group faces
+the horizontal channel and every ``beam_`` group faces away from it. A west strip
 holds the ingress registers and the first distribution stations, an east
 strip the return merge, the correction unit with its SRAM and the egress
 registers. u_part2 and u_part3 return straight into the east strip. u_part0
@@ -571,3 +627,47 @@ The partition control register (word address 0) holds the step s in bits 3:0
 (reset value 6) and reserved bits 31:16 (reset value zero), which are stored
 and read back. Bit 16 (LEAK) is reserved for leaky LMS. In this design it has
 no effect.
+
+9.1 Leak rounding
+-----------------
+
+With LEAK set, the late change shrinks each weight component toward zero by
+2^-12 of its magnitude at every update. No fixed rounding can do this for
+16-bit weights, because below 4,096 LSB the leak is a fraction of one LSB. The
+leak is therefore rounded against a threshold that takes every 12-bit value in
+turn, one per spectrum, so that its mean over 4,096 spectra is exact.
+
+Each partition holds a 12-bit spectrum count n, shared by its four lanes and
+cleared by rst_n. n is incremented by one, modulo 4,096, in frame cycle 0 of
+every frame of local channel 0 (vec_first with vec_chan zero), and it keeps
+that value through the frame and every later frame up to the next frame of
+local channel 0. The threshold t of a frame is n with its bits reversed (bit
+i of t is bit 11-i of n). Any 4,096 consecutive spectra therefore give each
+value of t exactly once, and any 2^k spectra that start at a multiple of 2^k
+give thresholds spaced evenly 2^(12-k) apart. In a spectrum whose vector for
+local channel 0 never reaches the partition, n does not advance, and the
+partition's other channels use the previous threshold again.
+
+Each component w of a weight (w.re and w.im) is updated as below, with d from
+section 4.2.
+
+.. code-block:: none
+
+   a    = |w|                                      0 to 32,768
+   leak = (a + t) >> 12                            0 to 8
+   w    = sat_16(w - leak + d)                     when w > 0
+   w    = sat_16(w + leak + d)                     when w < 0
+   w    = sat_16(w + d)                            when w = 0 or LEAK = 0
+
+For a magnitude a, the mean of leak over the 4,096 thresholds is exactly
+a / 4,096 for either sign, so both signs decay at the same rate. leak never
+exceeds a, so the leak alone never moves a weight through zero. The leak is
+formed from the held weight ahead of the update add and adds no pipeline
+stage. The reference model of the late change applies the same rule.
+
+The rule costs about 100 cells for each of the eight weight components that
+a partition's four lanes update and about 40 for the count, about 850 cells in
+all, and it is counted in the change's limit of 5% of a partition's
+instances. At the estimated 17,000 cells that limit is also about 850. Buffers,
+clock-tree and tap cells raise the instance count and the limit with it, but
+the margin is small.

@@ -1,0 +1,167 @@
+.. ============================================================================
+.. design_review.rst  Garda-RFI design review findings
+.. ============================================================================
+
+=========================
+Garda-RFI design review
+=========================
+
+1. Findings
+===========
+
+The architecture of Garda-RFI was reviewed before design work began, and the
+block specification was reviewed again before the RTL. Each finding below is a
+concrete case that was worked through the design and shown to fail. Rows R1 to
+R8 come from the first review and S1 to S5 from the second. A finding is high
+where a requirement of the block fails in every case of its kind, and medium
+where it fails only in a narrow case, or where a budget or the late change is
+at risk.
+
+Every finding has its fix in the block specification, except R8, which is
+answered by other means. Bench runs are named as the sign-off command names
+them, and flow runs by the record that runs/ keeps of them. The findings,
+their fixes and their coverage are listed below.
+
+.. list-table:: Design review findings
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A reset of one domain alone breaks the transfer between the AXI slave
+       and the core. If axi_aresetn pulses while a write is in the core, the
+       next write can be answered OKAY and never performed, and after rst_n
+       alone the core can repeat the last write. The slave also raised its
+       ready outputs while the core was in reset.
+     - high
+     - Each reset is brought into both domains, and the ready outputs stay
+       low until both domains are out of reset and the transfer is idle
+       (block specification, sections 2.2 and 2.3).
+     - test=reset_core and test=reset_axi, each in mid-traffic with an AXI
+       access in the first cycle after release
+   * - R2
+     - An early in_sos starts a partition's next vector 8 cycles into its
+       frame and mixes the write-backs of two channels. A core reset released
+       mid-spectrum lets a word from the middle of a vector train channel 0
+       without a reference.
+     - high
+     - After a core reset, ingress is ignored until in_sos. A vector that
+       would overrun its partition, or that has a gap or no reference, gives
+       a zero word at the fixed latency and sets a STATUS bit (block
+       specification, section 5.2).
+     - test=errors (early in_sos at every phase, gap, missing reference) and
+       test=release (rst_n released mid-spectrum)
+   * - R3
+     - With the beam\_ and cfg\_ pins of u_part0 and the vec\_ pins of
+       u_part2 near the crossing, up to 156 nets pass one 40 um stretch of the
+       vertical channel, which offers about 116 usable tracks.
+     - high
+     - beam\_ and cfg\_ pins are placed at the outer end of each partition's
+       east edge, u_part0 and u_part1 return through the north and south
+       bands, and the beam bus is sent in two beats. Only the vector bus
+       crosses the centre (block specification, sections 8.1 and 8.2).
+     - the top's global route with the channel congestion map (runs/ record
+       of the top's first global route)
+   * - R4
+     - A host write to a weight of the channel in flight, landing between the
+       loop's read and its write-back, is overwritten although it was
+       answered OKAY (about one write in 64 under traffic). A host access and
+       a loop access to one word on the two ports of a weight store in one
+       cycle give undefined data.
+     - medium
+     - An access to a channel whose frame is running waits until the frame
+       ends (block specification, section 6.3).
+     - test=collide, and an assertion in the SRAM wrapper that the two ports
+       never address one word in one cycle
+   * - R5
+     - A leak formed as w >>> 12 is zero for positive weights below
+       4,096 LSB and -1 for every negative weight, so the two signs decay
+       differently.
+       Separately, the weight sum wraps (0x7FF0 plus an update of 0x0020).
+     - medium
+     - The update saturates at the Q1.15 limits (block specification,
+       section 4.2). The leak rounding is fixed by S4.
+     - test=saturate, and the late change's bench for the leak
+   * - R6
+     - An asynchronous rst_n within about 1 ns of a write edge clears the
+       address and write-enable registers while the macro samples them, and
+       the macro writes a word at a half-changed address that survives the
+       reset.
+     - medium
+     - SRAM enables, write enables and addresses come from registers that
+       are reset synchronously, and SRAM contents survive every reset (block
+       specification, sections 2.2 and 2.3).
+     - test=reset_core, with rst_n asserted during write-backs and
+       coefficient writes and every word read back
+   * - R7
+     - With the partition width fixed near 1,340 um by its macro rows,
+       16 um\ :sup:`2` per cell gives a partition 854 um tall and a die
+       1,817 um tall, and the 1.6:1 ratio leaves 158 um for both strips, too
+       little for the top's SRAM.
+     - medium
+     - The north and south bands of the top take the height that the ratio
+       leaves, and the partition height follows its area (block
+       specification, section 8.2).
+     - the outline at RTL freeze (utilization script)
+   * - R8
+     - The cell check accepts 1.5 times its setting, so a partition of
+       51,000 cells and a top of 39,000 would pass.
+     - medium
+     - None in the ceilings. They stay at twice each level's estimate
+       because synthesis settings alone move the count by about half. Area
+       is held by the 53% utilization and the outline fixed at RTL freeze.
+     - the first synthesis cell counts (runs/ record of the first synthesis),
+       against 17,000 and 13,000
+   * - S1
+     - A core reset alone leaves an access that the slave has accepted
+       without a response, and the master hangs. Clearing the AXI side as
+       well would withdraw a bvalid that was already raised.
+     - high
+     - Accepted requests and pending responses are cleared by axi_aresetn
+       alone. An access cut short by a core reset is answered SLVERR, and a
+       pending response stays until it is taken (block specification,
+       section 2.3).
+     - test=reset_core
+   * - S2
+     - An asynchronous assertion of rst_n can clear the write-data register
+       during a write, or let the address register capture a half-cleared
+       counter, so a wrong word or wrong data is written.
+     - medium
+     - Resets are asserted as well as released synchronously. SRAM enables
+       turn off first, and address, data and control registers are cleared
+       one cycle later (block specification, section 2.2).
+     - test=reset_core
+   * - S3
+     - One vector without its reference sends the ingress into the state
+       that waits for in_sos, and the rest of the spectrum gives no egress
+       words.
+     - high
+     - A missing reference voids only its own vector. After a gap, each group
+       of four valid words gives a zero word at the fixed latency until
+       in_sos (block specification, section 5.2).
+     - test=errors
+   * - S4
+     - No fixed rounding of a 16-bit weight leaks 2^-12 of it, because a
+       stateless rounding cannot average a fraction such as 0.244 LSB.
+     - medium
+     - The leak's magnitude is rounded against a 12-bit threshold, the
+       bit-reversed spectrum count, which takes every value once in 4,096
+       spectra. Its logic counts in the change's 5% instance budget (block
+       specification, section 9.1). The change is not built yet.
+     - the late change's bench, with weights of both signs and below
+       4,096 LSB at zero error over 4,096 spectra, against the model
+   * - S5
+     - After an early in_sos, a vector of the same channel 16 cycles after
+       the last could read its weights before their write-back.
+     - medium
+     - Write-backs end at edge 14, before the next frame's first weight read
+       at edge 17 (block specification, section 6.2).
+     - test=repeat16
+
+The SRAMs' clock-to-output is 5.32 ns in their datasheet and 5.26 ns in their
+Liberty. The specification uses about 5.3 ns and places a register at every
+SRAM output pin.
