@@ -1,0 +1,63 @@
+# ============================================================================
+# garda_rfi.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/garda_rfi.limits.toml"
+design  = "design.json"
+
+# axi_aclk is clk divided by two at the clock generator, with coinciding
+# rising edges, so the crossings between them are synchronous paths.
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/garda_rfi/1_synth.v"
+odb   = "build/garda_rfi/6_final.odb"
+gds   = "build/garda_rfi/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/garda_rfi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/garda_rfi_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros and the hardened partition
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "garda_part"
+lef  = "build/garda_part/views/garda_part.lef"
+gds  = "build/garda_part/6_final.gds"
+lib  = { slow = "build/garda_part/views/garda_part_slow.lib", fast = "build/garda_part/views/garda_part_fast.lib", typical = "build/garda_part/views/garda_part_typ.lib" }
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized into every domain that it clears"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload's window of sustained traffic, after the memories are loaded
+[power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
