@@ -1,0 +1,130 @@
+# ============================================================================
+# Makefile  Build flow of Garda-RFI
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+LEVELS      := garda_part garda_rfi
+LEVEL       ?= garda_part
+NUM_THREADS ?= 4
+BUILD       ?= build
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+
+export TMPDIR := /tmp
+export NUM_THREADS
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+CELL_LIB_SLOW := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP  := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Both levels read every macro's view, since the shared wrappers name them all
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+MACRO_LIBS_TYP  := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+include flow/rtl_files.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+
+# Cells that ABC and dfflibmap never pick: clock gates (instantiated in the
+# RTL), latches and delay cells, scan flops (placed by scan_replace later),
+# and the double-drive flops
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* \
+                  sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+
+BUFFER_CELLS     := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+TIEHI_CELL       := sg13g2_tiehi L_HI
+TIELO_CELL       := sg13g2_tielo L_LO
+PORT_BUFFER_CELL := sg13g2_buf_1 A X
+ABC_DRIVER_CELL  := sg13g2_buf_4
+ABC_LOAD_FF      := 10
+
+# ABC's timing-driven buffers stay in, so that the netlist times sensibly
+# before placement. The stat report counts the cells without them as well.
+REMOVE_BUFFERS ?= 0
+
+# The partition keeps its lanes as modules. The top's garda_part instances
+# are hardened separately and stay black boxes.
+KEEP_MODULES_garda_part := garda_lane
+KEEP_MODULES_garda_rfi  :=
+BLACKBOXES_garda_part   :=
+BLACKBOXES_garda_rfi    := garda_part
+
+synth_settings = \
+    DESIGN=$(1) \
+    'RTL_FILES=$(RTL_FILES_$(1))' \
+    'BLACKBOXES=$(BLACKBOXES_$(1))' \
+    'BLACKBOX_FILES=$(foreach module,$(BLACKBOXES_$(1)),$(RTL_FILES_$(module)))' \
+    'KEEP_MODULES=$(KEEP_MODULES_$(1))' \
+    CELL_LIB=$(CELL_LIB_SLOW) \
+    'MACRO_LIBS=$(MACRO_LIBS_SLOW)' \
+    'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+    'BUFFER_CELLS=$(BUFFER_CELLS)' \
+    'TIEHI_CELL=$(TIEHI_CELL)' \
+    'TIELO_CELL=$(TIELO_CELL)' \
+    'PORT_BUFFER_CELL=$(PORT_BUFFER_CELL)' \
+    ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) \
+    ABC_LOAD_FF=$(ABC_LOAD_FF) \
+    REMOVE_BUFFERS=$(REMOVE_BUFFERS)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: all synth synth-all FORCE
+
+all: synth-all
+
+synth: $(BUILD)/$(LEVEL)/1_synth.v
+
+synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+FORCE:
+
+# Stamps and checkpoints are kept, never removed as intermediate files
+.NOTINTERMEDIATE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth_inputs = $(sort $(RTL_FILES_$(1)) $(foreach module,$(BLACKBOXES_$(1)),$(RTL_FILES_$(module)))) \
+               flow/synth.tcl $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+# Rewritten only when the sources, the kit views or the settings change
+$(BUILD)/%/stamps/synth.sha256: FORCE
+	@flow/hash_inputs.sh $@ $(call synth_inputs,$*) -- $(call synth_settings,$*) "yosys=$$($(YOSYS) -V)"
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.sha256
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "synth $*: log in $(BUILD)/$*/logs/1_synth.log"
+	@start=$$(date +%s); \
+	env $(call synth_settings,$*) RESULT_DIR=$(BUILD)/$* REPORT_DIR=$(BUILD)/$*/reports \
+	    $(YOSYS) -q -l $(BUILD)/$*/logs/1_synth.log -c flow/synth.tcl; \
+	echo "synth $*: $$(( $$(date +%s) - start )) s"; \
+	grep -E '^Total cells' $(BUILD)/$*/reports/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+include flow/stages.mk
