@@ -128,3 +128,51 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.sha256
 # ----------------------------------------------------------------------------
 
 include flow/stages.mk
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-model ci-reset ci-bench-part ci-bench-top ci-early-part ci-early-top
+
+# Model arithmetic against hand-computed values
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+# Four-state reset simulation of both levels in Icarus
+ci-reset:
+	tests/reset/run.sh
+
+# The bench on the RTL, with coverage and mutants, at both levels
+ci-bench-part:
+	$(SIGNOFF) run signoff/garda_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_bench
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/garda_rfi.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_rfi_bench
+
+# Constraints of each level: the partition as placed, the top as synthesized
+ci-early-part: $(BUILD)/garda_part/4_1_global_place.odb
+	$(SIGNOFF) run signoff/garda_part.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_part_early
+
+ci-early-top: $(BUILD)/garda_rfi/1_synth.v
+	$(SIGNOFF) run signoff/garda_rfi.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_rfi_early
+
+CI_STEPS := ci-model ci-reset ci-bench-part ci-bench-top ci-flow ci-early-part ci-early-top
+
+# Every step runs; the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

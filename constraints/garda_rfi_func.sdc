@@ -33,6 +33,11 @@ if {[info exists ::SIGNOFF_MODE]} {
     # Sign-off holds the test controls at their functional values. The flow
     # leaves them free, so that hold repair also covers the shift paths.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+} else {
+    # test_mode is static in every mode, and the paths from it to the AXI
+    # readies and the register file exist only through the reset bypass,
+    # which sign-off removes by case analysis. The flow does not time them.
+    set_false_path -from [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
@@ -49,6 +54,13 @@ set_input_delay -clock axi_aclk 0.000 [get_ports axi_aresetn]
 set_max_delay   7.500 -ignore_clock_latency -from $resets
 # No hold check on an asynchronous input
 set_false_path  -hold -from $resets
+
+if {![info exists ::SIGNOFF_MODE]} {
+    # With test_mode free, the reset bypass passes each reset pin straight to
+    # the AXI readies. With test_mode low no such path exists, since every
+    # output comes from a register, so the flow leaves these paths untimed.
+    set_false_path -from $resets -to [all_outputs]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets
