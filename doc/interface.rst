@@ -168,7 +168,9 @@ the order is free, either outcome is correct and a testbench must accept both.
      - A word rounded after the write uses the new value, and all four
        components of one egress word are rounded with the same h. A word on
        out_data before the write was accepted has the old value, and a word
-       on out_data after the write's response has the new one. Between these,
+       on out_data from the eighth cycle after the write's response on has
+       the new one, since words already past rounding are still in the egress
+       pipeline when the response returns. Between these,
        the order is free per word, but no word has the old value after a word
        with the new one.
    * - Write of a partition's CTRL while its frames run
@@ -246,5 +248,6 @@ address or data register is cleared. A frame can therefore leave some
 weights of its channel updated and others not.
 
 An access offered in the first cycle after either reset ends waits, with its
-valid held high, until the ready outputs rise once both domains are out of
-reset and the transfer is idle. It is then served as any other access.
+valid held high. The ready outputs rise at the first axi_aclk edge at which
+both domains are out of reset and the transfer is idle, and the access is
+then served as any other.

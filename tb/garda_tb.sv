@@ -46,6 +46,9 @@ module garda_tb;
   localparam logic [7:0] OP_WATCHED      = 8'h0B;
   localparam logic [7:0] OP_READ_COUNT   = 8'h0C;
 
+  // operation flag: accepted at the first edge at which the slave can take it
+  localparam logic [7:0] OP_PROMPT       = 8'h80;
+
   localparam logic [3:0]  RESP_STRICT = 4'h8;
   localparam logic [3:0]  RESP_ANY    = 4'hF;
   localparam logic [31:0] MASK_ALL    = 32'hFFFFFFFF;
@@ -162,6 +165,8 @@ module garda_tb;
   // accesses taken and not yet answered, for the one-access rule
   int         outstanding;
   int         last_answer_cycle;
+  bit         prompt_access;
+  int         prompt_count;
 
   // figures of the workload
   int     marks [$];
@@ -218,6 +223,7 @@ module garda_tb;
   task automatic finish_run();
     $display("%0d AXI accesses, %0d answered SLVERR by a core reset, %0d dropped by an AXI reset",
              access_total, access_cut, access_dropped);
+    $display("%0d accesses after a reset taken at the first free edge", prompt_count);
     $display("FIGURE cycles %0d", clk_cycles);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -513,6 +519,33 @@ module garda_tb;
     end
   endtask
 
+  // Both domains out of reset as the AXI slave sees them. test_mode bypasses
+  // the synchronizers, so the inputs count directly.
+  function automatic bit domains_running();
+    if (test_mode) begin
+      return rst_n && axi_aresetn;
+    end
+    return axi_aresetn && axi_sync_axi[1] && core_sync_axi[1] && core_sync_axi[2];
+  endfunction
+
+  // An access offered to an idle slave once both domains run is taken at the
+  // next axi_aclk edge, so its ready is high at the following sample.
+  function automatic bit slave_free();
+    return domains_running() && outstanding == 0 && !s_axi_bvalid && !s_axi_rvalid;
+  endfunction
+
+  // A prompt access that never met a free slave went unchecked, so it fails
+  task automatic note_prompt(input string kind, input logic [15:0] addr, input bit armed, input bit dropped);
+    if (!prompt_access) begin
+      return;
+    end
+    if (armed) begin
+      prompt_count++;
+    end else if (!dropped) begin
+      fail($sformatf("prompt %s of %04h was never offered to a free slave", kind, addr));
+    end
+  endtask
+
   task automatic wait_axi_out_of_reset();
     while (!axi_aresetn) begin
       axi_next();
@@ -534,10 +567,14 @@ module garda_tb;
     bit b_done;
     bit taken;
     bit counted;
+    bit due;
+    bit armed;
     int count;
 
     wait_axi_out_of_reset();
     core_reset_seen = 1'b0;
+    due             = 1'b0;
+    armed           = 1'b0;
     aw_done         = 1'b0;
     w_done          = 1'b0;
     b_done          = 1'b0;
@@ -562,6 +599,9 @@ module garda_tb;
         end
         break;
       end
+      if (due && domains_running() && !(s_axi_awready && s_axi_wready)) begin
+        fail($sformatf("write to %04h not taken at the first edge after both domains ran", addr));
+      end
       if (s_axi_awvalid && s_axi_awready) begin
         aw_done = 1'b1;
         accept_cycle = int'(clk_cycles - ingress_origin);
@@ -582,6 +622,8 @@ module garda_tb;
         end
       end
       taken = aw_done && w_done && !counted;
+      due   = prompt_access && s_axi_awvalid && s_axi_wvalid && !aw_done && slave_free();
+      armed = armed | due;
       axi_next();
       if (taken) begin
         outstanding++;
@@ -596,6 +638,7 @@ module garda_tb;
     s_axi_wvalid  = 1'b0;
     s_axi_bready  = 1'b0;
     touched       = core_reset_seen;
+    note_prompt("write", addr, armed, dropped);
     if (dropped) begin
       wait_axi_out_of_reset();
     end
@@ -613,10 +656,14 @@ module garda_tb;
     bit r_done;
     bit taken;
     bit counted;
+    bit due;
+    bit armed;
     int count;
 
     wait_axi_out_of_reset();
     core_reset_seen = 1'b0;
+    due             = 1'b0;
+    armed           = 1'b0;
     ar_done         = 1'b0;
     r_done          = 1'b0;
     counted         = 1'b0;
@@ -638,6 +685,9 @@ module garda_tb;
         end
         break;
       end
+      if (due && domains_running() && !s_axi_arready) begin
+        fail($sformatf("read of %04h not taken at the first edge after both domains ran", addr));
+      end
       if (s_axi_arvalid && s_axi_arready) begin
         ar_done = 1'b1;
         accept_cycle = int'(clk_cycles - ingress_origin);
@@ -649,6 +699,8 @@ module garda_tb;
         outstanding--;
       end
       taken = ar_done && !counted;
+      due   = prompt_access && s_axi_arvalid && !ar_done && slave_free();
+      armed = armed | due;
       axi_next();
       if (taken) begin
         outstanding++;
@@ -662,6 +714,7 @@ module garda_tb;
     s_axi_arvalid = 1'b0;
     s_axi_rready  = 1'b0;
     touched       = core_reset_seen;
+    note_prompt("read", addr, armed, dropped);
     if (dropped) begin
       wait_axi_out_of_reset();
     end
@@ -849,7 +902,7 @@ module garda_tb;
 
     for (int index = 1; index <= op_count; index++) begin
       line        = op_mem[index];
-      code        = line[175:168];
+      code        = line[175:168] & ~OP_PROMPT;
       expected    = line[167:164];
       strobe      = line[163:160];
       aw_delay    = int'(line[159:152]);
@@ -860,6 +913,7 @@ module garda_tb;
       data        = line[95:64];
       want        = line[63:32];
       mask        = line[31:0];
+      prompt_access = line[175];
 
       wait_cycle(cycle);
       if (verbose && ingress_running) begin
@@ -952,6 +1006,7 @@ module garda_tb;
           abort_run($sformatf("unknown operation %02h in line %0d", code, index));
         end
       endcase
+      prompt_access = 1'b0;
     end
   endtask
 
@@ -963,7 +1018,9 @@ module garda_tb;
     longint total;
     total = 0;
     for (int index = 1; index <= op_count; index++) begin
-      if (op_mem[index][175:168] == OP_FILL || op_mem[index][175:168] == OP_CHECK_FILL) begin
+      logic [7:0] code;
+      code = op_mem[index][175:168] & ~OP_PROMPT;
+      if (code == OP_FILL || code == OP_CHECK_FILL) begin
         total += longint'(op_mem[index][95:80]) * 80;
       end else begin
         total += 200;
@@ -1021,6 +1078,8 @@ module garda_tb;
     core_reset_seen = 1'b0;
     outstanding     = 0;
     last_answer_cycle = 0;
+    prompt_access   = 1'b0;
+    prompt_count    = 0;
     alt_index       = 0;
     watch_slot      = -1;
     words_total     = 0;

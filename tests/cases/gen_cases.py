@@ -65,6 +65,11 @@ CASES = pathlib.Path(__file__).resolve().parent
 #     0B write watched by alternatives.hex, M = its number
 #     0C counter read, checked against the bench's own count
 #
+# Bit 7 of O marks a prompt access, offered while a reset holds the slave
+# off or in the first cycle after it ends, with the core idle. Its ready
+# must be high one axi_aclk edge after the first sample at which both
+# domains run and the slave is free.
+#
 # alternatives.hex holds, for egress words near a watched write, the value
 # that the word has if that write has already acted:
 #     CCCCCC_II_R_WWWWWW_DDDDDDDDDDDDDDDD
@@ -100,6 +105,8 @@ OP_WAIT         = 0x09
 OP_CHECK_FILL   = 0x0A
 OP_WATCHED      = 0x0B
 OP_READ_COUNT   = 0x0C
+
+OP_PROMPT       = 0x80
 
 RESP_STRICT = 0x8
 RESP_ANY    = 0xF
@@ -152,7 +159,10 @@ class Case:
     # ------------------------------------------------------------------------
 
     def operation(self, code, address=0, data=0, expect=0, mask=0, resp=0,
-                  strobe=0xF, aw_delay=0, w_delay=0, ready_delay=0, cycle=0):
+                  strobe=0xF, aw_delay=0, w_delay=0, ready_delay=0, cycle=0, prompt=False):
+        if prompt:
+            assert aw_delay == 0 and w_delay == 0, "a prompt access offers AW and W at once"
+            code |= OP_PROMPT
         self.operations.append((code, resp, strobe, aw_delay, w_delay, ready_delay,
                                 cycle, address, data & MASK_32, expect & MASK_32,
                                 mask & MASK_32))
@@ -493,9 +503,10 @@ def write_file(path, header, lines):
 def count_accesses(operations):
     total = 0
     for operation in operations:
-        if operation[0] == OP_FILL:
+        code = operation[0] & ~OP_PROMPT
+        if code == OP_FILL:
             total += operation[8] >> 16
-        elif operation[0] in (OP_WRITE, OP_WRITE_SHADOW, OP_READ, OP_WRITE_READ):
+        elif code in (OP_WRITE, OP_WRITE_SHADOW, OP_READ, OP_WRITE_READ):
             total += 1
     return total
 
@@ -725,7 +736,7 @@ def case_reset_core():
             busy.append((first + 8, release + 40))
         else:
             schedule.add(reset + offset, makers[index % len(makers)], parity=parity)
-        schedule.add(release, makers[(index + 1) % len(makers)])
+        schedule.add(release, makers[(index + 1) % len(makers)], prompt=True)
         schedule.stream(first + 12, reset - 40, makers)
         first = release + 3 + delay
         case.until(first)
@@ -751,30 +762,43 @@ def case_reset_axi():
     tracked, constant, moving = host_traffic(case, active, targets)
     case.start()
 
-    # reset start, length, offset of the access it meets, BREADY delay, and
-    # the parity of the accesses before that one since the last reset
+    # reset start, length, offset of the access it meets, BREADY delay, the
+    # parity of the accesses before that one since the last reset, and
+    # whether the access at release must be taken at once.
+    # In the last two pulses the access it meets is a correction read that
+    # makes the count of accesses since the last reset odd, and that the
+    # core answers in the cycle after axi_aresetn falls, before it sees the
+    # reset. The acknowledge toggle is then high, and the core must clear it
+    # while the AXI side is in reset. Both releases are even stimulus
+    # cycles, which start between two axi_aclk edges.
     pulses = [
-        (100, 10, -6, 0, 0),
-        (200, 9, -4, 0, None),
-        (320, 12, -60, 60, 1),
-        (440, 8, -14, 0, 0),
-        (540, 11, -10, 0, 1),
-        (640, 10, -2, 0, None),
-        (760, 9, -8, 0, 0),
+        (100, 10, -6, 0, 0, False),
+        (200, 9, -4, 0, None, False),
+        (320, 12, -60, 60, 1, False),
+        (440, 8, -14, 0, 0, False),
+        (540, 11, -10, 0, 1, False),
+        (640, 10, -2, 0, None, False),
+        (760, 9, -8, 0, 0, False),
+        (919, 11, -8, 0, 0, True),
+        (1079, 9, -8, 0, 0, True),
     ]
+
+    def correction(cycle, **timing):
+        case.constant_read(gm.correction_address(5, 1), cycle=cycle, **timing)
+
     schedule = Schedule(case, filler=constant)
     makers = [tracked, constant, moving, tracked]
     busy = []
-    for index, (reset, low, offset, ready, parity) in enumerate(pulses):
+    for index, (reset, low, offset, ready, parity, prompt) in enumerate(pulses):
         release = case.window(reset, low, "axi_aresetn")
         schedule.resets.append(reset)
-        schedule.add(reset + offset, makers[index % len(makers)], parity=parity,
-                     ready_delay=ready)
+        schedule.add(reset + offset, correction if prompt else makers[index % len(makers)],
+                     parity=parity, ready_delay=ready)
         if ready:
             busy.append((reset + offset, release))
-        schedule.add(release, makers[(index + 1) % len(makers)])
+        schedule.add(release, makers[(index + 1) % len(makers)], prompt=prompt)
     case.idle(4)
-    for _ in range(6):
+    for _ in range(9):
         case.spectrum(active)
     schedule.stream(8, case.now, makers)
     schedule.emit(busy)
@@ -1271,11 +1295,13 @@ def case_test_mode():
     four()
     four()
 
-    # Accesses under test_mode; the one presented as rst_n falls must be
-    # held off at once, since the synchronizers are bypassed.
+    # Accesses under test_mode. The one presented as rst_n falls must be
+    # held off at once and taken as soon as rst_n rises, since the
+    # synchronizers are bypassed.
     case.operation(OP_WRITE, gm.weight_address(0, 0), 0x01230456, resp=RESP_ANY, cycle=first + 8)
     case.operation(OP_READ, gm.weight_address(1, 5), mask=0, resp=RESP_ANY, cycle=first + 50)
-    case.operation(OP_READ, gm.ADDRESS_ID, expect=gm.ID_VALUE, mask=MASK_32, cycle=release - 10)
+    case.operation(OP_READ, gm.ADDRESS_ID, expect=gm.ID_VALUE, mask=MASK_32, cycle=release - 10,
+                   prompt=True)
     case.operation(OP_READ, gm.ADDRESS_ID, expect=gm.ID_VALUE, mask=MASK_32, cycle=release)
     case.operation(OP_WRITE, gm.coefficient_address(2, 3, 1), 0x00000555, resp=RESP_ANY,
                    cycle=release + 30)
