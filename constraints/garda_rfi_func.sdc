@@ -34,10 +34,12 @@ if {[info exists ::SIGNOFF_MODE]} {
     # leaves them free, so that hold repair also covers the shift paths.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-    # test_mode is static in every mode, and the paths from it to the AXI
-    # readies and the register file exist only through the reset bypass,
-    # which sign-off removes by case analysis. The flow does not time them.
-    set_false_path -from [get_ports test_mode]
+    # test_mode is static in every mode. Its paths to the AXI readies and to
+    # the top's reset pins run only through the reset bypass, which
+    # sign-off removes by case analysis, so the flow does not time them.
+    # Its path to the partitions stays timed.
+    set_false_path -from [get_ports test_mode] -to [all_outputs]
+    set_false_path -from [get_ports test_mode] -to [get_pins -hierarchical */RESET_B]
 }
 
 # ----------------------------------------------------------------------------

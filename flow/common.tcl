@@ -1,0 +1,290 @@
+# ============================================================================
+# common.tcl  Technology, libraries, corners and parasitics
+# ============================================================================
+
+set level      $::env(LEVEL)
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Clock gates are placed by the RTL alone, and the larger reset flops have no
+# scan twin
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+
+# ----------------------------------------------------------------------------
+# Kit files
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# Corner names as the Liberty files spell them
+array set cell_corner {
+    slow    slow_1p08V_125C
+    fast    fast_1p32V_m40C
+    typ     typ_1p20V_25C
+}
+array set sram_corner {
+    slow    slow_1p08V_125C
+    fast    fast_1p32V_m55C
+    typ     typ_1p20V_25C
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+    global platform_dir sram_dir sram_masters level
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+    if {$level eq "garda_rfi"} {
+        read_lef $::env(PARTITION_VIEWS)/garda_part.lef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views, one scene per corner
+# ----------------------------------------------------------------------------
+
+set corners $::env(FLOW_CORNERS)
+
+proc read_timing_views {} {
+    global corners platform_dir sram_dir sram_masters cell_corner sram_corner level
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib
+        }
+        if {$level eq "garda_rfi"} {
+            read_liberty -corner $corner $::env(PARTITION_VIEWS)/garda_part_$corner.lib
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# An SDC command that matches nothing only warns in OpenSTA. These are the
+# "not found" warnings of get_ports, get_pins, get_cells, get_nets,
+# get_clocks and get_lib_cells, made fatal while the constraints are read.
+set unmatched_warnings {349 351 352 354 361 363 366}
+
+proc read_constraints {} {
+    global unmatched_warnings
+    rename ::sta::sta_warn ::sta::sta_warn_relaxed
+    proc ::sta::sta_warn {id message} {
+        if {$id in $::unmatched_warnings} {
+            error "STA-[format %04d $id] $message (a constraint matches nothing)"
+        }
+        ::sta::sta_warn_relaxed $id $message
+    }
+    set status [catch {
+        foreach sdc $::env(FLOW_SDC) {
+            read_sdc $sdc
+        }
+    } message]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_relaxed ::sta::sta_warn
+    if {$status} {
+        error $message
+    }
+
+    # Project margins: 5% OCV on cells and nets, early and late
+    set_timing_derate -early 0.95 -cell_delay -net_delay
+    set_timing_derate -late  1.05 -cell_delay -net_delay
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and routing layers
+# ----------------------------------------------------------------------------
+
+proc set_parasitics_and_layers {} {
+    global platform_dir signal_layers layer_adjustments
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Loading and saving a stage
+# ----------------------------------------------------------------------------
+
+proc load_netlist {netlist} {
+    global level
+    read_physical_views
+    read_timing_views
+    read_verilog $netlist
+    link_design $level
+    read_constraints
+}
+
+proc load_checkpoint {odb} {
+    read_timing_views
+    read_db $odb
+    read_constraints
+    set_parasitics_and_layers
+}
+
+# The database is written under a temporary name and renamed, so that a
+# stage that stops half way leaves no checkpoint for make to trust.
+proc save_checkpoint {name} {
+    global build_dir
+    set odb $build_dir/$name.odb
+    write_db $odb.tmp
+    file rename -force $odb.tmp $odb
+    write_sdc -no_timestamp $build_dir/$name.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -dictionary -command compare_names $found]
+}
+
+proc compare_names {first second} {
+    string compare -nocase [$first getName] [$second getName]
+}
+
+# Ports are listed by name, so that each bus keeps its bit order on the edge
+proc ports_matching {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    lsort -dictionary $names
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# Utilization as the floorplan counts it: standard cells and macros over the
+# core, without fill
+proc report_utilization {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set lines [list \
+        [format "%-30s %12d" "standard cells" $cells] \
+        [format "%-30s %12.1f um2" "standard cell area" $cell_area] \
+        [format "%-30s %12.1f um2" "macro area" $macro_area] \
+        [format "%-30s %12.1f um2" "core area" $core_area] \
+        [format "%-30s %12.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+    set handle [open $file w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts [join $lines "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Setup checks
+# ----------------------------------------------------------------------------
+
+# Scan data and enable pins stay unconnected until the chains are stitched,
+# and scan outputs have no path until then, so these unconstrained endpoints
+# are left out while no scan enable is connected. Any other warning of
+# check_setup fails the stage.
+proc check_constraints {stage} {
+    global report_dir
+    set report $report_dir/${stage}_check_setup.rpt
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+        -loops -generated_clocks > $report
+
+    # Names compare without the escapes that the database keeps
+    set unconnected {}
+    set stitched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL"} {
+                if {[[$term getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                    set stitched 1
+                }
+            } elseif {[$term isInputSignal]} {
+                dict set unconnected [string map {\\ ""} "[$inst getName]/[[$term getMTerm] getName]"] 1
+            }
+        }
+    }
+    if {!$stitched} {
+        foreach port [get_ports -quiet scan_out*] {
+            dict set unconnected [get_full_name $port] 1
+        }
+    }
+
+    set faults {}
+    set header ""
+    set listed 0
+    set handle [open $report r]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    lappend lines "Warning: end of report"
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        if {[string match "Warning:*" $line]} {
+            if {$header ne "" && !$listed} {
+                lappend faults $header
+            }
+            set header $line
+            set listed 0
+            continue
+        }
+        incr listed
+        if {![dict exists $unconnected [string map {\\ ""} $line]]} {
+            lappend faults "$header $line"
+        }
+    }
+
+    puts "check_setup at $stage: [llength $faults] faults"
+    if {[llength $faults]} {
+        foreach fault [lrange $faults 0 19] {
+            puts "  $fault"
+        }
+        error "check_setup failed at $stage, see $report"
+    }
+}

@@ -1,0 +1,205 @@
+# ============================================================================
+# garda_part.tcl  Partition outline, macros, pins and grid
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers     Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set pin_layers        {horizontal Metal3 vertical Metal2}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set target_utilization 0.53
+set site_width         0.48
+set row_height         3.78
+set die_margin_x       4.80
+set die_margin_y       3.78
+
+# Empty until the outline is frozen, then the frozen core height in um
+set frozen_core_height {}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set weight_master      RM_IHPSG13_2P_256x32_c2_bm_bist
+set coefficient_master RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Gap between the two macros of a row, which also carries the south pins
+set macro_gap          40.32
+
+# Keep-outs around each macro. The SRAM pins lie on the bottom edge of the
+# LEF, which faces the lanes once placed and gets the wider band for their
+# escape routes.
+set keepout_other      2.0
+array set keepout_pin_edge [list \
+    $weight_master      10.0 \
+    $coefficient_master 10.0]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_group_length   220.0
+set south_ports        {clk rst_n scan_en test_mode scan_in* scan_out*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density           0.60
+set timing_driven_placement 1
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer   TopMetal1
+set rail_width         0.44
+array set core_straps {
+    TopMetal1 {width 2.20 pitch 75.60 offset 13.60}
+}
+array set sram_straps {
+    Metal5    {width 2.00 pitch 15.00 offset 4.00}
+}
+
+# ----------------------------------------------------------------------------
+# Outline from the macro rows and the cell area
+# ----------------------------------------------------------------------------
+
+proc floorplan_outline {} {
+    global weight_master coefficient_master macro_gap target_utilization frozen_core_height
+    global site_width row_height die_margin_x die_margin_y keepout_pin_edge report_dir
+
+    lassign [master_size $weight_master] weight_width weight_height
+    lassign [master_size $coefficient_master] coefficient_width
+
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+
+    # Width from one macro row, height from the area at the target
+    set core_width [snap_up [expr {$weight_width + $macro_gap + $coefficient_width}] $site_width]
+    set minimum_height [expr {2 * ($weight_height + $keepout_pin_edge($weight_master)) + 20 * $row_height}]
+    if {$frozen_core_height ne ""} {
+        set core_height $frozen_core_height
+    } else {
+        set core_height [expr {($cell_area + $macro_area) / $target_utilization / $core_width}]
+        set core_height [expr {max($core_height, $minimum_height)}]
+        set core_height [snap_up $core_height $row_height]
+    }
+
+    set die_width  [expr {$core_width + 2 * $die_margin_x}]
+    set die_height [expr {$core_height + 2 * $die_margin_y}]
+    initialize_floorplan -site CoreSite \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $die_margin_x $die_margin_y \
+                        [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+    set handle [open $report_dir/2_floorplan_outline.rpt w]
+    puts $handle [format "%-28s %12.2f um2" "standard cell area" $cell_area]
+    puts $handle [format "%-28s %12.2f um2" "macro area" $macro_area]
+    puts $handle [format "%-28s %12.2f x %.2f um" "core" $core_width $core_height]
+    puts $handle [format "%-28s %12.2f x %.2f um" "die" $die_width $die_height]
+    puts $handle [format "%-28s %12.1f %%" "utilization (cells + macros)" \
+                      [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Macro rows
+# ----------------------------------------------------------------------------
+
+# Pair 0 (lanes 0 and 1) runs along the north edge with its pins facing
+# south, pair 1 (lanes 2 and 3) along the south edge, mirrored to face north.
+# Weight stores take the west end, where the vectors enter, and coefficient
+# stores the east end, toward the beam outputs.
+proc floorplan_macros {} {
+    global weight_master coefficient_master site_width
+
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core_left   [expr {double([$core xMin]) / $dbu}]
+    set core_right  [expr {double([$core xMax]) / $dbu}]
+    set core_bottom [expr {double([$core yMin]) / $dbu}]
+    set core_top    [expr {double([$core yMax]) / $dbu}]
+
+    set weights      [instances_of $weight_master]
+    set coefficients [instances_of $coefficient_master]
+    if {[llength $weights] != 2 || [llength $coefficients] != 2} {
+        error "expected two $weight_master and two $coefficient_master, found\
+               [llength $weights] and [llength $coefficients]"
+    }
+    lassign [master_size $weight_master] weight_width weight_height
+    lassign [master_size $coefficient_master] coefficient_width coefficient_height
+    set coefficient_left [expr {floor(($core_right - $coefficient_width) / $site_width) * $site_width}]
+
+    place_macro -exact -macro_name [[lindex $weights 0] getName] -orientation R0 \
+        -location [list $core_left [expr {$core_top - $weight_height}]]
+    place_macro -exact -macro_name [[lindex $coefficients 0] getName] -orientation R0 \
+        -location [list $coefficient_left [expr {$core_top - $coefficient_height}]]
+    place_macro -exact -macro_name [[lindex $weights 1] getName] -orientation MX \
+        -location [list $core_left $core_bottom]
+    place_macro -exact -macro_name [[lindex $coefficients 1] getName] -orientation MX \
+        -location [list $coefficient_left $core_bottom]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc floorplan_pins {} {
+    global pin_layers pin_group_length keepout_pin_edge keepout_other south_ports
+    global weight_master coefficient_master
+
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set die [[ord::get_db_block] getDieArea]
+    set die_bottom [expr {double([$die yMin]) / $dbu}]
+    set die_top    [expr {double([$die yMax]) / $dbu}]
+
+    # Lowest and highest free heights beside the macro rows
+    set south_row_top 0.0
+    set north_row_bottom $die_top
+    set gap_left 0.0
+    set gap_right 0.0
+    foreach inst [concat [instances_of $weight_master] [instances_of $coefficient_master]] {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set south_row_top [expr {max($south_row_top, double([$box yMax]) / $dbu)}]
+            if {[[$inst getMaster] getName] eq $weight_master} {
+                set gap_left [expr {double([$box xMax]) / $dbu + $keepout_other}]
+            } else {
+                set gap_right [expr {double([$box xMin]) / $dbu - $keepout_other}]
+            }
+        } else {
+            set north_row_bottom [expr {min($north_row_bottom, double([$box yMin]) / $dbu)}]
+        }
+    }
+
+    set vec_bottom  [expr {$south_row_top + $keepout_pin_edge($weight_master)}]
+    set beam_top    [expr {$north_row_bottom - $keepout_pin_edge($coefficient_master)}]
+
+    set_io_pin_constraint -group -order -pin_names [ports_matching {vec_*}] \
+        -region left:$vec_bottom-[expr {$vec_bottom + $pin_group_length}]
+    set_io_pin_constraint -group -order -pin_names [ports_matching {beam_* cfg_*}] \
+        -region right:[expr {$beam_top - $pin_group_length}]-$beam_top
+    set_io_pin_constraint -group -order -pin_names [ports_matching $south_ports] \
+        -region bottom:$gap_left-$gap_right
+
+    place_pins -hor_layers [dict get $pin_layers horizontal] \
+        -ver_layers [dict get $pin_layers vertical] -min_distance 2 -min_distance_in_tracks
+}

@@ -1,0 +1,215 @@
+# ============================================================================
+# garda_rfi.tcl  Top outline, partition array, pins and grid
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers     Metal2-TopMetal1
+# The channels between partitions hold wires only, so the top keeps most of
+# each layer for global routing
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set pin_layers        {horizontal Metal5 vertical Metal4}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set aspect_ratio       1.6
+set site_width         0.48
+set row_height         3.78
+set die_margin_x       4.80
+set die_margin_y       3.78
+
+# Channels of the partition array, on the track pitches of Metal2 and Metal3
+set channel_x          39.84
+set channel_y          39.90
+
+# Least widths of the strips and bands around the array. The ratio decides
+# the rest: extra height goes to the bands, extra width to the strips.
+set west_strip         200.0
+set east_strip         410.0
+set band               60.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set partition_master   garda_part
+set correction_master  RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Gap between the array and the correction SRAM, which faces east into the
+# strip's logic
+set sram_gap           20.16
+
+set keepout_other      2.0
+array set keepout_pin_edge [list $correction_master 10.0]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set stream_pin_length  240.0
+set axi_pin_length     480.0
+set south_pin_length   240.0
+set south_ports        {clk axi_aclk rst_n axi_aresetn scan_en test_mode scan_in* scan_out*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density           0.60
+set timing_driven_placement 1
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer   TopMetal2
+set rail_width         0.44
+array set core_straps {
+    TopMetal1 {width 2.20 pitch 75.60 offset 13.60}
+    TopMetal2 {width 4.00 pitch 75.60 offset 20.00}
+}
+array set sram_straps {
+    Metal5    {width 2.00 pitch 15.00 offset 4.00}
+}
+
+# ----------------------------------------------------------------------------
+# Outline from the partition array
+# ----------------------------------------------------------------------------
+
+proc floorplan_outline {} {
+    global partition_master aspect_ratio site_width row_height die_margin_x die_margin_y
+    global channel_x channel_y west_strip east_strip band report_dir
+    global strip_west strip_east band_height
+
+    lassign [master_size $partition_master] partition_width partition_height
+    set array_width  [expr {2 * $partition_width + $channel_x}]
+    set array_height [expr {2 * $partition_height + $channel_y}]
+
+    # Height from the array and the bands, width from the ratio, unless the
+    # strips need more
+    set least_width  [expr {$west_strip + $array_width + $east_strip + 2 * $die_margin_x}]
+    set least_height [expr {$array_height + 2 * $band + 2 * $die_margin_y}]
+    set die_height [expr {max($least_height, $least_width / $aspect_ratio)}]
+    set core_height [snap_up [expr {$die_height - 2 * $die_margin_y}] $row_height]
+    set die_height [expr {$core_height + 2 * $die_margin_y}]
+    set core_width [snap_up [expr {$aspect_ratio * $die_height - 2 * $die_margin_x}] $site_width]
+    set die_width [expr {$core_width + 2 * $die_margin_x}]
+
+    # Spare width goes to both strips alike, spare height to both bands
+    set spare_width [expr {$core_width - $array_width - $west_strip - $east_strip}]
+    set strip_west [expr {floor(($west_strip + $spare_width / 2) / $site_width) * $site_width}]
+    set strip_east [expr {$core_width - $array_width - $strip_west}]
+    set band_height [expr {floor(($core_height - $array_height) / 2 / 0.42) * 0.42}]
+
+    initialize_floorplan -site CoreSite \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $die_margin_x $die_margin_y \
+                        [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+    set handle [open $report_dir/2_floorplan_outline.rpt w]
+    puts $handle [format "%-28s %10.2f x %.2f um" "partition" $partition_width $partition_height]
+    puts $handle [format "%-28s %10.2f x %.2f um" "partition array" $array_width $array_height]
+    puts $handle [format "%-28s %10.2f um" "west strip" $strip_west]
+    puts $handle [format "%-28s %10.2f um" "east strip" $strip_east]
+    puts $handle [format "%-28s %10.2f um" "north and south bands" $band_height]
+    puts $handle [format "%-28s %10.2f x %.2f um" "core" $core_width $core_height]
+    puts $handle [format "%-28s %10.2f x %.2f um" "die" $die_width $die_height]
+    puts $handle [format "%-28s %10.3f" "aspect ratio" [expr {$die_width / $die_height}]]
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Partition array and correction SRAM
+# ----------------------------------------------------------------------------
+
+# u_part0 north-west, u_part1 south-west, u_part2 north-east, u_part3
+# south-east. The southern pair is mirrored about x, so that every vec_ pin
+# group faces the horizontal channel and every beam_ group faces its band.
+proc floorplan_macros {} {
+    global partition_master correction_master channel_x channel_y sram_gap
+    global strip_west band_height
+    global array_left array_right array_bottom array_top channel_middle
+
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set core_left   [expr {double([$core xMin]) / $dbu}]
+    set core_bottom [expr {double([$core yMin]) / $dbu}]
+
+    set partitions [instances_of $partition_master]
+    if {[llength $partitions] != 4} {
+        error "expected four $partition_master, found [llength $partitions]"
+    }
+    lassign [master_size $partition_master] partition_width partition_height
+
+    set array_left   [expr {$core_left + $strip_west}]
+    set array_bottom [expr {$core_bottom + $band_height}]
+    set west_x  $array_left
+    set east_x  [expr {$array_left + $partition_width + $channel_x}]
+    set south_y $array_bottom
+    set north_y [expr {$array_bottom + $partition_height + $channel_y}]
+    set array_right [expr {$east_x + $partition_width}]
+    set array_top   [expr {$north_y + $partition_height}]
+    set channel_middle [expr {$north_y - $channel_y / 2}]
+
+    foreach inst $partitions place [list \
+            [list $west_x $north_y R0] [list $west_x $south_y MX] \
+            [list $east_x $north_y R0] [list $east_x $south_y MX]] {
+        lassign $place x y orientation
+        place_macro -exact -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    }
+
+    # The channels stay plain: no rows, so no cells and no rails, only wires
+    set block [ord::get_db_block]
+    foreach area [list \
+            [list [expr {$west_x + $partition_width}] $south_y $east_x $array_top] \
+            [list $west_x [expr {$south_y + $partition_height}] $array_right $north_y]] {
+        lassign $area x0 y0 x1 y1
+        odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+
+    # Rotated a quarter turn, the SRAM stands on its side with its pin edge
+    # to the east, centred on the horizontal channel
+    set srams [instances_of $correction_master]
+    if {[llength $srams] != 1} {
+        error "expected one $correction_master, found [llength $srams]"
+    }
+    lassign [master_size $correction_master] sram_width sram_height
+    set sram_x [expr {$array_right + $sram_gap}]
+    set sram_y [expr {floor(($channel_middle - $sram_width / 2) / 0.42) * 0.42}]
+    place_macro -exact -macro_name [[lindex $srams 0] getName] -location [list $sram_x $sram_y] \
+        -orientation R90
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Streams enter and leave at the height of the horizontal channel, AXI4-Lite
+# above the slave at the east end of the north band, and clocks, resets and
+# scan below the vertical channel
+proc floorplan_pins {} {
+    global pin_layers stream_pin_length axi_pin_length south_pin_length south_ports
+    global array_right channel_middle channel_x array_left
+    lassign [master_size garda_part] partition_width
+
+    set stream_low  [expr {$channel_middle - $stream_pin_length / 2}]
+    set stream_high [expr {$channel_middle + $stream_pin_length / 2}]
+    set_io_pin_constraint -group -order -pin_names [ports_matching {in_* ref_*}] \
+        -region left:$stream_low-$stream_high
+    set_io_pin_constraint -group -order -pin_names [ports_matching {out_*}] \
+        -region right:$stream_low-$stream_high
+    set_io_pin_constraint -group -order -pin_names [ports_matching {s_axi_*}] \
+        -region top:[expr {$array_right - $axi_pin_length}]-$array_right
+
+    set channel_x_middle [expr {$array_left + $partition_width + $channel_x / 2}]
+    set_io_pin_constraint -group -order -pin_names [ports_matching $south_ports] \
+        -region bottom:[expr {$channel_x_middle - $south_pin_length / 2}]-[expr {$channel_x_middle + $south_pin_length / 2}]
+
+    place_pins -hor_layers [dict get $pin_layers horizontal] \
+        -ver_layers [dict get $pin_layers vertical] -min_distance 2 -min_distance_in_tracks
+}
