@@ -176,3 +176,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Pictures for the run records
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+pictures:
+	python3 flow/pictures.py \
+	    garda_part_place=$(BUILD)/garda_part/images/4_place.png \
+	    garda_rfi_place=$(BUILD)/garda_rfi/images/4_place.png \
+	    garda_rfi_congestion=$(BUILD)/garda_rfi/images/4_groute_congestion.png

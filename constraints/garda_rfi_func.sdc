@@ -40,6 +40,9 @@ if {[info exists ::SIGNOFF_MODE]} {
     # Its path to the partitions stays timed.
     set_false_path -from [get_ports test_mode] -to [all_outputs]
     set_false_path -from [get_ports test_mode] -to [get_pins -hierarchical */RESET_B]
+    # To the partitions it keeps the reset inputs' bound, since it steers
+    # their reset bypass there.
+    set_max_delay 7.500 -from [get_ports test_mode] -to [get_pins u_part*/test_mode]
 }
 
 # ----------------------------------------------------------------------------

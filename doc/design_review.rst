@@ -103,8 +103,9 @@ their fixes and their coverage are listed below.
        1,817 um tall, and the 1.6:1 ratio leaves 158 um for both strips, too
        little for the top's SRAM.
      - medium
-     - The north and south bands of the top take the height that the ratio
-       leaves, and the partition height follows its area (block
+     - The partition height follows its area, and the top's bands and
+       strips take whatever the ratio leaves. With the measured partition
+       the ratio leaves width, which the west and east strips take (block
        specification, section 8.2).
      - the outline at RTL freeze (utilization script)
    * - R8

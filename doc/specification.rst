@@ -579,6 +579,14 @@ Signals route on Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
 Metal5 straps across the SRAMs' Metal4 supply pins, and the supply pins on
 TopMetal1.
 
+The first synthesis gave 36,416 cells for a partition and 19,364 for the top,
+against estimates of 17,000 and 13,000, because each lane's four 16 x 12
+multipliers take about 3,800 cells of a kit without a full-adder cell. The
+planned size is therefore 39,000 cells a partition and 20,000 at the top,
+with LANES kept at 4. At 53% utilization the partition core is then
+1,339.68 um wide and about 1,255 um tall (the trial placement). The outline
+is fixed at RTL freeze from the frozen netlist.
+
 The partition's port budgets leave the top a register-to-register path of one
 period with the wire between.
 
@@ -597,6 +605,13 @@ period with the wire between.
 
 8.2 Top
 -------
+
+With the partition about 1,260 um tall, the 2 x 2 array is about 2,740 um
+wide and 2,530 um tall. At 1.6:1 the die is then about 4,250 x 2,660 um, so
+the ratio leaves width rather than height: the north and south bands stay
+about 60 um tall, and the west and east strips take the spare width. The
+channels carry wires only, with no rows, so that the vector bus and the
+partitions' returns route without cells in their way.
 
 The die is a rectangle 1.6 wide to 1 tall, with data flowing west to east.
 The four partitions form a 2 x 2 array with 40 um channels: u_part0

@@ -183,6 +183,11 @@ proc floorplan_macros {} {
     set sram_y [expr {floor(($channel_middle - $sram_width / 2) / 0.42) * 0.42}]
     place_macro -exact -macro_name [[lindex $srams 0] getName] -location [list $sram_x $sram_y] \
         -orientation R90
+
+    # No rows in the gap between the array and the SRAM, whose short rails
+    # no strap reaches
+    odb::dbBlockage_create $block [expr {round($array_right * $dbu)}] [expr {round($sram_y * $dbu)}] \
+        [expr {round($sram_x * $dbu)}] [expr {round(($sram_y + $sram_width) * $dbu)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -212,4 +217,55 @@ proc floorplan_pins {} {
 
     place_pins -hor_layers [dict get $pin_layers horizontal] \
         -ver_layers [dict get $pin_layers vertical] -min_distance 2 -min_distance_in_tracks
+}
+
+# ----------------------------------------------------------------------------
+# Placement guides
+# ----------------------------------------------------------------------------
+
+# u_part0 and u_part1 return along the north and south bands, about 2.7 mm
+# from their beam pins to the merge register. Their second return station is
+# guided to the array's outer corner in the east strip, so that each of the
+# three register-to-register legs is about 1.3 mm long.
+set station_guide_width  120.0
+set station_guide_height 100.0
+
+proc placement_guides {} {
+    global station_guide_width station_guide_height
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set partitions [lsort [instances_of garda_part]]
+    lassign [master_size garda_part] partition_width partition_height
+    set boxes {}
+    foreach inst $partitions {
+        lassign [$inst getLocation] x y
+        lappend boxes [list [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set array_right [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 1] + $partition_width}}]]
+    set array_top   [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 2] + $partition_height}}]]
+    set array_bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+
+    set x0 [expr {$array_right + 10.0}]
+    set x1 [expr {$x0 + $station_guide_width}]
+    foreach partition {0 1} y0 [list [expr {$array_top - $station_guide_height}] $array_bottom] {
+        set y1 [expr {$y0 + $station_guide_height}]
+        set region [odb::dbRegion_create $block station_guide_$partition]
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set group [odb::dbGroup_create $region station_group_$partition]
+        set count 0
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[regexp {^station_data\[(\d+)\]} $name -> bit] && $bit / 58 == $partition
+                    || [regexp "^station_valid\\\[$partition\\\]" $name]} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        if {$count != 59} {
+            error "station guide $partition holds $count registers, not 59"
+        }
+        puts [format "station guide %d: %d registers in (%.1f %.1f) - (%.1f %.1f)" $partition $count $x0 $y0 $x1 $y1]
+    }
 }
