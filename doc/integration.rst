@@ -105,9 +105,9 @@ flat timing with extracted parasitics, so they set nothing for the chip.
 
 The outline is a rectangle 1.6 wide to 1 tall, with the data flowing west to
 east. It is fixed at RTL freeze from the measured area of the frozen netlist,
-at 53% utilization inside the partitions. Until then the estimate is about
-3,330 x 2,080 um, with partitions about 1,340 um wide (set by their SRAM rows)
-and 40 um channels between them. The block's LEF at RTL freeze gives the
+at 53% utilization inside the partitions. Until then the trial outline is
+about 4,250 x 2,660 um, with partitions about 1,350 um wide (set by their SRAM
+rows) and 1,260 um tall, and 40 um channels between them. The block's LEF at RTL freeze gives the
 outline that the chip floorplan must use.
 
 The block routes signals on every layer up to TopMetal1, and its supply grid

@@ -683,6 +683,5 @@ stage. The reference model of the late change applies the same rule.
 The rule costs about 100 cells for each of the eight weight components that
 a partition's four lanes update and about 40 for the count, about 850 cells in
 all, and it is counted in the change's limit of 5% of a partition's
-instances. At the estimated 17,000 cells that limit is also about 850. Buffers,
-clock-tree and tap cells raise the instance count and the limit with it, but
-the margin is small.
+instances. At the trial placement's 40,344 instances that limit is about
+2,000, so the rule fits with room for the buffers that timing repair adds.

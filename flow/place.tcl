@@ -44,10 +44,6 @@ if {$step eq "global"} {
     if {$timing_driven_placement} {
         lappend placement_options -timing_driven
     }
-    # Level settings may guide some registers toward a region first
-    if {[info procs placement_guides] ne ""} {
-        placement_guides
-    }
     global_placement {*}$placement_options
 
     estimate_parasitics -placement
