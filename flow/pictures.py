@@ -23,7 +23,7 @@ def main(arguments):
         image = Image.open(source)
         if image.width > WIDTH:
             image = image.resize((WIDTH, round(image.height * WIDTH / image.width)), Image.LANCZOS)
-        image.convert("RGB").save(folder / f"{name}.png", optimize=True)
+        image.convert("RGB").quantize(64).save(folder / f"{name}.png", optimize=True)
         print(f"{folder / name}.png from {source}")
 
 

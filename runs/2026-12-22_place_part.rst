@@ -8,7 +8,8 @@ Placement of garda_part
 
 The partition was taken from synthesis through floorplan, grid and placement
 by ``make garda_part-place`` (8 threads) on the netlist of commit dce4401,
-with the flow of commit 7fe8015. Timing is at the slow corner with estimated
+with the flow of commit 7fe8015. The run was repeated at commit df4f645 with
+the same figures. Timing is at the slow corner with estimated
 parasitics, ideal clocks, scan flops in place, 5% OCV and the 225 ps setup
 uncertainty.
 
@@ -44,8 +45,8 @@ and in the lanes' update registers:
 
 The hold misses are SRAM data inputs, whose 0.93 ns hold requirement the
 hold repair after the clock tree must meet. The picture shows the two macro
-rows with the lanes between them, vec_ pins at the south end of the west
-edge and beam_ and cfg_ pins at the north end of the east edge.
+rows with the lanes between them, ``vec_`` pins at the south end of the west
+edge and ``beam_`` and ``cfg_`` pins at the north end of the east edge.
 
 .. image:: images/garda_part_place.png
 
