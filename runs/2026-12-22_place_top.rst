@@ -32,12 +32,14 @@ above. The next global route converged with no overflow.
    channels wires only                          0            -4.68
    Sklansky adders, rows cut beside the SRAM    0            -2.58
    second return stations moved to corners      270          -9.40
+   strips cut to the logic next to the array    0            -3.31
    ===========================================  ===========  ==============
 
 The first two rows come from the netlist before the Sklansky change, with a
 working copy of the top's SDC that lacked the flow-only test_mode
-exceptions, and were not committed as such. The last two are the runs at
-commits df4f645 and 47e71ae of the run table.
+exceptions, and were not committed as such. The next two are the runs at
+commits df4f645 and 47e71ae of the run table, and the last a trial on
+df4f645 with the strips cut, which was not committed.
 
 The congestion map shows the horizontal channel, which carries the vector
 bus, as the busiest part of the die, and the vertical channel well below its
@@ -66,7 +68,11 @@ die and back. Two of its nets have 0.5 and 0.7 pF with no repeater, since
 they cross the partition array, where the top has no rows. The trial of
 moving the second return stations of u_part0 and u_part1 to the array's
 outer corners after global placement did not change this path and raised
-the global-route overflow to 270, so it was taken out again.
+the global-route overflow to 270, so it was taken out again. Keeping rows only within 200 um west and 480 um
+east of the array, with a corridor to the stream pins, made it worse (-5.11
+ns placed, -3.31 ns at global route), because the returns of u_part0 and
+u_part1 then had fewer places for repeaters along the bands, so that trial
+was taken out as well.
 
 The second is test_mode, which is static in every mode and held by case
 analysis in sign-off, reaching the partitions' test_mode pins. The third is
