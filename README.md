@@ -6,9 +6,9 @@ for one 33 MHz slice (128 channels) of a phased-array feed, in IHP SG13G2 at
 from each port through a per-channel complex LMS weight, forms two beams from
 the cleaned ports, and applies a 2x2 beam-to-beam correction. The top level
 `garda_rfi` holds four copies of the hardened partition `garda_part` and 17
-SRAMs in all. The block specification is `doc/specification.rst`, the ports,
-registers and access rules are in `doc/interface.rst`, and the integration
-notes in `doc/integration.rst`.
+SRAMs in all. The block specification, the interface specification (ports,
+registers and access rules), the integration notes and the design review are
+in `doc/`.
 
 ![Placed top level](runs/images/garda_rfi_place.png)
 
