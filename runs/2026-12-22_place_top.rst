@@ -72,7 +72,11 @@ the global-route overflow to 270, so it was taken out again. Keeping rows only w
 east of the array, with a corridor to the stream pins, made it worse (-5.11
 ns placed, -3.31 ns at global route), because the returns of u_part0 and
 u_part1 then had fewer places for repeaters along the bands, so that trial
-was taken out as well.
+was taken out as well. Moving the last taps of the vector-record delay line,
+which select the merge register, next to that register after global
+placement left the path at -2.73 ns, so the select is not what pulls the
+merge gate west. The buffers on the gate's data inputs sit in the west
+strip, and why repair puts them there is not yet known.
 
 The second is test_mode, which is static in every mode and held by case
 analysis in sign-off, reaching the partitions' test_mode pins. The third is
