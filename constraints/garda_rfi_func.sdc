@@ -37,12 +37,12 @@ if {[info exists ::SIGNOFF_MODE]} {
     # test_mode is static in every mode. Its paths to the AXI readies and to
     # the top's reset pins run only through the reset bypass, which
     # sign-off removes by case analysis, so the flow does not time them.
-    # Its path to the partitions stays timed.
     set_false_path -from [get_ports test_mode] -to [all_outputs]
     set_false_path -from [get_ports test_mode] -to [get_pins -hierarchical */RESET_B]
-    # To the partitions it keeps the reset inputs' bound, since it steers
-    # their reset bypass there.
-    set_max_delay 7.500 -from [get_ports test_mode] -to [get_pins u_part*/test_mode]
+    # Inside the partitions test_mode steers the same bypass and the SRAM
+    # enables. Sign-off holds it constant in both modes, so the flow leaves
+    # these paths untimed as well, rather than at the functional period.
+    set_false_path -from [get_ports test_mode] -to [get_pins u_part*/test_mode]
 }
 
 # ----------------------------------------------------------------------------

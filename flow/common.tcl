@@ -288,3 +288,162 @@ proc check_constraints {stage} {
         error "check_setup failed at $stage, see $report"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Placement fixes
+# ----------------------------------------------------------------------------
+
+# Moves each port buffer onto its port's pin, where detailed placement then
+# finds it a legal site
+proc anchor_port_buffers {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins [$bterm getBPins]
+        if {![llength $pins]} {
+            continue
+        }
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$inst isFixed] || ![string match {input*} [$inst getName]] &&
+                ![string match {output*} [$inst getName]]} {
+                continue
+            }
+            $inst setLocation [$box xMin] [$box yMin]
+        }
+    }
+}
+
+# repair_timing can string long series of single-fanout rebuffer cells on a
+# side path. Every series of three or more is taken out again.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set next_of [dict create]
+    set has_previous [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach term [[$output getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads [$term getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next_of [$inst getName] [[lindex $loads 0] getName]
+            dict set has_previous [[lindex $loads 0] getName] 1
+        }
+    }
+    set names {}
+    foreach first [dict keys $next_of] {
+        if {[dict exists $has_previous $first]} {
+            continue
+        }
+        set chain [list $first]
+        set name $first
+        while {[dict exists $next_of $name]} {
+            set name [dict get $next_of $name]
+            lappend chain $name
+        }
+        if {[llength $chain] >= 3} {
+            lappend names {*}$chain
+        }
+    }
+    puts "rebuffer series removed: [llength $names] cells"
+    # An empty list would strip every buffer
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stages after the clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets then count from a register near the clock's mean arrival,
+# which the constraints find once the tree is marked as built
+proc load_clocked_checkpoint {odb} {
+    set ::clock_tree_built 1
+    read_timing_views
+    read_db $odb
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_parasitics_and_layers
+}
+
+# Setup and hold at every corner into one report, with the worst paths
+proc report_stage_timing {stage title} {
+    global report_dir corners
+    set report $report_dir/${stage}_timing.rpt
+    set lines [list $title "" [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        lassign $figures setup_worst setup_total hold_worst hold_total
+        lappend lines [format "%-8s %10.3f %12.3f %10.3f %12.3f" $corner \
+            [expr {min(0.0, $setup_worst)}] $setup_total [expr {min(0.0, $hold_worst)}] $hold_total]
+        lappend lines [format "%-8s %10.3f %12s %10.3f" "  worst" $setup_worst "" $hold_worst]
+    }
+    set handle [open $report w]
+    puts $handle [join $lines "\n"]
+    puts $handle ""
+    close $handle
+    puts [join $lines "\n"]
+    foreach corner $corners {
+        foreach side {max min} {
+            report_checks -path_delay $side -scenes $corner -format end -group_path_count 10 >> $report
+            report_checks -path_delay $side -scenes $corner -sort_by_slack -group_path_count 10 \
+                -fields {slew capacitance fanout} -digits 3 >> $report
+        }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
+}
+
+# Insertion delay at the flops (least, mean, most) and at each macro clock
+# pin, per clock and corner, as the constraints' mean arrival counts it
+proc report_insertion_delay {file} {
+    set lines [list "" [format "%-8s %-8s %-44s %8s %8s %8s" clock corner sinks least mean most]]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        set flops {}
+        set macros {}
+        dict for {pin times} $pins {
+            set master [[[$pin instance] cell] name]
+            dict for {corner time} $times {
+                set time [sta::time_sta_ui $time]
+                if {[string match sg13g2_* $master]} {
+                    dict lappend flops $corner $time
+                } else {
+                    dict lappend macros $corner [list [sta::get_full_name $pin] $time]
+                }
+            }
+        }
+        dict for {corner times} $flops {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lappend lines [format "%-8s %-8s %-44s %8.3f %8.3f %8.3f" $clock $corner \
+                "[llength $times] registers" [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+            if {[dict exists $macros $corner]} {
+                foreach entry [dict get $macros $corner] {
+                    lassign $entry name time
+                    lappend lines [format "%-8s %-8s %-44s %8s %8.3f" $clock $corner $name "" $time]
+                }
+            }
+        }
+    }
+    set handle [open $file a]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts [join $lines "\n"]
+}

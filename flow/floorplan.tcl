@@ -116,12 +116,16 @@ foreach inst $macros {
 }
 
 # Rows that a hard blockage covers over their full height are cut as well, so
-# that blocked areas carry no rails and leave their tracks to the wires
+# that blocked areas carry no rails and leave their tracks to the wires. Rows
+# under a soft blockage stay for the repeaters and clock buffers.
 set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach row [$block getRows] {
     set box [$row getBBox]
     set segments [list [list [$box xMin] [$box xMax]]]
     foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
         set area [$blockage getBBox]
         if {[$area yMin] > [$box yMin] || [$area yMax] < [$box yMax]} {
             continue

@@ -54,6 +54,9 @@ set south_ports        {clk rst_n scan_en test_mode scan_in* scan_out*}
 
 set place_density           0.60
 set timing_driven_placement 1
+set anchor_port_buffers     0
+set remove_rebuffer_chains  0
+set max_wire_length         0
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -203,3 +206,50 @@ proc floorplan_pins {} {
     place_pins -hor_layers [dict get $pin_layers horizontal] \
         -ver_layers [dict get $pin_layers vertical] -min_distance 2 -min_distance_in_tracks
 }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains of each clock as {clock first_chain chain_count}
+set scan_chain_groups  {{clk 0 4}}
+set scan_chain_limit   1000
+set scan_port_buffer   sg13g2_buf_1
+
+# First stage of the reset synchronizer, which no chain may end on
+set synchronizer_first_stages {u_reset_sync.stage1*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One tree from the clk pin serves every flop, both clock gates and the four
+# SRAMs. Liberty's fanout limit of 8 binds the tree as well, so a leaf buffer
+# takes at most 8 sinks, within a cluster of 60 um, and the trunk is buffered
+# every 100 um. The SRAM clock pins are balanced against the flops by the
+# builder's macro tree, whose latency is checked in the skew report.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+
+# Repair keeps margins over the SDC's uncertainty, since extracted
+# parasitics at the slow corner's maximum capacitance read about 0.1 ns of
+# setup and the fast corner's SRAM inputs about 0.05 ns of hold worse than
+# global routing does
+set setup_margin         0.20
+set hold_margin          0.10
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+# Timing is repaired again on global-route parasitics, with routes patched
+# incrementally around each move
+set groute_repair_timing 1
+
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+set antenna_ratio_margin 30
+set filler_cells         {sg13g2_fill_2 sg13g2_fill_1}

@@ -59,8 +59,13 @@ set south_ports        {clk axi_aclk rst_n axi_aresetn scan_en test_mode scan_in
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density           0.60
+# The strips are wider than their logic needs, and a higher target keeps
+# each unit's cells together instead of spread along a whole strip
+set place_density           0.75
 set timing_driven_placement 1
+set anchor_port_buffers     1
+set remove_rebuffer_chains  1
+set max_wire_length         0
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -74,6 +79,27 @@ array set core_straps {
 }
 array set sram_straps {
     Metal5    {width 2.00 pitch 15.00 offset 4.00}
+}
+
+# The TopMetal1 straps are shifted so that one runs down the middle of the
+# vertical channel, whose short rows no other strap reaches
+proc align_core_straps {} {
+    global core_straps
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+    set lefts {}
+    set rights {}
+    foreach inst [instances_of garda_part] {
+        set box [$inst getBBox]
+        lappend lefts [expr {double([$box xMin]) / $dbu}]
+        lappend rights [expr {double([$box xMax]) / $dbu}]
+    }
+    set channel_left [lindex [lsort -real $rights] 0]
+    set channel_right [lindex [lsort -real $lefts] end]
+    set middle [expr {($channel_left + $channel_right) / 2 - $core_left}]
+    dict with core_straps(TopMetal1) {
+        set offset [format %.2f [expr {fmod($middle - $width / 2, $pitch)}]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -132,7 +158,7 @@ proc floorplan_outline {} {
 proc floorplan_macros {} {
     global partition_master correction_master channel_x channel_y sram_gap
     global strip_west band_height
-    global array_left array_right array_bottom array_top channel_middle
+    global array_left array_right array_bottom array_top channel_middle channel_x_middle
 
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set core [[ord::get_db_block] getCoreArea]
@@ -162,15 +188,19 @@ proc floorplan_macros {} {
         place_macro -exact -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     }
 
-    # The channels stay plain: no rows, so no cells and no rails, only wires
+    # The channels keep their rows under a soft blockage. Global placement
+    # leaves them to the wires, and repair and the clock tree can still put
+    # repeaters there, since no net may cross the array without one.
     set block [ord::get_db_block]
     foreach area [list \
             [list [expr {$west_x + $partition_width}] $south_y $east_x $array_top] \
             [list $west_x [expr {$south_y + $partition_height}] $array_right $north_y]] {
         lassign $area x0 y0 x1 y1
-        odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        $blockage setSoft
     }
+    set channel_x_middle [expr {$west_x + $partition_width + $channel_x / 2}]
 
     # Rotated a quarter turn, the SRAM stands on its side with its pin edge
     # to the east, centred on the horizontal channel
@@ -218,3 +248,48 @@ proc floorplan_pins {} {
     place_pins -hor_layers [dict get $pin_layers horizontal] \
         -ver_layers [dict get $pin_layers vertical] -min_distance 2 -min_distance_in_tracks
 }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 15 are the partitions' own, wired port to port in the RTL.
+# Chains of each clock as {clock first_chain chain_count}
+set scan_chain_groups  {{clk 16 4} {axi_aclk 20 1}}
+set scan_chain_limit   1000
+set scan_port_buffer   sg13g2_buf_1
+
+# First stages of the reset synchronizers, which no chain may end on
+set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1* u_reset_core_in_axi.stage1* u_reset_axi_in_core.stage1*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# clk enters below the vertical channel and climbs it to the horizontal
+# channel, where the four partitions' clock pins face each other, and
+# spreads through the bands and channels to the strips. Its sinks are the
+# top's flops, its clock gates, the correction SRAM and the partitions'
+# clock pins, whose own trees lie inside the views. axi_aclk has its own
+# tree for the AXI4-Lite slave. The leaf limits follow Liberty's fanout limit
+# of 8, and trunk buffers stand at most 150 um apart, which the rows of the
+# channels allow.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  150
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+
+set setup_margin         0.0
+set hold_margin          0.05
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+set groute_repair_timing 1
+
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+set antenna_ratio_margin 30
+set filler_cells         {sg13g2_fill_2 sg13g2_fill_1}

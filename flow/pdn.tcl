@@ -25,6 +25,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+if {[info procs align_core_straps] ne ""} {
+    align_core_straps
+}
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 set layers_below Metal1

@@ -46,6 +46,13 @@ if {$step eq "global"} {
     }
     global_placement {*}$placement_options
 
+    # Port buffers that the placer drew toward their loads leave the port to
+    # drive the whole wire. Where the level asks for it, each goes back to its
+    # pin, and repair then buffers the wire from there.
+    if {$anchor_port_buffers} {
+        anchor_port_buffers
+    }
+
     estimate_parasitics -placement
     check_constraints 4_1_global_place
     report_utilization $report_dir/4_1_global_place_utilization.rpt
@@ -61,13 +68,22 @@ load_checkpoint $build_dir/4_1_global_place.odb
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-repair_design
+set repair_options {}
+if {$max_wire_length > 0} {
+    lappend repair_options -max_wire_length $max_wire_length
+}
+repair_design {*}$repair_options
 detailed_placement
 
 # Setup repair with both corners loaded, so each move is judged against hold
 # at the fast corner as well. Hold itself is repaired after the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+if {$remove_rebuffer_chains} {
+    remove_rebuffer_chains
+    estimate_parasitics -placement
+    repair_design {*}$repair_options
+}
 detailed_placement
 optimize_mirroring
 

@@ -9,7 +9,6 @@ module garda_correction (
     input  logic             scan_en,
     input  logic             test_mode,
 
-    input  logic [3:0]       station_valid,
     input  logic [3:0][57:0] station_data,
     input  logic [5:0]       shift,
 
@@ -59,13 +58,15 @@ module garda_correction (
     logic [57:0]        beam;
     logic [57:0]        beam_delay;
     logic               replay;
-    logic               use_high;
+    logic               use_high_next;
+    logic [47:0]        coefficient_next;
     logic [23:0]        operand_coefficient;
     logic signed [41:0] product_re;
     logic signed [41:0] product_im;
     logic signed [41:0] previous_re;
     logic signed [41:0] previous_im;
 
+    logic [5:0]         shift_next;
     logic [5:0]         shift_clamped;
     logic signed [43:0] round_constant;
     logic signed [43:0] sum_re;
@@ -205,26 +206,30 @@ module garda_correction (
     // Operands
     // ------------------------------------------------------------------------
     // Complete vectors start at least four cycles apart and burst for two,
-    // so no two stations carry a beat in one cycle.
-    always_comb begin
-        merged = '0;
-        for (int p = 0; p < 4; p++) begin
-            merged = merged | (station_data[p] & {58{station_valid[p]}});
-        end
-    end
+    // so no two stations carry a beat in one cycle, and the stations carry
+    // zero between beats.
+    assign merged = station_data[0] | station_data[1] | station_data[2] | station_data[3];
 
     // The issue order is K00 b0, K01 b1, K10 b0, K11 b1 on cycles 31 to 34,
     // so the merge register takes b0 and b1 from the stations and then once
     // more from its own delayed copy.
     assign replay   = vector_active[31] | vector_active[32];
-    assign use_high = vector_active[31] | vector_active[33];
 
     always_ff @(posedge datapath_clk) begin
         beam       <= replay ? beam_delay : merged;
         beam_delay <= beam;
     end
 
-    assign operand_coefficient = use_high ? coefficient_q[47:24] : coefficient_q[23:0];
+    // The operand is registered a cycle ahead, from what coefficient_q and
+    // use_high will hold, so the select does not lie on the multiplier's
+    // path. The record delay line moves every cycle, so use_high's next
+    // value is that of stages 30 and 32 now.
+    assign coefficient_next = (vector_active[29] | vector_active[31]) ? sram_dout : coefficient_q;
+    assign use_high_next    = vector_active[30] | vector_active[32];
+
+    always_ff @(posedge datapath_clk) begin
+        operand_coefficient <= use_high_next ? coefficient_next[47:24] : coefficient_next[23:0];
+    end
 
     garda_cmul_wide u_cmul (
         .clk        (datapath_clk),
@@ -242,13 +247,16 @@ module garda_correction (
     // The shift is taken once per vector, so the four components of a word
     // round alike while CONTROL changes. Shifts of 43 and more all give
     // zero, so the shift is clamped at 43.
+    // The rounding constant is registered with the shift, so the shifter
+    // that makes it stays off the sums' path.
+    assign shift_next = (shift > 6'd43) ? 6'd43 : shift;
+
     always_ff @(posedge datapath_clk) begin
         if (vector_active[33]) begin
-            shift_clamped <= (shift > 6'd43) ? 6'd43 : shift;
+            shift_clamped  <= shift_next;
+            round_constant <= (shift_next == 6'd0) ? 44'sd0 : (44'sd1 <<< (shift_next - 6'd1));
         end
     end
-
-    assign round_constant = (shift_clamped == 6'd0) ? 44'sd0 : (44'sd1 <<< (shift_clamped - 6'd1));
 
     always_ff @(posedge datapath_clk) begin
         previous_re <= product_re;

@@ -87,7 +87,6 @@ module garda_rfi (
     logic [37:29]     vector_active;
 
     // Correction
-    logic [3:0]       station_valid;
     logic [3:0][57:0] station_data;
     logic [63:0]      corrected;
     logic             saturated;
@@ -301,10 +300,8 @@ module garda_rfi (
     // ========================================================================
     garda_return u_return (
         .clk           (clk),
-        .rst_n         (core_rst_n),
         .beam_valid    (beam_valid),
         .beam_data     (beam_data),
-        .station_valid (station_valid),
         .station_data  (station_data)
     );
 
@@ -314,7 +311,6 @@ module garda_rfi (
         .rst_n_early   (core_rst_early),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .station_valid (station_valid),
         .station_data  (station_data),
         .shift         (shift),
         .vector_start  (vector_start),
