@@ -35,7 +35,8 @@ if {$clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-set spef [file rootname $::env(ABSTRACT_SOURCE)].spef
+# A routed database comes with one SPEF for each corner
+set spef [file rootname $::env(ABSTRACT_SOURCE)]_$corner.spef
 if {[file exists $spef]} {
     read_spef $spef
 } else {

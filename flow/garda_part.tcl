@@ -234,12 +234,14 @@ set cts_buffer_distance  100
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
 
-# Repair keeps margins over the SDC's uncertainty, since extracted
-# parasitics at the slow corner's maximum capacitance read about 0.1 ns of
-# setup and the fast corner's SRAM inputs about 0.05 ns of hold worse than
-# global routing does
-set setup_margin         0.20
-set hold_margin          0.10
+# Repair keeps margins over the SDC's uncertainty. The multiplier paths lose
+# up to 0.35 ns of setup from global routing to extraction at the slow
+# corner's maximum capacitance, and the fast corner's SRAM inputs, whose hold
+# time is 0.34 ns, up to 0.13 ns of hold through antenna diodes,
+# legalization and extraction.
+set setup_margin         0.45
+set hold_margin          0.20
+set repair_hold          1
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

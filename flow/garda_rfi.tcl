@@ -272,16 +272,22 @@ set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1* u_reset_
 # top's flops, its clock gates, the correction SRAM and the partitions'
 # clock pins, whose own trees lie inside the views. axi_aclk has its own
 # tree for the AXI4-Lite slave. The leaf limits follow Liberty's fanout limit
-# of 8, and trunk buffers stand at most 150 um apart, which the rows of the
-# channels allow.
+# of 8. The trunk crosses up to 4 mm, so its buffers are the largest and
+# stand up to 200 um apart, which the rows of the channels allow.
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  150
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffer_distance  200
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
 
 set setup_margin         0.0
 set hold_margin          0.05
+
+# Hold is not repaired at the top in this pass. The tree clocks the
+# partitions' pins up to 3 ns before the top's registers, and the 600 to
+# 3,200 hold buffers that this asks for crowd the channels until global
+# route overflows. Hold stays open until the tree is balanced.
+set repair_hold          0
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -4,14 +4,16 @@
 
 FLOW_THREADS ?= 8
 
-# Inputs of each level, which the synthesis and constraint rules provide
+# Inputs of each level, which the synthesis and constraint rules provide.
+# The top's placement stages also read the partition's views, which are
+# hashed with their other inputs.
 garda_part_NETLIST ?= $(BUILD)/garda_part/1_synth.v
 garda_part_SDC     ?= constraints/garda_part_func.sdc
 garda_rfi_NETLIST  ?= $(BUILD)/garda_rfi/1_synth.v
 garda_rfi_SDC      ?= constraints/garda_rfi_func.sdc
 
 # Database that the partition views are written from
-garda_part_ABSTRACT_SOURCE ?= $(BUILD)/garda_part/4_place.odb
+garda_part_ABSTRACT_SOURCE ?= $(BUILD)/garda_part/6_final.odb
 PARTITION_VIEWS ?= $(BUILD)/garda_part/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/garda_part.lef \
                         $(foreach corner,slow fast typ,$(PARTITION_VIEWS)/garda_part_$(corner).lib)
@@ -60,15 +62,15 @@ $(BUILD)/$(1)/stamps/3_pdn.sha256: FORCE $(BUILD)/$(1)/2_floorplan.odb $(call st
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/3_pdn.sha256
 	$$(call openroad_stage,$(1),flow/pdn.tcl,3_pdn)
 
-$(BUILD)/$(1)/stamps/4_1_global_place.sha256: FORCE $(BUILD)/$(1)/3_pdn.odb $(call stage_scripts,$(1)) flow/place.tcl
-	@flow/hash_inputs.sh $$@ $(BUILD)/$(1)/3_pdn.odb $($(1)_SDC) $(call stage_scripts,$(1)) flow/place.tcl \
+$(BUILD)/$(1)/stamps/4_1_global_place.sha256: FORCE $(BUILD)/$(1)/3_pdn.odb $(call stage_scripts,$(1)) flow/place.tcl $(2)
+	@flow/hash_inputs.sh $$@ $(BUILD)/$(1)/3_pdn.odb $($(1)_SDC) $(call stage_scripts,$(1)) flow/place.tcl $(2) \
 	    -- $(call STAGE_SETTINGS,$(1))
 
 $(BUILD)/$(1)/4_1_global_place.odb: $(BUILD)/$(1)/stamps/4_1_global_place.sha256
 	$$(call openroad_stage,$(1),flow/place.tcl,4_1_global_place,PLACE_STEP=global)
 
-$(BUILD)/$(1)/stamps/4_place.sha256: FORCE $(BUILD)/$(1)/4_1_global_place.odb $(call stage_scripts,$(1)) flow/place.tcl
-	@flow/hash_inputs.sh $$@ $(BUILD)/$(1)/4_1_global_place.odb $($(1)_SDC) $(call stage_scripts,$(1)) flow/place.tcl \
+$(BUILD)/$(1)/stamps/4_place.sha256: FORCE $(BUILD)/$(1)/4_1_global_place.odb $(call stage_scripts,$(1)) flow/place.tcl $(2)
+	@flow/hash_inputs.sh $$@ $(BUILD)/$(1)/4_1_global_place.odb $($(1)_SDC) $(call stage_scripts,$(1)) flow/place.tcl $(2) \
 	    -- $(call STAGE_SETTINGS,$(1))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/4_place.sha256
@@ -139,3 +141,5 @@ garda_rfi-groute: $(BUILD)/garda_rfi/4_groute.odb
 ci-flow: $(BUILD)/garda_part/4_1_global_place.odb
 	$(call openroad_stage,garda_part,flow/check_floorplan.tcl,ci_check_floorplan,CHECK_SOURCE=$< CHECK_REPORT=$(BUILD)/garda_part/reports/ci_check_floorplan.rpt)
 	@cat $(BUILD)/garda_part/reports/ci_check_floorplan.rpt
+
+include flow/backend.mk

@@ -61,3 +61,13 @@ reason = "asynchronous reset inputs, each synchronized into every domain that it
 workload = "test=workload"
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched on the placed database; the RTL ties their scan outputs low"

@@ -1,0 +1,63 @@
+# ============================================================================
+# backend.mk  Scan, clock tree, routing and finishing rules
+# ============================================================================
+
+# Chain limit for the scan check alone. Left empty, the level's own applies;
+# 'make garda_part-check-scan SCAN_CHAIN_LIMIT=800' shows the check failing
+# on the stitched partition, whose chains hold about 870 flops.
+SCAN_CHAIN_LIMIT ?=
+
+# The top's chain list names the partition's chains, whose lengths come from
+# the partition's own list
+PARTITION_SCAN_CHAINS ?= $(BUILD)/garda_part/reports/scan_chains.txt
+garda_part_SCAN_INPUTS :=
+garda_part_SCAN_ENV    :=
+garda_rfi_SCAN_INPUTS  := $(PARTITION_SCAN_CHAINS)
+garda_rfi_SCAN_ENV     := PARTITION_SCAN_CHAINS=$(PARTITION_SCAN_CHAINS)
+
+KLAYOUT ?= klayout
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# $(call backend_stage,LEVEL,STAGE,SOURCE,SCRIPT,EXTRA_INPUTS,ENVIRONMENT)
+define backend_stage
+
+$(BUILD)/$(1)/stamps/$(2).sha256: FORCE $(BUILD)/$(1)/$(3).odb $(call stage_scripts,$(1)) flow/$(4) $(5)
+	@flow/hash_inputs.sh $$@ $(BUILD)/$(1)/$(3).odb $($(1)_SDC) $(call stage_scripts,$(1)) flow/$(4) $(5) \
+	    -- $(call STAGE_SETTINGS,$(1)) $(6)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha256
+	$$(call openroad_stage,$(1),flow/$(4),$(2),$(6))
+
+endef
+
+define level_backend
+
+$(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_SCAN_ENV))
+$(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,,)
+$(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
+$(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail)
+$(call backend_stage,$(1),6_final,5_2_route,finish.tcl,$(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
+
+# The check alone, on the stitched database, every time it is asked for
+.PHONY: $(1)-check-scan
+$(1)-check-scan: $(BUILD)/$(1)/4_2_scan.odb
+	$$(call openroad_stage,$(1),flow/scan.tcl,4_2_scan_check,SCAN_STEP=check SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) $($(1)_SCAN_ENV))
+
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-final
+$(1)-scan: $(BUILD)/$(1)/4_2_scan.odb
+$(1)-cts: $(BUILD)/$(1)/5_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+
+endef
+
+# The top's GDS holds the partition's
+$(eval $(call level_backend,garda_part,))
+$(eval $(call level_backend,garda_rfi,$(BUILD)/garda_part/6_final.gds))
+
+# Written by the final stage with the database
+$(BUILD)/%/6_final.gds $(BUILD)/%/6_final_slow.spef $(BUILD)/%/6_final_fast.spef $(BUILD)/%/6_final_typ.spef: $(BUILD)/%/6_final.odb
+	@test -f $@

@@ -1,0 +1,135 @@
+# ============================================================================
+# finish.tcl  Fill, extraction, final timing, netlists and GDS
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/$level.tcl
+
+load_clocked_checkpoint $build_dir/5_2_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/6_final_check_placement.rpt
+report_utilization $report_dir/6_final_utilization.rpt
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlists
+# ----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+save_checkpoint 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+write_verilog -remove_cells $filler_cells -include_pwr_gnd $build_dir/6_final_pg.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The platform's rules are nominal. Each corner's SPEF scales their
+# capacitance by the spread of the kit's other rule sets, up at the slow
+# corner and down at the fast one.
+array set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set nominal_spef $build_dir/6_final_nominal.spef
+write_spef $nominal_spef
+
+set handle [open $nominal_spef r]
+set spef [read $handle]
+close $handle
+file delete $nominal_spef
+if {[string first "*C_UNIT 1 PF" $spef] < 0} {
+    error "extraction wrote no capacitance unit of 1 PF"
+}
+foreach corner [array names capacitance_scale] {
+    set handle [open $build_dir/6_final_$corner.spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $spef]
+    close $handle
+}
+unset spef
+
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Final timing
+# ----------------------------------------------------------------------------
+
+report_stage_timing 6_final "Final timing, extracted parasitics, propagated clocks"
+
+set clock_report $report_dir/6_final_clock.rpt
+set handle [open $clock_report w]
+puts $handle "Clock skew and insertion delay, extracted parasitics\n"
+close $handle
+foreach corner $corners {
+    report_clock_skew -setup -scenes $corner -digits 3 >> $clock_report
+    report_clock_skew -hold -scenes $corner -digits 3 >> $clock_report
+}
+report_insertion_delay $clock_report
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# A run-time copy of the platform's layer technology names every LEF by its
+# absolute path, since KLayout would count relative ones from the DEF's folder
+set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach master $sram_masters {
+    lappend lef_files $sram_dir/lef/$master.lef
+    lappend gds_files $sram_dir/gds/$master.gds
+}
+if {$level eq "garda_rfi"} {
+    lappend lef_files [file normalize $::env(PARTITION_VIEWS)/garda_part.lef]
+    lappend gds_files [file normalize $build_dir/../garda_part/6_final.gds]
+}
+
+set handle [open $platform_dir/sg13g2.lyt r]
+set technology [read $handle]
+close $handle
+set lef_entries ""
+foreach lef $lef_files {
+    append lef_entries "<lef-files>$lef</lef-files>"
+}
+regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
+regsub {<map-file>[^<]*</map-file>} $technology "<map-file>$platform_dir/sg13g2.map</map-file>" technology
+set layer_technology [file normalize $build_dir/6_final.lyt]
+set handle [open $layer_technology w]
+puts -nonewline $handle $technology
+close $handle
+
+# The SRAMs' bit-cell kit leaves some cells empty in their GDS
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set gds $build_dir/6_final.gds
+set partial_gds $build_dir/6_final.partial.gds
+exec $::env(KLAYOUT) -zz -rd design_name=$level \
+    -rd in_def=[file normalize $build_dir/6_final.def] \
+    -rd in_files=[join $gds_files " "] \
+    -rd seal_file= \
+    -rd out_file=[file normalize $partial_gds] \
+    -rd tech_file=$layer_technology \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/logs/6_final_gds.log
+file rename -force $partial_gds $gds
+
+# ----------------------------------------------------------------------------
+# Picture of the routed design
+# ----------------------------------------------------------------------------
+
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1400.0}]
+set image [file normalize $build_dir/images/6_final.png]
+file mkdir [file dirname $image]
+gui::show [list apply {{image resolution} {
+    gui::fit
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -resolution $resolution $image
+}} $image $resolution] false

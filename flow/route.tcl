@@ -1,0 +1,116 @@
+# ============================================================================
+# route.tcl  Global route, antenna repair and detailed route
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/$level.tcl
+
+set step $::env(ROUTE_STEP)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+if {$step eq "global"} {
+    load_clocked_checkpoint $build_dir/5_cts.odb
+    set_dont_use $dont_use_cells
+
+    # Congestion is allowed so that the report is written; the overflow count
+    # below decides the stage
+    set congestion_report $report_dir/5_1_groute_congestion.rpt
+    file delete -force $congestion_report
+    global_route -allow_congestion -congestion_iterations 50 -verbose \
+        -congestion_report_file $congestion_report
+
+    set overflow_cells 0
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        set overflow_cells [$category getMarkerCount]
+    }
+    set handle [open $report_dir/5_1_groute_overflow.rpt w]
+    puts $handle [format "%-34s %d" "congested global-routing cells" $overflow_cells]
+    close $handle
+    puts "congested global-routing cells: $overflow_cells"
+    if {$overflow_cells} {
+        error "global route left $overflow_cells congested cells, see $congestion_report"
+    }
+
+    estimate_parasitics -global_routing
+    report_stage_timing 5_1_groute_before_repair "Global route before repair, global-route parasitics"
+
+    # Setup repair can leave a net over the fanout limit, so the design rules
+    # are repaired once more before hold. Their margins cover the slow
+    # corner's higher extracted capacitance, which the SRAM outputs' 64 fF
+    # limit would otherwise miss.
+    if {$groute_repair_timing} {
+        repair_design -cap_margin 25 -slew_margin 10
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_design -cap_margin 25 -slew_margin 10
+        if {$repair_hold} {
+            repair_timing -hold -hold_margin $hold_margin
+        }
+
+        # Moves of the repair are routed again incrementally, after
+        # legalization
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
+    }
+
+    # Diodes go in where a wire collects too much metal ahead of its gate
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    check_placement -verbose -report_file_name $report_dir/5_1_groute_check_placement.rpt
+    check_antennas -report_file $report_dir/5_1_groute_antennas.rpt
+
+    estimate_parasitics -global_routing
+    check_constraints 5_1_groute
+    report_stage_timing 5_1_groute "Global route after repair, global-route parasitics"
+    report_utilization $report_dir/5_1_groute_utilization.rpt
+    save_checkpoint 5_1_groute
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+load_clocked_checkpoint $build_dir/5_1_groute.odb
+set_dont_use $dont_use_cells
+
+set drc_report $report_dir/5_2_route_drc.rpt
+set route_options [list -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_options
+
+# Each round of antenna repair routes the touched nets again. On detailed
+# routes the repair takes one iteration a round.
+set antenna_report $report_dir/5_2_route_antennas.rpt
+for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+    puts "antenna repair after detailed route, round $round"
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    detailed_route {*}$route_options
+}
+set antenna_nets [check_antennas -report_file $antenna_report]
+
+# The router's last count of violations stands in its report, one entry each
+set markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report r]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $handle
+}
+set handle [open $report_dir/5_2_route_summary.rpt w]
+puts $handle [format "%-34s %d" "router DRC violations" $markers]
+puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+close $handle
+puts "router DRC violations: $markers, nets with antenna violations: $antenna_nets"
+
+report_utilization $report_dir/5_2_route_utilization.rpt
+if {$markers} {
+    write_db $build_dir/5_2_route_failed.odb
+    error "detailed route left $markers DRC violations, see $drc_report"
+}
+save_checkpoint 5_2_route
