@@ -34,15 +34,13 @@ if {[info exists ::SIGNOFF_MODE]} {
     # leaves them free, so that hold repair also covers the shift paths.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-    # test_mode is static in every mode. Its paths to the AXI readies and to
-    # the top's reset pins run only through the reset bypass, which
-    # sign-off removes by case analysis, so the flow does not time them.
-    set_false_path -from [get_ports test_mode] -to [all_outputs]
-    set_false_path -from [get_ports test_mode] -to [get_pins -hierarchical */RESET_B]
-    # Inside the partitions test_mode steers the same bypass and the SRAM
-    # enables. Sign-off holds it constant in both modes, so the flow leaves
-    # these paths untimed as well, rather than at the functional period.
-    set_false_path -from [get_ports test_mode] -to [get_pins u_part*/test_mode]
+    # test_mode and scan_en are static in each mode, and sign-off holds them
+    # at their values by case analysis, so no path from either pin is timed
+    # there. The flow leaves them free only so that the paths that each value
+    # selects (capture, shift and the reset bypass) are all repaired. Both
+    # change only in test, with the clock at the shift period, which bounds
+    # their own paths here.
+    set_max_delay 40.000 -from [get_ports {test_mode scan_en}]
 }
 
 # ----------------------------------------------------------------------------
