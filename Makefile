@@ -160,7 +160,14 @@ ci-early-part: $(BUILD)/garda_part/4_1_global_place.odb
 ci-early-top: $(BUILD)/garda_rfi/1_synth.v
 	$(SIGNOFF) run signoff/garda_rfi.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_rfi_early
 
-CI_STEPS := ci-model ci-reset ci-bench-part ci-bench-top ci-flow ci-early-part ci-early-top
+# The partition's chains, stitched on the placed database, held to the chain
+# targets and shifted through in simulation
+.PHONY: ci-scan
+ci-scan: garda_part-check-scan
+	python3 tests/scan/run.py --level garda_part --netlist $(BUILD)/garda_part/4_2_scan.v \
+	    --chains $(BUILD)/garda_part/reports/scan_chains.txt
+
+CI_STEPS := ci-model ci-reset ci-bench-part ci-bench-top ci-flow ci-scan ci-early-part ci-early-top
 
 # Every step runs; the last line counts them
 ci:
@@ -176,6 +183,90 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Own checks of the finished layout
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS ?= 2
+CHECK_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+FINAL_PART := $(BUILD)/garda_part/6_final.odb
+FINAL_TOP  := $(BUILD)/garda_rfi/6_final.odb
+
+.PHONY: check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing own-checks
+
+# Shift through every chain of the routed netlists
+check-scan: $(FINAL_PART) $(FINAL_TOP)
+	python3 tests/scan/run.py --level garda_part --netlist $(BUILD)/garda_part/6_final.v \
+	    --chains $(BUILD)/garda_part/reports/scan_chains.txt
+	python3 tests/scan/run.py --level garda_rfi --netlist $(BUILD)/garda_rfi/6_final.v \
+	    --chains $(BUILD)/garda_rfi/reports/scan_chains.txt --partition-netlist $(BUILD)/garda_part/6_final.v
+
+# The outline is sized at placement for 53%; the finished partition adds the
+# tree, hold and antenna cells
+check-utilization: $(BUILD)/garda_part/4_place.odb $(FINAL_PART)
+	CHECK_SOURCE=$(BUILD)/garda_part/4_place.odb UTILIZATION_MIN=51 UTILIZATION_MAX=55 \
+	    CHECK_REPORT=$(BUILD)/checks/utilization_place.rpt $(CHECK_OPENROAD) flow/check_utilization.tcl
+	CHECK_SOURCE=$(FINAL_PART) UTILIZATION_MIN=51 UTILIZATION_MAX=60 \
+	    CHECK_REPORT=$(BUILD)/checks/utilization_final.rpt $(CHECK_OPENROAD) flow/check_utilization.tcl
+
+check-channels: $(FINAL_TOP)
+	CHECK_SOURCE=$(FINAL_TOP) CHANNEL_MAX=40 CHECK_REPORT=$(BUILD)/checks/channels.rpt \
+	    $(CHECK_OPENROAD) flow/check_channels.tcl
+
+# Insertion delay and skew of the registers on port paths, each level and mode
+check-port-clocks: $(FINAL_PART) $(FINAL_TOP)
+	@for level in garda_part garda_rfi; do \
+	    for mode in func shift; do \
+	        LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/6_final.odb \
+	            $(CHECK_OPENROAD) flow/check_port_clocks.tcl || exit 1; \
+	    done; \
+	done
+
+# The top reads the partition's power, so the partition runs first
+check-em: $(FINAL_PART) $(FINAL_TOP)
+	LEVEL=garda_part ODB=$(FINAL_PART) $(CHECK_OPENROAD) flow/check_em.tcl
+	LEVEL=garda_rfi ODB=$(FINAL_TOP) $(CHECK_OPENROAD) flow/check_em.tcl
+
+check-flat-timing: $(FINAL_PART) $(FINAL_TOP)
+	THREADS=$(CHECK_THREADS) flow/flat_timing.sh
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-part signoff-top
+
+# Each level from a clean checkout to GDS, then the whole sign-off run of the
+# level and the own checks. The partition's run comes first, since the top's
+# 'levels' check reads it.
+signoff-part: $(FINAL_PART) garda_part-views
+	$(SIGNOFF) run signoff/garda_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_part
+
+signoff-top: $(FINAL_TOP)
+	$(SIGNOFF) run signoff/garda_rfi.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_rfi
+
+signoff:
+	@status=0; \
+	for step in signoff-part signoff-top own-checks; do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records
