@@ -215,6 +215,7 @@ proc floorplan_pins {} {
 set scan_chain_groups  {{clk 0 4}}
 set scan_chain_limit   1000
 set scan_port_buffer   sg13g2_buf_1
+set scan_row_band      0
 
 # First stage of the reset synchronizer, which no chain may end on
 set synchronizer_first_stages {u_reset_sync.stage1*}

@@ -259,6 +259,11 @@ set scan_chain_groups  {{clk 16 4} {axi_aclk 20 1}}
 set scan_chain_limit   1000
 set scan_port_buffer   sg13g2_buf_1
 
+# The columns of the top's flops span both strips, so the snake runs through
+# bands 200 um tall, and a chain crosses the array once a band, not once a
+# row
+set scan_row_band      200
+
 # First stages of the reset synchronizers, which no chain may end on
 set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1* u_reset_core_in_axi.stage1* u_reset_axi_in_core.stage1*}
 

@@ -364,11 +364,15 @@ foreach pattern $synchronizer_first_stages {
 
 # Each chain takes two columns of equal flop count: it climbs the western one
 # row by row and comes back down the eastern one, snaking through each row,
-# so that both of its ends lie on the south edge next to the scan pins.
+# so that both of its ends lie on the south edge next to the scan pins. A
+# level may snake through bands of several rows instead, where a column
+# spans strips on both sides of a macro array and each row would cross it.
 proc snake {flops upward} {
+    global scan_row_band
+    set band [expr {max(1, round($scan_row_band * [[ord::get_db_block] getDbUnitsPerMicron]))}]
     set rows {}
     foreach inst $flops {
-        dict lappend rows [lindex [$inst getLocation] 1] $inst
+        dict lappend rows [expr {[lindex [$inst getLocation] 1] / $band}] $inst
     }
     set heights [lsort -integer [dict keys $rows]]
     if {!$upward} {
