@@ -107,7 +107,8 @@ their fixes and their coverage are listed below.
        strips take whatever the ratio leaves. With the measured partition
        the ratio leaves width, which the west and east strips take (block
        specification, section 8.2).
-     - the outline at RTL freeze (utilization script)
+     - the outline at RTL freeze (block specification, section 8.3;
+       ``make check-utilization`` and ``make check-channels``)
    * - R8
      - The cell check accepts 1.5 times its setting, so a partition of
        51,000 cells and a top of 39,000 would pass.

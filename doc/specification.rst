@@ -610,8 +610,10 @@ With the partition about 1,260 um tall, the 2 x 2 array is about 2,740 um
 wide and 2,530 um tall. At 1.6:1 the die is then about 4,250 x 2,660 um, so
 the ratio leaves width rather than height: the north and south bands stay
 about 60 um tall, and the west and east strips take the spare width. The
-channels carry wires only, with no rows, so that the vector bus and the
-partitions' returns route without cells in their way.
+channels keep their rows under a soft placement blockage, so that only
+repeaters and clock buffers stand there and the vector bus and the
+partitions' returns route past them. A TopMetal1 strap runs down the middle
+of the vertical channel to feed its rows.
 
 The die is a rectangle 1.6 wide to 1 tall, with data flowing west to east.
 The four partitions form a 2 x 2 array with 40 um channels: u_part0
@@ -630,6 +632,32 @@ TopMetal1 pins.
 The static IR-drop limit of 3% is shared as 1.5% inside a partition and 1.5%
 in the top's grid down to the partition pins.
 
+8.3 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen at commit a23be56. The outline below is computed from the
+netlists of that commit. The partition core is sized for 53% utilization,
+measured after placement as the standard-cell area plus the macro area over
+the core area (the clock tree, hold buffers and antenna diodes of the
+finished layout come on top). The top die follows from the partition array,
+channels of at most 40 um and the 1.6:1 ratio.
+
+.. table:: Outline at freeze
+
+   ===========================  ===========================  ==================
+   Item                         Width x height (um)          Area (um2)
+   ===========================  ===========================  ==================
+   partition core               1,339.68 x 1,254.96          1,681,245
+   partition die                1,349.28 x 1,262.52          1,703,493
+   top die                      4,312.32 x 2,695.14          11,622,306
+   vertical channels            39.84                        -
+   horizontal channel           39.90                        -
+   ===========================  ===========================  ==================
+
+The partition's placed utilization is 52.96%, and the top's ratio is 1.600.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
 9. Test and the late change
 ===========================
 
@@ -637,6 +665,23 @@ Every flip-flop is scanned. Each partition has four chains, the top has four
 chains of clk flip-flops and one of axi_aclk flip-flops, and no chain holds
 more than 1,000 flip-flops. test_mode forces every SRAM enable low and
 bypasses the reset synchronizers.
+
+Chains are stitched by location on the placed database, so their order
+follows the layout. Each partition chain runs from its own top-level port
+pair (scan_in[4p + i] to scan_out[4p + i] for chain i of u_partp), and the
+top's own chains use scan_in[19:16] for clk and scan_in[20] for axi_aclk.
+
+.. table:: Scan chains at RTL freeze
+
+   ==============================  ======  =====================
+   Chains                          Count   Flip-flops each
+   ==============================  ======  =====================
+   partition, clk                  4       872, 872, 871, 871
+   top, clk                        4       680
+   top, axi_aclk                   1       96
+   ==============================  ======  =====================
+
+No chain ends on the first stage of a reset synchronizer.
 
 The partition control register (word address 0) holds the step s in bits 3:0
 (reset value 6) and reserved bits 31:16 (reset value zero), which are stored

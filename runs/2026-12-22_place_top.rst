@@ -83,13 +83,58 @@ analysis in sign-off, reaching the partitions' test_mode pins. The third is
 the reset bound of 7.5 ns from rst_n through the reset bypass to the ingress
 registers, which exists only with test_mode high, as in scan shift.
 
-3. What follows
+3. Return merge, channel rows and the correction unit
+======================================================
+
+The merge of the returned beams gated each station's 58 data bits with its
+valid bit, so the valid register of u_part1 fanned out to gates that the
+placer spread between the west and east strips. The first return station
+now clears every beat that is not valid, next to its partition, and the
+merge is a plain OR of the four second stations. The channels kept no rows,
+so no net that crossed the array could be repeated there. They now keep
+their rows under a soft blockage, which global placement leaves to the
+wires while repair and the clock tree can use them, and a TopMetal1 strap
+runs down the middle of the vertical channel to feed its short rows.
+
+With the merge gone from the worst paths, the correction unit's multiplier
+was next. Its operand select and the shifter of the rounding constant lay
+on the multiplier's and the sums' paths, and the unit's cells were spread
+over 2.4 mm of the east strip. The operand and the rounding constant are
+now registered a cycle ahead (the bench passes unchanged, with the same
+latency), and the top is placed at a density of 0.75, which keeps each
+unit's cells together. Port buffers are moved back onto their pins after
+global placement, and series of three or more single-fanout rebuffer cells
+that repair_timing leaves are removed again (16 cells).
+
+test_mode reached the partitions' test_mode pins 1.3 to 1.7 ns late,
+against the partition view's setup of 3.89 ns at that pin. Sign-off holds
+test_mode constant in both modes, so no such path is timed there, and the
+flow SDC now treats it as a false path as well. Repeating every net at
+400 um (repair_design -max_wire_length) was tried for the same path, put
+so many repeaters into the channels that global route overflowed in 5,641
+cells, and was taken out.
+
+.. table:: Trials on the top (slow corner, estimated parasitics)
+
+   ============================================  ========  ========  ===========  ========
+   Run                                           WNS (ns)  TNS (ns)  Groute WNS   Overflow
+   ============================================  ========  ========  ===========  ========
+   before (commit df4f645)                       -2.73     -91.59    -2.58        0
+   OR merge, channel rows                        -1.77     -141.70   -2.97        0
+   operand and constant registered, buffers      -1.32     -67.36    -3.00        0
+   density 0.75, nets repeated every 400 um      -1.66     -8.66     -6.78        5,641
+   density 0.75, test_mode false in the flow     -0.00     -0.00     -3.66        0
+   ============================================  ========  ========  ===========  ========
+
+The last row is commit a23be56, the others were trials on its way. Placed
+setup is now within 5% of the period at the top as well. The global-route
+estimate is worse by 3.66 ns; these paths are read and repaired in the
+routing stage, which repairs timing again on global-route parasitics.
+
+.. image:: images/garda_rfi_congestion.png
+
+4. Not run here
 ===============
 
-The cells of each strip have to be kept near the array (most of each strip
-is spare width that the 1.6:1 ratio adds), so that no gate of the return
-merge can drift across the die. The return merge also needs its selects
-from registers in the east strip alone. The placed top is therefore not yet
-within 5% of the period, and this stays open.
-
-Not run here: clock trees, routing and extraction.
+Clock trees, routing and extraction of the top are recorded with the first
+full pass.

@@ -8,18 +8,27 @@ Run table
 
 Every run below is recorded with its commit. Timing is setup at the slow
 corner with 5% OCV and the 225 ps uncertainty, from estimated parasitics
-and ideal clocks, and hold is before the clock tree. Stages that were not
+and ideal clocks up to placement, propagated clocks after the tree and
+extracted parasitics at the final stage. Hold is at the fast corner, before
+the tree at placement. Stages that were not
 reached are marked with a dash.
 
 .. table:: Runs
 
-   ==========  =======  ==========================  ========  ========  =====  ========  ===  ===============  ==========================
-   Date        Commit   Level and stage             WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Area (um2)       Record
-   ==========  =======  ==========================  ========  ========  =====  ========  ===  ===============  ==========================
-   2026-12-22  c300820  both, first synthesis       -         -         -      -         -    part 823,319     2026-12-22_synth_first.rst
-   2026-12-22  dce4401  both, synthesis (Sklansky)  -         -         -      -         -    part 839,781     2026-12-22_synth_first.rst
-   2026-12-22  df4f645  garda_part, placement       0.00      0.00      -0.71  -         -    core 1,681,245   2026-12-22_place_part.rst
-   2026-12-22  df4f645  garda_rfi, placement        -2.73     -91.59    -0.18  -         -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  df4f645  garda_rfi, global route     -2.58     -191.36   -      0         -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  47e71ae  garda_rfi, global route     -9.40     -555.16   -      270       -    core 11,563,904  2026-12-22_place_top.rst
-   ==========  =======  ==========================  ========  ========  =====  ========  ===  ===============  ==========================
+   ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================
+   Date        Commit   Level and stage             WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)       Record
+   ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================
+   2026-12-22  c300820  both, first synthesis       -         -         -       -         -    part 823,319     2026-12-22_synth_first.rst
+   2026-12-22  dce4401  both, synthesis (Sklansky)  -         -         -       -         -    part 839,781     2026-12-22_synth_first.rst
+   2026-12-22  df4f645  garda_part, placement       0.00      0.00      -0.71   -         -    core 1,681,245   2026-12-22_place_part.rst
+   2026-12-22  df4f645  garda_rfi, placement        -2.73     -91.59    -0.18   -         -    core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  df4f645  garda_rfi, global route     -2.58     -191.36   -       0         -    core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  47e71ae  garda_rfi, global route     -9.40     -555.16   -       270       -    core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  a23be56  garda_rfi, placement        -0.00     -0.00     -0.16   -         -    core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  a23be56  garda_rfi, global route     -3.66     -122.25   -       0         -    core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  6101a63  garda_part, clock tree      +0.361    0.00      +0.186  -         -    core 1,681,245   2026-12-22_full_part.rst
+   2026-12-22  6101a63  garda_part, global route    +0.354    0.00      +0.155  0         -    core 1,681,245   2026-12-22_full_part.rst
+   2026-12-22  6101a63  garda_part, final           +0.275    0.00      +0.120  0         0    core 1,681,245   2026-12-22_full_part.rst
+   2026-12-22  da3eae4  garda_rfi, clock tree       -0.051    -0.05     -0.954  -         -    core 11,563,904  2026-12-22_full_top.rst
+   2026-12-22  da3eae4  garda_rfi, global route     -         -         -       no conv.  -    core 11,563,904  2026-12-22_full_top.rst
+   ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

@@ -14,12 +14,14 @@ in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through placement (and global routing at the top)
-are in place. Clock trees, scan stitching, detailed routing, GDS and the
-whole `signoff run` at either level have not been run yet, and the RTL is
-not frozen. The figures below come from the RTL, bench and flow of commit
-`df4f645`, each from the run it names.
+The design is **not signed off**. The RTL is frozen at commit `a23be56`
+(specification, section 8.3). The partition has been taken through scan,
+clock tree, routing and GDS and through a whole `signoff run`; the top has
+been placed with the partitions' routed views, stitched and given its clock
+trees, and is routed in the first pass with hold left unrepaired. Unless a
+row says otherwise, the figures come from the flow and RTL of commit
+`a23be56` with the back-end scripts of this commit, each from the run it
+names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,23 +30,37 @@ not frozen. The figures below come from the RTL, bench and flow of commit
 | Bench runs on RTL | all pass | 12 of 12, both levels | `make ci-bench-part ci-bench-top` |
 | RTL coverage | 90% lines and branches | passes at both levels | `make ci-bench-*` |
 | Mutants | 26 of 30, 14 of 20 control | top 28/30, 18/20; partition 28/30, 20/20 | `make ci-bench-*` |
-| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized, 40,344 placed | runs/2026-12-22_synth_first.rst |
-| Top cells | 26,000 setting, 1.5x allowed | 19,852 synthesized | runs/2026-12-22_synth_first.rst |
-| Partition utilization | 53% | 52.96% placed | runs/2026-12-22_place_part.rst |
-| Partition setup, slow corner, placed | within 5% of 7.518 ns | WNS 0, worst slack +0.31 ns | runs/2026-12-22_place_part.rst |
-| Top setup, slow corner, placed | within 5% of 7.518 ns | **missed**: WNS -2.73 ns placed, -2.58 ns at global route | runs/2026-12-22_place_top.rst |
-| Top global-route overflow | 0 | 0 | runs/2026-12-22_place_top.rst |
-| Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um trial) | runs/2026-12-22_place_top.rst |
-| Hold, fast corner | met after the tree | not run | |
-| IR drop | 1.5% per level | not run | |
-| DRC, LVS | clean | not run | |
+| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized, 45,171 finished | runs/2026-12-22_full_part.rst |
+| Top cells | 26,000 setting, 1.5x allowed | 20,953 synthesized (19,638 without buffers) | runs/2026-12-22_place_top.rst |
+| Partition utilization | 53% | 52.96% placed, 57.58% finished | runs/2026-12-22_full_part.rst |
+| Partition setup, slow, extracted | 0 | +0.275 ns | runs/2026-12-22_full_part.rst |
+| Partition hold, fast, extracted | 0 | +0.120 ns | runs/2026-12-22_full_part.rst |
+| Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-22_full_part.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `record` fails (no row in runs/signoff.csv yet) | runs/2026-12-22_full_part.rst |
+| Top setup, slow, placed | within 5% of 7.518 ns | WNS 0.00 ns | runs/2026-12-22_place_top.rst |
+| Top global-route overflow | 0 | 0 before the tree; **not converged** after it | runs/2026-12-22_full_top.rst |
+| Top setup and hold after the tree | 0 | setup -0.051 ns (slow), hold **-0.954 ns** (fast, unrepaired) | runs/2026-12-22_full_top.rst |
+| Top sign-off | SIGNOFF PASS | **not run**: no routed top | runs/2026-12-22_full_top.rst |
+| Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um) | specification 8.3 |
+| Channels | at most 40 um | 39.84 and 39.90 um | `make check-channels` |
+| Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | runs/2026-12-22_full_part.rst |
 
-Open items: the top's placed setup timing, whose worst paths cross the die
-(the return merge, test_mode to the partitions and the reset bound through
-the reset bypass, see the top's run record); clock trees, scan stitching,
-routing, GDS and sign-off of both levels; flat timing across both levels; the outline, which is fixed at RTL
-freeze; the late change (leaky LMS), whose rounding rule is specified in
-section 9.1 of the specification.
+Open items:
+
+- The top after its clock tree: flip-flops and clock buffers land in the
+  channels and global route does not converge, and the tree clocks the
+  partitions' pins about 1.7 ns (fast corner) before the top's registers, so
+  the returns miss hold (runs/2026-12-22_full_top.rst). Detailed route, GDS,
+  the whole sign-off run of the top, flat timing across both levels, and the
+  own checks that read the routed top (`check-scan` on the routed netlist,
+  `check-channels`, `check-port-clocks`, `check-em`, `check-flat-timing`)
+  have not been run on a routed top.
+- The partition's sign-off `record` check, which needs runs/signoff.csv
+  written by a run with `--record` and committed.
+- The partition's `rtl` check leaves 370 of 11,699 compare points to random
+  cycles rather than proof, and DRC ran without the density rules.
+- The late change (leaky LMS), whose rounding rule is in section 9.1 of the
+  specification.
 
 ## Tools
 
@@ -62,9 +78,10 @@ SG13G2 kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 It runs the model's unit tests, the four-state reset simulation, the bench
 with coverage and mutants at both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), the partition through global placement
-with the floorplan and scan-target check, and `signoff run --early` on the
-placed partition and the synthesized top. The last line counts the steps
-that passed and failed.
+with the floorplan check, the partition's scan stitching with its chain
+check and a shift simulation through every chain, and `signoff run --early`
+on the placed partition and the synthesized top. The last line counts the
+steps that passed and failed.
 
 ## Build
 
@@ -75,10 +92,29 @@ that passed and failed.
 | `make garda_part-views` | partition LEF and Liberty, one corner per session |
 | `make garda_rfi-place` | top floorplan, grid and placement |
 | `make garda_rfi-groute` | top global route and channel congestion map |
+| `make garda_part-final`, `make garda_rfi-final` | scan, clock tree, routing, fill and GDS of a level |
+| `make signoff` | both levels to GDS, the whole `signoff run` of each, then the own checks |
+| `make own-checks` | the project's own checks of the finished layout (below) |
 | `make pictures` | reduced layout pictures in `runs/images` |
 
 Stages rebuild when the content of their inputs changes. `build` may be a
 link to a folder outside the checkout.
+
+## Own checks
+
+`signoff` is the project's sign-off. These short scripts cover only what it
+does not check, and each has been seen to fail on a bad input kept in
+`tests/faults/`.
+
+| Target | Check |
+|---|---|
+| `make ci-reset` | four-state Icarus simulation: no control output unknown after reset |
+| `make check-scan` | shift through every chain of both routed netlists (Verilator) |
+| `make check-utilization` | partition utilization, cells and macros over the core |
+| `make check-channels` | the 2 x 2 array and its channels at the top |
+| `make check-port-clocks` | insertion delay and skew of the registers on port paths |
+| `make check-em` | supply currents against the technology LEF's DC current limits |
+| `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 
 ## Layout of the repository
 
