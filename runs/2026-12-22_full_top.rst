@@ -83,11 +83,27 @@ scan order was changed to snake through bands 200 um tall instead of single
 rows, so that a chain crosses the array once a band; this did not change the
 outcome, so the channels' cells are the cause to remove next.
 
+A last trial made both channels wires only again, but for their crossing.
+Its detailed placement failed, because global placement had put flip-flops
+of u_part3's distribution station in the vertical channel, more than the
+legalizer's reach from any row:
+
+.. code-block:: none
+
+   [INFO DPL-0035]  u_distribution.g_station\[3\].data_q\[36\]$_DFF_P_
+   [INFO DPL-0035]  u_distribution.g_station\[3\].ref_q\[1\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+So global placement does not keep cells out of the channels under either
+kind of blockage here. The stations of u_part2 and u_part3 are pulled toward
+those partitions' ``vec_`` pins, which face the vertical channel.
+
 4. Open
 =======
 
-- The channels must hold repeaters only: a blockage that the detailed placer
-  and the tree builder honour, with a narrow row strip for repeaters.
+- The channels must hold repeaters only: the distribution stations of
+  u_part2 and u_part3 need a fence (or region) outside the channels, and the
+  tree builder's branch buffers must stay out of them too.
 - The tree must clock the partitions' pins later, by their own insertion
   delay, than the top's registers, or the returns need a hold margin in
   their stations.
