@@ -121,5 +121,15 @@ minutes, most of it the DRC deck.
 
 The rtl check proved the netlist against the RTL except for 370 compare
 points, which it covered over random cycles. The density rules were not
-part of the DRC run. A second whole run with ``--record`` writes the
-figures to runs/signoff.csv (RECORD_RESULT).
+part of the DRC run. A second whole run of the same layout with
+``--record`` wrote 18 figures to runs/signoff.csv, which that command
+generates, and ended in SIGNOFF PASS (28 checks passed; frozen, rebuilt,
+levels, goals, faults and record had nothing to judge). Its DRC took 36
+minutes.
+
+.. code-block:: none
+
+   PASS  lvs          11 of 11 items passed, 414 s
+   PASS  drc          3 of 3 items passed, 2162 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS garda_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -14,14 +14,16 @@ in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `a23be56`
-(specification, section 8.3). The partition has been taken through scan,
-clock tree, routing and GDS and through a whole `signoff run`; the top has
-been placed with the partitions' routed views, stitched and given its clock
-trees, and is routed in the first pass with hold left unrepaired. Unless a
-row says otherwise, the figures come from the flow and RTL of commit
-`a23be56` with the back-end scripts of this commit, each from the run it
-names.
+The design is **not signed off**. The partition `garda_part` has passed
+its whole sign-off run (SIGNOFF PASS, figures written by `signoff run
+--record` to runs/signoff.csv); the top `garda_rfi` has not been routed yet.
+The RTL is frozen at commit `a23be56` (specification, section 8.3). The
+partition has been taken through scan, clock tree, routing and GDS. The top
+has been placed with the partition's routed views, stitched and given its
+clock trees, but its global route after the tree did not converge, so it has
+no detailed route, GDS or sign-off run. Unless a row says otherwise, the
+figures come from the RTL of commit `a23be56` and the flow of commit
+`c229fc0`, each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +38,7 @@ names.
 | Partition setup, slow, extracted | 0 | +0.275 ns | runs/2026-12-22_full_part.rst |
 | Partition hold, fast, extracted | 0 | +0.120 ns | runs/2026-12-22_full_part.rst |
 | Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-22_full_part.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `record` fails (no row in runs/signoff.csv yet) | runs/2026-12-22_full_part.rst |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (`signoff run signoff/garda_part.toml --record`) | runs/2026-12-22_full_part.rst |
 | Top setup, slow, placed | within 5% of 7.518 ns | WNS 0.00 ns | runs/2026-12-22_place_top.rst |
 | Top global-route overflow | 0 | 0 before the tree; **not converged** after it | runs/2026-12-22_full_top.rst |
 | Top setup and hold after the tree | 0 | setup -0.051 ns (slow), hold **-0.954 ns** (fast, unrepaired) | runs/2026-12-22_full_top.rst |
@@ -55,8 +57,6 @@ Open items:
   own checks that read the routed top (`check-scan` on the routed netlist,
   `check-channels`, `check-port-clocks`, `check-em`, `check-flat-timing`)
   have not been run on a routed top.
-- The partition's sign-off `record` check, which needs runs/signoff.csv
-  written by a run with `--record` and committed.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to random
   cycles rather than proof, and DRC ran without the density rules.
 - The late change (leaky LMS), whose rounding rule is in section 9.1 of the
@@ -115,6 +115,13 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-port-clocks` | insertion delay and skew of the registers on port paths |
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
+
+So far they have run on the finished partition (scan shift through all four
+chains of the routed netlist, utilization 52.96% placed and 57.58%
+finished, port-register skew within 0.133 ns at slow, electromigration at
+0.140 of the limit at worst) and on the stitched and placed top (all 21
+chains shift, channels 39.84 and 39.90 um). Flat timing and the top's port
+clocks and electromigration wait for a routed top.
 
 ## Layout of the repository
 
