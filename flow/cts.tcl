@@ -12,17 +12,24 @@ set_dont_use $dont_use_cells
 # Clock tree
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis \
-    -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance \
-    -buf_list $cts_buffers \
-    -root_buf $cts_root_buffer \
-    -repair_clock_nets
+# A level that names its clock trunks builds them first, and the tree
+# builder then builds only the taps' subtrees (flow/clock_trunk.tcl)
+if {[info exists clock_trunks]} {
+    source [file dirname [info script]]/clock_trunk.tcl
+    clock_trunk::run $clock_trunks $report_dir/5_cts_trunk.rpt
+} else {
+    clock_tree_synthesis \
+        -sink_clustering_enable \
+        -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers $cts_buffer_distance \
+        -buf_list $cts_buffers \
+        -root_buf $cts_root_buffer \
+        -repair_clock_nets
+    set_propagated_clock [all_clocks]
+    detailed_placement
+}
 
-set_propagated_clock [all_clocks]
-detailed_placement
 estimate_parasitics -placement
 report_cts -out_file $report_dir/5_cts_tree.rpt
 report_stage_timing 5_cts_tree "Clock tree before repair, estimated parasitics, propagated clocks"
@@ -44,6 +51,13 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Series of rebuffers that setup repair strings on a path cost more than
+# they gain; they go, and the design rules are repaired again
+if {$remove_rebuffer_chains} {
+    remove_rebuffer_chains
+    estimate_parasitics -placement
+    repair_design
+}
 if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_margin
 }

@@ -8,8 +8,12 @@
 
 set signal_layers     Metal2-TopMetal1
 # The channels between partitions hold wires only, so the top keeps most of
-# each layer for global routing
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# each layer for global routing. With 0.3 on Metal2 and Metal3 and 0.1 above,
+# global route after the tree left single cells one track short at the west
+# mouth of the horizontal channel, at the east end of the north band, where
+# the AXI4-Lite slave stands under its pins, and in the vertical channel
+# just south of the crossing, where u_part3's vector bus turns down.
+set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.1}
 set pin_layers        {horizontal Metal5 vertical Metal4}
 
 # ----------------------------------------------------------------------------
@@ -271,14 +275,17 @@ set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1* u_reset_
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# clk enters below the vertical channel and climbs it to the horizontal
-# channel, where the four partitions' clock pins face each other, and
-# spreads through the bands and channels to the strips. Its sinks are the
-# top's flops, its clock gates, the correction SRAM and the partitions'
-# clock pins, whose own trees lie inside the views. axi_aclk has its own
-# tree for the AXI4-Lite slave. The leaf limits follow Liberty's fanout limit
-# of 8. The trunk crosses up to 4 mm, so its buffers are the largest and
-# stand up to 200 um apart, which the rows of the channels allow.
+# clk and axi_aclk enter below the vertical channel. Each has its own trunk
+# (flow/clock_trunk.tcl): repeaters up the vertical channel to the crossing
+# of the channels, and from there along the channels and bands to one tap
+# buffer for each region of sinks (west strip, east strip, the channels'
+# distribution stations, the north band, the south band and the four
+# partitions' clock pins). The tree builder then builds only each tap's
+# subtree, which stays inside its region, and the taps are balanced
+# afterwards so that the partitions' pins lead the top's registers by the
+# partitions' own insertion delay. The leaf limits follow Liberty's fanout
+# limit of 8.
+set clock_trunks         {clk axi_aclk}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  200
@@ -287,12 +294,7 @@ set cts_root_buffer      sg13g2_buf_16
 
 set setup_margin         0.0
 set hold_margin          0.05
-
-# Hold is not repaired at the top in this pass. The tree clocks the
-# partitions' pins up to 3 ns before the top's registers, and the 600 to
-# 3,200 hold buffers that this asks for crowd the channels until global
-# route overflows. Hold stays open until the tree is balanced.
-set repair_hold          0
+set repair_hold          1
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
@@ -301,6 +303,9 @@ set repair_hold          0
 set groute_repair_timing 1
 
 set antenna_diode        sg13g2_antennanp
+# The partition's abstract has no antenna values, so a diode stands beside
+# each of its inputs and beside each gate that one of its outputs drives
+set partition_pin_diodes 1
 set antenna_iterations   5
 set antenna_ratio_margin 30
 set filler_cells         {sg13g2_fill_2 sg13g2_fill_1}

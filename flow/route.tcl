@@ -11,28 +11,92 @@ set step $::env(ROUTE_STEP)
 # Global route
 # ----------------------------------------------------------------------------
 
+# The partition's abstract has no antenna values, so the router and the
+# antenna check see no gate behind its inputs and no metal ahead of the gates
+# that its outputs drive. A diode stands beside each of its inputs and
+# beside each gate that one of its outputs drives.
+proc place_partition_pin_diodes {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach partition [instances_of garda_part] {
+        foreach iterm [$partition getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set places {}
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend places [list $x $y]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] isBlock]} continue
+                    lappend places [$inst getLocation]
+                }
+            }
+            foreach place $places {
+                lassign $place x y
+                set diode [odb::dbInst_create $block $master partition_diode_$count]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                incr count
+            }
+        }
+    }
+    puts "partition pin diodes: $count"
+    return $count
+}
+
+# Total overflow in the last "Final congestion report" of the router's
+# output; a missing or unreadable table is an error, never a zero
+proc final_overflow {output} {
+    set start [string last "Final congestion report" $output]
+    if {$start < 0} {
+        error "global route printed no final congestion report"
+    }
+    foreach line [split [string range $output $start end] "\n"] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
+            return $total
+        }
+    }
+    error "no total line in the router's final congestion report"
+}
+
 if {$step eq "global"} {
     load_clocked_checkpoint $build_dir/5_cts.odb
     set_dont_use $dont_use_cells
 
-    # Congestion is allowed so that the report is written; the overflow count
-    # below decides the stage
+    if {[info exists partition_pin_diodes] && $partition_pin_diodes} {
+        place_partition_pin_diodes $antenna_diode
+        detailed_placement
+    }
+
+    # Congestion is allowed so that the report is written. The router's
+    # final congestion report, after layer assignment, decides the stage: its
+    # markers ("congested cells") are saved from the two-dimensional stage
+    # before it and can list cells that layer assignment then relieves.
     set congestion_report $report_dir/5_1_groute_congestion.rpt
     file delete -force $congestion_report
+    utl::teeStringBegin
     global_route -allow_congestion -congestion_iterations 50 -verbose \
         -congestion_report_file $congestion_report
+    set route_output [utl::teeStringEnd]
 
-    set overflow_cells 0
+    set overflow [final_overflow $route_output]
+    set flagged 0
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
-        set overflow_cells [$category getMarkerCount]
+        set flagged [$category getMarkerCount]
     }
     set handle [open $report_dir/5_1_groute_overflow.rpt w]
-    puts $handle [format "%-34s %d" "congested global-routing cells" $overflow_cells]
+    puts $handle [format "%-44s %d" "overflow after layer assignment" $overflow]
+    puts $handle [format "%-44s %d" "cells flagged before layer assignment" $flagged]
     close $handle
-    puts "congested global-routing cells: $overflow_cells"
-    if {$overflow_cells} {
-        error "global route left $overflow_cells congested cells, see $congestion_report"
+    puts "global route overflow after layer assignment: $overflow ($flagged cells flagged before it)"
+    if {$overflow} {
+        error "global route left an overflow of $overflow, see $congestion_report"
     }
 
     estimate_parasitics -global_routing

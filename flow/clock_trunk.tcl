@@ -1,0 +1,560 @@
+# ============================================================================
+# clock_trunk.tcl  Own clock trunks of the top, tap subtrees and balance
+# ============================================================================
+#
+# Sourced by cts.tcl at a level that names its clock_trunks. Each named
+# clock's sinks are split by region of the floorplan: west strip, east strip,
+# north band, south band, the channels between the partitions, and the
+# partitions' own clock pins. Each region gets a tap buffer at the centre of
+# its sinks, and the clock's trunk runs from a root buffer at its pin to the
+# taps, one repeater every trunk_step um:
+#
+#   root -> along the south band -> up the strip  : west and east taps
+#   root -> along the south band                  : south tap
+#   root -> along the south band -> up the east strip -> along the north
+#           band                                  : north tap
+#   root -> up the vertical channel to the crossing of the channels, then
+#           crossing                              : partitions' tap
+#           crossing -> along the horizontal channel : channels' tap
+#
+# so that the channels, whose tracks the vector bus needs, carry only the
+# trunk that serves them. The tree
+# builder then builds only the taps' subtrees and those behind clock gates,
+# and no branch of a tree crosses the partition array. Last, the taps are
+# balanced at balance_corner against the latest tap of all the named clocks,
+# which are timed together: a tap that is early gets delay cells and
+# buffers ahead of it, in rounds that each measure again. For the
+# partitions' tap, the time that counts is the arrival at the partition's
+# pin plus the partition's own insertion delay, the mean of the clock tree
+# path arcs of its timing view at that corner.
+
+namespace eval clock_trunk {
+    variable repeater       sg13g2_buf_16
+    variable trunk_step     400.0
+    # The north branch climbs the east strip this far east of the array
+    variable east_strip_offset 250.0
+    variable delay_cell     sg13g2_dlygate4sd3_1
+    variable delay_buffer   sg13g2_buf_2
+    variable balance_corner fast
+    variable tolerance      0.030
+    variable most_delays    40
+    variable delay_counts   {}
+    variable prefix         clktrunk
+
+    # {clock {group {tap_inst tap_net}}}
+    variable taps {}
+    variable report_lines {}
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+proc clock_trunk::dbu {} {
+    return [[ord::get_db_block] getDbUnitsPerMicron]
+}
+
+proc clock_trunk::um {value} {
+    return [expr {double($value) / [dbu]}]
+}
+
+# Array edges, channel centre lines and macro boxes in um
+proc clock_trunk::floorplan {} {
+    variable plan
+    set lefts {}; set rights {}; set bottoms {}; set tops {}
+    foreach inst [instances_of garda_part] {
+        set box [$inst getBBox]
+        lappend lefts [um [$box xMin]]
+        lappend rights [um [$box xMax]]
+        lappend bottoms [um [$box yMin]]
+        lappend tops [um [$box yMax]]
+    }
+    set lefts [lsort -real $lefts]; set rights [lsort -real $rights]
+    set bottoms [lsort -real $bottoms]; set tops [lsort -real $tops]
+    dict set plan left   [lindex $lefts 0]
+    dict set plan right  [lindex $rights end]
+    dict set plan bottom [lindex $bottoms 0]
+    dict set plan top    [lindex $tops end]
+    # Vertical channel between the west column's right edges and the east
+    # column's left edges, horizontal channel likewise
+    dict set plan x_middle [expr {([lindex $rights 0] + [lindex $lefts end]) / 2.0}]
+    dict set plan y_middle [expr {([lindex $tops 0] + [lindex $bottoms end]) / 2.0}]
+
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    dict set plan macros $macros
+}
+
+proc clock_trunk::region {x y} {
+    variable plan
+    dict with plan {
+        if {$x < $left}   {return west}
+        if {$x > $right}  {return east}
+        if {$y > $top}    {return north}
+        if {$y < $bottom} {return south}
+    }
+    return channels
+}
+
+proc clock_trunk::inside_macro {x y} {
+    variable plan
+    foreach box [dict get $plan macros] {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 2 && $x < $x1 + 2 && $y > $y0 - 2 && $y < $y1 + 2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Points every step um along a polyline, the first at its start, none within
+# half a step of its end. A point that falls on a macro moves on along the
+# line until it is clear.
+proc clock_trunk::points_along {polyline step} {
+    set points {}
+    set travelled 0.0
+    set next 0.0
+    set segments {}
+    for {set i 0} {$i + 3 < [llength $polyline]} {incr i 2} {
+        lappend segments [lrange $polyline $i [expr {$i + 3}]]
+    }
+    set total 0.0
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next <= $travelled + $length && $next < $total - $step / 2.0} {
+            set t [expr {$length > 0 ? ($next - $travelled) / $length : 0.0}]
+            set x [expr {$x0 + $t * ($x1 - $x0)}]
+            set y [expr {$y0 + $t * ($y1 - $y0)}]
+            while {[inside_macro $x $y] && $t < 1.0} {
+                set t [expr {$t + 10.0 / max($length, 10.0)}]
+                set x [expr {$x0 + min($t, 1.0) * ($x1 - $x0)}]
+                set y [expr {$y0 + min($t, 1.0) * ($y1 - $y0)}]
+            }
+            lappend points [list $x $y]
+            set next [expr {$next + $step}]
+        }
+        set travelled [expr {$travelled + $length}]
+    }
+    return $points
+}
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+proc clock_trunk::new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A buffer at (x, y) um from net `in` to a new net, whose handle it returns
+proc clock_trunk::add_buffer {master_name name x y in} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "clock_trunk: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+    $inst setPlacementStatus PLACED
+    set out [new_net $name]
+    [$inst findITerm A] connect $in
+    [$inst findITerm X] connect $out
+    return $out
+}
+
+# Repeaters from net `in` along a polyline; returns the last net
+proc clock_trunk::repeat_along {name polyline in} {
+    variable repeater
+    variable trunk_step
+    set net $in
+    set index 0
+    foreach point [points_along $polyline $trunk_step] {
+        lassign $point x y
+        set net [add_buffer $repeater ${name}_$index $x $y $net]
+        incr index
+    }
+    return $net
+}
+
+proc clock_trunk::clock_input {inst} {
+    foreach name {CLK A clk A_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Trunk of one clock
+# ----------------------------------------------------------------------------
+
+proc clock_trunk::build {clock} {
+    variable plan
+    variable prefix
+    variable repeater
+    variable taps
+    variable report_lines
+    variable east_strip_offset
+
+    set block [ord::get_db_block]
+    set net [$block findNet $clock]
+    if {$net eq "NULL"} {
+        error "clock_trunk: no net $clock"
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+        error "clock_trunk: net $clock has [llength $bterms] pins, expected one"
+    }
+    set pin_box [[lindex $bterms 0] getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+    # Sinks by region, the partitions' pins as a region of their own
+    set groups {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "garda_part"} {
+            set group partitions
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            set group [region [um $x] [um $y]]
+        }
+        dict lappend groups $group $iterm
+    }
+
+    dict with plan {
+        set crossing [list $x_middle $y_middle]
+        # The band that the pin stands in
+        set band_y [expr {max($pin_y, 3.78 + 1.89)}]
+        set stem [list $pin_x $band_y $x_middle $band_y $x_middle $y_middle]
+    }
+
+    # A root buffer at the pin drives the branches along the south band and
+    # the stem up the vertical channel, whose end drives the rest
+    foreach group [dict keys $groups] {
+        foreach iterm [dict get $groups $group] {
+            $iterm disconnect
+        }
+    }
+    set root [add_buffer $repeater ${prefix}_${clock}_root $pin_x $band_y $net]
+    set node ""
+    if {[llength [lsearch -all -inline -not -regexp [dict keys $groups] {^(west|east|south|north)$}]]} {
+        set stem_net [repeat_along ${prefix}_${clock}_stem $stem $root]
+        set node [add_buffer $repeater ${prefix}_${clock}_crossing {*}$crossing $stem_net]
+    }
+
+    lappend report_lines "" "Trunk of $clock from its pin at ([format %.1f $pin_x], [format %.1f $pin_y]) um"
+    lappend report_lines [format "  %-12s %7s %20s %10s" region sinks "tap at (um)" repeaters]
+    dict for {group iterms} $groups {
+        # The tap stands at the centre of its sinks; the partitions' at the
+        # crossing, between their four pins
+        if {$group eq "partitions"} {
+            lassign $crossing tap_x tap_y
+        } else {
+            set sum_x 0.0; set sum_y 0.0
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + [um $x]}]
+                set sum_y [expr {$sum_y + [um $y]}]
+            }
+            set tap_x [expr {$sum_x / [llength $iterms]}]
+            set tap_y [expr {$sum_y / [llength $iterms]}]
+        }
+        # West, east and south along the south band from the root; north up
+        # the vertical channel and along the band from the crossing; the
+        # channels' tap along the horizontal channel from the crossing
+        lassign $crossing cross_x cross_y
+        switch -- $group {
+            west - east - south {
+                set source $root
+                set polyline [list $pin_x $band_y $tap_x $band_y $tap_x $tap_y]
+            }
+            north {
+                # Up the east strip, clear of the array and the SRAM beside
+                # it, and back west along the north band
+                set source $root
+                set strip_x [expr {max($tap_x, [dict get $plan right] + $east_strip_offset)}]
+                set polyline [list $pin_x $band_y $strip_x $band_y $strip_x $tap_y $tap_x $tap_y]
+            }
+            default {
+                set source $node
+                set polyline [list $cross_x $cross_y $tap_x $cross_y $tap_x $tap_y]
+            }
+        }
+        set branch_name ${prefix}_${clock}_${group}
+        set branch [repeat_along $branch_name $polyline $source]
+        set repeaters [llength [points_along $polyline $::clock_trunk::trunk_step]]
+        set tap_name ${prefix}_${clock}_${group}_tap
+        set tap_net [add_buffer $repeater $tap_name $tap_x $tap_y $branch]
+        foreach iterm $iterms {
+            $iterm connect $tap_net
+        }
+        dict set taps $clock $group [list [$block findInst $tap_name] $tap_net]
+        lappend report_lines [format "  %-12s %7d %20s %10d" $group [llength $iterms] \
+            "([format %.1f $tap_x], [format %.1f $tap_y])" $repeaters]
+    }
+}
+
+# Nets for the tree builder: every tap's net, and the net behind each clock
+# gate that a tap (or another listed net) drives
+proc clock_trunk::tree_nets {} {
+    variable taps
+    set nets {}
+    dict for {clock groups} $taps {
+        dict for {group entry} $groups {
+            lappend nets [lindex $entry 1]
+        }
+    }
+    set queue $nets
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match *gcp* [[$inst getMaster] getName]]} continue
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL" && $gated ni $nets} {
+                lappend nets $gated
+                lappend queue $gated
+            }
+        }
+    }
+    return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Mean of the clock tree path arcs in the partition's view of a corner
+proc clock_trunk::partition_insertion {corner} {
+    set file $::env(PARTITION_VIEWS)/garda_part_$corner.lib
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $kind" $text]
+        if {$start < 0} {
+            error "clock_trunk: no $kind in $file"
+        }
+        # The arc's cell_rise and cell_fall follow its timing type
+        set chunk [string range $text $start [expr {$start + 400}]]
+        foreach {match value} [lrange [regexp -all -inline {values\("([0-9.eE+-]+)"\)} $chunk] 0 3] {
+            lappend values $value
+        }
+    }
+    if {[llength $values] != 4} {
+        error "clock_trunk: expected four clock tree path values in $file, found [llength $values]"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / 4.0}]
+}
+
+# The tap that clocks a sink, found by walking up through buffers and gates
+proc clock_trunk::tap_of {inst tap_names} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set iterm [clock_input $inst]
+        if {$iterm eq "NULL"} {return ""}
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {return ""}
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {return ""}
+        set name [$driver getName]
+        if {[dict exists $tap_names $name]} {
+            return [dict get $tap_names $name]
+        }
+        set inst $driver
+    }
+    return ""
+}
+
+# {clock {group {count mean}}} of the sinks' effective arrival at a corner
+proc clock_trunk::arrivals {corner} {
+    variable taps
+    estimate_parasitics -placement
+    set insertion [partition_insertion $corner]
+    set tap_names {}
+    dict for {clock groups} $taps {
+        dict for {group entry} $groups {
+            dict set tap_names [[lindex $entry 0] getName] [list $clock $group]
+        }
+    }
+    set sums {}
+    set block [ord::get_db_block]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {![dict exists $taps $clock]} continue
+        dict for {pin times} $pins {
+            if {![dict exists $times $corner]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            set found [tap_of $inst $tap_names]
+            if {$found eq ""} continue
+            lassign $found tap_clock group
+            set time [sta::time_sta_ui [dict get $times $corner]]
+            if {$group eq "partitions"} {
+                set time [expr {$time + $insertion}]
+            }
+            dict lappend sums [list $tap_clock $group] $time
+        }
+    }
+    set result {}
+    dict for {key times} $sums {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set result {*}$key [list [llength $times] $mean]
+    }
+    return $result
+}
+
+proc clock_trunk::report_arrivals {title corner result} {
+    variable report_lines
+    lappend report_lines "" "$title, $corner corner (ns; the partitions' with their own insertion)"
+    dict for {clock groups} $result {
+        dict for {group entry} $groups {
+            lassign $entry count mean
+            lappend report_lines [format "  %-10s %-12s %6d sinks %8.3f" $clock $group $count $mean]
+        }
+    }
+}
+
+# Buffers ahead of a tap, at the tap
+proc clock_trunk::delay_tap {clock group count master} {
+    variable taps
+    lassign [dict get $taps $clock $group] tap
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    lassign [$tap getLocation] x y
+    set base [$tap getName]_delay
+    set index 0
+    while {[[ord::get_db_block] findInst ${base}_$index] ne "NULL"} {
+        incr index
+    }
+    $input disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set net [add_buffer $master ${base}_[expr {$index + $i}] [um $x] [um $y] $net]
+    }
+    $input connect $net
+}
+
+# Lag of each tap behind the latest of all clocks' taps, since the clocks
+# are timed together
+proc clock_trunk::lags {result} {
+    variable tolerance
+    set lags {}
+    set latest 0.0
+    dict for {clock groups} $result {
+        dict for {group entry} $groups {
+            set latest [expr {max($latest, [lindex $entry 1])}]
+        }
+    }
+    dict for {clock groups} $result {
+        dict for {group entry} $groups {
+            set lag [expr {$latest - [lindex $entry 1]}]
+            if {$lag > $tolerance} {
+                dict set lags $clock $group $lag
+            }
+        }
+    }
+    return $lags
+}
+
+# One round of delay for the taps that lag by more than `least` ns: as many
+# cells of `master` as the lag holds at `estimate` ns a cell, rounded down,
+# and at least one. The estimate is at least a cell's delay, so a round
+# undershoots and the next one measures again.
+proc clock_trunk::balance_round {master estimate least} {
+    variable balance_corner
+    variable most_delays
+    variable report_lines
+    variable delay_counts
+    set changed 0
+    dict for {clock groups} [lags [arrivals $balance_corner]] {
+        dict for {group lag} $groups {
+            if {$lag <= $least} continue
+            set key [list $clock $group]
+            set done [expr {[dict exists $delay_counts $key] ? [dict get $delay_counts $key] : 0}]
+            set count [expr {min($most_delays - $done, max(1, int(floor($lag / $estimate))))}]
+            if {$count <= 0} continue
+            delay_tap $clock $group $count $master
+            dict incr delay_counts $key $count
+            lappend report_lines [format "  %-10s %-12s lag %.3f ns: %d x %s" $clock $group $lag $count $master]
+            incr changed
+        }
+    }
+    return $changed
+}
+
+# Long lags first with delay cells, what is left with buffers
+proc clock_trunk::balance {} {
+    variable balance_corner
+    variable delay_cell
+    variable delay_buffer
+    variable tolerance
+    variable report_lines
+    variable delay_counts {}
+    report_arrivals "Arrival by tap before the balance" $balance_corner [arrivals $balance_corner]
+    lappend report_lines "" "Delay ahead of the taps, by round"
+    balance_round $delay_cell 0.300 0.350
+    for {set round 0} {$round < 6} {incr round} {
+        if {![balance_round $delay_buffer 0.060 $tolerance]} break
+    }
+    report_arrivals "Arrival by tap after the balance" $balance_corner [arrivals $balance_corner]
+}
+
+# ----------------------------------------------------------------------------
+# Driver
+# ----------------------------------------------------------------------------
+
+# Trunks, tap subtrees and balance for the named clocks; the tree builder's
+# options follow the level's settings
+proc clock_trunk::run {clocks report} {
+    variable report_lines
+    global cts_cluster_size cts_cluster_diameter cts_buffer_distance cts_buffers cts_root_buffer
+    floorplan
+    foreach clock $clocks {
+        build $clock
+    }
+    set nets [tree_nets]
+    lappend report_lines "" "Nets given to the tree builder: [llength $nets]"
+    clock_tree_synthesis \
+        -clk_nets [join [lmap net $nets {$net getName}] " "] \
+        -sink_clustering_enable \
+        -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers $cts_buffer_distance \
+        -buf_list $cts_buffers \
+        -root_buf $cts_root_buffer \
+        -repair_clock_nets
+    set_propagated_clock [all_clocks]
+    detailed_placement
+    balance
+    detailed_placement
+
+    foreach corner $::corners {
+        report_arrivals "Arrival by tap" $corner [arrivals $corner]
+    }
+    set handle [open $report w]
+    puts $handle "Clock trunks and taps\n[join $report_lines \n]"
+    close $handle
+    puts [join $report_lines "\n"]
+}
