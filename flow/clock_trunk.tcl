@@ -40,6 +40,8 @@ namespace eval clock_trunk {
     variable most_delays    40
     variable delay_counts   {}
     variable prefix         clktrunk
+    # Liberty's fanout limit
+    variable fanout_limit   8
 
     # {clock {group {tap_inst tap_net}}}
     variable taps {}
@@ -522,6 +524,59 @@ proc clock_trunk::balance {} {
 }
 
 # ----------------------------------------------------------------------------
+# Fanout of the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the root of a clock gate's subtree up to 16 loads,
+# over Liberty's fanout limit of 8. Each clock buffer over the limit gets a
+# level of its own kind below it, the loads split into groups by position.
+proc clock_trunk::split_fanout {limit} {
+    variable report_lines
+    set block [ord::get_db_block]
+    set split 0
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit} continue
+        # Groups of neighbours: sorted by x, then by y within each group
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        set loads [lsort -integer -index 0 $loads]
+        set master [[$inst getMaster] getName]
+        for {set g 0} {$g < $groups} {incr g} {
+            set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+            if {![llength $group]} continue
+            set sum_x 0; set sum_y 0
+            foreach load $group {
+                lassign $load x y
+                incr sum_x $x; incr sum_y $y
+            }
+            set name [$inst getName]_split_$g
+            set new [add_buffer $master $name [um [expr {$sum_x / [llength $group]}]] \
+                [um [expr {$sum_y / [llength $group]}]] $net]
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $new
+            }
+            incr added
+        }
+        incr split
+    }
+    lappend report_lines "" "Clock buffers over the fanout limit of $limit: $split, split by $added buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Driver
 # ----------------------------------------------------------------------------
 
@@ -529,6 +584,7 @@ proc clock_trunk::balance {} {
 # options follow the level's settings
 proc clock_trunk::run {clocks report} {
     variable report_lines
+    variable fanout_limit
     global cts_cluster_size cts_cluster_diameter cts_buffer_distance cts_buffers cts_root_buffer
     floorplan
     foreach clock $clocks {
@@ -546,6 +602,7 @@ proc clock_trunk::run {clocks report} {
         -root_buf $cts_root_buffer \
         -repair_clock_nets
     set_propagated_clock [all_clocks]
+    split_fanout $fanout_limit
     detailed_placement
     balance
     detailed_placement
