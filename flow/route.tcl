@@ -114,21 +114,29 @@ if {$step eq "global"} {
             repair_timing -hold -hold_margin $hold_margin
         }
 
-        # After legalization the design is routed again from the start, and
-        # the final congestion report decides once more. An incremental
-        # route judges the repair's moves by the markers of its
-        # two-dimensional stage (GRT-0116), which layer assignment can relieve.
-        detailed_placement
-        utl::teeStringBegin
-        global_route -allow_congestion -congestion_iterations 50 \
-            -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
-        set overflow [final_overflow [utl::teeStringEnd]]
-        set handle [open $report_dir/5_1_groute_overflow.rpt a]
-        puts $handle [format "%-44s %d" "overflow after repair and a new route" $overflow]
-        close $handle
-        puts "global route overflow after repair: $overflow"
-        if {$overflow} {
-            error "global route after repair left an overflow of $overflow"
+        # Moves of the repair are routed again after legalization. Where the
+        # first route's two-dimensional stage flagged no cell, an
+        # incremental route serves. Where it flagged some, which layer
+        # assignment then relieved, an incremental route stops on those
+        # markers (GRT-0116), so the design is routed again from the start
+        # and judged by the final congestion report, as the first route is.
+        if {$flagged == 0} {
+            global_route -start_incremental
+            detailed_placement
+            global_route -end_incremental -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
+        } else {
+            detailed_placement
+            utl::teeStringBegin
+            global_route -allow_congestion -congestion_iterations 50 \
+                -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
+            set overflow [final_overflow [utl::teeStringEnd]]
+            set handle [open $report_dir/5_1_groute_overflow.rpt a]
+            puts $handle [format "%-44s %d" "overflow after repair and a new route" $overflow]
+            close $handle
+            puts "global route overflow after repair: $overflow"
+            if {$overflow} {
+                error "global route after repair left an overflow of $overflow"
+            }
         }
     }
 
