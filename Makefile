@@ -260,6 +260,12 @@ signoff-part: $(FINAL_PART) garda_part-views
 signoff-top: $(FINAL_TOP)
 	$(SIGNOFF) run signoff/garda_rfi.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_rfi
 
+# The top's supply is fed at the ends of its TopMetal2 straps, where the chip
+# grid joins it. The generated list is committed, since sign-off reads it.
+.PHONY: power-feeds
+power-feeds: $(BUILD)/garda_rfi/3_pdn.odb
+	ODB=$< FEED_LAYER=TopMetal2 FEEDS=signoff/garda_rfi.feeds.toml $(CHECK_OPENROAD) flow/power_feeds.tcl
+
 signoff:
 	@status=0; \
 	for step in signoff-part signoff-top own-checks; do \

@@ -658,6 +658,35 @@ The partition's placed utilization is 52.96%, and the top's ratio is 1.600.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
 
+8.4 Clock distribution
+----------------------
+
+In the partition the tree builder serves every sink from the clk pin. At the
+top the partition array leaves no room for a tree centred on the die, so each
+top clock has a trunk of sg13g2_buf_16 repeaters, one every 400 um, from its
+pin to one tap buffer for each region of sinks. The tree builder then builds
+only the taps' subtrees and those behind clock gates. The trunk runs along
+the south band and up the strips, and only the taps near the crossing of the
+channels are reached up the vertical channel.
+
+.. table:: Taps of the top's clocks
+
+   ========  =========================================  ===================================
+   Clock     Taps                                       Trunk from the pin
+   ========  =========================================  ===================================
+   clk       west strip, east strip, south band         along the south band, then up
+   clk       north band                                 up the east strip, then west
+   clk       partitions' clk pins, channel registers    up the vertical channel
+   axi_aclk  east strip, north band                     along the south band, then up
+   ========  =========================================  ===================================
+
+The taps are balanced at the fast corner, where hold is checked, to within
+60 ps of the latest tap of both clocks, because transfers between clk and
+axi_aclk are timed as synchronous paths. For the partitions' tap the time
+that counts is the arrival at the partition's clk pin plus the partition's
+own insertion delay from its timing view (0.89 ns at the fast corner), so
+the partitions' registers are clocked with the top's.
+
 9. Test and the late change
 ===========================
 

@@ -2,7 +2,7 @@
 # garda_rfi.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/garda_rfi.limits.toml"
+include = ["signoff/garda_rfi.limits.toml", "signoff/garda_rfi.feeds.toml"]
 design  = "design.json"
 
 # axi_aclk is clk divided by two at the clock generator, with coinciding
