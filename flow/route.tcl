@@ -127,7 +127,7 @@ if {$step eq "global"} {
         } else {
             detailed_placement
             utl::teeStringBegin
-            global_route -allow_congestion -congestion_iterations 50 \
+            global_route -allow_congestion -congestion_iterations 50 -verbose \
                 -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
             set overflow [final_overflow [utl::teeStringEnd]]
             set handle [open $report_dir/5_1_groute_overflow.rpt a]
