@@ -1,37 +1,11 @@
 # ============================================================================
-# clock_trunk.tcl  Own clock trunks of the top, tap subtrees and balance
+# clock_trunk.tcl  Clock trunks by region, tap subtrees and balance
 # ============================================================================
-#
-# Sourced by cts.tcl at a level that names its clock_trunks. Each named
-# clock's sinks are split by region of the floorplan: west strip, east strip,
-# north band, south band, the channels between the partitions, and the
-# partitions' own clock pins. Each region gets a tap buffer at the centre of
-# its sinks, and the clock's trunk runs from a root buffer at its pin to the
-# taps, one repeater every trunk_step um:
-#
-#   root -> along the south band -> up the strip  : west and east taps
-#   root -> along the south band                  : south tap
-#   root -> along the south band -> up the east strip -> along the north
-#           band                                  : north tap
-#   root -> up the vertical channel to the crossing of the channels, then
-#           crossing                              : partitions' tap
-#           crossing -> along the horizontal channel : channels' tap
-#
-# so that the channels, whose tracks the vector bus needs, carry only the
-# trunk that serves them. The tree
-# builder then builds only the taps' subtrees and those behind clock gates,
-# and no branch of a tree crosses the partition array. Last, the taps are
-# balanced at balance_corner against the latest tap of all the named clocks,
-# which are timed together: a tap that is early gets delay cells and
-# buffers ahead of it, in rounds that each measure again. For the
-# partitions' tap, the time that counts is the arrival at the partition's
-# pin plus the partition's own insertion delay, the mean of the clock tree
-# path arcs of its timing view at that corner.
 
 namespace eval clock_trunk {
     variable repeater       sg13g2_buf_16
     variable trunk_step     400.0
-    # The north branch climbs the east strip this far east of the array
+    # Clear of the SRAM beside the array
     variable east_strip_offset 250.0
     variable delay_cell     sg13g2_dlygate4sd3_1
     variable delay_buffer   sg13g2_buf_2
@@ -40,7 +14,6 @@ namespace eval clock_trunk {
     variable most_delays    40
     variable delay_counts   {}
     variable prefix         clktrunk
-    # Liberty's fanout limit
     variable fanout_limit   8
 
     # {clock {group {tap_inst tap_net}}}
@@ -60,7 +33,7 @@ proc clock_trunk::um {value} {
     return [expr {double($value) / [dbu]}]
 }
 
-# Array edges, channel centre lines and macro boxes in um
+# Array edges, channel centres and macro boxes in um
 proc clock_trunk::floorplan {} {
     variable plan
     set lefts {}; set rights {}; set bottoms {}; set tops {}
@@ -77,8 +50,7 @@ proc clock_trunk::floorplan {} {
     dict set plan right  [lindex $rights end]
     dict set plan bottom [lindex $bottoms 0]
     dict set plan top    [lindex $tops end]
-    # Vertical channel between the west column's right edges and the east
-    # column's left edges, horizontal channel likewise
+    # Channel centres
     dict set plan x_middle [expr {([lindex $rights 0] + [lindex $lefts end]) / 2.0}]
     dict set plan y_middle [expr {([lindex $tops 0] + [lindex $bottoms end]) / 2.0}]
 
@@ -114,9 +86,8 @@ proc clock_trunk::inside_macro {x y} {
     return 0
 }
 
-# Points every step um along a polyline, the first at its start, none within
-# half a step of its end. A point that falls on a macro moves on along the
-# line until it is clear.
+# Repeater sites along a polyline. A site that falls on a macro moves on
+# along the line until it is clear.
 proc clock_trunk::points_along {polyline step} {
     set points {}
     set travelled 0.0
@@ -160,7 +131,7 @@ proc clock_trunk::new_net {name} {
     return $net
 }
 
-# A buffer at (x, y) um from net `in` to a new net, whose handle it returns
+# Buffer from net `in` to a new net
 proc clock_trunk::add_buffer {master_name name x y in} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -176,7 +147,7 @@ proc clock_trunk::add_buffer {master_name name x y in} {
     return $out
 }
 
-# Repeaters from net `in` along a polyline; returns the last net
+# Repeaters along a polyline
 proc clock_trunk::repeat_along {name polyline in} {
     variable repeater
     variable trunk_step
@@ -225,7 +196,7 @@ proc clock_trunk::build {clock} {
     set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 
-    # Sinks by region, the partitions' pins as a region of their own
+    # Sinks by region
     set groups {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -240,13 +211,11 @@ proc clock_trunk::build {clock} {
 
     dict with plan {
         set crossing [list $x_middle $y_middle]
-        # The band that the pin stands in
         set band_y [expr {max($pin_y, 3.78 + 1.89)}]
         set stem [list $pin_x $band_y $x_middle $band_y $x_middle $y_middle]
     }
 
-    # A root buffer at the pin drives the branches along the south band and
-    # the stem up the vertical channel, whose end drives the rest
+    # Root at the pin, stem up the vertical channel
     foreach group [dict keys $groups] {
         foreach iterm [dict get $groups $group] {
             $iterm disconnect
@@ -262,8 +231,7 @@ proc clock_trunk::build {clock} {
     lappend report_lines "" "Trunk of $clock from its pin at ([format %.1f $pin_x], [format %.1f $pin_y]) um"
     lappend report_lines [format "  %-12s %7s %20s %10s" region sinks "tap at (um)" repeaters]
     dict for {group iterms} $groups {
-        # The tap stands at the centre of its sinks; the partitions' at the
-        # crossing, between their four pins
+        # Tap at the centre of the sinks
         if {$group eq "partitions"} {
             lassign $crossing tap_x tap_y
         } else {
@@ -276,9 +244,7 @@ proc clock_trunk::build {clock} {
             set tap_x [expr {$sum_x / [llength $iterms]}]
             set tap_y [expr {$sum_y / [llength $iterms]}]
         }
-        # West, east and south along the south band from the root; north up
-        # the vertical channel and along the band from the crossing; the
-        # channels' tap along the horizontal channel from the crossing
+        # Branch from the root or the crossing
         lassign $crossing cross_x cross_y
         switch -- $group {
             west - east - south {
@@ -286,8 +252,6 @@ proc clock_trunk::build {clock} {
                 set polyline [list $pin_x $band_y $tap_x $band_y $tap_x $tap_y]
             }
             north {
-                # Up the east strip, clear of the array and the SRAM beside
-                # it, and back west along the north band
                 set source $root
                 set strip_x [expr {max($tap_x, [dict get $plan right] + $east_strip_offset)}]
                 set polyline [list $pin_x $band_y $strip_x $band_y $strip_x $tap_y $tap_x $tap_y]
@@ -311,8 +275,7 @@ proc clock_trunk::build {clock} {
     }
 }
 
-# Nets for the tree builder: every tap's net, and the net behind each clock
-# gate that a tap (or another listed net) drives
+# Tap nets and the nets behind their clock gates
 proc clock_trunk::tree_nets {} {
     variable taps
     set nets {}
@@ -343,7 +306,7 @@ proc clock_trunk::tree_nets {} {
 # Balance
 # ----------------------------------------------------------------------------
 
-# Mean of the clock tree path arcs in the partition's view of a corner
+# Partition insertion delay from its timing view
 proc clock_trunk::partition_insertion {corner} {
     set file $::env(PARTITION_VIEWS)/garda_part_$corner.lib
     set handle [open $file r]
@@ -355,7 +318,6 @@ proc clock_trunk::partition_insertion {corner} {
         if {$start < 0} {
             error "clock_trunk: no $kind in $file"
         }
-        # The arc's cell_rise and cell_fall follow its timing type
         set chunk [string range $text $start [expr {$start + 400}]]
         foreach {match value} [lrange [regexp -all -inline {values\("([0-9.eE+-]+)"\)} $chunk] 0 3] {
             lappend values $value
@@ -367,7 +329,7 @@ proc clock_trunk::partition_insertion {corner} {
     return [expr {[tcl::mathop::+ {*}$values] / 4.0}]
 }
 
-# The tap that clocks a sink, found by walking up through buffers and gates
+# Tap that clocks a sink
 proc clock_trunk::tap_of {inst tap_names} {
     for {set depth 0} {$depth < 100} {incr depth} {
         set iterm [clock_input $inst]
@@ -391,7 +353,7 @@ proc clock_trunk::tap_of {inst tap_names} {
     return ""
 }
 
-# {clock {group {count mean}}} of the sinks' effective arrival at a corner
+# Mean arrival by tap
 proc clock_trunk::arrivals {corner} {
     variable taps
     estimate_parasitics -placement
@@ -439,7 +401,7 @@ proc clock_trunk::report_arrivals {title corner result} {
     }
 }
 
-# Buffers ahead of a tap, at the tap
+# Delay ahead of a tap
 proc clock_trunk::delay_tap {clock group count master} {
     variable taps
     lassign [dict get $taps $clock $group] tap
@@ -458,8 +420,7 @@ proc clock_trunk::delay_tap {clock group count master} {
     $input connect $net
 }
 
-# Lag of each tap behind the latest of all clocks' taps, since the clocks
-# are timed together
+# Lag behind the latest tap of all clocks
 proc clock_trunk::lags {result} {
     variable tolerance
     set lags {}
@@ -480,9 +441,7 @@ proc clock_trunk::lags {result} {
     return $lags
 }
 
-# One round of delay for the taps that lag by more than `least` ns: as many
-# cells of `master` as the lag holds at `estimate` ns a cell, rounded down,
-# and at least one. The estimate is at least a cell's delay, so a round
+# One round of delay. The estimate is at least a cell's delay, so a round
 # undershoots and the next one measures again.
 proc clock_trunk::balance_round {master estimate least} {
     variable balance_corner
@@ -506,7 +465,7 @@ proc clock_trunk::balance_round {master estimate least} {
     return $changed
 }
 
-# Long lags first with delay cells, what is left with buffers
+# Balance at the fast corner
 proc clock_trunk::balance {} {
     variable balance_corner
     variable delay_cell
@@ -528,8 +487,8 @@ proc clock_trunk::balance {} {
 # ----------------------------------------------------------------------------
 
 # The tree builder gives the root of a clock gate's subtree up to 16 loads,
-# over Liberty's fanout limit of 8. Each clock buffer over the limit gets a
-# level of its own kind below it, the loads split into groups by position.
+# over Liberty's fanout limit of 8. Such a buffer gets a level of its own
+# kind below it.
 proc clock_trunk::split_fanout {limit} {
     variable report_lines
     set block [ord::get_db_block]
@@ -548,7 +507,7 @@ proc clock_trunk::split_fanout {limit} {
             }
         }
         if {[llength $loads] <= $limit} continue
-        # Groups of neighbours: sorted by x, then by y within each group
+        # Neighbours by x
         set groups [expr {int(ceil([llength $loads] / double($limit)))}]
         set size [expr {int(ceil([llength $loads] / double($groups)))}]
         set loads [lsort -integer -index 0 $loads]
@@ -580,8 +539,7 @@ proc clock_trunk::split_fanout {limit} {
 # Driver
 # ----------------------------------------------------------------------------
 
-# Trunks, tap subtrees and balance for the named clocks; the tree builder's
-# options follow the level's settings
+# Trunks, subtrees and balance
 proc clock_trunk::run {clocks report} {
     variable report_lines
     variable fanout_limit

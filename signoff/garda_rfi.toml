@@ -5,6 +5,10 @@
 include = ["signoff/garda_rfi.limits.toml", "signoff/garda_rfi.feeds.toml"]
 design  = "design.json"
 
+# The top's layout holds four partitions, and its decks and gate-level runs
+# take several times the partition's
+patience = 3
+
 # axi_aclk is clk divided by two at the clock generator, with coinciding
 # rising edges, so the crossings between them are synchronous paths.
 related_clocks = [["clk", "axi_aclk"]]
