@@ -283,4 +283,6 @@ pictures:
 	python3 flow/pictures.py \
 	    garda_part_place=$(BUILD)/garda_part/images/4_place.png \
 	    garda_rfi_place=$(BUILD)/garda_rfi/images/4_place.png \
-	    garda_rfi_congestion=$(BUILD)/garda_rfi/images/4_groute_congestion.png
+	    garda_rfi_congestion=$(BUILD)/garda_rfi/images/4_groute_congestion.png \
+	    garda_part_final=$(BUILD)/garda_part/images/6_final.png \
+	    garda_rfi_final=$(BUILD)/garda_rfi/images/6_final.png

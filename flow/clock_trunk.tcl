@@ -141,7 +141,7 @@ proc clock_trunk::add_buffer {master_name name x y in} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
     $inst setPlacementStatus PLACED
-    set out [new_net $name]
+    set out [new_net ${name}_net]
     [$inst findITerm A] connect $in
     [$inst findITerm X] connect $out
     return $out
