@@ -7,11 +7,11 @@ namespace eval clock_trunk {
     variable trunk_step     400.0
     # Clear of the SRAM beside the array
     variable east_strip_offset 250.0
-    variable delay_cell     sg13g2_dlygate4sd3_1
     variable delay_buffer   sg13g2_buf_2
     variable balance_corner fast
+    variable balance_corners {fast slow}
     variable tolerance      0.030
-    variable most_delays    40
+    variable most_delays    60
     variable delay_counts   {}
     variable prefix         clktrunk
     variable fanout_limit   8
@@ -420,22 +420,37 @@ proc clock_trunk::delay_tap {clock group count master} {
     $input connect $net
 }
 
-# Lag behind the latest tap of all clocks
-proc clock_trunk::lags {result} {
+# Lag behind the latest tap of all clocks, at each corner, in the fast
+# corner's scale (times the ratio of the latest taps' arrivals); the mean
+# of the corners
+proc clock_trunk::lags {} {
+    variable balance_corners
     variable tolerance
-    set lags {}
-    set latest 0.0
-    dict for {clock groups} $result {
-        dict for {group entry} $groups {
-            set latest [expr {max($latest, [lindex $entry 1])}]
+    set sums {}
+    set reference 0.0
+    foreach corner $balance_corners {
+        set result [arrivals $corner]
+        set latest 0.0
+        dict for {clock groups} $result {
+            dict for {group entry} $groups {
+                set latest [expr {max($latest, [lindex $entry 1])}]
+            }
+        }
+        if {$reference == 0.0} {
+            set reference $latest
+        }
+        dict for {clock groups} $result {
+            dict for {group entry} $groups {
+                set lag [expr {($latest - [lindex $entry 1]) * $reference / $latest}]
+                dict lappend sums [list $clock $group] $lag
+            }
         }
     }
-    dict for {clock groups} $result {
-        dict for {group entry} $groups {
-            set lag [expr {$latest - [lindex $entry 1]}]
-            if {$lag > $tolerance} {
-                dict set lags $clock $group $lag
-            }
+    set lags {}
+    dict for {key values} $sums {
+        set lag [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$lag > $tolerance} {
+            dict set lags {*}$key $lag
         }
     }
     return $lags
@@ -449,7 +464,7 @@ proc clock_trunk::balance_round {master estimate least} {
     variable report_lines
     variable delay_counts
     set changed 0
-    dict for {clock groups} [lags [arrivals $balance_corner]] {
+    dict for {clock groups} [lags] {
         dict for {group lag} $groups {
             if {$lag <= $least} continue
             set key [list $clock $group]
@@ -465,18 +480,19 @@ proc clock_trunk::balance_round {master estimate least} {
     return $changed
 }
 
-# Balance at the fast corner
+# Balance over the fast and the slow corner. Delay cells, and a long chain
+# of small buffers, slow down more than the tree from the fast to the slow
+# corner: balanced at the fast corner alone, the south tap was 1.0 ns late
+# at the slow one.
 proc clock_trunk::balance {} {
     variable balance_corner
-    variable delay_cell
     variable delay_buffer
     variable tolerance
     variable report_lines
     variable delay_counts {}
     report_arrivals "Arrival by tap before the balance" $balance_corner [arrivals $balance_corner]
     lappend report_lines "" "Delay ahead of the taps, by round"
-    balance_round $delay_cell 0.300 0.350
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         if {![balance_round $delay_buffer 0.060 $tolerance]} break
     }
     report_arrivals "Arrival by tap after the balance" $balance_corner [arrivals $balance_corner]
@@ -535,6 +551,40 @@ proc clock_trunk::split_fanout {limit} {
     lappend report_lines "" "Clock buffers over the fanout limit of $limit: $split, split by $added buffers"
 }
 
+# Leaf buffers that the tree builder left far from their registers (one
+# stood 1,100 um from its sinks along the horizontal channel) go to the
+# centre of their loads
+proc clock_trunk::pull_leaf_buffers {distance} {
+    variable report_lines
+    set block [ord::get_db_block]
+    set limit [expr {round($distance * [dbu])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}; set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                set xs {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x; lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [$inst getLocation] x0 y0
+        if {abs($x - $x0) + abs($y - $y0) > $limit} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    lappend report_lines "" "Leaf buffers moved to their loads: $moved"
+}
+
 # ----------------------------------------------------------------------------
 # Driver
 # ----------------------------------------------------------------------------
@@ -560,6 +610,7 @@ proc clock_trunk::run {clocks report} {
         -root_buf $cts_root_buffer \
         -repair_clock_nets
     set_propagated_clock [all_clocks]
+    pull_leaf_buffers 100.0
     split_fanout $fanout_limit
     detailed_placement
     balance
