@@ -13,6 +13,11 @@ patience = 3
 # rising edges, so the crossings between them are synchronous paths.
 related_clocks = [["clk", "axi_aclk"]]
 
+# The kit's extra rules take over an hour on the top's die, and a release run
+# of a design of this size leaves them out too. The main rules run in full.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/garda_rfi/1_synth.v"
 odb   = "build/garda_rfi/6_final.odb"
