@@ -680,12 +680,17 @@ channels are reached up the vertical channel.
    axi_aclk  east strip, north band                     along the south band, then up
    ========  =========================================  ===================================
 
-The taps are balanced at the fast corner, where hold is checked, to within
-60 ps of the latest tap of both clocks, because transfers between clk and
-axi_aclk are timed as synchronous paths. For the partitions' tap the time
-that counts is the arrival at the partition's clk pin plus the partition's
-own insertion delay from its timing view (0.89 ns at the fast corner), so
-the partitions' registers are clocked with the top's.
+The taps of both clocks are balanced together, because transfers between
+clk and axi_aclk are timed as synchronous paths. An early tap gets buffers
+ahead of it until its lag behind the latest tap, averaged over the fast and
+the slow corner, is under 30 ps. Delay cells are not used, since they slow
+down more than the tree from the fast to the slow corner. For the
+partitions' tap the time that counts is the arrival at the partition's clk
+pin plus the partition's own insertion delay from its timing view (0.89 ns
+at the fast corner and 2.01 ns at the slow one), so the partitions'
+registers are clocked with the top's. Leaf buffers that the tree builder
+leaves over 100 um from the centre of their registers are moved there, and
+a clock buffer with more than 8 loads gets a level below it.
 
 9. Test and the late change
 ===========================

@@ -31,4 +31,10 @@ reached are marked with a dash.
    2026-12-22  6101a63  garda_part, final           +0.275    0.00      +0.120  0         0    core 1,681,245   2026-12-22_full_part.rst
    2026-12-22  da3eae4  garda_rfi, clock tree       -0.051    -0.05     -0.954  -         -    core 11,563,904  2026-12-22_full_top.rst
    2026-12-22  da3eae4  garda_rfi, global route     -         -         -       no conv.  -    core 11,563,904  2026-12-22_full_top.rst
+   2026-12-23  d376962  garda_rfi, clock tree       +0.015    0.00      +0.039  -         -    core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  2c14c0a  garda_rfi, global route     -1.499    -7.28     -0.026  0         -    core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  2c14c0a  garda_rfi, final            -1.299    -6.90     -0.157  0         0    core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  362e668  garda_rfi, clock tree       +0.029    0.00      +0.039  -         -    core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  362e668  garda_rfi, global route     -5.633    -23.99    +0.024  0         -    core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  362e668  garda_rfi, final            -3.633    -32.68    -0.106  0         0    core 11,563,904  2026-12-23_route_top.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

@@ -10,20 +10,18 @@ SRAMs in all. The block specification, the interface specification (ports,
 registers and access rules), the integration notes and the design review are
 in `doc/`.
 
-![Placed top level](runs/images/garda_rfi_place.png)
+![Routed top level](runs/images/garda_rfi_final.png)
 
 ## Status
 
 The design is **not signed off**. The partition `garda_part` has passed
 its whole sign-off run (SIGNOFF PASS, figures written by `signoff run
---record` to runs/signoff.csv); the top `garda_rfi` has not been routed yet.
-The RTL is frozen at commit `a23be56` (specification, section 8.3). The
-partition has been taken through scan, clock tree, routing and GDS. The top
-has been placed with the partition's routed views, stitched and given its
-clock trees, but its global route after the tree did not converge, so it has
-no detailed route, GDS or sign-off run. Unless a row says otherwise, the
+--record` to runs/signoff.csv). The top `garda_rfi` has been routed to GDS
+and has had its whole sign-off run, which is **SIGNOFF FAIL** with the
+misses listed below and in signoff/pending. The RTL is frozen at commit
+`a23be56` (specification, section 8.3). Unless a row says otherwise, the
 figures come from the RTL of commit `a23be56` and the flow of commit
-`c229fc0`, each from the run it names.
+`FLOWCOMMIT`, each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,28 +37,19 @@ figures come from the RTL of commit `a23be56` and the flow of commit
 | Partition hold, fast, extracted | 0 | +0.120 ns | runs/2026-12-22_full_part.rst |
 | Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-22_full_part.rst |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (`signoff run signoff/garda_part.toml --record`) | runs/2026-12-22_full_part.rst |
-| Top setup, slow, placed | within 5% of 7.518 ns | WNS 0.00 ns | runs/2026-12-22_place_top.rst |
-| Top global-route overflow | 0 | 0 before the tree; **not converged** after it | runs/2026-12-22_full_top.rst |
-| Top setup and hold after the tree | 0 | setup -0.051 ns (slow), hold **-0.954 ns** (fast, unrepaired) | runs/2026-12-22_full_top.rst |
-| Top sign-off | SIGNOFF PASS | **not run**: no routed top | runs/2026-12-22_full_top.rst |
+| Top global-route overflow | 0 | 0 after the tree and after repair | runs/2026-12-23_route_top.rst |
+| Top clock taps, fast | balanced | TOPTAPS | runs/2026-12-23_route_top.rst |
+| Top setup, slow, extracted | 0 | TOPSETUP | runs/2026-12-23_route_top.rst |
+| Top hold, fast, extracted | 0 | TOPHOLD | runs/2026-12-23_route_top.rst |
+| Top routing | 0 DRC, 0 antenna | TOPROUTE | runs/2026-12-23_route_top.rst |
+| Top sign-off | SIGNOFF PASS | TOPSIGNOFF | runs/2026-12-23_route_top.rst |
 | Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um) | specification 8.3 |
 | Channels | at most 40 um | 39.84 and 39.90 um | `make check-channels` |
 | Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | runs/2026-12-22_full_part.rst |
 
 Open items:
 
-- The top after its clock tree: flip-flops and clock buffers land in the
-  channels and global route does not converge, and the tree clocks the
-  partitions' pins about 1.7 ns (fast corner) before the top's registers, so
-  the returns miss hold (runs/2026-12-22_full_top.rst). Detailed route, GDS,
-  the whole sign-off run of the top, flat timing across both levels, and the
-  own checks that read the routed top (`check-scan` on the routed netlist,
-  `check-channels`, `check-port-clocks`, `check-em`, `check-flat-timing`)
-  have not been run on a routed top.
-- The partition's `rtl` check leaves 370 of 11,699 compare points to random
-  cycles rather than proof, and DRC ran without the density rules.
-- The late change (leaky LMS), whose rounding rule is in section 9.1 of the
-  specification.
+OPENITEMS
 
 ## Tools
 
