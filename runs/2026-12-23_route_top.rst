@@ -194,5 +194,81 @@ wire-length limit. A trial with a 500 um limit at placement (setup -0.104
 ns after the tree) was stopped before its global route finished, to free the
 cores for the second top.
 
-PLACEHOLDER_SIGNOFF
+4. Sign-off
+===========
+
+The whole run of the second top (``make signoff-top``, signoff/garda_rfi.toml,
+func and shift at slow, typical and fast) ended SIGNOFF FAIL, with 23 checks
+passed and 8 failed. Every miss stands in signoff/pending with its figure.
+
+.. code-block:: none
+
+   SIGNOFF FAIL garda_rfi (not signed off): 23 passed; failed: gatesim, structure,
+   crossings, antenna, slack, clocks, electrical, record; not applicable: frozen,
+   rebuilt, faults
+
+.. table:: Top sign-off, by check
+
+   ===========  ==========  ===============================================================
+   Check        Result      Worst item
+   ===========  ==========  ===============================================================
+   slack        FAIL 29/39  setup -3.633 ns (slow, func), u_part1/beam_valid to a return station
+   electrical   FAIL 7/19   slew 8.216 ns against 2.507 at a distribution station input
+   clocks       FAIL 14/16  port skew 1.190 ns against 0.5 (slow), cfg_req_data[30]
+   gatesim      FAIL 0/24   all-ones start stops on the SRAM model's collision assertion
+   antenna      FAIL 0/1    station_data[92], ratio 455.9 against 200
+   structure    FAIL 4/6    AXI response bit 0 constant, address bits 1:0 unread
+   crossings    FAIL 2/3    rst_n reaches the partitions' rst_n pins
+   drc          PASS 3/3    main rules, no marker (32 minutes); extra rules left out
+   lvs          PASS 11/11  -
+   ir, power    PASS        1.46% drop against 1.5%, fed at the 70 VDD and 72 VSS strap
+                            ends; 79.1 mW on the workload
+   levels       PASS 1/1    the partition's own whole run says PASS on this GDS
+   record       ERROR       runs/signoff.csv has no row for garda_rfi yet
+   others       PASS        lock, design, size, bench, coverage, mutants, equiv, rtl,
+                            placement, macros, grid, routing, parasitics, corners,
+                            constrained, exceptions, sdc
+   ===========  ==========  ===============================================================
+
+The first top's run, stopped before its decks ended, had failed parasitics
+on 105 nets and could not read the netlist; with the nets named apart both
+pass. The constant and unread AXI bits are what the interface specification
+defines, and rst_n is synchronized inside each partition: both are now
+listed in the configuration ([[allow]], [[crossing]]), after the run.
+
+5. Own checks on the routed top
+===============================
+
+.. table:: Own checks, second top
+
+   ==============  ======  ===================================================
+   Check           Result  Figure
+   ==============  ======  ===================================================
+   channels        PASS    39.84 and 39.90 um
+   scan shift      PASS    21 chains of the routed netlist at their lengths
+   port clocks     FAIL    clk registers up to 1.583 ns from the mean (slow)
+   EM              FAIL    Metal1 rail at (2031, 60.5) um, 1.042 of its limit
+   flat timing     FAIL    setup -3.814 ns (func, slow); hold -0.056 ns (fast)
+                           at u_part0/u_input.word_data[16]; shift setup
+                           -6.679 ns at s_axi_arready
+   ==============  ======  ===================================================
+
+Flat timing finds the same worst setup path as the top's timing with the
+partition's view (-3.814 against -3.633 ns) and a hold miss inside u_part0's
+input stage that the view hides.
+
+6. Open
+=======
+
+- The returns of u_part0 and u_part1 along the bands and the correction
+  multiplier's product registers miss setup; the route after repair at
+  global route made them worse (-0.41 to -5.63 ns on its parasitics). A
+  wire-length limit for repair at the top, and placing the product
+  registers with their multiplier, are the next changes.
+- The taps of the south band and the channels are still 0.2 to 0.6 ns late
+  at the slow corner; their trunks are short and their delay is a chain of
+  small buffers.
+- Of three runs of the partition's tree stage on the same input at 8
+  threads, one flipped 7 delay buffers and the routing after it differed,
+  so a rebuild of the partition is not always the signed-off layout.
 

@@ -61,6 +61,29 @@ from   = ["rst_n", "axi_aresetn"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized into every domain that it clears"
 
+# A partition synchronizes rst_n inside, and its own run checks that chain.
+# At the top the raw reset reaches only the partitions' rst_n pins.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes  = ["func"]
+reason = "synchronized inside each partition, whose own sign-off checks the synchronizer"
+
+# ---------------------------------------------------------------------------
+# Netlist structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each is zero (interface specification, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words and the low two address bits are ignored (interface specification, section 2)"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------

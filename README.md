@@ -21,7 +21,7 @@ and has had its whole sign-off run, which is **SIGNOFF FAIL** with the
 misses listed below and in signoff/pending. The RTL is frozen at commit
 `a23be56` (specification, section 8.3). Unless a row says otherwise, the
 figures come from the RTL of commit `a23be56` and the flow of commit
-`FLOWCOMMIT`, each from the run it names.
+`362e668`, each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,18 +38,45 @@ figures come from the RTL of commit `a23be56` and the flow of commit
 | Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-22_full_part.rst |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (`signoff run signoff/garda_part.toml --record`) | runs/2026-12-22_full_part.rst |
 | Top global-route overflow | 0 | 0 after the tree and after repair | runs/2026-12-23_route_top.rst |
-| Top clock taps, fast | balanced | TOPTAPS | runs/2026-12-23_route_top.rst |
-| Top setup, slow, extracted | 0 | TOPSETUP | runs/2026-12-23_route_top.rst |
-| Top hold, fast, extracted | 0 | TOPHOLD | runs/2026-12-23_route_top.rst |
-| Top routing | 0 DRC, 0 antenna | TOPROUTE | runs/2026-12-23_route_top.rst |
-| Top sign-off | SIGNOFF PASS | TOPSIGNOFF | runs/2026-12-23_route_top.rst |
+| Top clock taps | balanced | within 0.10 ns (fast) and 0.59 ns (slow) after the tree | runs/2026-12-23_route_top.rst |
+| Top setup, slow, extracted | 0 | **-3.633 ns**, TNS -32.68 ns (43 endpoints) | runs/2026-12-23_route_top.rst |
+| Top hold, fast, extracted | 0 | **-0.106 ns** (2 endpoints) | runs/2026-12-23_route_top.rst |
+| Top routing | 0 DRC, 0 antenna | router DRC 0, **1 antenna net** | runs/2026-12-23_route_top.rst |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass (drc, lvs, ir at 1.46%, levels among them), 8 fail; misses in signoff/pending | runs/2026-12-23_route_top.rst |
 | Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um) | specification 8.3 |
 | Channels | at most 40 um | 39.84 and 39.90 um | `make check-channels` |
 | Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | runs/2026-12-22_full_part.rst |
 
 Open items:
 
-OPENITEMS
+- Top timing: setup -3.633 ns at the slow corner, from u_part1's `beam_`
+  outputs to the south band's return stations (routed round the band) and
+  in the correction multiplier, whose product registers stand 700 um from
+  their last gate. Hold misses by 0.056 to 0.106 ns on a scan input path.
+  In shift mode the reset bypass from rst_n to s_axi_arready misses its
+  output budget by 6.65 ns, since the flow leaves that path untimed.
+- Top electrical: 81 slew and 43 capacitance misses on long wires from the
+  west strip, which repair at the top leaves unbuffered (it has no
+  wire-length limit). Port skew 1.19 ns at the slow corner on the
+  cfg_req_data registers.
+- Top gatesim: every run from the all-ones start stops on the two-port SRAM
+  model's collision assertion before reset; the random starts pass.
+- One antenna violation (station_data[92]), and one Metal1 rail 4% over its
+  DC current limit in the rows at the south end of the vertical channel.
+- The constant AXI response bits, unread low address bits and the raw
+  rst_n into the partitions are now listed in the top's configuration
+  ([[allow]], [[crossing]]), but the top has not been run again with them.
+- The partition's clock-tree stage is not bit-exact from run to run at 8
+  threads: of three runs on the same input, one flipped 7 delay buffers,
+  and the routing after it differs. The signed-off partition is the layout
+  built on 2026-12-22; a rebuild from this checkout gives a close but
+  different one, which needs its own sign-off run.
+- The partition's `rtl` check leaves 370 of 11,699 compare points to random
+  cycles rather than proof, and DRC ran without the density rules. The top's
+  DRC runs without the kit's extra rules, as a release run does at this
+  size.
+- The late change (leaky LMS), whose rounding rule is in section 9.1 of the
+  specification.
 
 ## Tools
 
@@ -84,6 +111,7 @@ steps that passed and failed.
 | `make garda_part-final`, `make garda_rfi-final` | scan, clock tree, routing, fill and GDS of a level |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the own checks |
 | `make own-checks` | the project's own checks of the finished layout (below) |
+| `make power-feeds` | the top's supply feed points for sign-off, `signoff/garda_rfi.feeds.toml` |
 | `make pictures` | reduced layout pictures in `runs/images` |
 
 Stages rebuild when the content of their inputs changes. `build` may be a
@@ -105,12 +133,15 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 
-So far they have run on the finished partition (scan shift through all four
-chains of the routed netlist, utilization 52.96% placed and 57.58%
-finished, port-register skew within 0.133 ns at slow, electromigration at
-0.140 of the limit at worst) and on the stitched and placed top (all 21
-chains shift, channels 39.84 and 39.90 um). Flat timing and the top's port
-clocks and electromigration wait for a routed top.
+On the finished partition all pass (scan shift through all four chains of
+the routed netlist, utilization 52.96% placed and 57.58% finished,
+port-register skew within 0.133 ns at slow, electromigration at 0.293 of
+the limit at worst). On the routed top (flow of commit `362e668`), channels
+and the scan shift through all 21 chains pass, and three fail: port clocks
+(1.583 ns from the mean at slow, limit 0.5 ns), electromigration (one
+Metal1 rail at 1.042 of its limit) and flat timing (setup -3.814 ns, hold
+-0.056 ns at the fast corner inside u_part0's input stage). Each miss is in
+signoff/pending.
 
 ## Layout of the repository
 
