@@ -197,7 +197,7 @@ cores for the second top.
 4. Sign-off
 ===========
 
-The whole run of the second top (``make signoff-top``, signoff/garda_rfi.toml,
+The first whole run of the second top (``make signoff-top``, signoff/garda_rfi.toml,
 func and shift at slow, typical and fast) ended SIGNOFF FAIL, with 23 checks
 passed and 8 failed. Every miss stands in signoff/pending with its figure.
 
@@ -217,8 +217,9 @@ passed and 8 failed. Every miss stands in signoff/pending with its figure.
    clocks       FAIL 14/16  port skew 1.190 ns against 0.5 (slow), cfg_req_data[30]
    gatesim      FAIL 0/24   all-ones start stops on the SRAM model's collision assertion
    antenna      FAIL 0/1    station_data[92], ratio 455.9 against 200
-   structure    FAIL 4/6    AXI response bit 0 constant, address bits 1:0 unread
-   crossings    FAIL 2/3    rst_n reaches the partitions' rst_n pins
+   structure    FAIL 4/6    AXI response bit 0 constant, address bits 1:0 unread (passes
+                            in the second run, with [[allow]])
+   crossings    FAIL 2/3    rst_n reaches the partitions' rst_n pins (see below)
    drc          PASS 3/3    main rules, no marker (32 minutes); extra rules left out
    lvs          PASS 11/11  -
    ir, power    PASS        1.46% drop against 1.5%, fed at the 70 VDD and 72 VSS strap
@@ -229,6 +230,20 @@ passed and 8 failed. Every miss stands in signoff/pending with its figure.
                             placement, macros, grid, routing, parasitics, corners,
                             constrained, exceptions, sdc
    ===========  ==========  ===============================================================
+
+A second whole run on the same layout, with the AXI bits under [[allow]],
+the rst_n crossing listed and the misses on signoff/pending, passed 24
+checks, left gatesim, antenna, slack, clocks, electrical and record open,
+and failed crossings alone:
+
+.. code-block:: none
+
+   SIGNOFF FAIL garda_rfi (not signed off): 24 passed; failed: crossings; open:
+   gatesim, antenna, slack, clocks, electrical, record
+
+The crossing entry for rst_n into the partitions stood behind the reset
+entry, which took the crossing first. Moved ahead of it, the crossings check
+passes in a run of its own; a whole run with it has not been made.
 
 The first top's run, stopped before its decks ended, had failed parasitics
 on 105 nets and could not read the netlist; with the nets named apart both

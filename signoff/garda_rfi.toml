@@ -55,20 +55,21 @@ lib  = { slow = "build/garda_part/views/garda_part_slow.lib", fast = "build/gard
 # Crossings
 # ---------------------------------------------------------------------------
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_aresetn"]
-modes  = ["func"]
-reason = "asynchronous reset inputs, each synchronized into every domain that it clears"
-
 # A partition synchronizes rst_n inside, and its own run checks that chain.
-# At the top the raw reset reaches only the partitions' rst_n pins.
+# At the top the raw reset reaches only the partitions' rst_n pins. The
+# entry stands first, since the first entry that matches takes a crossing.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
 modes  = ["func"]
 reason = "synchronized inside each partition, whose own sign-off checks the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized into every domain that it clears"
 
 # ---------------------------------------------------------------------------
 # Netlist structure

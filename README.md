@@ -17,8 +17,12 @@ in `doc/`.
 The design is **not signed off**. The partition `garda_part` has passed
 its whole sign-off run (SIGNOFF PASS, figures written by `signoff run
 --record` to runs/signoff.csv). The top `garda_rfi` has been routed to GDS
-and has had its whole sign-off run, which is **SIGNOFF FAIL** with the
-misses listed below and in signoff/pending. The RTL is frozen at commit
+and has had two whole sign-off runs on the same layout. The second is
+**SIGNOFF FAIL** on one check, crossings, whose configuration entry for
+rst_n into the partitions stood behind the reset entry; moved ahead of it,
+the check passes alone (`signoff run --only crossings`), and a whole run
+with it has not been made. Every other miss is open on signoff/pending
+with its figure. The RTL is frozen at commit
 `a23be56` (specification, section 8.3). Unless a row says otherwise, the
 figures come from the RTL of commit `a23be56` and the flow of commit
 `362e668`, each from the run it names.
@@ -42,7 +46,7 @@ figures come from the RTL of commit `a23be56` and the flow of commit
 | Top setup, slow, extracted | 0 | **-3.633 ns**, TNS -32.68 ns (43 endpoints) | runs/2026-12-23_route_top.rst |
 | Top hold, fast, extracted | 0 | **-0.106 ns** (2 endpoints) | runs/2026-12-23_route_top.rst |
 | Top routing | 0 DRC, 0 antenna | router DRC 0, **1 antenna net** | runs/2026-12-23_route_top.rst |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass (drc, lvs, ir at 1.46%, levels among them), 8 fail; misses in signoff/pending | runs/2026-12-23_route_top.rst |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on crossings alone: 24 checks pass (drc, lvs, ir at 1.46%, levels, structure among them), 6 open on signoff/pending | runs/2026-12-23_route_top.rst |
 | Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um) | specification 8.3 |
 | Channels | at most 40 um | 39.84 and 39.90 um | `make check-channels` |
 | Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | runs/2026-12-22_full_part.rst |
@@ -63,9 +67,9 @@ Open items:
   model's collision assertion before reset; the random starts pass.
 - One antenna violation (station_data[92]), and one Metal1 rail 4% over its
   DC current limit in the rows at the south end of the vertical channel.
-- The constant AXI response bits, unread low address bits and the raw
-  rst_n into the partitions are now listed in the top's configuration
-  ([[allow]], [[crossing]]), but the top has not been run again with them.
+- The crossing entry for rst_n into the partitions now stands ahead of the
+  reset entry; the crossings check passes with it alone, but no whole run of
+  the top has been made with it.
 - The partition's clock-tree stage is not bit-exact from run to run at 8
   threads: of three runs on the same input, one flipped 7 delay buffers,
   and the routing after it differs. The signed-off partition is the layout
