@@ -74,10 +74,7 @@ module garda_sram_2p_256x32 (
     );
 
     // The macro has no collision logic, so one word on both ports is
-    // undefined. Enables that are still unknown before reset are not a hit.
-    always @(posedge clk) begin
-        assert (!(a_enable === 1'b1 && b_enable === 1'b1 && a_addr == b_addr))
-            else $error("both ports of a two-port SRAM address one word");
-    end
+    // undefined. The check that no access does so stands in the user,
+    // garda_weight_store, which sees the reset.
 
 endmodule

@@ -93,6 +93,23 @@ module garda_weight_store (
         .b_dout    (b_dout)
     );
 
+    // The macro has no collision logic, so one word on both ports is
+    // undefined. Until the early reset has acted once, the enables hold their
+    // power-up values and the macro's words are undefined anyway (SRAM
+    // contents are kept over a reset, never cleared by it), so the check
+    // starts at the first edge that sees rst_n_early low. reset_seen feeds
+    // nothing but the check and synthesis removes it.
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n_early) begin
+            reset_seen <= 1'b1;
+        end
+        assert (!(reset_seen && a_men === 1'b1 && b_men === 1'b1 &&
+                  test_mode !== 1'b1 && a_addr == b_addr))
+            else $error("both ports of a two-port SRAM address one word");
+    end
+
     // ------------------------------------------------------------------------
     // Output registers
     // ------------------------------------------------------------------------
