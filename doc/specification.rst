@@ -698,7 +698,9 @@ a clock buffer with more than 8 loads gets a level below it.
 Every flip-flop is scanned. Each partition has four chains, the top has four
 chains of clk flip-flops and one of axi_aclk flip-flops, and no chain holds
 more than 1,000 flip-flops. test_mode forces every SRAM enable low and
-bypasses the reset synchronizers.
+bypasses the reset synchronizers. Both reset inputs therefore stay high while
+the chains shift, since a low reset would clear them; the shift-mode
+constraints hold them so, and time no reset path.
 
 Chains are stitched by location on the placed database, so their order
 follows the layout. Each partition chain runs from its own top-level port
