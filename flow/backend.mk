@@ -15,6 +15,10 @@ garda_part_SCAN_ENV    :=
 garda_rfi_SCAN_INPUTS  := $(PARTITION_SCAN_CHAINS)
 garda_rfi_SCAN_ENV     := PARTITION_SCAN_CHAINS=$(PARTITION_SCAN_CHAINS)
 
+# Only the top builds clock trunks
+garda_part_CTS_INPUTS  :=
+garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
+
 KLAYOUT ?= klayout
 
 # ----------------------------------------------------------------------------
@@ -36,7 +40,7 @@ endef
 define level_backend
 
 $(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_SCAN_ENV))
-$(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,flow/clock_trunk.tcl,)
+$(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
 $(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail)
 $(call backend_stage,$(1),6_final,5_2_route,finish.tcl,$(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)

@@ -10,8 +10,16 @@ namespace eval clock_trunk {
     variable delay_buffer   sg13g2_buf_2
     variable balance_corner fast
     variable balance_corners {fast slow}
+    # Weight of each corner in a lag. A chain of small buffers slows down
+    # from the fast to the slow corner more than a trunk of large buffers
+    # and wire, so no count of them serves both corners; the slow corner,
+    # where the port skew came out worst, weighs three times the fast one.
+    variable balance_weights {fast 1.0 slow 3.0}
     variable tolerance      0.030
     variable most_delays    60
+    # Early leaves: least lag that gets delay, and most delay buffers a leaf
+    variable leaf_tolerance  0.150
+    variable leaf_most       16
     variable delay_counts   {}
     variable prefix         clktrunk
     variable fanout_limit   8
@@ -422,9 +430,10 @@ proc clock_trunk::delay_tap {clock group count master} {
 
 # Lag behind the latest tap of all clocks, at each corner, in the fast
 # corner's scale (times the ratio of the latest taps' arrivals); the mean
-# of the corners
+# of the corners, weighted
 proc clock_trunk::lags {} {
     variable balance_corners
+    variable balance_weights
     variable tolerance
     set sums {}
     set reference 0.0
@@ -447,8 +456,9 @@ proc clock_trunk::lags {} {
         }
     }
     set lags {}
+    set weights [lmap corner $balance_corners {dict get $balance_weights $corner}]
     dict for {key values} $sums {
-        set lag [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set lag [expr {[tcl::mathop::+ {*}[lmap value $values weight $weights {expr {$value * $weight}}]] / [tcl::mathop::+ {*}$weights]}]
         if {$lag > $tolerance} {
             dict set lags {*}$key $lag
         }
@@ -496,6 +506,125 @@ proc clock_trunk::balance {} {
         if {![balance_round $delay_buffer 0.060 $tolerance]} break
     }
     report_arrivals "Arrival by tap after the balance" $balance_corner [arrivals $balance_corner]
+}
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each tap's subtree, but not the branches behind a
+# clock gate against the free ones: behind the distribution stations' gates
+# the west tap's registers came out up to 1.7 ns after those on its shortest
+# free branches (the input registers, whose ports count the skew). A leaf
+# buffer, one that drives registers, whose registers arrive earlier than the
+# mean of its tap's registers gets delay buffers ahead of it. The lag is the
+# weighted mean over the fast and the slow corner in the fast corner's scale,
+# as the taps' is.
+proc clock_trunk::leaf_lags {} {
+    variable taps
+    variable balance_corners
+    variable balance_weights
+    variable leaf_tolerance
+    estimate_parasitics -placement
+    set tap_names {}
+    dict for {clock groups} $taps {
+        dict for {group entry} $groups {
+            dict set tap_names [[lindex $entry 0] getName] [list $clock $group]
+        }
+    }
+    # Arrivals by leaf and by tap, per corner
+    set by_leaf {}
+    set by_tap {}
+    set leaf_tap {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {![dict exists $taps $clock]} continue
+        dict for {pin times} $pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            if {[[$inst getMaster] isBlock]} continue
+            set iterm [clock_input $inst]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set leaf ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set leaf [$candidate getInst]
+                }
+            }
+            if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+            set tap [tap_of $inst $tap_names]
+            if {$tap eq ""} continue
+            foreach corner $balance_corners {
+                if {![dict exists $times $corner]} continue
+                set time [sta::time_sta_ui [dict get $times $corner]]
+                dict lappend by_leaf [list [$leaf getName] $corner] $time
+                dict lappend by_tap [list $tap $corner] $time
+            }
+            dict set leaf_tap [$leaf getName] $tap
+        }
+    }
+    set reference [lindex $balance_corners 0]
+    set lags {}
+    dict for {leaf tap} $leaf_tap {
+        set sum 0.0
+        set total_weight 0.0
+        foreach corner $balance_corners {
+            set tap_times [dict get $by_tap [list $tap $corner]]
+            set tap_mean [expr {[tcl::mathop::+ {*}$tap_times] / [llength $tap_times]}]
+            set ref_times [dict get $by_tap [list $tap $reference]]
+            set ref_mean [expr {[tcl::mathop::+ {*}$ref_times] / [llength $ref_times]}]
+            set leaf_times [dict get $by_leaf [list $leaf $corner]]
+            set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+            set weight [dict get $balance_weights $corner]
+            set sum [expr {$sum + $weight * ($tap_mean - $leaf_mean) * $ref_mean / $tap_mean}]
+            set total_weight [expr {$total_weight + $weight}]
+        }
+        set lag [expr {$sum / $total_weight}]
+        if {$lag > $leaf_tolerance} {
+            dict set lags $leaf $lag
+        }
+    }
+    return $lags
+}
+
+# Delay ahead of a leaf buffer, beside it
+proc clock_trunk::delay_leaf {name count master} {
+    set leaf [[ord::get_db_block] findInst $name]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    lassign [$leaf getLocation] x y
+    set index 0
+    while {[[ord::get_db_block] findInst ${name}_delay_$index] ne "NULL"} {
+        incr index
+    }
+    $input disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set net [add_buffer $master ${name}_delay_[expr {$index + $i}] [um $x] [um $y] $net]
+    }
+    $input connect $net
+}
+
+proc clock_trunk::balance_leaves {} {
+    variable delay_buffer
+    variable leaf_most
+    variable report_lines
+    set done {}
+    set total 0
+    for {set round 0} {$round < 3} {incr round} {
+        set lags [leaf_lags]
+        set changed 0
+        dict for {leaf lag} $lags {
+            set before [expr {[dict exists $done $leaf] ? [dict get $done $leaf] : 0}]
+            set count [expr {min($leaf_most - $before, max(1, int(floor($lag / 0.060))))}]
+            if {$count <= 0} continue
+            delay_leaf $leaf $count $delay_buffer
+            dict incr done $leaf $count
+            incr total $count
+            incr changed
+        }
+        lappend report_lines [format "  round %d: %d early leaf buffers delayed" $round $changed]
+        if {!$changed} break
+    }
+    lappend report_lines "Early leaves: [dict size $done] leaf buffers, $total delay buffers"
 }
 
 # ----------------------------------------------------------------------------
@@ -612,6 +741,9 @@ proc clock_trunk::run {clocks report} {
     set_propagated_clock [all_clocks]
     pull_leaf_buffers 100.0
     split_fanout $fanout_limit
+    detailed_placement
+    lappend report_lines "" "Early leaves, by round"
+    balance_leaves
     detailed_placement
     balance
     detailed_placement

@@ -16,6 +16,34 @@ set signal_layers     Metal2-TopMetal1
 set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.1}
 set pin_layers        {horizontal Metal5 vertical Metal4}
 
+# Clock wires are estimated at 0.9 ohm and 0.16 fF a micron, in place of the
+# kit's 2.49 ohm and 0.145 fF. On the routed top with its extracted
+# parasitics, the kit's values put the taps fed by the long trunks 0.4 to
+# 0.5 ns late against the south tap, whose delay is all in cells; with
+# these, every tap's mean arrival came within 0.11 ns (fast) and 0.22 ns
+# (slow) of the extracted one. The balance of the taps rests on them.
+set clock_wire_rc {0.9e-03 1.6e-04}
+
+rename set_parasitics_and_layers set_parasitics_and_layers_of_kit
+proc set_parasitics_and_layers {} {
+    global clock_wire_rc
+    set_parasitics_and_layers_of_kit
+    lassign $clock_wire_rc resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
+# Global route takes less from Metal2 and Metal3 than placement does. With
+# 0.2 there, the vertical channel's south half (u_part1's returns, its
+# configuration ports and the scan and reset wires from the south pins) came
+# close to full, and the router sent some of u_part1's returns north, along
+# the horizontal channel and back down the east strip: 4.8 mm of wire for
+# 1.1 mm of distance, behind gates that repair had sized for the short
+# course. The nets with the least slack are routed first, and repair and
+# the incremental route take turns twice.
+set groute_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.1}
+set groute_critical_nets     10
+set groute_repair_rounds     2
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

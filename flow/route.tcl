@@ -64,6 +64,33 @@ proc final_overflow {output} {
     error "no total line in the router's final congestion report"
 }
 
+# Count of cells that the last global route's two-dimensional stage flagged
+proc flagged_cells {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}
+
+# A whole global route, judged by its final congestion report; returns the
+# overflow after layer assignment
+proc route_globally {report_file} {
+    global groute_options
+    file delete -force $report_file
+    utl::teeStringBegin
+    global_route {*}$groute_options -congestion_report_file $report_file
+    return [final_overflow [utl::teeStringEnd]]
+}
+
+proc note_overflow {text value} {
+    global report_dir
+    set handle [open $report_dir/5_1_groute_overflow.rpt a]
+    puts $handle [format "%-44s %d" $text $value]
+    close $handle
+    puts "global route, $text: $value"
+}
+
 if {$step eq "global"} {
     load_clocked_checkpoint $build_dir/5_cts.odb
     set_dont_use $dont_use_cells
@@ -73,28 +100,28 @@ if {$step eq "global"} {
         detailed_placement
     }
 
+    # A level may give global route its own layer adjustments
+    if {[info exists groute_layer_adjustments]} {
+        foreach {layer adjustment} $groute_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+
     # Congestion is allowed so that the report is written. The router's
     # final congestion report, after layer assignment, decides the stage: its
     # markers ("congested cells") are saved from the two-dimensional stage
     # before it and can list cells that layer assignment then relieves.
-    set congestion_report $report_dir/5_1_groute_congestion.rpt
-    file delete -force $congestion_report
-    utl::teeStringBegin
-    global_route -allow_congestion -congestion_iterations 50 -verbose \
-        -congestion_report_file $congestion_report
-    set route_output [utl::teeStringEnd]
-
-    set overflow [final_overflow $route_output]
-    set flagged 0
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$category ne "NULL"} {
-        set flagged [$category getMarkerCount]
+    set groute_options [list -allow_congestion -congestion_iterations 50 -verbose]
+    if {[info exists groute_critical_nets] && $groute_critical_nets > 0} {
+        estimate_parasitics -placement
+        lappend groute_options -critical_nets_percentage $groute_critical_nets
     }
-    set handle [open $report_dir/5_1_groute_overflow.rpt w]
-    puts $handle [format "%-44s %d" "overflow after layer assignment" $overflow]
-    puts $handle [format "%-44s %d" "cells flagged before layer assignment" $flagged]
-    close $handle
-    puts "global route overflow after layer assignment: $overflow ($flagged cells flagged before it)"
+    set congestion_report $report_dir/5_1_groute_congestion.rpt
+    file delete -force $report_dir/5_1_groute_overflow.rpt
+    set overflow [route_globally $congestion_report]
+    set flagged [flagged_cells]
+    note_overflow "overflow after layer assignment" $overflow
+    note_overflow "cells flagged before layer assignment" $flagged
     if {$overflow} {
         error "global route left an overflow of $overflow, see $congestion_report"
     }
@@ -106,38 +133,45 @@ if {$step eq "global"} {
     # are repaired once more before hold. Their margins cover the slow
     # corner's higher extracted capacitance, which the SRAM outputs' 64 fF
     # limit would otherwise miss.
-    if {$groute_repair_timing} {
+    #
+    # Moves of the repair are routed again after legalization, by an
+    # incremental route that keeps every other wire. Congestion is allowed
+    # there too, since the markers of the first route's two-dimensional stage
+    # would otherwise stop it (GRT-0116) even where layer assignment relieved
+    # them; its final congestion report decides. The repaired nets' new
+    # wires can take another course than the one the repair buffered for, so
+    # a level may have repair and incremental route take turns.
+    set rounds 1
+    if {[info exists groute_repair_rounds]} {
+        set rounds $groute_repair_rounds
+    }
+    for {set round 1} {$groute_repair_timing && $round <= $rounds} {incr round} {
+        global_route -start_incremental -allow_congestion
         repair_design -cap_margin 25 -slew_margin 10
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        # Series of rebuffers that setup repair strings on a path cost more
+        # than they gain (30 of them, 4 ns, from the top's complex
+        # multiplier to its product registers); they go, and the design
+        # rules are repaired again
+        if {$remove_rebuffer_chains} {
+            remove_rebuffer_chains
+        }
         repair_design -cap_margin 25 -slew_margin 10
         if {$repair_hold} {
             repair_timing -hold -hold_margin $hold_margin
         }
-
-        # Moves of the repair are routed again after legalization. Where the
-        # first route's two-dimensional stage flagged no cell, an
-        # incremental route serves. Where it flagged some, which layer
-        # assignment then relieved, an incremental route stops on those
-        # markers (GRT-0116), so the design is routed again from the start
-        # and judged by the final congestion report, as the first route is.
-        if {$flagged == 0} {
-            global_route -start_incremental
-            detailed_placement
-            global_route -end_incremental -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
-        } else {
-            detailed_placement
-            utl::teeStringBegin
-            global_route -allow_congestion -congestion_iterations 50 -verbose \
-                -congestion_report_file $report_dir/5_1_groute_congestion_repair.rpt
-            set overflow [final_overflow [utl::teeStringEnd]]
-            set handle [open $report_dir/5_1_groute_overflow.rpt a]
-            puts $handle [format "%-44s %d" "overflow after repair and a new route" $overflow]
-            close $handle
-            puts "global route overflow after repair: $overflow"
-            if {$overflow} {
-                error "global route after repair left an overflow of $overflow"
-            }
+        detailed_placement
+        set report $report_dir/5_1_groute_congestion_repair_$round.rpt
+        file delete -force $report
+        utl::teeStringBegin
+        global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+        set overflow [final_overflow [utl::teeStringEnd]]
+        note_overflow "overflow after repair round $round" $overflow
+        if {$overflow} {
+            error "global route after repair round $round left an overflow of $overflow, see $report"
         }
+        estimate_parasitics -global_routing
+        report_stage_timing 5_1_groute_round_$round "Global route after repair round $round, global-route parasitics"
     }
 
     # Diodes go in where a wire collects too much metal ahead of its gate
