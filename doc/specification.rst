@@ -683,8 +683,18 @@ channels are reached up the vertical channel.
 The taps of both clocks are balanced together, because transfers between
 clk and axi_aclk are timed as synchronous paths. An early tap gets buffers
 ahead of it until its lag behind the latest tap, averaged over the fast and
-the slow corner, is under 30 ps. Delay cells are not used, since they slow
-down more than the tree from the fast to the slow corner. For the
+the slow corner with the slow corner weighing three times the fast one, is
+under 30 ps. Delay cells are not used, since they slow down more than the
+tree from the fast to the slow corner, and a chain of small buffers does
+too, so the slow corner, where the port skew is widest, decides more. The
+top's clock wires are estimated at 0.9 ohm and 0.16 fF a micron, which
+matched the extracted arrivals of a routed top within 0.11 ns (fast) and
+0.22 ns (slow) for every tap, where the kit's values put the trunk-fed taps
+0.4 to 0.5 ns late. Before the taps are balanced, a leaf buffer whose
+registers arrive more than 0.15 ns before the mean of its tap's registers
+gets buffers ahead of it: the tree builder does not balance the branches
+behind clock gates against the free ones, and the shortest free branches
+hold the input registers, whose skew the port budgets count. For the
 partitions' tap the time that counts is the arrival at the partition's clk
 pin plus the partition's own insertion delay from its timing view (0.89 ns
 at the fast corner and 2.01 ns at the slow one), so the partitions'

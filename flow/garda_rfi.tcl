@@ -332,7 +332,10 @@ set groute_repair_timing 1
 
 set antenna_diode        sg13g2_antennanp
 # The partition's abstract has no antenna values, so a diode stands beside
-# each of its inputs and beside each gate that one of its outputs drives
+# each of its inputs and beside each gate that one of its outputs drives.
+# Outputs with more than one load first get a buffer at the pin
+# (flow/route.tcl), which is then the only gate they drive.
+set partition_output_buffer sg13g2_buf_4
 set partition_pin_diodes 1
 set antenna_iterations   5
 set antenna_ratio_margin 30

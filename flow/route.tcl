@@ -49,6 +49,46 @@ proc place_partition_pin_diodes {master_name} {
     return $count
 }
 
+# The resizer does not buffer a net that a partition's output drives
+# (RSZ-0075), so one such net, u_part1's beam_valid, kept 36 loads and a
+# 1.3 ns slew at the slow corner. Each partition output with more than one
+# load gets a buffer at its pin that drives them all; the repair then sizes
+# it. Nets that also reach a top port are left as they are.
+proc buffer_partition_outputs {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach partition [instances_of garda_part] {
+        foreach iterm [$partition getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getBTerms]]} continue
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] < 2} continue
+            lassign [$iterm getAvgXY] found x y
+            set buffer [odb::dbInst_create $block $master partition_out_buffer_$count]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set out [odb::dbNet_create $block partition_out_buffer_${count}_net]
+            foreach load $loads {
+                $load disconnect
+                $load connect $out
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            incr count
+        }
+    }
+    puts "partition output buffers: $count"
+    return $count
+}
+
 # Total overflow in the last "Final congestion report" of the router's
 # output; a missing or unreadable table is an error, never a zero
 proc final_overflow {output} {
@@ -95,6 +135,9 @@ if {$step eq "global"} {
     load_clocked_checkpoint $build_dir/5_cts.odb
     set_dont_use $dont_use_cells
 
+    if {[info exists partition_output_buffer]} {
+        buffer_partition_outputs $partition_output_buffer
+    }
     if {[info exists partition_pin_diodes] && $partition_pin_diodes} {
         place_partition_pin_diodes $antenna_diode
         detailed_placement
@@ -145,7 +188,10 @@ if {$step eq "global"} {
     if {[info exists groute_repair_rounds]} {
         set rounds $groute_repair_rounds
     }
-    for {set round 1} {$groute_repair_timing && $round <= $rounds} {incr round} {
+    # An incremental route that leaves overflow is followed by a new route
+    # from the start, and then by one more round of repair
+    set last $rounds
+    for {set round 1} {$groute_repair_timing && $round <= $last} {incr round} {
         global_route -start_incremental -allow_congestion
         repair_design -cap_margin 25 -slew_margin 10
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -168,7 +214,14 @@ if {$step eq "global"} {
         set overflow [final_overflow [utl::teeStringEnd]]
         note_overflow "overflow after repair round $round" $overflow
         if {$overflow} {
-            error "global route after repair round $round left an overflow of $overflow, see $report"
+            set overflow [route_globally $report_dir/5_1_groute_congestion_new_route_$round.rpt]
+            note_overflow "overflow after round $round and a new route" $overflow
+            if {$overflow} {
+                error "global route after repair round $round left an overflow of $overflow, see $report"
+            }
+            if {$round == $last && $last == $rounds} {
+                incr last
+            }
         }
         estimate_parasitics -global_routing
         report_stage_timing 5_1_groute_round_$round "Global route after repair round $round, global-route parasitics"
