@@ -37,4 +37,9 @@ reached are marked with a dash.
    2026-12-23  362e668  garda_rfi, clock tree       +0.029    0.00      +0.039  -         -    core 11,563,904  2026-12-23_route_top.rst
    2026-12-23  362e668  garda_rfi, global route     -5.633    -23.99    +0.024  0         -    core 11,563,904  2026-12-23_route_top.rst
    2026-12-23  362e668  garda_rfi, final            -3.633    -32.68    -0.106  0         0    core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  5826827  garda_part, final           +0.421    0.00      +0.124  0         0    core 1,681,245   2026-12-23_close_top.rst
+   2026-12-23  5826827  garda_rfi, final (trial)    -0.805    -5.81     -0.017  0         0    core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  008cb02  garda_rfi, clock tree       +0.016    0.00      +0.044  -         -    core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  008cb02  garda_rfi, global route     -0.178    -0.71     +0.039  0         -    core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  008cb02  garda_rfi, final            -0.828    -1.89     -0.079  0         0    core 11,563,904  2026-12-23_close_top.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

@@ -17,3 +17,21 @@ garda_part,setup_slack_ns,0.420512
 garda_part,synth_cells,38876
 garda_part,timed_endpoints,21199
 garda_part,wire_length_um,1.99187e+06
+garda_rfi,bench_cycles,118602
+garda_rfi,bench_latency_cycles,40
+garda_rfi,bench_traffic_end_ns,882730
+garda_rfi,bench_traffic_start_ns,870695
+garda_rfi,bench_vector_cycles,4
+garda_rfi,cell_area_um2,467373
+garda_rfi,core_area_um2,1.15639e+07
+garda_rfi,die_area_um2,1.16223e+07
+garda_rfi,excepted_endpoints,30
+garda_rfi,exceptions,5
+garda_rfi,hold_slack_ns,-0.066359
+garda_rfi,max_delays_ns,7.5
+garda_rfi,period_ns,7.518
+garda_rfi,power_mw,79.8503
+garda_rfi,setup_slack_ns,-0.827748
+garda_rfi,synth_cells,20934
+garda_rfi,timed_endpoints,12945
+garda_rfi,wire_length_um,3.11807e+06

@@ -14,18 +14,20 @@ in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The partition `garda_part` has passed
-its whole sign-off run (SIGNOFF PASS, figures written by `signoff run
---record` to runs/signoff.csv). The top `garda_rfi` has been routed to GDS
-and has had two whole sign-off runs on the same layout. The second is
-**SIGNOFF FAIL** on one check, crossings, whose configuration entry for
-rst_n into the partitions stood behind the reset entry; moved ahead of it,
-the check passes alone (`signoff run --only crossings`), and a whole run
-with it has not been made. Every other miss is open on signoff/pending
-with its figure. The RTL is frozen at commit
-`a23be56` (specification, section 8.3). Unless a row says otherwise, the
-figures come from the RTL of commit `a23be56` and the flow of commit
-`362e668`, each from the run it names.
+The design is **not signed off**. The partition `garda_part`, rebuilt from
+synthesis with the flow of this checkout, has passed its whole sign-off run
+(SIGNOFF PASS, figures written by `signoff run --record` to
+runs/signoff.csv). The top `garda_rfi` has been routed to GDS again with a
+new clock balance and global route; its whole sign-off run on that layout
+ended **SIGNOFF OPEN**: 26 checks pass (drc, lvs, gatesim, crossings,
+antenna and levels among them) and ir, slack, clocks and electrical are
+open, and the run wrote the top's figures to runs/signoff.csv. Every miss is open on signoff/pending with its figure.
+The RTL is frozen at commit `a23be56` (specification, section 8.3); one
+change since, for a reason from the gate-level report, moved the two-port
+SRAM collision check so that it starts once the reset has acted (commit
+`a8d568f`). Unless a row says otherwise, the figures come from the RTL of
+commit `a8d568f` and the flow of commit `008cb02` (partition: `5826827`,
+whose partition stages are the same), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,52 +35,51 @@ figures come from the RTL of commit `a23be56` and the flow of commit
 | Fixed latency | at most 48 cycles | 40 cycles on every vector | bench test=workload |
 | Bench runs on RTL | all pass | 12 of 12, both levels | `make ci-bench-part ci-bench-top` |
 | RTL coverage | 90% lines and branches | passes at both levels | `make ci-bench-*` |
-| Mutants | 26 of 30, 14 of 20 control | top 28/30, 18/20; partition 28/30, 20/20 | `make ci-bench-*` |
-| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized, 45,171 finished | runs/2026-12-22_full_part.rst |
-| Top cells | 26,000 setting, 1.5x allowed | 20,953 synthesized (19,638 without buffers) | runs/2026-12-22_place_top.rst |
-| Partition utilization | 53% | 52.96% placed, 57.58% finished | runs/2026-12-22_full_part.rst |
-| Partition setup, slow, extracted | 0 | +0.275 ns | runs/2026-12-22_full_part.rst |
-| Partition hold, fast, extracted | 0 | +0.120 ns | runs/2026-12-22_full_part.rst |
-| Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-22_full_part.rst |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (`signoff run signoff/garda_part.toml --record`) | runs/2026-12-22_full_part.rst |
-| Top global-route overflow | 0 | 0 after the tree and after repair | runs/2026-12-23_route_top.rst |
-| Top clock taps | balanced | within 0.10 ns (fast) and 0.59 ns (slow) after the tree | runs/2026-12-23_route_top.rst |
-| Top setup, slow, extracted | 0 | **-3.633 ns**, TNS -32.68 ns (43 endpoints) | runs/2026-12-23_route_top.rst |
-| Top hold, fast, extracted | 0 | **-0.106 ns** (2 endpoints) | runs/2026-12-23_route_top.rst |
-| Top routing | 0 DRC, 0 antenna | router DRC 0, **1 antenna net** | runs/2026-12-23_route_top.rst |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on crossings alone: 24 checks pass (drc, lvs, ir at 1.46%, levels, structure among them), 6 open on signoff/pending | runs/2026-12-23_route_top.rst |
+| Mutants | 26 of 30, 14 of 20 control | pass at both levels | `make ci-bench-*` |
+| Partition cells | 34,000 setting, 1.5x allowed | 38,876 synthesized, 45,096 finished | runs/2026-12-23_close_top.rst |
+| Top cells | 26,000 setting, 1.5x allowed | 20,939 synthesized (19,629 without buffers), 30,281 finished | runs/2026-12-23_close_top.rst |
+| Partition utilization | 53% | 52.95% placed, 57.55% finished | `make check-utilization` |
+| Partition setup, slow, extracted | 0 | +0.421 ns | runs/2026-12-23_close_top.rst |
+| Partition hold, fast, extracted | 0 | +0.124 ns | runs/2026-12-23_close_top.rst |
+| Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-23_close_top.rst |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (`signoff run signoff/garda_part.toml --record`) | runs/2026-12-23_close_top.rst |
+| Top global-route overflow | 0 | 0 after the first route, after a new route and after the last repair | runs/2026-12-23_close_top.rst |
+| Top clock taps | balanced | 1.62 to 1.74 ns (fast), 3.56 to 3.86 ns (slow) after the tree | runs/2026-12-23_close_top.rst |
+| Top setup, slow, extracted | 0 | **-0.828 ns**, TNS -1.89 ns | runs/2026-12-23_close_top.rst |
+| Top hold, fast, extracted | 0 | **-0.079 ns** (slow: -0.112 ns) | runs/2026-12-23_close_top.rst |
+| Top routing | 0 DRC, 0 antenna | router DRC 0, antenna 0 | runs/2026-12-23_close_top.rst |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, 4 open on signoff/pending (ir 3.15%, slack, clocks, electrical) | runs/2026-12-23_close_top.rst |
 | Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um) | specification 8.3 |
 | Channels | at most 40 um | 39.84 and 39.90 um | `make check-channels` |
-| Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | runs/2026-12-22_full_part.rst |
+| Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | `make check-scan` |
 
 Open items:
 
-- Top timing: setup -3.633 ns at the slow corner, from u_part1's `beam_`
-  outputs to the south band's return stations (routed round the band) and
-  in the correction multiplier, whose product registers stand 700 um from
-  their last gate. Hold misses by 0.056 to 0.106 ns on a scan input path.
-  In shift mode the reset bypass from rst_n to s_axi_arready misses its
-  output budget by 6.65 ns, since the flow leaves that path untimed.
-- Top electrical: 81 slew and 43 capacitance misses on long wires from the
-  west strip, which repair at the top leaves unbuffered (it has no
-  wire-length limit). Port skew 1.19 ns at the slow corner on the
-  cfg_req_data registers.
-- Top gatesim: every run from the all-ones start stops on the two-port SRAM
-  model's collision assertion before reset; the random starts pass.
-- One antenna violation (station_data[92]), and one Metal1 rail 4% over its
-  DC current limit in the rows at the south end of the vertical channel.
-- The crossing entry for rst_n into the partitions now stands ahead of the
-  reset entry; the crossings check passes with it alone, but no whole run of
-  the top has been made with it.
+- Top setup -0.828 ns at the slow corner (8 endpoints): u_part0's and
+  u_part1's beam_valid reach the return registers in the east strip through
+  five levels of small fan-out buffers and a long band wire.
+- Top electrical: 43 slew and 24 capacitance misses at the slow corner, on
+  long wires after detailed routing and on nets where antenna repair put
+  diodes after the last timing repair.
+- Top clocks: timing repair copied the axi_aclk east tap's buffer ahead of
+  its delay buffers, so the core-reset synchronizer in the AXI domain is
+  clocked 1.8 ns early (port skew 1.83 ns against 0.5, removal -0.066 ns
+  and hold -0.023 ns at the fast corner on the s_axi_rdata registers); a
+  repair buffer on a station's clock net gives 316 ps of clock slew against
+  150 at the typical corner. The south tap's registers, two scan chains'
+  heads among them, are still 0.6 ns after the mean at the slow corner.
+- Top power: static IR drop 3.15% on VSS against 1.5%, and two Metal1
+  rails 4% and 15% over their DC limit, where the channels' rows are fed
+  along their rails only; the horizontal channel has no strap of its own.
+- A timing ECO stage on the routed database was tried and is not in the
+  flow (runs/2026-12-23_close_top.rst, section 5).
 - The partition's clock-tree stage is not bit-exact from run to run at 8
-  threads: of three runs on the same input, one flipped 7 delay buffers,
-  and the routing after it differs. The signed-off partition is the layout
-  built on 2026-12-22; a rebuild from this checkout gives a close but
-  different one, which needs its own sign-off run.
-- The partition's `rtl` check leaves 370 of 11,699 compare points to random
-  cycles rather than proof, and DRC ran without the density rules. The top's
-  DRC runs without the kit's extra rules, as a release run does at this
-  size.
+  threads (of three runs on one input, one flipped 7 delay buffers); its
+  global and detailed routes are.
+- The partition's `rtl` check leaves 371 of 11,699 compare points to
+  random cycles rather than proof, and its DRC ran without the density
+  rules. The top's DRC runs without the kit's extra rules, as a release run
+  does at this size.
 - The late change (leaky LMS), whose rounding rule is in section 9.1 of the
   specification.
 
@@ -138,14 +139,14 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 
 On the finished partition all pass (scan shift through all four chains of
-the routed netlist, utilization 52.96% placed and 57.58% finished,
-port-register skew within 0.133 ns at slow, electromigration at 0.293 of
-the limit at worst). On the routed top (flow of commit `362e668`), channels
+the routed netlist, utilization 52.95% placed and 57.55% finished,
+port-register skew within 0.149 ns at slow, electromigration at 0.217 of
+the limit at worst). On the routed top (flow of commit `008cb02`), channels
 and the scan shift through all 21 chains pass, and three fail: port clocks
-(1.583 ns from the mean at slow, limit 0.5 ns), electromigration (one
-Metal1 rail at 1.042 of its limit) and flat timing (setup -3.814 ns, hold
--0.056 ns at the fast corner inside u_part0's input stage). Each miss is in
-signoff/pending.
+(axi_aclk registers 1.888 ns before their mean and clk registers 0.606 ns
+after it at slow, limit 0.5 ns), electromigration (two Metal1 rails at
+1.149 and 1.044 of their limit) and flat timing (setup -1.025 ns at slow,
+hold -0.085 ns at fast). Each miss is in signoff/pending.
 
 ## Layout of the repository
 
