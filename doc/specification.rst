@@ -636,7 +636,11 @@ in the top's grid down to the partition pins.
 -------------------------
 
 The RTL was frozen at commit a23be56. The outline below is computed from the
-netlists of that commit. The partition core is sized for 53% utilization,
+netlists of that commit. Since the freeze one change has been made, for the
+reason of a report: the top's gate-level runs from the all-ones start stopped
+on the two-port SRAM collision check before the reset had acted, so the
+check moved from the SRAM wrapper into garda_weight_store and starts at the
+first edge with rst_n_early low (commit a8d568f). It changes no logic. The partition core is sized for 53% utilization,
 measured after placement as the standard-cell area plus the macro area over
 the core area (the clock tree, hold buffers and antenna diodes of the
 finished layout come on top). The top die follows from the partition array,
