@@ -64,8 +64,9 @@ their fixes and their coverage are listed below.
        east edge, u_part0 and u_part1 return through the north and south
        bands, and the beam bus is sent in two beats. Only the vector bus
        crosses the centre (block specification, sections 8.1 and 8.2).
-     - the top's global route with the channel congestion map (runs/ record
-       of the top's first global route)
+     - the top's global route with the channel congestion map, on the first
+       outline and again on the outline of section 2
+       (runs/2026-12-23_outline.rst)
    * - R4
      - A host write to a weight of the channel in flight, landing between the
        loop's read and its write-back, is overwritten although it was
@@ -75,8 +76,8 @@ their fixes and their coverage are listed below.
      - medium
      - An access to a channel whose frame is running waits until the frame
        ends (block specification, section 6.3).
-     - test=collide, and an assertion in the SRAM wrapper that the two ports
-       never address one word in one cycle
+     - test=collide, and an assertion in garda_weight_store that the two
+       ports of a weight store never address one word in one cycle
    * - R5
      - A leak formed as w >>> 12 is zero for positive weights below
        4,096 LSB and -1 for every negative weight, so the two signs decay
@@ -103,12 +104,12 @@ their fixes and their coverage are listed below.
        1,817 um tall, and the 1.6:1 ratio leaves 158 um for both strips, too
        little for the top's SRAM.
      - medium
-     - The partition height follows its area, and the top's bands and
-       strips take whatever the ratio leaves. With the measured partition
-       the ratio leaves width, which the west and east strips take (block
-       specification, section 8.2).
-     - the outline at RTL freeze (block specification, section 8.3;
-       ``make check-utilization`` and ``make check-channels``)
+     - The partition's core area follows its cells at 53%, and its width
+       follows the top's ratio with strip and band budgets (O1 and O3 in
+       section 2; block specification, sections 8.1 and 8.2).
+     - the partition's and the top's floorplan reports,
+       ``make check-utilization`` and ``make check-channels`` on the outline
+       of section 2 (runs/2026-12-23_outline.rst)
    * - R8
      - The cell check accepts 1.5 times its setting, so a partition of
        51,000 cells and a top of 39,000 would pass.
@@ -167,3 +168,119 @@ their fixes and their coverage are listed below.
 The SRAMs' clock-to-output is 5.32 ns in their datasheet and 5.26 ns in their
 Liberty. The specification uses about 5.3 ns and places a register at every
 SRAM output pin.
+
+2. Outline after the first full pass
+====================================
+
+The outline fixed at RTL freeze was reviewed against the first full pass of
+both levels (runs/2026-12-23_close_top.rst), and the revised outline of the
+block specification, section 8, was then reviewed on its own against the
+requirements before its first run. Rows O1 to O4 come from the first review
+and O5 to O9 from the second.
+
+.. list-table:: Outline review findings
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - The partition grew only in height when its cell count doubled, so
+       the 2 x 2 array was nearly square (2,738 x 2,565 um) inside a 1.6:1
+       die of 4,312.32 x 2,695.14 um. The strips took about 1.5 mm of the
+       width and held the top's cells at about 11% of the area outside the
+       partitions, and the top's long strip and band wires carried its worst
+       setup, slew and capacitance misses.
+     - high
+     - The partition keeps its frozen core area and takes the width that
+       makes the array fill the die: w = 1.6 h + 12 - S/2 + 0.8 B, solved in
+       the floorplan script (block specification, section 8.1). Macro rows,
+       pin sides, the mirrored south row, channels and layers are unchanged.
+     - the partition's floorplan report and ``make check-channels`` on the
+       rebuilt top (runs/2026-12-23_outline.rst)
+   * - O2
+     - The channel rows were fed along about 1.4 mm of Metal1 rail, which gave
+       3.15% VSS drop against the top's 1.5% and Metal1 rails over their DC
+       limit at the channel mouths. A wider partition lengthens that rail by
+       about 22%.
+     - high
+     - A TopMetal2 strap runs along the middle of the horizontal channel, and
+       the TopMetal1 stubs that cross it every 75.6 um join its rails to the
+       strap. The vertical channel keeps its TopMetal1 strap (block
+       specification, section 8.2).
+     - sign-off ``ir`` and ``make check-em`` on the rebuilt top
+       (runs/2026-12-23_outline.rst)
+   * - O3
+     - With strips of 400 um and bands of 240 um the die came to 8.9 mm2, and
+       only a partition of 1.56:1 to 1.61:1 met the top's area goal. At 1.6:1
+       the goal allows at most about 450 um of strips and 270 um of bands.
+     - medium
+     - Strips of 300 um and bands of 180 um in all, die margins included,
+       sized from the correction SRAM, the returns, the clock trunks and the
+       repeaters, are budgets in the block specification, section 8.2. The
+       top die is 8.37 mm2.
+     - the top's floorplan report and sign-off ``goals`` on the rebuilt top
+   * - O4
+     - The partition's area goal holds its area, not its shape, and the
+       square partition passed it. Only the top's goal forces the reshape,
+       since any 1.6:1 die around the square array is at least 10.5 mm2.
+     - medium
+     - Both die areas are goals of the sign-off limits (1,720,000 um2 for the
+       partition, 9,000,000 um2 for the top).
+     - sign-off ``goals`` at both levels
+   * - O5
+     - u_part0's beam\_ and cfg\_ pins leave its east edge below the
+       coefficient macro, so their wires run north in the 39.84 um vertical
+       channel before they reach the north band (and u_part1's south). At the
+       widths the requirements allow, 148 to 184 wires were counted against
+       about 113 usable tracks.
+     - high
+     - None in the floorplan. The partition has 93 such pins (beam_data 58,
+       cfg_req_data and cfg_rsp_data 16 each, three valid bits), and u_part2's
+       vec\_ pins face the channel's other end, near the crossing, so about
+       93 wires share one section of the channel, against 166 vertical tracks
+       on Metal2 and Metal4 and 9 on TopMetal1. The first outline had the same
+       pins and channel and routed without overflow.
+     - the top's global-route overflow (runs/2026-12-23_outline.rst)
+   * - O6
+     - The horizontal channel carries the vector bus and faces the south
+       pins of all four partitions (clock, reset, test mode and four scan
+       chains each), about 128 wires against about 124 usable horizontal
+       tracks on Metal3 and Metal5 at 65%.
+     - medium
+     - None in the floorplan. Global route uses 90% of Metal3 and Metal5 in
+       the channels, and the first outline, with the same channel, pins and
+       bus, routed without overflow. The channel is longer, not narrower.
+     - the top's global-route overflow and congestion map
+   * - O7
+     - A west strip of 100 um and bands of 86.22 um would put the partition
+       origins off the top's sites and tracks, and every partition pin off
+       its routing track.
+     - medium
+     - None needed. The top's floorplan script rounds the strips down to
+       whole sites and the bands to whole Metal3 tracks, and gives the rest
+       to the other strip and the channel rows: the array starts at 106.56 um
+       (222 sites) and 91.56 um (218 tracks), and the partition's die of
+       1,657.44 x 1,031.94 um and the channels are whole multiples of both
+       pitches.
+     - the top's detailed route (0 violations) and sign-off ``drc``
+   * - O8
+     - The outline is replaced after RTL freeze with no recorded reason.
+     - medium
+     - The block specification, section 8.3, records the reason (this
+       review) and the new outline, and the sign-off limits carry the new
+       area goals.
+     - this table
+   * - O9
+     - Three clock drivers in one span of a channel row, fed from one side,
+       would draw about 480 uA through a Metal1 rail with a DC limit of
+       about 440 uA. Also, the arithmetic of section 8 gave 345.21 um for the
+       extra core width (308.21 um) and 190.4 um for the east strip's items
+       (189.94 um plus the trunk's lane).
+     - low
+     - Each channel row is joined to a strap every 75.6 um. The arithmetic
+       is corrected.
+     - ``make check-em`` on the rebuilt top

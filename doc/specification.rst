@@ -568,27 +568,38 @@ zero. The map and the registers are in the interface specification.
 8.1 Partition
 -------------
 
-A partition's width is set by its macro rows (702.83 + 596.48 um plus halos)
-and its height by its area at 53% utilization. One weight store and one
-coefficient macro sit along the north edge with pins facing south, and the
-other pair along the south edge, mirrored, with pins facing north. Lanes 0 and
-1 lie beside the north macros and lanes 2 and 3 beside the south ones. ``vec_``
-pins are on the west edge at its south end, ``beam_`` and ``cfg_`` pins on the east
-edge at its north end, and clock, reset and scan pins on the south edge.
-Signals route on Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
-Metal5 straps across the SRAMs' Metal4 supply pins, and the supply pins on
-TopMetal1.
+One weight store and one coefficient macro sit along the north edge of a
+partition with pins facing south, and the other pair along the south edge,
+mirrored, with pins facing north. Weight stores take the west end and
+coefficient macros the east end, and the gap between the two macros of a row
+carries the south pins. Lanes 0 and 1 lie beside the north macros and lanes 2
+and 3 beside the south ones. ``vec_`` pins are on the west edge at its south
+end, ``beam_`` and ``cfg_`` pins on the east edge at its north end, and clock,
+reset and scan pins on the south edge. Signals route on Metal1 to Metal5.
+The grid is on Metal5 and TopMetal1, with Metal5 straps across the SRAMs'
+Metal4 supply pins, and the supply pins on TopMetal1.
 
-The first synthesis gave 36,416 cells for a partition and 19,364 for the top,
-against estimates of 17,000 and 13,000, because each lane's four 16 x 12
-multipliers take about 3,800 cells of a kit without a full-adder cell. The
-planned size is therefore 39,000 cells a partition and 20,000 at the top,
-with LANES kept at 4. At 53% utilization the partition core is then
-1,339.68 um wide and about 1,255 um tall (the trial placement). The outline
-is fixed at RTL freeze from the frozen netlist.
+The core holds its area at RTL freeze, 1,681,245 um2, which puts the frozen
+netlist's standard cells and macros at 53%. Its shape is set by the top: the
+2 x 2 array of partition dies (w x h), with channels of cx and cy, strips of
+total width S and bands of total height B (die margins counted in S and B),
+must fill a die 1.6 times as wide as it is tall.
 
-The partition's port budgets leave the top a register-to-register path of one
-period with the wire between.
+.. code-block:: none
+
+   2 w + cx + S = 1.6 (2 h + cy + B)
+   w = 1.6 h + (1.6 cy - cx) / 2 - S / 2 + 0.8 B
+
+With the partition's die margins (4.80 um at each side, 3.78 um at top and
+bottom), the core width is 1.6 times the core height plus 8.50 um, and the
+core height that gives the frozen area is 1,022.42 um. The floorplan script
+solves this and rounds the height up to whole rows and the width up to whole
+sites, so the core keeps at least its area. The core is 1,647.84 um wide,
+308.21 um more than a macro row with its 40.32 um gap, and the extra width
+widens the gap between the two macros of each row.
+
+The partition's port budgets leave the top 4.0 ns of each period for its
+station's clock-to-output or setup and the wire between.
 
 .. table:: Partition port budgets (func)
 
@@ -606,61 +617,102 @@ period with the wire between.
 8.2 Top
 -------
 
-With the partition about 1,260 um tall, the 2 x 2 array is about 2,740 um
-wide and 2,530 um tall. At 1.6:1 the die is then about 4,250 x 2,660 um, so
-the ratio leaves width rather than height: the north and south bands stay
-about 60 um tall, and the west and east strips take the spare width. The
-channels keep their rows under a soft placement blockage, so that only
-repeaters and clock buffers stand there and the vector bus and the
-partitions' returns route past them. A TopMetal1 strap runs down the middle
-of the vertical channel to feed its rows.
-
 The die is a rectangle 1.6 wide to 1 tall, with data flowing west to east.
-The four partitions form a 2 x 2 array with 40 um channels: u_part0
+The four partitions form a 2 x 2 array with channels of 39.84 um (vertical)
+and 39.90 um (horizontal), on the Metal2 and Metal3 track pitches: u_part0
 north-west, u_part1 south-west, u_part2 north-east, u_part3 south-east.
-u_part1 and u_part3 are mirrored about the x axis, so every ``vec_`` group faces
-the horizontal channel and every ``beam_`` group faces away from it. A west strip
-holds the ingress registers and the first distribution stations, an east
-strip the return merge, the correction unit with its SRAM and the egress
-registers. u_part2 and u_part3 return straight into the east strip. u_part0
-and u_part1 return along north and south bands, which also take up the height
-that the ratio leaves. The AXI slave and the register file sit at the east end
-of the north band, below the AXI pins. The top routes signals through
-TopMetal1, and its grid is TopMetal1 and TopMetal2, joined to the partitions'
-TopMetal1 pins.
+u_part1 and u_part3 are mirrored about the x axis, so every ``vec_`` group
+faces the horizontal channel and every ``beam_`` group faces away from it. A
+west strip holds the ingress registers and the first distribution stations,
+an east strip the return merge, the correction unit with its SRAM and the
+egress registers. u_part2 and u_part3 return straight into the east strip.
+u_part0 and u_part1 return along the north and south bands. The AXI slave and
+the register file sit at the east end of the north band, below the AXI pins.
+The top routes signals through TopMetal1, and its grid is TopMetal1 and
+TopMetal2, joined to the partitions' TopMetal1 pins.
 
-The static IR-drop limit of 3% is shared as 1.5% inside a partition and 1.5%
-in the top's grid down to the partition pins.
+The strips and bands are sized from what they hold. On the first outline the
+top's finished layout had 30,281 cells in 467,000 um2, which with the
+correction SRAM (70,850 um2) filled about 11% of the die outside the
+partitions. With the budgets below that share is about 35%.
 
-8.3 Outline at RTL freeze
--------------------------
+.. table:: Strip and band budgets
 
-The RTL was frozen at commit a23be56. The outline below is computed from the
-netlists of that commit. Since the freeze one change has been made, for the
-reason of a report: the top's gate-level runs from the all-ones start stopped
-on the two-port SRAM collision check before the reset had acted, so the
-check moved from the SRAM wrapper into garda_weight_store and starts at the
-first edge with rst_n_early low (commit a8d568f). It changes no logic. The partition core is sized for 53% utilization,
-measured after placement as the standard-cell area plus the macro area over
-the core area (the clock tree, hold buffers and antenna diodes of the
-finished layout come on top). The top die follows from the partition array,
-channels of at most 40 um and the 1.6:1 ratio.
+   ==============  ===========  ====================================================
+   Item            Size (um)    Contents
+   ==============  ===========  ====================================================
+   west strip      100          ingress registers, first distribution stations,
+                                stream input pins, clock trunk up the strip
+   east strip      190.4        correction SRAM on its side (118.78 um), its gap to
+                                the array (20.16 um) and pin keep-out (10 um), the
+                                clock trunk beside it (41.46 um); return merge,
+                                correction logic and egress above and below it
+   die margins     9.6          4.80 um at each side
+   strips, S       300          west, east and margins
+   each band       86.22        return bus of u_part0 or u_part1, configuration
+                                requests and responses, clock trunk (south band),
+                                AXI slave and register file (north band)
+   die margins     7.56         3.78 um at top and bottom
+   bands, B        180          both bands and margins
+   ==============  ===========  ====================================================
 
-.. table:: Outline at freeze
+The top's floorplan script adds the budgets to the array and rounds the die to
+whole rows and sites at the 1.6:1 ratio, and any width or height left by the
+rounding goes to the strips or the bands. The channels keep their rows under
+a soft placement blockage, so that only repeaters and clock buffers stand
+there and the vector bus and the partitions' returns route past them.
+
+Every row that holds cells has a strap of its own. A TopMetal1 strap runs down
+the middle of the vertical channel, and a TopMetal2 strap along the middle of
+the horizontal channel, which the TopMetal1 stubs crossing that channel every
+75.6 um join to its rails. Each band and each strip is crossed by at least one
+strap of the 75.6 um pitch along its length. The static IR-drop limit of 3% is
+shared as 1.5% inside a partition and 1.5% in the top's grid down to the
+partition pins.
+
+8.3 Outline and RTL freeze
+--------------------------
+
+The RTL was frozen at commit a23be56, and the partition's core area was fixed
+from the netlists of that commit. Since the freeze, an RTL change needs a
+reason from a report, a review or a failing test.
+
+.. table:: RTL changes since the freeze
+
+   ==========  =====================================================  =========================================
+   Commit      Change                                                  Reason
+   ==========  =====================================================  =========================================
+   a8d568f     two-port SRAM collision check moved from the SRAM       top gate-level runs from the all-ones
+               wrapper into garda_weight_store, starting at the        start stopped on the check before the
+               first edge with rst_n_early low; no logic changes       reset had acted
+   (this)      garda_return registers each partition's beam_valid      top sign-off setup report: u_part0's
+               beside its data and clears the beat at the second       beam_valid fanned out to 58 gates of the
+               station; station_data is unchanged cycle by cycle       first station through five levels of
+                                                                       buffers (-0.828 ns)
+   ==========  =====================================================  =========================================
+
+The outline was first fixed at freeze with the partition's width set by its
+macro rows. That left a nearly square array inside the 1.6:1 die, 36% of the
+die empty in the strips, and the top's worst wires along them. A review of
+the outline against the first full pass (design review, section 2) gave the
+outline below, with the partition's core area unchanged, and the die-area
+goals of both levels.
+
+.. table:: Outline
 
    ===========================  ===========================  ==================
    Item                         Width x height (um)          Area (um2)
    ===========================  ===========================  ==================
-   partition core               1,339.68 x 1,254.96          1,681,245
-   partition die                1,349.28 x 1,262.52          1,703,493
-   top die                      4,312.32 x 2,695.14          11,622,306
-   vertical channels            39.84                        -
+   partition core               1,647.84 x 1,024.38          1,688,014
+   partition die                1,657.44 x 1,031.94          1,710,379
+   partition array              3,354.72 x 2,103.78          -
+   top die                      3,659.04 x 2,286.90          8,367,860
+   vertical channel             39.84                        -
    horizontal channel           39.90                        -
    ===========================  ===========================  ==================
 
-The partition's placed utilization is 52.96%, and the top's ratio is 1.600.
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+The partition's die area is within its goal of 1,720,000 um2 and the top's
+within 9,000,000 um2. The top's ratio is 1.600.
 
 8.4 Clock distribution
 ----------------------

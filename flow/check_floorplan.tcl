@@ -30,6 +30,7 @@ proc microns {value} {
 # of its length from the west or south end)
 set targets(garda_part) {
     utilization      {53.0 2.0}
+    die_area         1720000
     pin_sides        {
         vec_*        {west  0.0 0.5}
         beam_*       {east  0.5 1.0}
@@ -47,6 +48,7 @@ set targets(garda_part) {
 }
 set targets(garda_rfi) {
     aspect_ratio     {1.6 0.01}
+    die_area         9000000
     channel_width    40.0
     pin_sides        {
         in_*         {west  0.35 0.65}
@@ -108,6 +110,12 @@ if {[dict exists $target aspect_ratio]} {
     set ratio [expr {double([$die dx]) / [$die dy]}]
     record aspect_ratio [expr {abs($ratio - $goal) <= $tolerance}] [format "%.3f" $ratio] \
         "$goal +- $tolerance"
+}
+
+if {[dict exists $target die_area]} {
+    set limit [dict get $target die_area]
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    record die_area [expr {$die_area <= $limit}] [format "%.0f um2" $die_area] "at most $limit um2"
 }
 
 # ----------------------------------------------------------------------------

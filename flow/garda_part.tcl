@@ -14,14 +14,12 @@ set pin_layers        {horizontal Metal3 vertical Metal2}
 # Outline
 # ----------------------------------------------------------------------------
 
-set target_utilization 0.53
+source [file dirname [info script]]/outline.tcl
+
 set site_width         0.48
 set row_height         3.78
 set die_margin_x       4.80
 set die_margin_y       3.78
-
-# Empty until the outline is frozen, then the frozen core height in um
-set frozen_core_height {}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -72,11 +70,16 @@ array set sram_straps {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the macro rows and the cell area
+# Outline from the frozen core area and the top's ratio
 # ----------------------------------------------------------------------------
 
+# The 2 x 2 array with its channels, strips and bands must fill a die of the
+# top's ratio: 2 w + channel_x + strips = ratio (2 h + channel_y + bands) for
+# a partition die of w x h. With the core held at its frozen area, that fixes
+# both sides. The rows are rounded up, so the core keeps at least its area.
 proc floorplan_outline {} {
-    global weight_master coefficient_master macro_gap target_utilization frozen_core_height
+    global weight_master coefficient_master macro_gap frozen_core_area
+    global aspect_ratio channel_x channel_y strips_total bands_total
     global site_width row_height die_margin_x die_margin_y keepout_pin_edge report_dir
 
     lassign [master_size $weight_master] weight_width weight_height
@@ -95,15 +98,20 @@ proc floorplan_outline {} {
         }
     }
 
-    # Width from one macro row, height from the area at the target
-    set core_width [snap_up [expr {$weight_width + $macro_gap + $coefficient_width}] $site_width]
+    # core width = ratio x core height + offset
+    set offset [expr {$aspect_ratio * 2 * $die_margin_y - 2 * $die_margin_x
+                      + ($aspect_ratio * $channel_y - $channel_x) / 2
+                      - $strips_total / 2 + $aspect_ratio * $bands_total / 2}]
+    set exact_height [expr {(-$offset + sqrt($offset * $offset + 4 * $aspect_ratio * $frozen_core_area))
+                            / (2 * $aspect_ratio)}]
+    set core_height [snap_up $exact_height $row_height]
+    set core_width [snap_up [expr {$aspect_ratio * $core_height + $offset}] $site_width]
+
+    set row_width [expr {$weight_width + $macro_gap + $coefficient_width}]
     set minimum_height [expr {2 * ($weight_height + $keepout_pin_edge($weight_master)) + 20 * $row_height}]
-    if {$frozen_core_height ne ""} {
-        set core_height $frozen_core_height
-    } else {
-        set core_height [expr {($cell_area + $macro_area) / $target_utilization / $core_width}]
-        set core_height [expr {max($core_height, $minimum_height)}]
-        set core_height [snap_up $core_height $row_height]
+    if {$core_width < $row_width || $core_height < $minimum_height} {
+        error "core [format %.2f $core_width] x [format %.2f $core_height] um holds no macro rows\
+               of [format %.2f $row_width] um and [format %.2f $minimum_height] um of height"
     }
 
     set die_width  [expr {$core_width + 2 * $die_margin_x}]
@@ -113,13 +121,20 @@ proc floorplan_outline {} {
         -core_area [list $die_margin_x $die_margin_y \
                         [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
 
+    set top_width  [expr {2 * $die_width + $channel_x + $strips_total}]
+    set top_height [expr {2 * $die_height + $channel_y + $bands_total}]
     set handle [open $report_dir/2_floorplan_outline.rpt w]
     puts $handle [format "%-28s %12.2f um2" "standard cell area" $cell_area]
     puts $handle [format "%-28s %12.2f um2" "macro area" $macro_area]
+    puts $handle [format "%-28s %12.2f um2" "frozen core area" $frozen_core_area]
     puts $handle [format "%-28s %12.2f x %.2f um" "core" $core_width $core_height]
+    puts $handle [format "%-28s %12.2f um2" "core area" [expr {$core_width * $core_height}]]
     puts $handle [format "%-28s %12.2f x %.2f um" "die" $die_width $die_height]
+    puts $handle [format "%-28s %12.2f um2" "die area" [expr {$die_width * $die_height}]]
     puts $handle [format "%-28s %12.1f %%" "utilization (cells + macros)" \
                       [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    puts $handle [format "%-28s %12.2f x %.2f um, ratio %.4f" "top die before rounding" \
+                      $top_width $top_height [expr {$top_width / $top_height}]]
     close $handle
 }
 

@@ -74,3 +74,7 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"
+max = 9000000
