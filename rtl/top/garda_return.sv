@@ -11,19 +11,23 @@ module garda_return (
     output logic [3:0][57:0] station_data
 );
 
+    logic [3:0]       first_valid;
     logic [3:0][57:0] first_data;
 
     // ------------------------------------------------------------------------
     // Stations 1 and 2
     // ------------------------------------------------------------------------
-    // The first station clears a beat that is not valid, so the stations
-    // carry zero between bursts and the merge is a plain OR. No valid bit
-    // then has to fan out across the die to the merge.
+    // The second station clears a beat that was not valid, so the stations
+    // carry zero between bursts and the merge is a plain OR. The valid bit is
+    // registered beside the data first and gates them a cycle later, so that
+    // it drives one flop on the path from the partition and fans out only
+    // next to the second station.
     always_ff @(posedge clk) begin
+        first_valid <= beam_valid;
+        first_data  <= beam_data;
         for (int p = 0; p < 4; p++) begin
-            first_data[p] <= beam_valid[p] ? beam_data[p] : 58'd0;
+            station_data[p] <= first_valid[p] ? first_data[p] : 58'd0;
         end
-        station_data <= first_data;
     end
 
 endmodule
