@@ -5,8 +5,9 @@
 namespace eval clock_trunk {
     variable repeater       sg13g2_buf_16
     variable trunk_step     400.0
-    # Clear of the SRAM beside the array
-    variable east_strip_offset 250.0
+    # Up the east strip beyond the SRAM and its pin keep-out, which end
+    # 149 um from the array
+    variable east_strip_offset 170.0
     variable delay_buffer   sg13g2_buf_2
     variable balance_corner fast
     variable balance_corners {fast slow}

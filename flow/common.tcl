@@ -369,6 +369,68 @@ proc remove_rebuffer_chains {} {
 # Stages after the clock tree
 # ----------------------------------------------------------------------------
 
+# Timing and design repair must not clone, size or buffer the clock network.
+# On the routed top, setup repair had cloned an axi_aclk tap buffer ahead of
+# its delay buffers, so registers hung on the clone were clocked 1.8 ns
+# early, and design repair put a small buffer on a leaf net. Every net from
+# a clock port through buffers, inverters and clock gates, and every such
+# cell, is marked dont_touch once the tree is built; the mark is kept in the
+# database. Antenna repair takes the nets' mark off while it runs.
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set insts {}
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set net [$block findNet [get_full_name $source]]
+            if {$net ne "NULL" && $net ni $queue} {
+                lappend queue $net
+            }
+        }
+    }
+    if {![llength $queue]} {
+        error "no clock source net found"
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $nets} {
+            continue
+        }
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {$inst ni $insts} {
+                lappend insts $inst
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $nets $insts]
+}
+
+proc protect_clock_network {{nets_too 1}} {
+    lassign [clock_network] nets insts
+    foreach inst $insts {
+        $inst setDoNotTouch 1
+    }
+    foreach net $nets {
+        $net setDoNotTouch $nets_too
+    }
+    puts "clock network: [llength $nets] nets and [llength $insts] cells kept from repair"
+}
+
 # Port budgets then count from a register near the clock's mean arrival,
 # which the constraints find once the tree is marked as built
 proc load_clocked_checkpoint {odb} {

@@ -49,6 +49,7 @@ estimate_parasitics -placement
 # Timing repair
 # ----------------------------------------------------------------------------
 
+protect_clock_network
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Series of rebuffers that setup repair strings on a path cost more than

@@ -48,21 +48,17 @@ set groute_repair_rounds     2
 # Outline
 # ----------------------------------------------------------------------------
 
-set aspect_ratio       1.6
+source [file dirname [info script]]/outline.tcl
+
 set site_width         0.48
 set row_height         3.78
 set die_margin_x       4.80
 set die_margin_y       3.78
 
-# Channels of the partition array, on the track pitches of Metal2 and Metal3
-set channel_x          39.84
-set channel_y          39.90
-
 # Least widths of the strips and bands around the array. The ratio decides
 # the rest: extra height goes to the bands, extra width to the strips.
-set west_strip         200.0
-set east_strip         410.0
-set band               60.0
+set east_strip         [expr {$strips_total - 2 * $die_margin_x - $west_strip}]
+set band               [expr {($bands_total - 2 * $die_margin_y) / 2}]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -97,7 +93,9 @@ set place_density           0.75
 set timing_driven_placement 1
 set anchor_port_buffers     1
 set remove_rebuffer_chains  1
-set max_wire_length         0
+# Long top nets get repeaters from the design repair, which otherwise
+# leaves a band-long net to its driver's size
+set max_wire_length         500
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -113,24 +111,35 @@ array set sram_straps {
     Metal5    {width 2.00 pitch 15.00 offset 4.00}
 }
 
-# The TopMetal1 straps are shifted so that one runs down the middle of the
-# vertical channel, whose short rows no other strap reaches
+# The straps are shifted so that a TopMetal1 strap runs down the middle of
+# the vertical channel and a TopMetal2 strap along the middle of the
+# horizontal one. The TopMetal1 stubs that cross the horizontal channel
+# every strap pitch then join its rows' rails to a strap of their own,
+# where they would otherwise be fed along the rails from the strips.
 proc align_core_straps {} {
     global core_straps
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+    set core [[ord::get_db_block] getCoreArea]
+    set core_left [expr {double([$core xMin]) / $dbu}]
+    set core_bottom [expr {double([$core yMin]) / $dbu}]
     set lefts {}
     set rights {}
+    set bottoms {}
+    set tops {}
     foreach inst [instances_of garda_part] {
         set box [$inst getBBox]
         lappend lefts [expr {double([$box xMin]) / $dbu}]
         lappend rights [expr {double([$box xMax]) / $dbu}]
+        lappend bottoms [expr {double([$box yMin]) / $dbu}]
+        lappend tops [expr {double([$box yMax]) / $dbu}]
     }
-    set channel_left [lindex [lsort -real $rights] 0]
-    set channel_right [lindex [lsort -real $lefts] end]
-    set middle [expr {($channel_left + $channel_right) / 2 - $core_left}]
+    set x_middle [expr {([lindex [lsort -real $rights] 0] + [lindex [lsort -real $lefts] end]) / 2 - $core_left}]
+    set y_middle [expr {([lindex [lsort -real $tops] 0] + [lindex [lsort -real $bottoms] end]) / 2 - $core_bottom}]
     dict with core_straps(TopMetal1) {
-        set offset [format %.2f [expr {fmod($middle - $width / 2, $pitch)}]]
+        set offset [format %.2f [expr {fmod($x_middle - $width / 2, $pitch)}]]
+    }
+    dict with core_straps(TopMetal2) {
+        set offset [format %.2f [expr {fmod($y_middle - $width / 2, $pitch)}]]
     }
 }
 

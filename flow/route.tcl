@@ -191,9 +191,13 @@ if {$step eq "global"} {
     # An incremental route that leaves overflow is followed by a new route
     # from the start, and then by one more round of repair
     set last $rounds
+    set design_options [list -cap_margin 25 -slew_margin 10]
+    if {$max_wire_length > 0} {
+        lappend design_options -max_wire_length $max_wire_length
+    }
     for {set round 1} {$groute_repair_timing && $round <= $last} {incr round} {
         global_route -start_incremental -allow_congestion
-        repair_design -cap_margin 25 -slew_margin 10
+        repair_design {*}$design_options
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         # Series of rebuffers that setup repair strings on a path cost more
         # than they gain (30 of them, 4 ns, from the top's complex
@@ -202,7 +206,7 @@ if {$step eq "global"} {
         if {$remove_rebuffer_chains} {
             remove_rebuffer_chains
         }
-        repair_design -cap_margin 25 -slew_margin 10
+        repair_design {*}$design_options
         if {$repair_hold} {
             repair_timing -hold -hold_margin $hold_margin
         }
@@ -227,8 +231,28 @@ if {$step eq "global"} {
         report_stage_timing 5_1_groute_round_$round "Global route after repair round $round, global-route parasitics"
     }
 
-    # Diodes go in where a wire collects too much metal ahead of its gate
+    # Diodes go in where a wire collects too much metal ahead of its gate.
+    # Design and hold repair follow them, so that a net loaded by diodes
+    # gets its slew and capacitance repaired (on the top, diodes put in
+    # after the last repair left reset nets at 3.25 ns of slew).
+    protect_clock_network 0
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    protect_clock_network 1
+    global_route -start_incremental -allow_congestion
+    repair_design {*}$design_options
+    if {$repair_hold} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+    set report $report_dir/5_1_groute_congestion_antennas.rpt
+    file delete -force $report
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+    set overflow [final_overflow [utl::teeStringEnd]]
+    note_overflow "overflow after antenna repair and its design repair" $overflow
+    if {$overflow} {
+        error "global route after antenna repair left an overflow of $overflow, see $report"
+    }
     check_placement -verbose -report_file_name $report_dir/5_1_groute_check_placement.rpt
     check_antennas -report_file $report_dir/5_1_groute_antennas.rpt
 
@@ -256,7 +280,9 @@ detailed_route {*}$route_options
 set antenna_report $report_dir/5_2_route_antennas.rpt
 for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
     puts "antenna repair after detailed route, round $round"
+    protect_clock_network 0
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    protect_clock_network 1
     detailed_route {*}$route_options
 }
 set antenna_nets [check_antennas -report_file $antenna_report]
