@@ -62,6 +62,17 @@ endef
 $(eval $(call level_backend,garda_part,))
 $(eval $(call level_backend,garda_rfi,$(BUILD)/garda_part/6_final.gds))
 
-# Written by the final stage with the database
-$(BUILD)/%/6_final.gds $(BUILD)/%/6_final_slow.spef $(BUILD)/%/6_final_fast.spef $(BUILD)/%/6_final_typ.spef: $(BUILD)/%/6_final.odb
+# Written by the final stage with the database. One rule a file, since a
+# pattern rule with several targets is grouped, and a missing file then
+# deleted the others on the error.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	@test -f $@
+
+$(BUILD)/%/6_final_slow.spef: $(BUILD)/%/6_final.odb
+	@test -f $@
+
+$(BUILD)/%/6_final_typ.spef: $(BUILD)/%/6_final.odb
+	@test -f $@
+
+$(BUILD)/%/6_final_fast.spef: $(BUILD)/%/6_final.odb
 	@test -f $@
