@@ -25,22 +25,26 @@ KLAYOUT ?= klayout
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# $(call backend_stage,LEVEL,STAGE,SOURCE,SCRIPT,EXTRA_INPUTS,ENVIRONMENT)
+# $(call backend_stage,LEVEL,STAGE,SOURCE,SCRIPT,EXTRA_INPUTS,ENVIRONMENT[,THREADS])
 define backend_stage
 
 $(BUILD)/$(1)/stamps/$(2).sha256: FORCE $(BUILD)/$(1)/$(3).odb $(call stage_scripts,$(1)) flow/$(4) $(5)
 	@flow/hash_inputs.sh $$@ $(BUILD)/$(1)/$(3).odb $($(1)_SDC) $(call stage_scripts,$(1)) flow/$(4) $(5) \
-	    -- $(call STAGE_SETTINGS,$(1)) $(6)
+	    -- $(call STAGE_SETTINGS,$(1)) $(6) $(if $(7),threads=$(7))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha256
-	$$(call openroad_stage,$(1),flow/$(4),$(2),$(6))
+	$$(call openroad_stage,$(1),flow/$(4),$(2),$(6),$(7))
 
 endef
 
+# The clock-tree stage runs on one thread. Its closing optimize_mirroring
+# settles ties on straight buffer chains in an order that the threaded
+# repair before it leaves, so at 8 threads the cells it flipped changed from
+# run to run.
 define level_backend
 
 $(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_SCAN_ENV))
-$(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),)
+$(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),,1)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
 $(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail)
 $(call backend_stage,$(1),6_final,5_2_route,finish.tcl,$(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)

@@ -232,17 +232,17 @@ if {$step eq "global"} {
     }
 
     # Diodes go in where a wire collects too much metal ahead of its gate.
-    # Design and hold repair follow them, so that a net loaded by diodes
-    # gets its slew and capacitance repaired (on the top, diodes put in
-    # after the last repair left reset nets at 3.25 ns of slew).
+    # Design repair follows them, so that a net loaded by diodes gets its
+    # slew and capacitance repaired (on the top, diodes put in after the last
+    # repair left reset nets at 3.25 ns of slew). It runs on placement
+    # parasitics: after antenna repair, global-route parasitics stop the
+    # resizer (EST-0104). Diodes only slow a path, so hold is not repaired.
     protect_clock_network 0
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     protect_clock_network 1
+    estimate_parasitics -placement
     global_route -start_incremental -allow_congestion
     repair_design {*}$design_options
-    if {$repair_hold} {
-        repair_timing -hold -hold_margin $hold_margin
-    }
     detailed_placement
     set report $report_dir/5_1_groute_congestion_antennas.rpt
     file delete -force $report

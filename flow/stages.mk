@@ -25,14 +25,14 @@ STAGE_SETTINGS    = "openroad=$(OPENROAD_VERSION)" "sdc=$($(1)_SDC)"
 # Stage recipe
 # ----------------------------------------------------------------------------
 
-# $(call openroad_stage,LEVEL,SCRIPT,LOG,ENVIRONMENT)
+# $(call openroad_stage,LEVEL,SCRIPT,LOG,ENVIRONMENT[,THREADS])
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): openroad $(2), log in $(BUILD)/$(1)/logs/$(3).log"
 	@start=$$(date +%s); \
-	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(or $(5),$(FLOW_THREADS)) \
 	    FLOW_SDC="$($(1)_SDC)" FLOW_CORNERS="slow fast" PARTITION_VIEWS=$(PARTITION_VIEWS) $(4) \
-	    $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) $(2) \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(or $(5),$(FLOW_THREADS)) $(2) \
 	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -n 40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
 	echo "$(1): $(3) took $$(( $$(date +%s) - start )) s"
