@@ -12,7 +12,7 @@ read_db $source
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set wider [expr {[$die xMax] + [$die dx] / 10}]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] $wider [$die yMax]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {int($wider)}] [$die yMax]]
 
 write_db $output
 puts "die of [$block getName] widened to [expr {double($wider - [$die xMin]) / [$block getDbUnitsPerMicron]}] um, written to $output"

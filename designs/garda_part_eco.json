@@ -1,0 +1,22 @@
+{
+  "top": "garda_part",
+  "files": ["build/eco/src/rtl/common/*.sv", "build/eco/src/rtl/part/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.518, "target_ns": 7.518}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "garda_tb",
+    "files": ["build/eco/src/rtl/top/*.sv", "build/eco/src/tb/garda_tb.sv"],
+    "inc": ["build/eco/src/tb"],
+    "data": ["build/eco/src/tests/cases"],
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi", "+test=errors", "+test=release", "+test=collide", "+test=saturate", "+test=repeat16", "+test=registers", "+test=test_mode", "+test=shifts", "+test=live"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/garda_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/garda_part_func.sdc"]},
+  "goal": {"figure": "bench_vector_cycles", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": ["Dot Product Verification by Symbolic Computer Algebra"]}
+}

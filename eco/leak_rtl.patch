@@ -1,0 +1,167 @@
+# ============================================================================
+# leak_rtl.patch  Leaky LMS weight update in the partition RTL
+# ============================================================================
+
+diff --git a/rtl/part/garda_lane.sv b/rtl/part/garda_lane.sv
+index 2380e97..ab93470 100644
+--- a/rtl/part/garda_lane.sv
++++ b/rtl/part/garda_lane.sv
+@@ -12,6 +12,8 @@ module garda_lane (
+     input  logic [31:0] weight,
+     input  logic [47:0] coefficient,
+     input  logic [3:0]  step,
++    input  logic        leak,
++    input  logic [11:0] threshold,
+ 
+     // Schedule
+     input  logic        estimate_issue,
+@@ -63,6 +65,22 @@ module garda_lane (
+         return saturate_16(23'(total >>> 1));
+     endfunction
+ 
++    // With LEAK set, w first moves toward zero by (|w| + t) >> 12. Both
++    // negations are folded into the adders as an inversion and a carry in,
++    // which maps smaller than the plain form. The leak never exceeds |w|, so
++    // the moved weight still fits 16 bits.
++    function automatic logic [15:0] shrink(input logic signed [15:0] w, input logic enable,
++                                           input logic [11:0] rounding);
++        logic       negative;
++        logic [3:0] amount;
++        negative = w[15];
++        amount   = 4'(((w ^ {16{negative}}) + 16'(rounding) + {15'd0, negative}) >> 12);
++        if (!enable) begin
++            amount = 4'd0;
++        end
++        return w + {{12{~negative}}, amount ^ {4{~negative}}} + {15'd0, ~negative};
++    endfunction
++
+     // ------------------------------------------------------------------------
+     // Frame storage
+     // ------------------------------------------------------------------------
+@@ -152,8 +170,14 @@ module garda_lane (
+     // ------------------------------------------------------------------------
+     // Weight update
+     // ------------------------------------------------------------------------
+-    assign writeback_data = {update(w_queue[3][31:16], product_im[21:0]),
+-                             update(w_queue[3][15:0], product_re[21:0])};
++    logic [15:0] decayed_re;
++    logic [15:0] decayed_im;
++
++    assign decayed_re = shrink(w_queue[3][15:0], leak, threshold);
++    assign decayed_im = shrink(w_queue[3][31:16], leak, threshold);
++
++    assign writeback_data = {update(decayed_im, product_im[21:0]),
++                             update(decayed_re, product_re[21:0])};
+ 
+     // ------------------------------------------------------------------------
+     // Beam accumulators
+diff --git a/rtl/part/garda_part.sv b/rtl/part/garda_part.sv
+index 4711016..4a84966 100644
+--- a/rtl/part/garda_part.sv
++++ b/rtl/part/garda_part.sv
+@@ -132,6 +132,7 @@ module garda_part #(
+     logic        accumulate;
+     logic        accumulate_shift;
+     logic        burst;
++    logic [11:0] threshold;
+ 
+     garda_sequencer u_sequencer (
+         .clk                 (clk),
+@@ -166,7 +167,8 @@ module garda_part #(
+         .accumulate          (accumulate),
+         .accumulate_first    (accumulate_first),
+         .accumulate_shift    (accumulate_shift),
+-        .burst               (burst)
++        .burst               (burst),
++        .threshold           (threshold)
+     );
+ 
+     // ------------------------------------------------------------------------
+@@ -181,6 +183,7 @@ module garda_part #(
+     logic [3:0]            config_strobe;
+     logic                  config_half;
+     logic [3:0]            step;
++    logic                  leak;
+     logic [PAIRS-1:0][31:0] config_weight_word;
+     logic [PAIRS-1:0][47:0] config_coefficient_word;
+ 
+@@ -208,7 +211,8 @@ module garda_part #(
+         .coefficient_word   (config_coefficient_word),
+         .capture            (capture),
+         .gate_enable        (cfg_gate_enable),
+-        .step               (step)
++        .step               (step),
++        .leak               (leak)
+     );
+ 
+     // ------------------------------------------------------------------------
+@@ -289,6 +293,8 @@ module garda_part #(
+             .weight           (lane_weight[lane]),
+             .coefficient      (lane_coefficient[lane]),
+             .step             (step),
++            .leak             (leak),
++            .threshold        (threshold),
+             .estimate_issue   (estimate_issue),
+             .error_write      (error_write),
+             .error_index      (error_index),
+diff --git a/rtl/part/garda_part_cfg.sv b/rtl/part/garda_part_cfg.sv
+index 5cb62a3..44dfdca 100644
+--- a/rtl/part/garda_part_cfg.sv
++++ b/rtl/part/garda_part_cfg.sv
+@@ -36,7 +36,8 @@ module garda_part_cfg (
+     output logic             gate_enable,
+ 
+     // Control register
+-    output logic [3:0]       step
++    output logic [3:0]       step,
++    output logic             leak
+ );
+ 
+     typedef enum logic [2:0] {
+@@ -187,6 +188,8 @@ module garda_part_cfg (
+         end
+     end
+ 
++    assign leak = reserved[0];
++
+     // ------------------------------------------------------------------------
+     // Read data and response beats
+     // ------------------------------------------------------------------------
+diff --git a/rtl/part/garda_sequencer.sv b/rtl/part/garda_sequencer.sv
+index afd4113..e6a02db 100644
+--- a/rtl/part/garda_sequencer.sv
++++ b/rtl/part/garda_sequencer.sv
+@@ -47,7 +47,10 @@ module garda_sequencer (
+     output logic        accumulate_shift,
+ 
+     // Beam burst
+-    output logic        burst
++    output logic        burst,
++
++    // Leak threshold
++    output logic [11:0] threshold
+ );
+ 
+     // ------------------------------------------------------------------------
+@@ -155,4 +158,21 @@ module garda_sequencer (
+     // ------------------------------------------------------------------------
+     assign burst = token[23] | token[24];
+ 
++    // ------------------------------------------------------------------------
++    // Spectrum count
++    // ------------------------------------------------------------------------
++    // start opens the lane clock gate, so lane_clk ticks at the end of frame
++    // cycle 0 and the count is new from frame cycle 1 on.
++    logic [11:0] spectrum_count;
++
++    always_ff @(posedge lane_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            spectrum_count <= '0;
++        end else if (start && word_channel == 5'd0) begin
++            spectrum_count <= spectrum_count + 12'd1;
++        end
++    end
++
++    assign threshold = {<<{spectrum_count}};
++
+ endmodule

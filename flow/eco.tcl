@@ -1,0 +1,561 @@
+# ============================================================================
+# eco.tcl  Functional ECO on the closed partition database
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/$level.tcl
+
+set closed_dir $::env(CLOSED_DIR)
+set flow_dir   [file dirname [info script]]
+
+# Count of the router's violations, one entry each in its report
+proc drc_markers {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set handle [open $report r]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $handle
+    }
+    return $markers
+}
+
+# ----------------------------------------------------------------------------
+# Antenna repair, in a session of its own
+# ----------------------------------------------------------------------------
+
+# repair_antennas crashes (signal 11 in setDiodeLoc) in the session that
+# edited the database, before and after the detailed route. On the routed
+# ECO database read afresh it runs as in the routing stage.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "antenna"} {
+    load_clocked_checkpoint $build_dir/5_3_eco_routed.odb
+    set_dont_use $dont_use_cells
+
+    set drc_report $report_dir/5_3_eco_drc.rpt
+    set route_options [list -output_drc $drc_report -verbose 1]
+    set antenna_report $report_dir/5_3_eco_antennas.rpt
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+        puts "ECO: antenna repair after detailed route, round $round"
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+        detailed_route {*}$route_options
+    }
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    set markers [drc_markers $drc_report]
+
+    set handle [open $report_dir/5_3_eco_summary.rpt a]
+    puts $handle [format "%-34s %d" "antenna repair rounds" [expr {$round - 1}]]
+    puts $handle [format "%-34s %d" "router DRC violations" $markers]
+    puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+    close $handle
+    puts "ECO: router DRC violations: $markers, nets with antenna violations: $antenna_nets"
+
+    report_utilization $report_dir/5_3_eco_utilization.rpt
+    if {$markers} {
+        write_db $build_dir/5_3_eco_failed.odb
+        error "detailed route after the ECO left $markers DRC violations, see $drc_report"
+    }
+    if {$antenna_nets} {
+        write_db $build_dir/5_3_eco_failed.odb
+        error "$antenna_nets nets break the antenna rule after the ECO, see $antenna_report"
+    }
+    write_verilog $build_dir/5_3_eco.v
+    save_checkpoint 5_3_eco
+    file delete $build_dir/5_3_eco_routed.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Cone copy plan
+# ----------------------------------------------------------------------------
+
+set plan $build_dir/5_3_eco_plan.tcl
+exec python3 $flow_dir/eco_cones.py \
+    --before $closed_dir/1_synth.v --after $build_dir/1_synth.v \
+    --generic-before $::env(CLOSED_GENERIC) --generic-after $build_dir/generic.v \
+    --closed $closed_dir/6_final.v --top $level \
+    --liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner(slow).lib \
+        {*}[lmap master $sram_masters {string cat $sram_dir/lib/${master}_$sram_corner(slow).lib}] \
+    --plan $plan --report $report_dir/5_3_eco_cones.rpt >@ stdout 2>@ stderr
+source $plan
+
+if {[llength $eco_removed_registers]} {
+    error "the change removes [llength $eco_removed_registers] registers, which this stage does not\
+           take out of the scan chains; see $report_dir/5_3_eco_cones.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Closed database
+# ----------------------------------------------------------------------------
+
+load_clocked_checkpoint $closed_dir/6_final.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+remove_fillers
+
+# Each net's pins with their cells' masters and places, to find the nets
+# whose wires must go
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set closed_masters {}
+foreach inst [$block getInsts] {
+    dict set closed_masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures_before [net_signatures]
+
+global_route -start_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# New cells and registers
+# ----------------------------------------------------------------------------
+
+set net_count 0
+proc new_net {} {
+    global block net_count
+    while {[$block findNet eco_net_$net_count] ne "NULL"} {
+        incr net_count
+    }
+    set net [odb::dbNet_create $block eco_net_$net_count]
+    incr net_count
+    return $net
+}
+
+# The database keeps hierarchical names with escaped brackets
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "the plan names a missing instance $name"
+    }
+    return $inst
+}
+
+proc make_inst {master_name name} {
+    global block db
+    set name [db_name $name]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name for $name"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "an instance named $name exists already"
+    }
+    return [odb::dbInst_create $block $master $name]
+}
+
+set new_insts {}
+foreach cell $eco_cells {
+    lassign $cell name master output
+    set inst [make_inst $master $name]
+    [$inst findITerm $output] connect [new_net]
+    lappend new_insts $inst
+}
+foreach register $eco_registers {
+    lassign $register name master sibling
+    set inst [make_inst $master $name]
+    [$inst findITerm Q] connect [new_net]
+    lappend new_insts $inst
+}
+
+# Net of a plan reference; constants get a tie cell each
+set tie_count 0
+proc reference_net {reference} {
+    global block tie_count new_insts
+    lassign $reference kind owner pin
+    switch -- $kind {
+        old - new - pin {
+            set inst [find_inst $owner]
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+            }
+            if {[$iterm getNet] eq "NULL"} {
+                $iterm connect [new_net]
+            }
+            return [$iterm getNet]
+        }
+        port {
+            set bterm [$block findBTerm $owner]
+            if {$bterm eq "NULL"} {
+                set bterm [$block findBTerm [db_name $owner]]
+            }
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "the plan names a missing port $owner"
+            }
+            return [$bterm getNet]
+        }
+        const {
+            set master [expr {$owner ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set output [expr {$owner ? "L_HI" : "L_LO"}]
+            set inst [make_inst $master eco_tie_$tie_count]
+            incr tie_count
+            set net [new_net]
+            [$inst findITerm $output] connect $net
+            lappend new_insts $inst
+            return $net
+        }
+    }
+    error "unknown plan reference $reference"
+}
+
+foreach cell $eco_cells {
+    lassign $cell name master output pins
+    set inst [find_inst $name]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [reference_net $reference]
+    }
+}
+
+# A new register joins the scan chain just ahead of its sibling, on the
+# sibling's clock leaf, reset and scan enable
+set scan_insertions {}
+foreach register $eco_registers {
+    lassign $register name master sibling pins
+    set inst [find_inst $name]
+    set other [find_inst $sibling]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [reference_net $reference]
+    }
+    set sibling_scan_in [$other findITerm SCD]
+    set chain_net [$sibling_scan_in getNet]
+    $sibling_scan_in disconnect
+    [$inst findITerm SCD] connect $chain_net
+    $sibling_scan_in connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCE] connect [[$other findITerm SCE] getNet]
+    dict set scan_insertions $sibling $name
+}
+
+# ----------------------------------------------------------------------------
+# Changed register inputs and dead logic
+# ----------------------------------------------------------------------------
+
+# Cells go by name through the sweep, since a destroyed object's handle is
+# gone
+set sweep {}
+proc driver_name {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+foreach endpoint $eco_endpoints {
+    lassign $endpoint owner pin reference
+    if {$owner eq "port"} {
+        error "the change alters the logic of output port $pin, which this stage does not rewire"
+    }
+    if {$owner eq "boundary"} continue
+    set iterm [[find_inst $owner] findITerm $pin]
+    set net [reference_net $reference]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    if {$old ne "NULL"} {
+        lappend sweep [driver_name $old]
+    }
+}
+
+# A changed module port net keeps its wire and loads, and the copied cone's
+# last gate takes over from the old driver
+foreach endpoint $eco_endpoints {
+    lassign $endpoint owner name reference old_reference
+    if {$owner ne "boundary"} continue
+    lassign $old_reference kind old_owner old_pin
+    if {$kind ne "old"} {
+        error "module port net $name is driven by $old_reference, which this stage does not replace"
+    }
+    set old_driver [[find_inst $old_owner] findITerm $old_pin]
+    set net [$old_driver getNet]
+    if {$net eq "NULL"} {
+        error "the old driver of module port net $name drives nothing"
+    }
+    lassign $reference kind root root_pin
+    set root_term [[find_inst $root] findITerm $root_pin]
+    set fresh [$root_term getNet]
+    $old_driver disconnect
+    lappend sweep [[$old_driver getInst] getName]
+    foreach iterm [$fresh getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbNet_destroy $fresh
+}
+
+proc is_diode {iterm} {
+    string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]
+}
+
+proc net_is_dead {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_diode $iterm]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Cells that drive nothing but diodes go, and then the cells behind them.
+# Registers, clock gates and macros stay.
+set removed_cells 0
+while {[llength $sweep]} {
+    set name [lindex $sweep 0]
+    set sweep [lrange $sweep 1 end]
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master]} continue
+    set dead 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![net_is_dead [$iterm getNet]]} {
+            set dead 0
+        }
+    }
+    if {!$dead} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[is_diode $load]} {
+                    odb::dbInst_destroy [$load getInst]
+                    incr removed_cells
+                }
+            }
+            odb::dbNet_destroy $net
+        } else {
+            $iterm disconnect
+            lappend sweep [driver_name $net]
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr removed_cells
+}
+puts "ECO: [llength $eco_cells] gates and [llength $eco_registers] registers added, $removed_cells cells swept"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the centre of the placed cells that it connects
+# to, in a few rounds, so that chains of new cells find their way in
+proc place_near_neighbours {insts} {
+    set unplaced $insts
+    for {set round 0} {$round < 6 && [llength $unplaced]} {incr round} {
+        set left {}
+        foreach inst $unplaced {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {![llength $xs]} {
+                lappend left $inst
+                continue
+            }
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setPlacementStatus PLACED
+        }
+        set unplaced $left
+    }
+    if {[llength $unplaced]} {
+        error "[llength $unplaced] new cells have no placed neighbour, among them [[lindex $unplaced 0] getName]"
+    }
+}
+
+# Cells of the closed database that keep their master stay where they are
+proc place_changed_cells {} {
+    global block closed_masters
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $closed_masters $name] &&
+            [dict get $closed_masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The new cells are spread by the global placer from their starting places,
+# with every cell of the closed database held in place, and then legalized
+proc place_new_cells {insts} {
+    global block closed_masters
+    place_near_neighbours $insts
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $closed_masters [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    global_placement -skip_initial_place -skip_io -density 0.8
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    place_changed_cells
+}
+
+place_new_cells $new_insts
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The closed logic met timing on extracted parasitics, and placement
+# parasitics show its paths with slack too, so the repair works on the paths
+# through the new logic. It may size the closed cells on them.
+estimate_parasitics -placement
+report_stage_timing 5_3_eco_before_repair "ECO before repair, placement parasitics"
+repair_design -cap_margin 25 -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_passes 20
+place_changed_cells
+report_stage_timing 5_3_eco_placed "ECO after repair, placement parasitics"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+set rerouted 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "ECO: $rerouted nets to route"
+
+set congestion_report $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_report
+
+set drc_report $report_dir/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set markers [drc_markers $drc_report]
+if {$markers} {
+    write_db $build_dir/5_3_eco_failed.odb
+    error "detailed route after the ECO left $markers DRC violations, see $drc_report"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set added 0
+set resized 0
+set names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set names $name 1
+    if {![dict exists $closed_masters $name]} {
+        incr added
+    } elseif {[dict get $closed_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set removed [llength [lmap name [dict keys $closed_masters] {
+    if {[dict exists $names $name]} continue
+    set name
+}]]
+
+set handle [open $report_dir/5_3_eco_summary.rpt w]
+puts $handle [format "%-34s %d" "gates copied from the change" [llength $eco_cells]]
+puts $handle [format "%-34s %d" "registers added" [llength $eco_registers]]
+puts $handle [format "%-34s %d" "register inputs rewired" [llength $eco_endpoints]]
+puts $handle [format "%-34s %d" "cells swept" $removed_cells]
+puts $handle [format "%-34s %d" "instances added" $added]
+puts $handle [format "%-34s %d" "instances removed" $removed]
+puts $handle [format "%-34s %d" "instances resized" $resized]
+puts $handle [format "%-34s %d" "nets routed again" $rerouted]
+close $handle
+puts "ECO: $added added, $removed removed, $resized resized ahead of antenna repair,\
+      $rerouted nets routed again"
+
+# Scan chains of the closed partition with the new registers
+set handle [open $closed_dir/reports/scan_chains.txt r]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set chains {}
+set order {}
+foreach line $lines {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> index in out length]} {
+        lappend order $index
+        dict set chains $index head "chain $index $in $out"
+        dict set chains $index members {}
+    } elseif {[regexp {^\s+\d+ (\S+)$} $line -> member]} {
+        if {[dict exists $scan_insertions $member]} {
+            dict lappend chains $index members [dict get $scan_insertions $member]
+        }
+        dict lappend chains $index members $member
+    } else {
+        error "unread line in the closed scan chain list: $line"
+    }
+}
+set handle [open $report_dir/scan_chains.txt w]
+foreach index $order {
+    set members [dict get $chains $index members]
+    puts $handle "[dict get $chains $index head] [llength $members]"
+    set position 0
+    foreach member $members {
+        puts $handle "  $position $member"
+        incr position
+    }
+}
+close $handle
+
+write_db $build_dir/5_3_eco_routed.odb
+set ::env(ECO_STEP) antenna
+set antenna_log $build_dir/logs/5_3_eco_antenna.log
+set failed [catch {
+    exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(FLOW_THREADS) [info script] \
+        >& $antenna_log
+}]
+puts [exec tail -n [expr {$failed ? 30 : 3}] $antenna_log]
+if {$failed} {
+    error "the antenna repair session failed, see $antenna_log"
+}
