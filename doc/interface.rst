@@ -177,7 +177,12 @@ the order is free, either outcome is correct and a testbench must accept both.
      - Each weight update uses the old or the new step s, and the order is
        free per update. A vector whose word 0 is on in_data after the write's
        response is updated with the new step. LEAK of the late change
-       follows the same rule.
+       follows the same rule: the update of a vector whose frame ends before
+       the write is accepted uses the old LEAK, and a vector whose word 0 is
+       on in_data after the write's response uses the new one. The spectrum
+       count runs whether LEAK is set or not, so setting LEAK continues the
+       threshold sequence and never restarts it (bench run leak_toggle of
+       the late change).
    * - STATUS write-one-to-clear, and a new event of the same bit in the same
        cycle
      - The event wins and the bit stays set. A bit whose write data or byte
