@@ -105,15 +105,16 @@ set supply_pin_layer   TopMetal2
 set rail_width         0.44
 array set core_straps {
     TopMetal1 {width 2.20 pitch 75.60 offset 13.60}
-    TopMetal2 {width 4.00 pitch 75.60 offset 20.00}
+    TopMetal2 {width 4.00 pitch 75.60 offset 20.00 spacing 8.00}
 }
 array set sram_straps {
     Metal5    {width 2.00 pitch 15.00 offset 4.00}
 }
 
 # The straps are shifted so that a TopMetal1 strap runs down the middle of
-# the vertical channel and a TopMetal2 strap along the middle of the
-# horizontal one. The TopMetal1 stubs that cross the horizontal channel
+# the vertical channel and a TopMetal2 pair along the middle of the
+# horizontal one. The TopMetal2 straps of a pair stand 8 um apart, so that
+# both supplies fit in the 39.9 um channel. The TopMetal1 stubs that cross the horizontal channel
 # every strap pitch then join its rows' rails to a strap of their own,
 # where they would otherwise be fed along the rails from the strips.
 proc align_core_straps {} {
@@ -139,7 +140,7 @@ proc align_core_straps {} {
         set offset [format %.2f [expr {fmod($x_middle - $width / 2, $pitch)}]]
     }
     dict with core_straps(TopMetal2) {
-        set offset [format %.2f [expr {fmod($y_middle - $width / 2, $pitch)}]]
+        set offset [format %.2f [expr {fmod($y_middle - $width - $spacing / 2, $pitch)}]]
     }
 }
 
@@ -252,8 +253,12 @@ proc floorplan_macros {} {
     lassign [master_size $correction_master] sram_width sram_height
     set sram_x [expr {$array_right + $sram_gap}]
     set sram_y [expr {floor(($channel_middle - $sram_width / 2) / 0.42) * 0.42}]
-    place_macro -exact -macro_name [[lindex $srams 0] getName] -location [list $sram_x $sram_y] \
-        -orientation R90
+    # place_macro checks the core bounds against the unrotated outline,
+    # which no longer fits the narrower east strip
+    set sram [lindex $srams 0]
+    $sram setOrient R90
+    $sram setLocation [expr {round($sram_x * $dbu)}] [expr {round($sram_y * $dbu)}]
+    $sram setPlacementStatus FIRM
 
     # No rows in the gap between the array and the SRAM, whose short rails
     # no strap reaches

@@ -34,8 +34,12 @@ set layers_below Metal1
 # Only the straps of the pin layer reach the die edge, where they are fed
 foreach layer [lsort [array names core_straps]] {
     set extension [expr {$layer eq $supply_pin_layer ? "-extend_to_boundary" : "-extend_to_core_ring"}]
+    set pair {}
+    if {[dict exists $core_straps($layer) spacing]} {
+        set pair [list -spacing [dict get $core_straps($layer) spacing]]
+    }
     dict with core_straps($layer) {
-        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset $extension
+        add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset $extension {*}$pair
     }
     add_pdn_connect -grid core -layers [list [lindex $layers_below end] $layer]
     lappend layers_below $layer

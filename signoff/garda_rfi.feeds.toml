@@ -7,148 +7,126 @@
 
 [power]
 sources.VDD = [
-    ["TopMetal2", 2.000, 1044.380],
-    ["TopMetal2", 2.000, 1119.980],
-    ["TopMetal2", 2.000, 1195.580],
-    ["TopMetal2", 2.000, 1271.180],
-    ["TopMetal2", 2.000, 1346.780],
-    ["TopMetal2", 2.000, 137.180],
-    ["TopMetal2", 2.000, 1422.380],
-    ["TopMetal2", 2.000, 1497.980],
-    ["TopMetal2", 2.000, 1573.580],
-    ["TopMetal2", 2.000, 1649.180],
-    ["TopMetal2", 2.000, 1724.780],
-    ["TopMetal2", 2.000, 1800.380],
-    ["TopMetal2", 2.000, 1875.980],
-    ["TopMetal2", 2.000, 1951.580],
-    ["TopMetal2", 2.000, 2027.180],
-    ["TopMetal2", 2.000, 2102.780],
-    ["TopMetal2", 2.000, 212.780],
-    ["TopMetal2", 2.000, 2178.380],
-    ["TopMetal2", 2.000, 2253.980],
-    ["TopMetal2", 2.000, 2329.580],
-    ["TopMetal2", 2.000, 2405.180],
-    ["TopMetal2", 2.000, 2480.780],
-    ["TopMetal2", 2.000, 2556.380],
-    ["TopMetal2", 2.000, 2631.980],
-    ["TopMetal2", 2.000, 288.380],
-    ["TopMetal2", 2.000, 363.980],
-    ["TopMetal2", 2.000, 439.580],
-    ["TopMetal2", 2.000, 515.180],
-    ["TopMetal2", 2.000, 590.780],
-    ["TopMetal2", 2.000, 61.580],
-    ["TopMetal2", 2.000, 666.380],
-    ["TopMetal2", 2.000, 741.980],
-    ["TopMetal2", 2.000, 817.580],
-    ["TopMetal2", 2.000, 893.180],
-    ["TopMetal2", 2.000, 968.780],
-    ["TopMetal2", 4310.320, 1044.380],
-    ["TopMetal2", 4310.320, 1119.980],
-    ["TopMetal2", 4310.320, 1195.580],
-    ["TopMetal2", 4310.320, 1271.180],
-    ["TopMetal2", 4310.320, 1346.780],
-    ["TopMetal2", 4310.320, 137.180],
-    ["TopMetal2", 4310.320, 1422.380],
-    ["TopMetal2", 4310.320, 1497.980],
-    ["TopMetal2", 4310.320, 1573.580],
-    ["TopMetal2", 4310.320, 1649.180],
-    ["TopMetal2", 4310.320, 1724.780],
-    ["TopMetal2", 4310.320, 1800.380],
-    ["TopMetal2", 4310.320, 1875.980],
-    ["TopMetal2", 4310.320, 1951.580],
-    ["TopMetal2", 4310.320, 2027.180],
-    ["TopMetal2", 4310.320, 2102.780],
-    ["TopMetal2", 4310.320, 212.780],
-    ["TopMetal2", 4310.320, 2178.380],
-    ["TopMetal2", 4310.320, 2253.980],
-    ["TopMetal2", 4310.320, 2329.580],
-    ["TopMetal2", 4310.320, 2405.180],
-    ["TopMetal2", 4310.320, 2480.780],
-    ["TopMetal2", 4310.320, 2556.380],
-    ["TopMetal2", 4310.320, 2631.980],
-    ["TopMetal2", 4310.320, 288.380],
-    ["TopMetal2", 4310.320, 363.980],
-    ["TopMetal2", 4310.320, 439.580],
-    ["TopMetal2", 4310.320, 515.180],
-    ["TopMetal2", 4310.320, 590.780],
-    ["TopMetal2", 4310.320, 61.580],
-    ["TopMetal2", 4310.320, 666.380],
-    ["TopMetal2", 4310.320, 741.980],
-    ["TopMetal2", 4310.320, 817.580],
-    ["TopMetal2", 4310.320, 893.180],
-    ["TopMetal2", 4310.320, 968.780],
+    ["TopMetal2", 2.000, 1071.430],
+    ["TopMetal2", 2.000, 1147.030],
+    ["TopMetal2", 2.000, 1222.630],
+    ["TopMetal2", 2.000, 1298.230],
+    ["TopMetal2", 2.000, 1373.830],
+    ["TopMetal2", 2.000, 1449.430],
+    ["TopMetal2", 2.000, 1525.030],
+    ["TopMetal2", 2.000, 1600.630],
+    ["TopMetal2", 2.000, 164.230],
+    ["TopMetal2", 2.000, 1676.230],
+    ["TopMetal2", 2.000, 1751.830],
+    ["TopMetal2", 2.000, 1827.430],
+    ["TopMetal2", 2.000, 1903.030],
+    ["TopMetal2", 2.000, 1978.630],
+    ["TopMetal2", 2.000, 2054.230],
+    ["TopMetal2", 2.000, 2129.830],
+    ["TopMetal2", 2.000, 2205.430],
+    ["TopMetal2", 2.000, 2281.030],
+    ["TopMetal2", 2.000, 239.830],
+    ["TopMetal2", 2.000, 315.430],
+    ["TopMetal2", 2.000, 391.030],
+    ["TopMetal2", 2.000, 466.630],
+    ["TopMetal2", 2.000, 542.230],
+    ["TopMetal2", 2.000, 617.830],
+    ["TopMetal2", 2.000, 693.430],
+    ["TopMetal2", 2.000, 769.030],
+    ["TopMetal2", 2.000, 844.630],
+    ["TopMetal2", 2.000, 88.630],
+    ["TopMetal2", 2.000, 920.230],
+    ["TopMetal2", 2.000, 995.830],
+    ["TopMetal2", 3657.040, 1071.430],
+    ["TopMetal2", 3657.040, 1147.030],
+    ["TopMetal2", 3657.040, 1222.630],
+    ["TopMetal2", 3657.040, 1298.230],
+    ["TopMetal2", 3657.040, 1373.830],
+    ["TopMetal2", 3657.040, 1449.430],
+    ["TopMetal2", 3657.040, 1525.030],
+    ["TopMetal2", 3657.040, 1600.630],
+    ["TopMetal2", 3657.040, 164.230],
+    ["TopMetal2", 3657.040, 1676.230],
+    ["TopMetal2", 3657.040, 1751.830],
+    ["TopMetal2", 3657.040, 1827.430],
+    ["TopMetal2", 3657.040, 1903.030],
+    ["TopMetal2", 3657.040, 1978.630],
+    ["TopMetal2", 3657.040, 2054.230],
+    ["TopMetal2", 3657.040, 2129.830],
+    ["TopMetal2", 3657.040, 2205.430],
+    ["TopMetal2", 3657.040, 2281.030],
+    ["TopMetal2", 3657.040, 239.830],
+    ["TopMetal2", 3657.040, 315.430],
+    ["TopMetal2", 3657.040, 391.030],
+    ["TopMetal2", 3657.040, 466.630],
+    ["TopMetal2", 3657.040, 542.230],
+    ["TopMetal2", 3657.040, 617.830],
+    ["TopMetal2", 3657.040, 693.430],
+    ["TopMetal2", 3657.040, 769.030],
+    ["TopMetal2", 3657.040, 844.630],
+    ["TopMetal2", 3657.040, 88.630],
+    ["TopMetal2", 3657.040, 920.230],
+    ["TopMetal2", 3657.040, 995.830],
 ]
 sources.VSS = [
-    ["TopMetal2", 2.000, 1006.580],
-    ["TopMetal2", 2.000, 1082.180],
-    ["TopMetal2", 2.000, 1157.780],
-    ["TopMetal2", 2.000, 1233.380],
-    ["TopMetal2", 2.000, 1308.980],
-    ["TopMetal2", 2.000, 1384.580],
-    ["TopMetal2", 2.000, 1460.180],
-    ["TopMetal2", 2.000, 1535.780],
-    ["TopMetal2", 2.000, 1611.380],
-    ["TopMetal2", 2.000, 1686.980],
-    ["TopMetal2", 2.000, 174.980],
-    ["TopMetal2", 2.000, 1762.580],
-    ["TopMetal2", 2.000, 1838.180],
-    ["TopMetal2", 2.000, 1913.780],
-    ["TopMetal2", 2.000, 1989.380],
-    ["TopMetal2", 2.000, 2064.980],
-    ["TopMetal2", 2.000, 2140.580],
-    ["TopMetal2", 2.000, 2216.180],
-    ["TopMetal2", 2.000, 2291.780],
-    ["TopMetal2", 2.000, 23.780],
-    ["TopMetal2", 2.000, 2367.380],
-    ["TopMetal2", 2.000, 2442.980],
-    ["TopMetal2", 2.000, 250.580],
-    ["TopMetal2", 2.000, 2518.580],
-    ["TopMetal2", 2.000, 2594.180],
-    ["TopMetal2", 2.000, 2669.780],
-    ["TopMetal2", 2.000, 326.180],
-    ["TopMetal2", 2.000, 401.780],
-    ["TopMetal2", 2.000, 477.380],
-    ["TopMetal2", 2.000, 552.980],
-    ["TopMetal2", 2.000, 628.580],
-    ["TopMetal2", 2.000, 704.180],
-    ["TopMetal2", 2.000, 779.780],
-    ["TopMetal2", 2.000, 855.380],
-    ["TopMetal2", 2.000, 930.980],
-    ["TopMetal2", 2.000, 99.380],
-    ["TopMetal2", 4310.320, 1006.580],
-    ["TopMetal2", 4310.320, 1082.180],
-    ["TopMetal2", 4310.320, 1157.780],
-    ["TopMetal2", 4310.320, 1233.380],
-    ["TopMetal2", 4310.320, 1308.980],
-    ["TopMetal2", 4310.320, 1384.580],
-    ["TopMetal2", 4310.320, 1460.180],
-    ["TopMetal2", 4310.320, 1535.780],
-    ["TopMetal2", 4310.320, 1611.380],
-    ["TopMetal2", 4310.320, 1686.980],
-    ["TopMetal2", 4310.320, 174.980],
-    ["TopMetal2", 4310.320, 1762.580],
-    ["TopMetal2", 4310.320, 1838.180],
-    ["TopMetal2", 4310.320, 1913.780],
-    ["TopMetal2", 4310.320, 1989.380],
-    ["TopMetal2", 4310.320, 2064.980],
-    ["TopMetal2", 4310.320, 2140.580],
-    ["TopMetal2", 4310.320, 2216.180],
-    ["TopMetal2", 4310.320, 2291.780],
-    ["TopMetal2", 4310.320, 23.780],
-    ["TopMetal2", 4310.320, 2367.380],
-    ["TopMetal2", 4310.320, 2442.980],
-    ["TopMetal2", 4310.320, 250.580],
-    ["TopMetal2", 4310.320, 2518.580],
-    ["TopMetal2", 4310.320, 2594.180],
-    ["TopMetal2", 4310.320, 2669.780],
-    ["TopMetal2", 4310.320, 326.180],
-    ["TopMetal2", 4310.320, 401.780],
-    ["TopMetal2", 4310.320, 477.380],
-    ["TopMetal2", 4310.320, 552.980],
-    ["TopMetal2", 4310.320, 628.580],
-    ["TopMetal2", 4310.320, 704.180],
-    ["TopMetal2", 4310.320, 779.780],
-    ["TopMetal2", 4310.320, 855.380],
-    ["TopMetal2", 4310.320, 930.980],
-    ["TopMetal2", 4310.320, 99.380],
+    ["TopMetal2", 2.000, 1059.430],
+    ["TopMetal2", 2.000, 1135.030],
+    ["TopMetal2", 2.000, 1210.630],
+    ["TopMetal2", 2.000, 1286.230],
+    ["TopMetal2", 2.000, 1361.830],
+    ["TopMetal2", 2.000, 1437.430],
+    ["TopMetal2", 2.000, 1513.030],
+    ["TopMetal2", 2.000, 152.230],
+    ["TopMetal2", 2.000, 1588.630],
+    ["TopMetal2", 2.000, 1664.230],
+    ["TopMetal2", 2.000, 1739.830],
+    ["TopMetal2", 2.000, 1815.430],
+    ["TopMetal2", 2.000, 1891.030],
+    ["TopMetal2", 2.000, 1966.630],
+    ["TopMetal2", 2.000, 2042.230],
+    ["TopMetal2", 2.000, 2117.830],
+    ["TopMetal2", 2.000, 2193.430],
+    ["TopMetal2", 2.000, 2269.030],
+    ["TopMetal2", 2.000, 227.830],
+    ["TopMetal2", 2.000, 303.430],
+    ["TopMetal2", 2.000, 379.030],
+    ["TopMetal2", 2.000, 454.630],
+    ["TopMetal2", 2.000, 530.230],
+    ["TopMetal2", 2.000, 605.830],
+    ["TopMetal2", 2.000, 681.430],
+    ["TopMetal2", 2.000, 757.030],
+    ["TopMetal2", 2.000, 76.630],
+    ["TopMetal2", 2.000, 832.630],
+    ["TopMetal2", 2.000, 908.230],
+    ["TopMetal2", 2.000, 983.830],
+    ["TopMetal2", 3657.040, 1059.430],
+    ["TopMetal2", 3657.040, 1135.030],
+    ["TopMetal2", 3657.040, 1210.630],
+    ["TopMetal2", 3657.040, 1286.230],
+    ["TopMetal2", 3657.040, 1361.830],
+    ["TopMetal2", 3657.040, 1437.430],
+    ["TopMetal2", 3657.040, 1513.030],
+    ["TopMetal2", 3657.040, 152.230],
+    ["TopMetal2", 3657.040, 1588.630],
+    ["TopMetal2", 3657.040, 1664.230],
+    ["TopMetal2", 3657.040, 1739.830],
+    ["TopMetal2", 3657.040, 1815.430],
+    ["TopMetal2", 3657.040, 1891.030],
+    ["TopMetal2", 3657.040, 1966.630],
+    ["TopMetal2", 3657.040, 2042.230],
+    ["TopMetal2", 3657.040, 2117.830],
+    ["TopMetal2", 3657.040, 2193.430],
+    ["TopMetal2", 3657.040, 2269.030],
+    ["TopMetal2", 3657.040, 227.830],
+    ["TopMetal2", 3657.040, 303.430],
+    ["TopMetal2", 3657.040, 379.030],
+    ["TopMetal2", 3657.040, 454.630],
+    ["TopMetal2", 3657.040, 530.230],
+    ["TopMetal2", 3657.040, 605.830],
+    ["TopMetal2", 3657.040, 681.430],
+    ["TopMetal2", 3657.040, 757.030],
+    ["TopMetal2", 3657.040, 76.630],
+    ["TopMetal2", 3657.040, 832.630],
+    ["TopMetal2", 3657.040, 908.230],
+    ["TopMetal2", 3657.040, 983.830],
 ]
