@@ -3,6 +3,11 @@
 # ============================================================================
 
 set level $::env(LEVEL)
+
+# A level file may wrap flow procedures that this check never calls
+if {[info commands set_parasitics_and_layers] eq ""} {
+    proc set_parasitics_and_layers {} {}
+}
 source [file dirname [info script]]/$level.tcl
 read_db $::env(CHECK_SOURCE)
 
