@@ -218,10 +218,12 @@ and O5 to O9 from the second.
        only a partition of 1.56:1 to 1.61:1 met the top's area goal. At 1.6:1
        the goal allows at most about 450 um of strips and 270 um of bands.
      - medium
-     - Strips of 300 um and bands of 180 um in all, die margins included,
-       sized from the correction SRAM, the returns, the clock trunks and the
-       repeaters, are budgets in the block specification, section 8.2. The
-       top die is 8.37 mm2.
+     - Strips and bands are budgets in the block specification, section
+       8.2, sized from the correction SRAM, the returns, the clock trunks and
+       the repeaters. Strips of 300 um and bands of 180 um (8.37 mm2) left the
+       correction unit spread along a 193 um east strip (setup -2.62 ns at
+       placement), so the strips take 430 um and the bands 261.25 um, which
+       keeps the partition's shape. The top die is 8.96 mm2.
      - the top's floorplan report and sign-off ``goals`` on the rebuilt top
    * - O4
      - The partition's area goal holds its area, not its shape, and the

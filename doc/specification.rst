@@ -634,7 +634,12 @@ TopMetal2, joined to the partitions' TopMetal1 pins.
 The strips and bands are sized from what they hold. On the first outline the
 top's finished layout had 30,281 cells in 467,000 um2, which with the
 correction SRAM (70,850 um2) filled about 11% of the die outside the
-partitions. With the budgets below that share is about 35%.
+partitions. Strips of 300 um in all were tried first. The correction unit and
+its complex multiplier then spread along a 193 um east strip and into the
+south band, and placement read -2.62 ns of setup on them, so the east strip
+takes a logic column of about 130 um beside the SRAM and its trunk. Only
+S / 2 - 0.8 B enters the partition's width, so the bands grow with the
+strips and the partition keeps its shape.
 
 .. table:: Strip and band budgets
 
@@ -643,17 +648,18 @@ partitions. With the budgets below that share is about 35%.
    ==============  ===========  ====================================================
    west strip      100          ingress registers, first distribution stations,
                                 stream input pins, clock trunk up the strip
-   east strip      190.4        correction SRAM on its side (118.78 um), its gap to
+   east strip      320.4        correction SRAM on its side (118.78 um), its gap to
                                 the array (20.16 um) and pin keep-out (10 um), the
-                                clock trunk beside it (41.46 um); return merge,
-                                correction logic and egress above and below it
+                                clock trunk beside it (41.46 um), and a column of
+                                about 130 um for the correction unit, return merge
+                                and egress
    die margins     9.6          4.80 um at each side
-   strips, S       300          west, east and margins
-   each band       86.22        return bus of u_part0 or u_part1, configuration
+   strips, S       430          west, east and margins
+   each band       126.85       return bus of u_part0 or u_part1, configuration
                                 requests and responses, clock trunk (south band),
                                 AXI slave and register file (north band)
    die margins     7.56         3.78 um at top and bottom
-   bands, B        180          both bands and margins
+   bands, B        261.25       both bands and margins
    ==============  ===========  ====================================================
 
 The top's floorplan script adds the budgets to the array and rounds the die to
@@ -706,7 +712,7 @@ goals of both levels.
    partition core               1,647.84 x 1,024.38          1,688,014
    partition die                1,657.44 x 1,031.94          1,710,379
    partition array              3,354.72 x 2,103.78          -
-   top die                      3,659.04 x 2,286.90          8,367,860
+   top die                      3,786.24 x 2,366.28          8,959,342
    vertical channel             39.84                        -
    horizontal channel           39.90                        -
    ===========================  ===========================  ==================

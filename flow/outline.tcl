@@ -13,9 +13,13 @@ set channel_x          39.84
 set channel_y          39.90
 
 # Strips beside the array and bands above and below it, as totals with the
-# die margins. The partition's width follows from them and the ratio.
-set strips_total       300.0
-set bands_total        180.0
+# die margins. The partition's width follows from them and the ratio, and
+# only S/2 - 0.8 B enters it. With strips of 300 um the correction unit and
+# its multiplier spread along a 193 um east strip and into the south band
+# (setup -2.62 ns at placement), so the strips take 430 um, the bands the
+# height that keeps the partition as it is.
+set strips_total       430.0
+set bands_total        261.25
 
 # Share of the strips west of the array. The east strip holds the
 # correction SRAM on its side and the logic beyond it.

@@ -48,8 +48,8 @@ stage_scripts = flow/common.tcl flow/$(1).tcl
 
 define level_stages
 
-$(BUILD)/$(1)/stamps/2_floorplan.sha256: FORCE $($(1)_NETLIST) $($(1)_SDC) $(call stage_scripts,$(1)) flow/floorplan.tcl $(2)
-	@flow/hash_inputs.sh $$@ $($(1)_NETLIST) $($(1)_SDC) $(call stage_scripts,$(1)) flow/floorplan.tcl $(2) \
+$(BUILD)/$(1)/stamps/2_floorplan.sha256: FORCE $($(1)_NETLIST) $($(1)_SDC) $(call stage_scripts,$(1)) flow/floorplan.tcl flow/outline.tcl $(2)
+	@flow/hash_inputs.sh $$@ $($(1)_NETLIST) $($(1)_SDC) $(call stage_scripts,$(1)) flow/floorplan.tcl flow/outline.tcl $(2) \
 	    -- $(call STAGE_SETTINGS,$(1))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan.sha256

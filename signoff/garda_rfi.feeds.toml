@@ -7,126 +7,130 @@
 
 [power]
 sources.VDD = [
-    ["TopMetal2", 2.000, 1071.430],
-    ["TopMetal2", 2.000, 1147.030],
-    ["TopMetal2", 2.000, 1222.630],
-    ["TopMetal2", 2.000, 1298.230],
-    ["TopMetal2", 2.000, 1373.830],
-    ["TopMetal2", 2.000, 1449.430],
-    ["TopMetal2", 2.000, 1525.030],
-    ["TopMetal2", 2.000, 1600.630],
-    ["TopMetal2", 2.000, 164.230],
-    ["TopMetal2", 2.000, 1676.230],
-    ["TopMetal2", 2.000, 1751.830],
-    ["TopMetal2", 2.000, 1827.430],
-    ["TopMetal2", 2.000, 1903.030],
-    ["TopMetal2", 2.000, 1978.630],
-    ["TopMetal2", 2.000, 2054.230],
-    ["TopMetal2", 2.000, 2129.830],
-    ["TopMetal2", 2.000, 2205.430],
-    ["TopMetal2", 2.000, 2281.030],
-    ["TopMetal2", 2.000, 239.830],
-    ["TopMetal2", 2.000, 315.430],
-    ["TopMetal2", 2.000, 391.030],
-    ["TopMetal2", 2.000, 466.630],
-    ["TopMetal2", 2.000, 542.230],
-    ["TopMetal2", 2.000, 617.830],
-    ["TopMetal2", 2.000, 693.430],
-    ["TopMetal2", 2.000, 769.030],
-    ["TopMetal2", 2.000, 844.630],
-    ["TopMetal2", 2.000, 88.630],
-    ["TopMetal2", 2.000, 920.230],
-    ["TopMetal2", 2.000, 995.830],
-    ["TopMetal2", 3657.040, 1071.430],
-    ["TopMetal2", 3657.040, 1147.030],
-    ["TopMetal2", 3657.040, 1222.630],
-    ["TopMetal2", 3657.040, 1298.230],
-    ["TopMetal2", 3657.040, 1373.830],
-    ["TopMetal2", 3657.040, 1449.430],
-    ["TopMetal2", 3657.040, 1525.030],
-    ["TopMetal2", 3657.040, 1600.630],
-    ["TopMetal2", 3657.040, 164.230],
-    ["TopMetal2", 3657.040, 1676.230],
-    ["TopMetal2", 3657.040, 1751.830],
-    ["TopMetal2", 3657.040, 1827.430],
-    ["TopMetal2", 3657.040, 1903.030],
-    ["TopMetal2", 3657.040, 1978.630],
-    ["TopMetal2", 3657.040, 2054.230],
-    ["TopMetal2", 3657.040, 2129.830],
-    ["TopMetal2", 3657.040, 2205.430],
-    ["TopMetal2", 3657.040, 2281.030],
-    ["TopMetal2", 3657.040, 239.830],
-    ["TopMetal2", 3657.040, 315.430],
-    ["TopMetal2", 3657.040, 391.030],
-    ["TopMetal2", 3657.040, 466.630],
-    ["TopMetal2", 3657.040, 542.230],
-    ["TopMetal2", 3657.040, 617.830],
-    ["TopMetal2", 3657.040, 693.430],
-    ["TopMetal2", 3657.040, 769.030],
-    ["TopMetal2", 3657.040, 844.630],
-    ["TopMetal2", 3657.040, 88.630],
-    ["TopMetal2", 3657.040, 920.230],
-    ["TopMetal2", 3657.040, 995.830],
+    ["TopMetal2", 2.000, 1035.730],
+    ["TopMetal2", 2.000, 1111.330],
+    ["TopMetal2", 2.000, 1186.930],
+    ["TopMetal2", 2.000, 1262.530],
+    ["TopMetal2", 2.000, 128.530],
+    ["TopMetal2", 2.000, 1338.130],
+    ["TopMetal2", 2.000, 1413.730],
+    ["TopMetal2", 2.000, 1489.330],
+    ["TopMetal2", 2.000, 1564.930],
+    ["TopMetal2", 2.000, 1640.530],
+    ["TopMetal2", 2.000, 1716.130],
+    ["TopMetal2", 2.000, 1791.730],
+    ["TopMetal2", 2.000, 1867.330],
+    ["TopMetal2", 2.000, 1942.930],
+    ["TopMetal2", 2.000, 2018.530],
+    ["TopMetal2", 2.000, 204.130],
+    ["TopMetal2", 2.000, 2094.130],
+    ["TopMetal2", 2.000, 2169.730],
+    ["TopMetal2", 2.000, 2245.330],
+    ["TopMetal2", 2.000, 2320.930],
+    ["TopMetal2", 2.000, 279.730],
+    ["TopMetal2", 2.000, 355.330],
+    ["TopMetal2", 2.000, 430.930],
+    ["TopMetal2", 2.000, 506.530],
+    ["TopMetal2", 2.000, 52.930],
+    ["TopMetal2", 2.000, 582.130],
+    ["TopMetal2", 2.000, 657.730],
+    ["TopMetal2", 2.000, 733.330],
+    ["TopMetal2", 2.000, 808.930],
+    ["TopMetal2", 2.000, 884.530],
+    ["TopMetal2", 2.000, 960.130],
+    ["TopMetal2", 3784.240, 1035.730],
+    ["TopMetal2", 3784.240, 1111.330],
+    ["TopMetal2", 3784.240, 1186.930],
+    ["TopMetal2", 3784.240, 1262.530],
+    ["TopMetal2", 3784.240, 128.530],
+    ["TopMetal2", 3784.240, 1338.130],
+    ["TopMetal2", 3784.240, 1413.730],
+    ["TopMetal2", 3784.240, 1489.330],
+    ["TopMetal2", 3784.240, 1564.930],
+    ["TopMetal2", 3784.240, 1640.530],
+    ["TopMetal2", 3784.240, 1716.130],
+    ["TopMetal2", 3784.240, 1791.730],
+    ["TopMetal2", 3784.240, 1867.330],
+    ["TopMetal2", 3784.240, 1942.930],
+    ["TopMetal2", 3784.240, 2018.530],
+    ["TopMetal2", 3784.240, 204.130],
+    ["TopMetal2", 3784.240, 2094.130],
+    ["TopMetal2", 3784.240, 2169.730],
+    ["TopMetal2", 3784.240, 2245.330],
+    ["TopMetal2", 3784.240, 2320.930],
+    ["TopMetal2", 3784.240, 279.730],
+    ["TopMetal2", 3784.240, 355.330],
+    ["TopMetal2", 3784.240, 430.930],
+    ["TopMetal2", 3784.240, 506.530],
+    ["TopMetal2", 3784.240, 52.930],
+    ["TopMetal2", 3784.240, 582.130],
+    ["TopMetal2", 3784.240, 657.730],
+    ["TopMetal2", 3784.240, 733.330],
+    ["TopMetal2", 3784.240, 808.930],
+    ["TopMetal2", 3784.240, 884.530],
+    ["TopMetal2", 3784.240, 960.130],
 ]
 sources.VSS = [
-    ["TopMetal2", 2.000, 1059.430],
-    ["TopMetal2", 2.000, 1135.030],
-    ["TopMetal2", 2.000, 1210.630],
-    ["TopMetal2", 2.000, 1286.230],
-    ["TopMetal2", 2.000, 1361.830],
-    ["TopMetal2", 2.000, 1437.430],
-    ["TopMetal2", 2.000, 1513.030],
-    ["TopMetal2", 2.000, 152.230],
-    ["TopMetal2", 2.000, 1588.630],
-    ["TopMetal2", 2.000, 1664.230],
-    ["TopMetal2", 2.000, 1739.830],
-    ["TopMetal2", 2.000, 1815.430],
-    ["TopMetal2", 2.000, 1891.030],
-    ["TopMetal2", 2.000, 1966.630],
-    ["TopMetal2", 2.000, 2042.230],
-    ["TopMetal2", 2.000, 2117.830],
-    ["TopMetal2", 2.000, 2193.430],
-    ["TopMetal2", 2.000, 2269.030],
-    ["TopMetal2", 2.000, 227.830],
-    ["TopMetal2", 2.000, 303.430],
-    ["TopMetal2", 2.000, 379.030],
-    ["TopMetal2", 2.000, 454.630],
-    ["TopMetal2", 2.000, 530.230],
-    ["TopMetal2", 2.000, 605.830],
-    ["TopMetal2", 2.000, 681.430],
-    ["TopMetal2", 2.000, 757.030],
-    ["TopMetal2", 2.000, 76.630],
-    ["TopMetal2", 2.000, 832.630],
-    ["TopMetal2", 2.000, 908.230],
-    ["TopMetal2", 2.000, 983.830],
-    ["TopMetal2", 3657.040, 1059.430],
-    ["TopMetal2", 3657.040, 1135.030],
-    ["TopMetal2", 3657.040, 1210.630],
-    ["TopMetal2", 3657.040, 1286.230],
-    ["TopMetal2", 3657.040, 1361.830],
-    ["TopMetal2", 3657.040, 1437.430],
-    ["TopMetal2", 3657.040, 1513.030],
-    ["TopMetal2", 3657.040, 152.230],
-    ["TopMetal2", 3657.040, 1588.630],
-    ["TopMetal2", 3657.040, 1664.230],
-    ["TopMetal2", 3657.040, 1739.830],
-    ["TopMetal2", 3657.040, 1815.430],
-    ["TopMetal2", 3657.040, 1891.030],
-    ["TopMetal2", 3657.040, 1966.630],
-    ["TopMetal2", 3657.040, 2042.230],
-    ["TopMetal2", 3657.040, 2117.830],
-    ["TopMetal2", 3657.040, 2193.430],
-    ["TopMetal2", 3657.040, 2269.030],
-    ["TopMetal2", 3657.040, 227.830],
-    ["TopMetal2", 3657.040, 303.430],
-    ["TopMetal2", 3657.040, 379.030],
-    ["TopMetal2", 3657.040, 454.630],
-    ["TopMetal2", 3657.040, 530.230],
-    ["TopMetal2", 3657.040, 605.830],
-    ["TopMetal2", 3657.040, 681.430],
-    ["TopMetal2", 3657.040, 757.030],
-    ["TopMetal2", 3657.040, 76.630],
-    ["TopMetal2", 3657.040, 832.630],
-    ["TopMetal2", 3657.040, 908.230],
-    ["TopMetal2", 3657.040, 983.830],
+    ["TopMetal2", 2.000, 1023.730],
+    ["TopMetal2", 2.000, 1099.330],
+    ["TopMetal2", 2.000, 116.530],
+    ["TopMetal2", 2.000, 1174.930],
+    ["TopMetal2", 2.000, 1250.530],
+    ["TopMetal2", 2.000, 1326.130],
+    ["TopMetal2", 2.000, 1401.730],
+    ["TopMetal2", 2.000, 1477.330],
+    ["TopMetal2", 2.000, 1552.930],
+    ["TopMetal2", 2.000, 1628.530],
+    ["TopMetal2", 2.000, 1704.130],
+    ["TopMetal2", 2.000, 1779.730],
+    ["TopMetal2", 2.000, 1855.330],
+    ["TopMetal2", 2.000, 192.130],
+    ["TopMetal2", 2.000, 1930.930],
+    ["TopMetal2", 2.000, 2006.530],
+    ["TopMetal2", 2.000, 2082.130],
+    ["TopMetal2", 2.000, 2157.730],
+    ["TopMetal2", 2.000, 2233.330],
+    ["TopMetal2", 2.000, 2308.930],
+    ["TopMetal2", 2.000, 267.730],
+    ["TopMetal2", 2.000, 343.330],
+    ["TopMetal2", 2.000, 40.930],
+    ["TopMetal2", 2.000, 418.930],
+    ["TopMetal2", 2.000, 494.530],
+    ["TopMetal2", 2.000, 570.130],
+    ["TopMetal2", 2.000, 645.730],
+    ["TopMetal2", 2.000, 721.330],
+    ["TopMetal2", 2.000, 796.930],
+    ["TopMetal2", 2.000, 872.530],
+    ["TopMetal2", 2.000, 948.130],
+    ["TopMetal2", 3784.240, 1023.730],
+    ["TopMetal2", 3784.240, 1099.330],
+    ["TopMetal2", 3784.240, 116.530],
+    ["TopMetal2", 3784.240, 1174.930],
+    ["TopMetal2", 3784.240, 1250.530],
+    ["TopMetal2", 3784.240, 1326.130],
+    ["TopMetal2", 3784.240, 1401.730],
+    ["TopMetal2", 3784.240, 1477.330],
+    ["TopMetal2", 3784.240, 1552.930],
+    ["TopMetal2", 3784.240, 1628.530],
+    ["TopMetal2", 3784.240, 1704.130],
+    ["TopMetal2", 3784.240, 1779.730],
+    ["TopMetal2", 3784.240, 1855.330],
+    ["TopMetal2", 3784.240, 192.130],
+    ["TopMetal2", 3784.240, 1930.930],
+    ["TopMetal2", 3784.240, 2006.530],
+    ["TopMetal2", 3784.240, 2082.130],
+    ["TopMetal2", 3784.240, 2157.730],
+    ["TopMetal2", 3784.240, 2233.330],
+    ["TopMetal2", 3784.240, 2308.930],
+    ["TopMetal2", 3784.240, 267.730],
+    ["TopMetal2", 3784.240, 343.330],
+    ["TopMetal2", 3784.240, 40.930],
+    ["TopMetal2", 3784.240, 418.930],
+    ["TopMetal2", 3784.240, 494.530],
+    ["TopMetal2", 3784.240, 570.130],
+    ["TopMetal2", 3784.240, 645.730],
+    ["TopMetal2", 3784.240, 721.330],
+    ["TopMetal2", 3784.240, 796.930],
+    ["TopMetal2", 3784.240, 872.530],
+    ["TopMetal2", 3784.240, 948.130],
 ]
