@@ -47,17 +47,19 @@ $(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_S
 $(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),,1)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
 $(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail)
-$(call backend_stage,$(1),6_final,5_2_route,finish.tcl,$(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
+$(call backend_stage,$(1),5_3_repair,5_2_route,repair_routed.tcl,flow/extract.tcl,)
+$(call backend_stage,$(1),6_final,5_3_repair,finish.tcl,flow/extract.tcl $(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
 
 # The check alone, on the stitched database, every time it is asked for
 .PHONY: $(1)-check-scan
 $(1)-check-scan: $(BUILD)/$(1)/4_2_scan.odb
 	$$(call openroad_stage,$(1),flow/scan.tcl,4_2_scan_check,SCAN_STEP=check SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) $($(1)_SCAN_ENV))
 
-.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-repair $(1)-final
 $(1)-scan: $(BUILD)/$(1)/4_2_scan.odb
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-repair: $(BUILD)/$(1)/5_3_repair.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb
 
 endef

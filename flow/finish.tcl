@@ -4,8 +4,9 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.tcl
+source [file dirname [info script]]/extract.tcl
 
-load_clocked_checkpoint $build_dir/5_2_route.odb
+load_clocked_checkpoint $build_dir/5_3_repair.odb
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
@@ -30,33 +31,7 @@ write_verilog -remove_cells $filler_cells -include_pwr_gnd $build_dir/6_final_pg
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's rules are nominal. Each corner's SPEF scales their
-# capacitance by the spread of the kit's other rule sets, up at the slow
-# corner and down at the fast one.
-array set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-set nominal_spef $build_dir/6_final_nominal.spef
-write_spef $nominal_spef
-
-set handle [open $nominal_spef r]
-set spef [read $handle]
-close $handle
-file delete $nominal_spef
-if {[string first "*C_UNIT 1 PF" $spef] < 0} {
-    error "extraction wrote no capacitance unit of 1 PF"
-}
-foreach corner [array names capacitance_scale] {
-    set handle [open $build_dir/6_final_$corner.spef w]
-    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $spef]
-    close $handle
-}
-unset spef
-
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_final_$corner.spef
-}
+extract_corners 6_final
 
 # ----------------------------------------------------------------------------
 # Final timing

@@ -1,0 +1,185 @@
+# ============================================================================
+# repair_routed.tcl  Timing and design repair on extracted parasitics
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/$level.tcl
+source [file dirname [info script]]/extract.tcl
+
+set source_odb $build_dir/5_2_route.odb
+
+# Extraction drops the router's patches from the database it runs on, so the
+# parasitics come from a session of their own
+if {[info exists ::env(REPAIR_STEP)] && $::env(REPAIR_STEP) eq "extract"} {
+    load_clocked_checkpoint $source_odb
+    extract_corners 5_3_repair_input
+    exit
+}
+
+set extract_log $build_dir/logs/5_3_repair_extract.log
+exec env REPAIR_STEP=extract [info nameofexecutable] -exit -no_init -no_splash \
+    -threads $::env(FLOW_THREADS) [info script] >& $extract_log
+
+load_clocked_checkpoint $source_odb
+set_dont_use $dont_use_cells
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_repair_input_$corner.spef
+}
+report_stage_timing 5_3_repair_before "Routed, before repair, extracted parasitics"
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts with rules of its own, and the new cells' wires are only
+# estimated here, so the repair keeps a small margin at both sides
+set routed_setup_margin 0.05
+set routed_hold_margin  0.05
+set design_options [list -cap_margin 10 -slew_margin 10]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc placement_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc connection_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set state [$net getName] [net_pins $net]
+    }
+    return $state
+}
+
+set placement_before [placement_state]
+set connections_before [connection_state]
+
+global_route -start_incremental -allow_congestion
+protect_clock_network
+repair_design {*}$design_options
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
+repair_design {*}$design_options
+repair_timing -hold -hold_margin $routed_hold_margin
+
+# Only new and resized cells move: every other cell is locked while the
+# placement is made legal
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placement_before $name]} continue
+    if {[lindex [dict get $placement_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report_dir/5_3_repair_check_placement.rpt
+
+# Wires of every net whose pins changed or whose cells moved are routed anew
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placement_before $name]} {
+        incr added
+    } elseif {[dict get $placement_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr changed
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed [expr {[dict size $placement_before] + $added - [llength [$block getInsts]]}]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "routed repair: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets to route"
+
+set report $report_dir/5_3_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+
+# ----------------------------------------------------------------------------
+# Detailed route of the touched nets, antennas
+# ----------------------------------------------------------------------------
+
+set drc_report $report_dir/5_3_repair_drc.rpt
+set route_options [list -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_options
+
+set antenna_report $report_dir/5_3_repair_antennas.rpt
+for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+    puts "antenna repair after the routed repair, round $round"
+    protect_clock_network 0
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    protect_clock_network 1
+    detailed_route {*}$route_options
+}
+set antenna_nets [check_antennas -report_file $antenna_report]
+
+set markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report r]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $handle
+}
+set handle [open $report_dir/5_3_repair_summary.rpt w]
+puts $handle [format "%-34s %d" "cells added" $added]
+puts $handle [format "%-34s %d" "cells resized or moved" $changed]
+puts $handle [format "%-34s %d" "cells removed" $removed]
+puts $handle [format "%-34s %d" "nets routed again" [dict size $touched]]
+puts $handle [format "%-34s %d" "router DRC violations" $markers]
+puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+close $handle
+puts "router DRC violations: $markers, nets with antenna violations: $antenna_nets"
+
+foreach corner [array names capacitance_scale] {
+    file delete $build_dir/5_3_repair_input_$corner.spef
+}
+report_utilization $report_dir/5_3_repair_utilization.rpt
+if {$markers} {
+    write_db $build_dir/5_3_repair_failed.odb
+    error "detailed route after the routed repair left $markers DRC violations, see $drc_report"
+}
+save_checkpoint 5_3_repair
