@@ -420,9 +420,12 @@ proc clock_network {} {
     return [list $nets $insts]
 }
 
+# Clock gates stay free: their enable and scan-enable inputs are data nets,
+# and the resizer stops (RSZ-3006) on a net whose load is marked
 proc protect_clock_network {{nets_too 1}} {
     lassign [clock_network] nets insts
     foreach inst $insts {
+        if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
         $inst setDoNotTouch 1
     }
     foreach net $nets {

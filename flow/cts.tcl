@@ -30,6 +30,53 @@ if {[info exists clock_trunks]} {
     detailed_placement
 }
 
+# The builder hangs a few registers far from the rest (port registers at the
+# partition's east edge) straight on an upper net, 600 um from its buffer,
+# where their clock slew passed 150 ps at the typical corner. Each register
+# more than 250 um from its clock driver gets a buffer beside it.
+proc buffer_far_clock_sinks {distance master} {
+    lassign [clock_network] nets insts
+    set limit [ord::microns_to_dbu $distance]
+    set count 0
+    foreach net $nets {
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_} [set master_name [[[$iterm getInst] getMaster] getName]]]
+                      && ![regexp {^sg13g2_(buf|inv|s?lgcp)_} $master_name]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+                lappend far [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {![llength $far]} continue
+        set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+        set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+        puts "far clock sinks: [llength $far] of [llength $sinks] on [$net getName]"
+        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $far \
+            -location [list $x $y] -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+        incr count
+    }
+    puts "far clock sinks: $count buffers"
+    return $count
+}
+
+buffer_far_clock_sinks 250 [lindex $cts_buffers 0]
+detailed_placement
+
 estimate_parasitics -placement
 report_cts -out_file $report_dir/5_cts_tree.rpt
 report_stage_timing 5_cts_tree "Clock tree before repair, estimated parasitics, propagated clocks"

@@ -12,6 +12,10 @@ load_clocked_checkpoint $build_dir/5_3_repair.odb
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
+# global_connect skips cells marked dont_touch, the clock network's among them
+foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/6_final_check_placement.rpt
