@@ -97,6 +97,13 @@ set remove_rebuffer_chains  1
 # leaves a band-long net to its driver's size
 set max_wire_length         500
 
+# Timing-driven placement drew the stations of u_part2 and u_part3 toward the
+# crossing and into the channel rows, where their registers and gated clock
+# trees took the vector bus's tracks (global-route overflow 6,020, all beside
+# the horizontal channel). The stations stay in the west strip, and the bus
+# runs along the channel with repeaters only.
+set west_of_array_cells     u_distribution.*
+
 # ----------------------------------------------------------------------------
 # Grid
 # ----------------------------------------------------------------------------

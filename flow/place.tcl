@@ -66,6 +66,25 @@ if {$step eq "global"} {
 
 load_checkpoint $build_dir/4_1_global_place.odb
 set_dont_use $dont_use_cells
+
+# Global placement does not keep cells out of soft blockages, so a level can
+# name cells that belong west of its partition array. Those found east of
+# the array's west edge go back to it, and legalization spreads them.
+if {[info exists west_of_array_cells]} {
+    set edge [tcl::mathfunc::min {*}[lmap inst [instances_of $partition_master] {lindex [$inst getLocation] 0}]]
+    set gap [ord::microns_to_dbu $keepout_other]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $west_of_array_cells [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width + $gap <= $edge} continue
+        $inst setLocation [expr {$edge - $width - $gap}] $y
+        incr moved
+    }
+    puts "cells moved west of the array: $moved"
+}
+
 estimate_parasitics -placement
 
 set repair_options {}
