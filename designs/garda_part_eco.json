@@ -8,9 +8,9 @@
     "top": "garda_tb",
     "files": ["build/eco/src/rtl/top/*.sv", "build/eco/src/tb/garda_tb.sv"],
     "inc": ["build/eco/src/tb"],
-    "data": ["build/eco/src/tests/cases"],
+    "data": ["tests/cases"],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi", "+test=errors", "+test=release", "+test=collide", "+test=saturate", "+test=repeat16", "+test=registers", "+test=test_mode", "+test=shifts", "+test=live"]
+    "plusargs": ["+test=eco_workload", "+test=eco_reset_core", "+test=eco_reset_axi", "+test=errors", "+test=eco_release", "+test=collide", "+test=saturate,leak_saturate", "+test=repeat16,leak_off", "+test=registers,leak_toggle", "+test=test_mode", "+test=shifts,leak_decay", "+test=eco_live,leak_sign"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/src/model/garda_model.py",

@@ -24,7 +24,7 @@ ECO_CHANGE_LIMIT ?= 5
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
            -o $(ECO_PART)/5_2_route.odb
 
-.PHONY: eco-src eco-synth eco-part eco-count eco-final eco-views eco-top eco
+.PHONY: eco-src eco-synth eco-block eco-part eco-count eco-final eco-views eco-top eco
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -55,33 +55,34 @@ $(ECO_PART)/1_synth.v: $(ECO_SRC)/patched FORCE
 
 eco-synth: $(ECO_PART)/1_synth.v
 
+eco-block: $(ECO_PART)/eco_block.v
+
 # ----------------------------------------------------------------------------
-# Generic-gate netlists, which show the registers that the change reaches
+# Patch logic, synthesized alone with the partition's cells
 # ----------------------------------------------------------------------------
 
-# Built from the sources that the make in question reads: the closed ones
-# here, the patched ones in the ECO's make
-$(BUILD)/%/stamps/generic.sha256: FORCE
-	@flow/hash_inputs.sh $@ $(call synth_inputs,garda_part) flow/eco_generic.tcl \
-	    -- $(call synth_settings,garda_part) "yosys=$$($(YOSYS) -V)"
+ECO_BLOCK_SOURCE := eco/leak_patch.v
+ECO_BLOCK_SETTINGS = CELL_LIB=$(CELL_LIB_SLOW) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+                     ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF)
 
-$(BUILD)/%/generic.v: $(BUILD)/%/stamps/generic.sha256
+$(ECO_PART)/stamps/eco_block.sha256: FORCE
+	@flow/hash_inputs.sh $@ $(ECO_BLOCK_SOURCE) flow/eco_block.tcl $(CELL_LIB_SLOW) \
+	    -- $(ECO_BLOCK_SETTINGS) "yosys=$$($(YOSYS) -V)"
+
+$(ECO_PART)/eco_block.v: $(ECO_PART)/stamps/eco_block.sha256
 	@mkdir -p $(@D)/logs
-	@echo "generic netlist $@"
-	@env $(call synth_settings,garda_part) GENERIC_NETLIST=$@ \
-	    $(YOSYS) -q -l $(@D)/logs/generic.log -c flow/eco_generic.tcl
-
-$(ECO_PART)/generic.v: $(ECO_SRC)/patched FORCE
-	@$(ECO_MAKE) $@
+	@echo "eco: patch logic $@"
+	@env $(ECO_BLOCK_SETTINGS) BLOCK_SOURCE=$(ECO_BLOCK_SOURCE) BLOCK_NETLIST=$@ \
+	    $(YOSYS) -q -l $(@D)/logs/eco_block.log -c flow/eco_block.tcl
+	@grep -E 'cells$$' $(@D)/eco_block_stat.txt
 
 # ----------------------------------------------------------------------------
 # ECO stage on the closed partition
 # ----------------------------------------------------------------------------
 
-ECO_INPUTS := $(CLOSED_PART)/6_final.odb $(CLOSED_PART)/6_final.v $(CLOSED_PART)/1_synth.v \
-              $(CLOSED_PART)/reports/scan_chains.txt $(ECO_BUILD)/closed/generic.v \
-              $(ECO_PART)/1_synth.v $(ECO_PART)/generic.v $(garda_part_SDC) \
-              $(call stage_scripts,garda_part) flow/eco.tcl flow/eco_cones.py flow/eco_generic.tcl
+ECO_INPUTS := $(CLOSED_PART)/6_final.odb $(CLOSED_PART)/6_final.v \
+              $(CLOSED_PART)/reports/scan_chains.txt $(ECO_PART)/eco_block.v $(garda_part_SDC) \
+              $(call stage_scripts,garda_part) flow/eco.tcl flow/eco_patch.py flow/eco_cones.py
 
 $(ECO_PART)/stamps/5_3_eco.sha256: FORCE $(ECO_INPUTS)
 	@flow/hash_inputs.sh $@ $(ECO_INPUTS) -- $(call STAGE_SETTINGS,garda_part)
@@ -92,7 +93,7 @@ $(ECO_PART)/5_3_eco.odb: $(ECO_PART)/stamps/5_3_eco.sha256
 	@start=$$(date +%s); \
 	env LEVEL=garda_part BUILD_DIR=$(ECO_PART) FLOW_THREADS=$(FLOW_THREADS) \
 	    FLOW_SDC="$(garda_part_SDC)" FLOW_CORNERS="slow fast" PARTITION_VIEWS=$(ECO_PART)/views \
-	    CLOSED_DIR=$(CLOSED_PART) CLOSED_GENERIC=$(ECO_BUILD)/closed/generic.v \
+	    CLOSED_DIR=$(CLOSED_PART) \
 	    $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/eco.tcl \
 	    > $(ECO_PART)/logs/5_3_eco.log 2>&1 \
 	    || { tail -n 40 $(ECO_PART)/logs/5_3_eco.log; exit 1; }; \
@@ -102,23 +103,24 @@ $(ECO_PART)/5_3_eco.odb: $(ECO_PART)/stamps/5_3_eco.sha256
 
 eco-part: $(ECO_PART)/5_3_eco.odb
 
-# Added, removed and resized instances against the closed partition
-$(ECO_PART)/reports/eco_count.rpt: $(ECO_PART)/5_3_eco.odb flow/eco_count.py
-	python3 flow/eco_count.py --closed $(CLOSED_PART)/6_final.v --changed $(ECO_PART)/5_3_eco.v \
+# ----------------------------------------------------------------------------
+# Finished partition, its change count, its views and the top on them
+# ----------------------------------------------------------------------------
+
+$(ECO_PART)/6_final.odb: $(ECO_PART)/5_3_eco.odb $(ECO_PART)/1_synth.v FORCE
+	@$(ECO_MAKE) $@
+
+# Added, removed and resized instances of the finished partition against the
+# closed one
+$(ECO_PART)/reports/eco_count.rpt: $(ECO_PART)/6_final.odb flow/eco_count.py
+	python3 flow/eco_count.py --closed $(CLOSED_PART)/6_final.v --changed $(ECO_PART)/6_final.v \
 	    --limit $(ECO_CHANGE_LIMIT) --report $@
 
 eco-count: $(ECO_PART)/reports/eco_count.rpt
 
-# ----------------------------------------------------------------------------
-# Finished partition, its views and the top on them
-# ----------------------------------------------------------------------------
+eco-final: $(ECO_PART)/reports/eco_count.rpt
 
-$(ECO_PART)/6_final.odb: $(ECO_PART)/5_3_eco.odb $(ECO_PART)/reports/eco_count.rpt FORCE
-	@$(ECO_MAKE) $@
-
-eco-final: $(ECO_PART)/6_final.odb
-
-eco-views: $(ECO_PART)/6_final.odb
+eco-views: $(ECO_PART)/reports/eco_count.rpt
 	@$(ECO_MAKE) garda_part-views
 
 $(ECO_TOP)/6_final.odb: eco-views FORCE

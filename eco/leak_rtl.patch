@@ -1,9 +1,5 @@
-# ============================================================================
-# leak_rtl.patch  Leaky LMS weight update in the partition RTL
-# ============================================================================
-
 diff --git a/rtl/part/garda_lane.sv b/rtl/part/garda_lane.sv
-index 2380e97..ab93470 100644
+index 2380e97..1196274 100644
 --- a/rtl/part/garda_lane.sv
 +++ b/rtl/part/garda_lane.sv
 @@ -12,6 +12,8 @@ module garda_lane (
@@ -15,40 +11,84 @@ index 2380e97..ab93470 100644
  
      // Schedule
      input  logic        estimate_issue,
-@@ -63,6 +65,22 @@ module garda_lane (
+@@ -63,6 +65,48 @@ module garda_lane (
          return saturate_16(23'(total >>> 1));
      endfunction
  
-+    // With LEAK set, w first moves toward zero by (|w| + t) >> 12. Both
-+    // negations are folded into the adders as an inversion and a carry in,
-+    // which maps smaller than the plain form. The leak never exceeds |w|, so
-+    // the moved weight still fits 16 bits.
-+    function automatic logic [15:0] shrink(input logic signed [15:0] w, input logic enable,
-+                                           input logic [11:0] rounding);
-+        logic       negative;
-+        logic [3:0] amount;
-+        negative = w[15];
-+        amount   = 4'(((w ^ {16{negative}}) + 16'(rounding) + {15'd0, negative}) >> 12);
-+        if (!enable) begin
-+            amount = 4'd0;
++    // Leak of one weight component w as {up, down, low}: with LEAK set, w
++    // moves toward zero by (|w| + t) >> 12, which is 0 to 8 and never more
++    // than |w|. low is the new w[3:0], and up or down tells that w[15:4]
++    // steps by one. Negative w is taken as its ones' complement with a carry
++    // in, which stays within 16 bits at -32768.
++    function automatic logic [5:0] leak_step(input logic [15:0] w, input logic [11:0] rounding);
++        logic        negative;
++        logic [15:0] magnitude;
++        logic [12:0] low;
++        logic [3:0]  amount;
++        logic [4:0]  nibble;
++        logic        carry;
++        negative  = w[15];
++        magnitude = w ^ {16{negative}};
++        low       = {1'b0, magnitude[11:0]} + {1'b0, rounding} + {12'd0, negative};
++        amount    = {1'b0, magnitude[14:12]} + {3'd0, low[12]};
++        nibble    = {1'b0, w[3:0]} + {1'b0, amount ^ {4{~negative}}} + {4'd0, ~negative};
++        carry     = nibble[4] ^ ~negative;
++        return {carry & negative, carry & ~negative, nibble[3:0]};
++    endfunction
++
++    // w with its leak applied: the new low bits, and a carry or a borrow
++    // through bits 15:4
++    function automatic logic [15:0] shrink(input logic [15:0] w, input logic enable, input logic [5:0] decay);
++        logic [15:0] result;
++        logic        up;
++        logic        down;
++        logic        ones;
++        logic        zeros;
++        up          = enable & decay[5];
++        down        = enable & decay[4];
++        result[3:0] = enable ? decay[3:0] : w[3:0];
++        ones        = 1'b1;
++        zeros       = 1'b1;
++        for (int i = 4; i < 16; i++) begin
++            result[i] = w[i] ^ ((up & ones) | (down & zeros));
++            ones      = ones & w[i];
++            zeros     = zeros & ~w[i];
 +        end
-+        return w + {{12{~negative}}, amount ^ {4{~negative}}} + {15'd0, ~negative};
++        return result;
 +    endfunction
 +
      // ------------------------------------------------------------------------
      // Frame storage
      // ------------------------------------------------------------------------
-@@ -152,8 +170,14 @@ module garda_lane (
+@@ -152,8 +196,32 @@ module garda_lane (
      // ------------------------------------------------------------------------
      // Weight update
      // ------------------------------------------------------------------------
 -    assign writeback_data = {update(w_queue[3][31:16], product_im[21:0]),
 -                             update(w_queue[3][15:0], product_re[21:0])};
++    // The leak of entry 3 is registered as entry 3 is loaded from entry 2, so
++    // that only shrink lies ahead of the update adders. The threshold steps
++    // only at edge 1 of a frame, and entry 3 is loaded for the write-backs at
++    // edges 7 and 11 to 13 of that frame, so the registered leak always
++    // belongs to the threshold in use.
++    logic [5:0] leak_re;
++    logic [5:0] leak_im;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            leak_re <= '0;
++            leak_im <= '0;
++        end else if (weight_shift) begin
++            leak_re <= leak_step(w_queue[2][15:0], threshold);
++            leak_im <= leak_step(w_queue[2][31:16], threshold);
++        end
++    end
++
 +    logic [15:0] decayed_re;
 +    logic [15:0] decayed_im;
 +
-+    assign decayed_re = shrink(w_queue[3][15:0], leak, threshold);
-+    assign decayed_im = shrink(w_queue[3][31:16], leak, threshold);
++    assign decayed_re = shrink(w_queue[3][15:0], leak, leak_re);
++    assign decayed_im = shrink(w_queue[3][31:16], leak, leak_im);
 +
 +    assign writeback_data = {update(decayed_im, product_im[21:0]),
 +                             update(decayed_re, product_re[21:0])};

@@ -68,22 +68,22 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "antenna"} {
 }
 
 # ----------------------------------------------------------------------------
-# Cone copy plan
+# Patch plan
 # ----------------------------------------------------------------------------
 
+# The leak logic, synthesized alone, goes between the held weight and the
+# update adders, whose operand pins are moved onto it. The adders and their
+# saturation stay as they were closed.
 set plan $build_dir/5_3_eco_plan.tcl
-exec python3 $flow_dir/eco_cones.py \
-    --before $closed_dir/1_synth.v --after $build_dir/1_synth.v \
-    --generic-before $::env(CLOSED_GENERIC) --generic-after $build_dir/generic.v \
-    --closed $closed_dir/6_final.v --top $level \
+exec python3 $flow_dir/eco_patch.py \
+    --closed $closed_dir/6_final.v --block $build_dir/eco_block.v --top $level \
     --liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner(slow).lib \
-        {*}[lmap master $sram_masters {string cat $sram_dir/lib/${master}_$sram_corner(slow).lib}] \
-    --plan $plan --report $report_dir/5_3_eco_cones.rpt >@ stdout 2>@ stderr
+    --plan $plan --report $report_dir/5_3_eco_patch.rpt >@ stdout 2>@ stderr
 source $plan
 
 if {[llength $eco_removed_registers]} {
     error "the change removes [llength $eco_removed_registers] registers, which this stage does not\
-           take out of the scan chains; see $report_dir/5_3_eco_cones.rpt"
+           take out of the scan chains; see $report_dir/5_3_eco_patch.rpt"
 }
 
 # ----------------------------------------------------------------------------
@@ -230,23 +230,15 @@ foreach cell $eco_cells {
     }
 }
 
-# A new register joins the scan chain just ahead of its sibling, on the
-# sibling's clock leaf, reset and scan enable
-set scan_insertions {}
+# A new register takes its data here. Its clock, reset and scan position
+# follow once it is placed.
 foreach register $eco_registers {
     lassign $register name master sibling pins
     set inst [find_inst $name]
-    set other [find_inst $sibling]
     foreach {pin reference} $pins {
+        if {$pin in {CLK RESET_B}} continue
         [$inst findITerm $pin] connect [reference_net $reference]
     }
-    set sibling_scan_in [$other findITerm SCD]
-    set chain_net [$sibling_scan_in getNet]
-    $sibling_scan_in disconnect
-    [$inst findITerm SCD] connect $chain_net
-    $sibling_scan_in connect [[$inst findITerm Q] getNet]
-    [$inst findITerm SCE] connect [[$other findITerm SCE] getNet]
-    dict set scan_insertions $sibling $name
 }
 
 # ----------------------------------------------------------------------------
@@ -369,6 +361,9 @@ puts "ECO: [llength $eco_cells] gates and [llength $eco_registers] registers add
 # Each new cell starts at the centre of the placed cells that it connects
 # to, in a few rounds, so that chains of new cells find their way in
 proc place_near_neighbours {insts} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set started 0
     set unplaced $insts
     for {set round 0} {$round < 6 && [llength $unplaced]} {incr round} {
         set left {}
@@ -390,8 +385,13 @@ proc place_near_neighbours {insts} {
                 lappend left $inst
                 continue
             }
-            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            # Cells with the same neighbours, such as the count's copies,
+            # would start on one spot, so each is set a few microns apart
+            incr started
+            set x_offset [expr {$started % 8 * 2 * $dbu}]
+            set y_offset [expr {$started / 8 % 4 * 2 * $dbu}]
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) + $x_offset}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) + $y_offset}]
             $inst setPlacementStatus PLACED
         }
         set unplaced $left
@@ -420,10 +420,13 @@ proc place_changed_cells {} {
 }
 
 # The new cells are spread by the global placer from their starting places,
-# with every cell of the closed database held in place, and then legalized
+# with every cell of the closed database held in place, and then legalized.
+# The placer can diverge (GPL-0305) on so few free cells. The new cells then
+# go back to their starting places, and the legalizer spreads them alone.
 proc place_new_cells {insts} {
     global block closed_masters
     place_near_neighbours $insts
+    set starts [lmap inst $insts {$inst getLocation}]
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $closed_masters [$inst getName]]} {
@@ -431,7 +434,13 @@ proc place_new_cells {insts} {
             lappend held $inst
         }
     }
-    global_placement -skip_initial_place -skip_io -density 0.8
+    if {[catch {global_placement -skip_initial_place -skip_io -density 0.8} message]} {
+        puts "ECO: global placement of the new cells failed ($message), legalizing from their starting places"
+        foreach inst $insts start $starts {
+            $inst setLocation {*}$start
+            $inst setPlacementStatus PLACED
+        }
+    }
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
@@ -439,6 +448,85 @@ proc place_new_cells {insts} {
 }
 
 place_new_cells $new_insts
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan position of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register joins the clock leaf and the reset of the nearest closed
+# register on its sibling's clock whose leaf has room, and the scan chain
+# just ahead of that register. The tree's nets are held from change, so the
+# hold is lifted for each connection and then put back.
+proc leaf_root {net} {
+    regsub {^clknet_leaf_[0-9]+_} [$net getName] {} root
+    return $root
+}
+
+proc connect_held {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaf_loads {}
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![dict exists $closed_masters [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set reset [$inst findITerm RESET_B]
+    if {$clock eq "NULL" || $reset eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    if {[$clock getNet] eq "NULL" || [$reset getNet] eq "NULL" || [tied [$reset getNet]]} continue
+    set leaf [$clock getNet]
+    dict set leaf_loads [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
+    lassign [$inst getLocation] x y
+    lappend candidates [list $inst [leaf_root $leaf] $x $y]
+}
+
+set scan_insertions {}
+set taken {}
+foreach register $eco_registers {
+    lassign $register name master sibling
+    set inst [find_inst $name]
+    set root [leaf_root [[[find_inst $sibling] findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign $candidate other other_root other_x other_y
+        if {$other_root ne $root || [dict exists $taken [$other getName]]} continue
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best ne "" && $distance >= $best_distance} continue
+        if {[dict get $leaf_loads [[[$other findITerm CLK] getNet] getName]] >= 8} continue
+        set best $other
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        error "no register on the clock of $sibling has room on its leaf for $name"
+    }
+    dict set taken [$best getName] 1
+    set leaf [[$best findITerm CLK] getNet]
+    dict incr leaf_loads [$leaf getName]
+    connect_held [$inst findITerm CLK] $leaf
+    connect_held [$inst findITerm RESET_B] [[$best findITerm RESET_B] getNet]
+
+    set best_scan_in [$best findITerm SCD]
+    set chain_net [$best_scan_in getNet]
+    $best_scan_in disconnect
+    [$inst findITerm SCD] connect $chain_net
+    $best_scan_in connect [[$inst findITerm Q] getNet]
+    connect_held [$inst findITerm SCE] [[$best findITerm SCE] getNet]
+    dict set scan_insertions [string map {\\[ [ \\] ]} [$best getName]] $name
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -452,6 +540,77 @@ estimate_parasitics -placement
 report_stage_timing 5_3_eco_before_repair "ECO before repair, placement parasitics"
 repair_design -cap_margin 25 -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
+
+# The setup repair strings chains of small buffers on some adder nets (37
+# in a row on one write-back path) and then fails on them. New buffers that
+# each drive only the next one are taken out where four or more stand in a
+# row, and a second pass repairs those paths by sizing alone.
+proc new_buffer_chains {shortest} {
+    global block closed_masters
+    set next {}
+    set fed {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $closed_masters [$inst getName]]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm getInst
+        }]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[dict exists $closed_masters [$load getName]]} continue
+        if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+        dict set next [$inst getName] [$load getName]
+        dict set fed [$load getName] 1
+    }
+    set chains {}
+    dict for {head following} $next {
+        if {[dict exists $fed $head]} continue
+        set chain [list $head]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $shortest} {
+            lappend chains $chain
+        }
+    }
+    return $chains
+}
+
+# The loads of a chain's last buffer move to the net ahead of its first
+proc remove_chain {chain} {
+    global block
+    set source [[[$block findInst [lindex $chain 0]] findITerm A] getNet]
+    set last [[[$block findInst [lindex $chain end]] findITerm X] getNet]
+    if {[llength [$last getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$last getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $source
+    }
+    foreach name $chain {
+        set inst [$block findInst $name]
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    return [llength $chain]
+}
+
+set chains [new_buffer_chains 4]
+set chained 0
+foreach chain $chains {
+    incr chained [remove_chain $chain]
+}
+puts "ECO: $chained buffers removed from [llength $chains] chains of four or more"
+if {$chained} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -max_passes 20 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -max_passes 20
 place_changed_cells
 report_stage_timing 5_3_eco_placed "ECO after repair, placement parasitics"
@@ -504,9 +663,9 @@ set removed [llength [lmap name [dict keys $closed_masters] {
 }]]
 
 set handle [open $report_dir/5_3_eco_summary.rpt w]
-puts $handle [format "%-34s %d" "gates copied from the change" [llength $eco_cells]]
+puts $handle [format "%-34s %d" "gates of the patch" [llength $eco_cells]]
 puts $handle [format "%-34s %d" "registers added" [llength $eco_registers]]
-puts $handle [format "%-34s %d" "register inputs rewired" [llength $eco_endpoints]]
+puts $handle [format "%-34s %d" "adder inputs rewired" [llength $eco_endpoints]]
 puts $handle [format "%-34s %d" "cells swept" $removed_cells]
 puts $handle [format "%-34s %d" "instances added" $added]
 puts $handle [format "%-34s %d" "instances removed" $removed]
@@ -520,28 +679,35 @@ puts "ECO: $added added, $removed removed, $resized resized ahead of antenna rep
 set handle [open $closed_dir/reports/scan_chains.txt r]
 set lines [split [string trimright [read $handle] "\n"] "\n"]
 close $handle
-set chains {}
-set order {}
+set heads {}
+set members {}
+set closed_members 0
 foreach line $lines {
     if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> index in out length]} {
-        lappend order $index
-        dict set chains $index head "chain $index $in $out"
-        dict set chains $index members {}
+        dict set heads $index "chain $index $in $out"
+        dict set members $index {}
     } elseif {[regexp {^\s+\d+ (\S+)$} $line -> member]} {
         if {[dict exists $scan_insertions $member]} {
-            dict lappend chains $index members [dict get $scan_insertions $member]
+            dict lappend members $index [dict get $scan_insertions $member]
         }
-        dict lappend chains $index members $member
+        dict lappend members $index $member
+        incr closed_members
     } else {
         error "unread line in the closed scan chain list: $line"
     }
 }
+
+# Every new register must have found its place ahead of a listed one
+set listed [tcl::mathop::+ {*}[lmap chain [dict values $members] {llength $chain}]]
+if {$listed != $closed_members + [dict size $scan_insertions]} {
+    error "[expr {$closed_members + [dict size $scan_insertions] - $listed}] new registers are missing from the scan chain list"
+}
 set handle [open $report_dir/scan_chains.txt w]
-foreach index $order {
-    set members [dict get $chains $index members]
-    puts $handle "[dict get $chains $index head] [llength $members]"
+dict for {index head} $heads {
+    set chain [dict get $members $index]
+    puts $handle "$head [llength $chain]"
     set position 0
-    foreach member $members {
+    foreach member $chain {
         puts $handle "  $position $member"
         incr position
     }

@@ -15,51 +15,32 @@ gds   = "build/eco/garda_part/6_final.gds"
 # Closed database
 # ---------------------------------------------------------------------------
 
-# The ECO sweeps the closed cones that the change replaces, and repair may
-# size and move the cells on the new paths, so placement is held by the
-# change's size below and not cell by cell. The spectrum count is the only
-# new clock sink.
+# Repair may size and move the cells on the new paths, so placement is held
+# by the change's size below and not cell by cell. The spectrum count, its
+# copies in lanes 1 to 3 and the lanes' leak registers are the only new
+# clock sinks.
 [frozen]
 start  = "build/garda_part/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["threshold*"]
-reason = "the spectrum count registers of the leak rule are new sinks of the lane clock"
+except = ["u_sequencer.spectrum_count*", "g_lane*spectrum_count*", "g_lane*leak_re*", "g_lane*leak_im*"]
+reason = "the spectrum count and the leak registers of the late change are new sinks of the lane clock"
 
 # ---------------------------------------------------------------------------
 # Size of the change
 # ---------------------------------------------------------------------------
 
-# Five percent of the closed partition's 45,100 instances, for each kind of
-# change; flow/eco_count.py holds their sum to the same limit
+# Five percent of the closed partition's 44,924 instances, fill and decap
+# cells aside; flow/eco_count.py holds the same sum to the same limit
 [[goal]]
-figure = "cells_added"
-max    = 2255
-
-[[goal]]
-figure = "cells_removed"
-max    = 2255
-
-[[goal]]
-figure = "cells_resized"
-max    = 2255
+figure = "cells_changed"
+value  = "cells_added + cells_removed + cells_resized"
+max    = 2246
 
 [[fault]]
 name    = "eco_count_resized"
-build   = "python3 tests/faults/eco_count_resized.py build/garda_part/6_final.v build/eco/garda_part/5_3_eco.v"
-command = "python3 flow/eco_count.py --closed build/garda_part/6_final.v --changed build/eco/garda_part/5_3_eco.v --limit 5 --report build/eco/garda_part/reports/eco_count_fault.rpt"
+build   = "python3 tests/faults/eco_count_resized.py build/garda_part/6_final.v build/eco/garda_part/6_final.v"
+command = "python3 flow/eco_count.py --closed build/garda_part/6_final.v --changed build/eco/garda_part/6_final.v --limit 5 --report build/eco/garda_part/reports/eco_count_fault.rpt"
 says    = "FAIL"
-
-# ---------------------------------------------------------------------------
-# Leak tests
-# ---------------------------------------------------------------------------
-
-# The bench allows twelve runs, which the frozen tests take. The runs of the
-# late change stand here until they are merged with those.
-[[extra_bench]]
-top      = "garda_tb"
-files    = ["build/eco/src/rtl/top/*.sv", "build/eco/src/tb/garda_tb.sv"]
-inc      = ["build/eco/src/tb"]
-plusargs = ["+test=leak_off", "+test=leak_decay", "+test=leak_sign", "+test=leak_saturate", "+test=leak_toggle"]
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -35,18 +35,6 @@ start = "build/garda_rfi/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------------------
-# Leak tests
-# ---------------------------------------------------------------------------
-
-# The bench allows twelve runs, which the frozen tests take. The runs of the
-# late change stand here until they are merged with those.
-[[extra_bench]]
-top      = "garda_tb"
-files    = ["build/eco/src/tb/garda_tb.sv"]
-inc      = ["build/eco/src/tb"]
-plusargs = ["+test=leak_off", "+test=leak_decay", "+test=leak_sign", "+test=leak_saturate", "+test=leak_toggle"]
-
-# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
