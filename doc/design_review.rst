@@ -64,8 +64,9 @@ their fixes and their coverage are listed below.
        east edge, u_part0 and u_part1 return through the north and south
        bands, and the beam bus is sent in two beats. Only the vector bus
        crosses the centre (block specification, sections 8.1 and 8.2).
-     - the top's global route with the channel congestion map, on the first
-       outline and again on the outline of section 2
+     - the top's global route with the channel congestion map on the first
+       outline (0 overflow); on the outline of section 2 the route overflows
+       beside the horizontal channel, which is O10
        (runs/2026-12-23_outline.rst)
    * - R4
      - A host write to a weight of the channel in flight, landing between the
@@ -154,9 +155,11 @@ their fixes and their coverage are listed below.
      - The leak's magnitude is rounded against a 12-bit threshold, the
        bit-reversed spectrum count, which takes every value once in 4,096
        spectra. Its logic counts in the change's 5% instance budget (block
-       specification, section 9.1). The change is not built yet.
-     - the late change's bench, with weights of both signs and below
-       4,096 LSB at zero error over 4,096 spectra, against the model
+       specification, section 9.1). The change is built as an ECO in eco/.
+     - the late change's bench runs leak_decay, leak_sign and
+       leak_saturate (weights of both signs and below 4,096 LSB at zero
+       error over 4,096 spectra, against the model), which pass on the
+       patched RTL and on the ECO's final netlist
    * - S5
      - After an early in_sos, a vector of the same channel 16 cycles after
        the last could read its weights before their write-back.
@@ -176,7 +179,8 @@ The outline fixed at RTL freeze was reviewed against the first full pass of
 both levels (runs/2026-12-23_close_top.rst), and the revised outline of the
 block specification, section 8, was then reviewed on its own against the
 requirements before its first run. Rows O1 to O4 come from the first review
-and O5 to O9 from the second.
+and O5 to O9 from the second. O10 was found on the first global route
+of the new outline.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -286,3 +290,16 @@ and O5 to O9 from the second.
      - Each channel row is joined to a strap every 75.6 um. The arithmetic
        is corrected.
      - ``make check-em`` on the rebuilt top
+   * - O10
+     - West of the crossing the horizontal channel carries the vector buses
+       of both u_part2 and u_part3 (87 pins each) and faces the 12 south
+       pins of u_part0 and of u_part1, about 198 nets against 190
+       horizontal tracks on Metal3 and Metal5 (176 after the router's
+       adjustments). The channel strap's via stacks, every 75.6 um on all
+       nine rails, leave about 140 where a stub crosses. R3 counted one bus.
+     - high
+     - Open. The top's global route on the new outline ended with 6,020 of
+       overflow, and a second one, with the stations kept in the west strip,
+       did not converge. Candidates are staggered feeds in the channel, a
+       vector bus in two beats (an RTL change) or one bus along a band.
+     - the top's global route (runs/2026-12-23_outline.rst, section 4)

@@ -668,6 +668,11 @@ rounding goes to the strips or the bands. The channels keep their rows under
 a soft placement blockage, so that only repeaters and clock buffers stand
 there and the vector bus and the partitions' returns route past them.
 
+West of the crossing the horizontal channel carries the vector buses of both
+u_part2 and u_part3 and faces the south pins of u_part0 and u_part1, about
+198 nets against its 190 horizontal tracks. On this outline the top's global
+route has not converged there (design review, section 2, O10).
+
 Every row that holds cells has a strap of its own. A TopMetal1 strap runs down
 the middle of the vertical channel, and a TopMetal2 strap along the middle of
 the horizontal channel, which the TopMetal1 stubs crossing that channel every
@@ -712,7 +717,7 @@ goals of both levels.
    partition core               1,647.84 x 1,024.38          1,688,014
    partition die                1,657.44 x 1,031.94          1,710,379
    partition array              3,354.72 x 2,103.78          -
-   top die                      3,786.24 x 2,366.28          8,959,342
+   top die                      3,786.24 x 2,366.28          8,959,304
    vertical channel             39.84                        -
    horizontal channel           39.90                        -
    ===========================  ===========================  ==================
@@ -829,12 +834,19 @@ section 4.2.
 
 For a magnitude a, the mean of leak over the 4,096 thresholds is exactly
 a / 4,096 for either sign, so both signs decay at the same rate. leak never
-exceeds a, so the leak alone never moves a weight through zero. The leak is
-formed from the held weight ahead of the update add and adds no pipeline
-stage. The reference model of the late change applies the same rule.
+exceeds a, so the leak alone never moves a weight through zero. The reference
+model of the late change applies the same rule.
 
-The rule costs about 100 cells for each of the eight weight components that
-a partition's four lanes update and about 40 for the count, about 850 cells in
-all, and it is counted in the change's limit of 5% of a partition's
-instances. At the trial placement's 40,344 instances that limit is about
-2,000, so the rule fits with room for the buffers that timing repair adds.
+In the RTL of the late change, each lane computes leak for both components
+into two 6-bit registers as the weight queue's entry 3 loads from entry 2,
+with the frame's threshold. The threshold steps only at edge 1 of a frame
+and entry 3 loads at edges 7 and 11 to 13, so the registered leak is always
+that of the weight being updated. Only a select on bits 3:0 and a carry or
+borrow through bits 15:4 stand ahead of the update adders, so the change
+adds no pipeline stage. Lanes 1 to 3 hold copies of the count registers,
+since one set fanned out across the partition cost 3 ns of buffers.
+
+The change is built as an ECO on the closed partition and is counted in its
+limit of 5% of the partition's instances (2,246 of 44,924). It costs about
+130 cells and 6 registers for each of the eight weight components, and the
+count copies.

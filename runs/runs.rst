@@ -42,4 +42,12 @@ reached are marked with a dash.
    2026-12-23  008cb02  garda_rfi, clock tree       +0.016    0.00      +0.044  -         -    core 11,563,904  2026-12-23_close_top.rst
    2026-12-23  008cb02  garda_rfi, global route     -0.178    -0.71     +0.039  0         -    core 11,563,904  2026-12-23_close_top.rst
    2026-12-23  008cb02  garda_rfi, final            -0.828    -1.89     -0.079  0         0    core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  505c128  garda_part, final           +0.103    0.00      +0.105  0         0    core 1,688,014   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_part, global route    +0.163    0.00      +0.144  0         -    core 1,688,014   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_part, final           +0.018    0.00      +0.099  0         0    core 1,688,014   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_rfi, placement        -0.54     -20.98    -0.82   -         -    core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_rfi, global route     -         -         -       6,020     -    core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  b896f1c  garda_rfi, placement        -0.22     -0.35     -0.82   -         -    core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  b896f1c  garda_rfi, clock tree       +0.021    0.00      -0.052  -         -    core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  b896f1c  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-23_outline.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

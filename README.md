@@ -10,78 +10,92 @@ SRAMs in all. The block specification, the interface specification (ports,
 registers and access rules), the integration notes and the design review are
 in `doc/`.
 
-![Routed top level](runs/images/garda_rfi_final.png)
+![Placed top level on the new outline](runs/images/garda_rfi_place.png)
+
+The picture is the placed top (flow of commit `b896f1c`); the top has not
+been routed on this outline.
 
 ## Status
 
-The design is **not signed off**. The partition `garda_part`, rebuilt from
-synthesis with the flow of this checkout, has passed its whole sign-off run
-(SIGNOFF PASS, figures written by `signoff run --record` to
-runs/signoff.csv). The top `garda_rfi` has been routed to GDS again with a
-new clock balance and global route; its whole sign-off run on that layout
-ended **SIGNOFF OPEN**: 26 checks pass (drc, lvs, gatesim, crossings,
-antenna and levels among them) and ir, slack, clocks and electrical are
-open, and the run wrote the top's figures to runs/signoff.csv. Every miss is open on signoff/pending with its figure.
-The RTL is frozen at commit `a23be56` (specification, section 8.3); one
-change since, for a reason from the gate-level report, moved the two-port
-SRAM collision check so that it starts once the reset has acted (commit
-`a8d568f`). Unless a row says otherwise, the figures come from the RTL of
-commit `a8d568f` and the flow of commit `008cb02` (partition: `5826827`,
-whose partition stages are the same), each from the run it names.
+The design is **not signed off**. The outline was reshaped after the first
+full pass (specification, section 8; design review, section 2): the
+partition keeps its frozen core area and takes the width that makes the
+2 x 2 array fill the 1.6:1 die, so the top die fell from 11.62 to 8.96 mm2.
+Both levels were rebuilt from synthesis on it.
+
+- The partition `garda_part` passes its whole sign-off run (**SIGNOFF
+  PASS**, 29 checks, figures written by `signoff run --record` to
+  runs/signoff.csv) and every own check of its level. Its flow now ends with
+  a repair stage on extracted parasitics (`5_3_repair`), and two builds
+  from synthesis at 8 threads gave bit-identical databases at every stage.
+- The top `garda_rfi` is placed and its tree built, but its global route
+  does not converge beside the horizontal channel, which carries about 198
+  nets against about 176 usable tracks (runs/2026-12-23_outline.rst,
+  section 4; design review, O10). It has no routed database on the new
+  outline, so its sign-off run, flat timing, port clocks, electromigration
+  and channels were not run on it. Its last sign-off figures, from the
+  first outline (flow `008cb02`), stay in runs/signoff.csv and on
+  signoff/pending.
+- The late change (leaky LMS) is built as an ECO by `make eco` (eco/), and
+  is not closed (open items below).
+
+The RTL is frozen at commit `a23be56` (specification, section 8.3), with two
+changes since, each for a reason from a report (commits `a8d568f` and
+`8e3e881`). Unless a row says otherwise, the figures come from the RTL of
+commit `8e3e881` and the flow of commit `19c0ef5` (partition) or `b896f1c`
+(top), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Vector interval | 4 cycles | 4.000 cycles | bench test=workload |
-| Fixed latency | at most 48 cycles | 40 cycles on every vector | bench test=workload |
-| Bench runs on RTL | all pass | 12 of 12, both levels | `make ci-bench-part ci-bench-top` |
-| RTL coverage | 90% lines and branches | passes at both levels | `make ci-bench-*` |
-| Mutants | 26 of 30, 14 of 20 control | pass at both levels | `make ci-bench-*` |
-| Partition cells | 34,000 setting, 1.5x allowed | 38,876 synthesized, 45,096 finished | runs/2026-12-23_close_top.rst |
-| Top cells | 26,000 setting, 1.5x allowed | 20,939 synthesized (19,629 without buffers), 30,281 finished | runs/2026-12-23_close_top.rst |
-| Partition utilization | 53% | 52.95% placed, 57.55% finished | `make check-utilization` |
-| Partition setup, slow, extracted | 0 | +0.421 ns | runs/2026-12-23_close_top.rst |
-| Partition hold, fast, extracted | 0 | +0.124 ns | runs/2026-12-23_close_top.rst |
-| Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-23_close_top.rst |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (`signoff run signoff/garda_part.toml --record`) | runs/2026-12-23_close_top.rst |
-| Top global-route overflow | 0 | 0 after the first route, after a new route and after the last repair | runs/2026-12-23_close_top.rst |
-| Top clock taps | balanced | 1.62 to 1.74 ns (fast), 3.56 to 3.86 ns (slow) after the tree | runs/2026-12-23_close_top.rst |
-| Top setup, slow, extracted | 0 | **-0.828 ns**, TNS -1.89 ns | runs/2026-12-23_close_top.rst |
-| Top hold, fast, extracted | 0 | **-0.079 ns** (slow: -0.112 ns) | runs/2026-12-23_close_top.rst |
-| Top routing | 0 DRC, 0 antenna | router DRC 0, antenna 0 | runs/2026-12-23_close_top.rst |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, 4 open on signoff/pending (ir 3.15%, slack, clocks, electrical) | runs/2026-12-23_close_top.rst |
-| Outline ratio | 1.6:1 | 1.600 (4,312.32 x 2,695.14 um) | specification 8.3 |
-| Channels | at most 40 um | 39.84 and 39.90 um | `make check-channels` |
-| Scan chains | none over 1,000 flops | 872, 871 in the partition; 680 and 96 at the top | `make check-scan` |
+| Vector interval | 4 cycles | 4.000 cycles | partition sign-off, bench test=workload |
+| Fixed latency | at most 48 cycles | 40 cycles on every vector | partition sign-off, bench test=workload |
+| Bench, coverage, mutants on RTL | all pass | pass at both levels | partition sign-off; `make ci-bench-top` in CI |
+| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized, 44,909 finished | runs/2026-12-23_outline.rst |
+| Top cells | 26,000 setting, 1.5x allowed | 20,943 synthesized (19,633 without buffers) | runs/2026-12-23_outline.rst |
+| Partition utilization | 53% | 52.80% placed, 57.16% finished | `make check-utilization` |
+| Partition setup, slow, extracted | 0 | +0.018 ns (sign-off) | runs/2026-12-23_outline.rst |
+| Partition hold, fast, extracted | 0 | +0.099 ns (sign-off) | runs/2026-12-23_outline.rst |
+| Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-23_outline.rst |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/2026-12-23_outline.rst |
+| Partition repeatability | identical rebuild | every stage bit-identical in two builds | runs/2026-12-23_outline.rst |
+| Partition die area | at most 1,720,000 um2 | 1,710,379 um2 | partition floorplan report |
+| Top die area | at most 9,000,000 um2 | 8,959,304 um2 | `make garda_rfi-check-floorplan` |
+| Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | `make garda_rfi-check-floorplan` |
+| Channels | at most 40 um | 39.84 and 39.90 um (placed top) | `make garda_rfi-check-floorplan` |
+| Top setup, placement | 0 | -0.22 ns, TNS -0.35 ns | runs/2026-12-23_outline.rst |
+| Top global-route overflow | 0 | **6,020** (flow `19c0ef5`); not converged (flow `b896f1c`) | runs/2026-12-23_outline.rst |
+| Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
+| Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
+| Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
+| Late change, instances changed | at most 5% | 1,702 of 44,924 (3.79%), on a copy of an earlier closed partition | `make eco-count`, commit `563aec8` |
+| Late change, setup | 0 | **-0.836 ns** (best -0.493 ns in an earlier run) | ECO stage, commit `563aec8` |
 
 Open items:
 
-- Top setup -0.828 ns at the slow corner (8 endpoints): u_part0's and
-  u_part1's beam_valid reach the return registers in the east strip through
-  five levels of small fan-out buffers and a long band wire.
-- Top electrical: 43 slew and 24 capacitance misses at the slow corner, on
-  long wires after detailed routing and on nets where antenna repair put
-  diodes after the last timing repair.
-- Top clocks: timing repair copied the axi_aclk east tap's buffer ahead of
-  its delay buffers, so the core-reset synchronizer in the AXI domain is
-  clocked 1.8 ns early (port skew 1.83 ns against 0.5, removal -0.066 ns
-  and hold -0.023 ns at the fast corner on the s_axi_rdata registers); a
-  repair buffer on a station's clock net gives 316 ps of clock slew against
-  150 at the typical corner. The south tap's registers, two scan chains'
-  heads among them, are still 0.6 ns after the mean at the slow corner.
-- Top power: static IR drop 3.15% on VSS against 1.5%, and two Metal1
-  rails 4% and 15% over their DC limit, where the channels' rows are fed
-  along their rails only; the horizontal channel has no strap of its own.
-- A timing ECO stage on the routed database was tried and is not in the
-  flow (runs/2026-12-23_close_top.rst, section 5).
-- The partition's clock-tree stage is not bit-exact from run to run at 8
-  threads (of three runs on one input, one flipped 7 delay buffers); its
-  global and detailed routes are.
+- Top global route: the horizontal channel west of the crossing carries
+  both east partitions' vector buses (87 nets each) and the west
+  partitions' 24 south-edge pins, about 198 nets against 190 tracks on
+  Metal3 and Metal5 (176 after adjustments), and the channel strap's via
+  stacks leave about 140 where a stub crosses. The locked limits hold the
+  channels to 40 um and the top to TopMetal1, and the partitions leave no
+  horizontal track. Candidate fixes are listed in the run record.
+- Everything the top's routed database would show: timing, electrical,
+  clocks, IR and EM, DRC and LVS, flat timing and port clocks. The figures
+  of the first outline (flow `008cb02`) stand on signoff/pending.
+- The late change (leaky LMS, specification section 9.1) is built by
+  `make eco` on the closed partition: its bench passes on the patched RTL
+  and on the ECO's final netlist (12 of 12 runs, gatesim 24 of 24) and it
+  changes 3.79% of the instances, but its setup is -0.836 ns at slow. Those
+  figures come from a copy of the partition closed before the last flow
+  fixes (commit `19c0ef5`), so the ECO must run again on the closed
+  partition. Its global placement diverges (GPL-0305) once the 96 new
+  registers are in, and the stage falls back to legalizing them from their
+  starting places, which spreads them. Equivalence against the patched RTL,
+  the ECO levels' sign-off runs, the ECO top and the hand-off views of both
+  have not run.
 - The partition's `rtl` check leaves 371 of 11,699 compare points to
-  random cycles rather than proof, and its DRC ran without the density
-  rules. The top's DRC runs without the kit's extra rules, as a release run
-  does at this size.
-- The late change (leaky LMS), whose rounding rule is in section 9.1 of the
-  specification.
+  random cycles rather than proof. The top's DRC runs without the kit's
+  extra rules, as a release run does at this size.
 
 ## Tools
 
@@ -113,7 +127,9 @@ steps that passed and failed.
 | `make garda_part-views` | partition LEF and Liberty, one corner per session |
 | `make garda_rfi-place` | top floorplan, grid and placement |
 | `make garda_rfi-groute` | top global route and channel congestion map |
-| `make garda_part-final`, `make garda_rfi-final` | scan, clock tree, routing, fill and GDS of a level |
+| `make garda_part-final`, `make garda_rfi-final` | scan, clock tree, routing, repair on extracted parasitics, fill and GDS of a level |
+| `make eco` | the late change as an ECO on the closed partition, and the top on its views |
+| `make handoff` | hand-off views of the frozen design and the ECO, in `build/handoff` |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, then the own checks |
 | `make own-checks` | the project's own checks of the finished layout (below) |
 | `make power-feeds` | the top's supply feed points for sign-off, `signoff/garda_rfi.feeds.toml` |
@@ -138,15 +154,14 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 
-On the finished partition all pass (scan shift through all four chains of
-the routed netlist, utilization 52.95% placed and 57.55% finished,
-port-register skew within 0.149 ns at slow, electromigration at 0.217 of
-the limit at worst). On the routed top (flow of commit `008cb02`), channels
-and the scan shift through all 21 chains pass, and three fail: port clocks
-(axi_aclk registers 1.888 ns before their mean and clk registers 0.606 ns
-after it at slow, limit 0.5 ns), electromigration (two Metal1 rails at
-1.149 and 1.044 of their limit) and flat timing (setup -1.025 ns at slow,
-hold -0.085 ns at fast). Each miss is in signoff/pending.
+On the finished partition (flow of commit `19c0ef5`) all pass: scan shift
+through all four chains of the routed netlist, utilization 52.80% placed and
+57.16% finished, port-register skew within 0.213 ns of the mean at slow, and
+electromigration at 0.385 of the limit at worst. The four-state reset
+simulation runs in CI. On the top, only the floorplan check has run on the
+new outline (28 of 28 pass on the placed top); the checks of the routed top
+wait for a routed database, and their figures from the first outline
+(flow `008cb02`) are on signoff/pending.
 
 ## Layout of the repository
 
