@@ -234,6 +234,16 @@ and a channel may be at most 40 um wide. The bands have room, but a bus that
 turned into the vertical channel from a band would meet the returns of
 u_part0 or u_part1 (93 wires) at that channel's ends.
 
+A third trial, not kept, sent u_part3's second station (g_station[3] and
+its clock gate, 172 cells) to the east strip, so that its stub to u_part3
+would take the channel's east half. Placement read -1.32 ns (a reset path to
+that gate across the die), the tree stage -0.310 ns. A global route of its
+tree stage with three rounds of overflow removal left 23,455 of overflow,
+now in both halves: the first station of the east pair (g_pair[1]) stays in
+the west strip, so its 87 wires to g_station[3] took the channel's west half
+as well, and the channel then carried three buses. The flow's own global
+route of that trial was stopped after 78 rounds.
+
 Fixes still open, to be judged at global route: staggered feeds in the
 channel (each stub joining two or three of the rails, so that a stub column
 keeps about 175 tracks), a vector bus in two beats like the beam bus (an RTL

@@ -63,7 +63,7 @@ commit `8e3e881` and the flow of commit `19c0ef5` (partition) or `b896f1c`
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | `make garda_rfi-check-floorplan` |
 | Channels | at most 40 um | 39.84 and 39.90 um (placed top) | `make garda_rfi-check-floorplan` |
 | Top setup, placement | 0 | -0.22 ns, TNS -0.35 ns | runs/2026-12-23_outline.rst |
-| Top global-route overflow | 0 | **6,020** (flow `19c0ef5`); not converged (flow `b896f1c`) | runs/2026-12-23_outline.rst |
+| Top global-route overflow | 0 | **6,020** (flow `19c0ef5`); not converged (flow `b896f1c`); 23,455 in a trial | runs/2026-12-23_outline.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
