@@ -281,3 +281,33 @@ The whole sign-off run of the partition of section 2 (flow of commit
 DRC took 3,325 s of a run at 6 jobs beside the flow. The top was not signed
 off, and flat timing, the top's port clocks, electromigration and channels
 were not run on the new outline, since the top was not routed.
+
+6. Power of the first-outline top
+=================================
+
+flow/power_breakdown.tcl splits the top's power by kind of cell, at the
+typical corner, with the sign-off run's activity over the workload's traffic
+window. It was run on the routed top of the first outline (flow of commit
+008cb02) and took 27 minutes, most of it in loops over the fill cells. Its
+total, 80.105 mW, matches sign-off's 79.85 mW.
+
+.. table:: Top power by kind, first outline, typical corner
+
+   ===========================  ==========  =======
+   Kind                         Power (mW)  Share
+   ===========================  ==========  =======
+   four partitions              23.197      29%
+   clock network cells          21.669      27%
+   registers                    19.675      25%
+   other logic                  8.268       10%
+   repeaters and buffers        6.068       8%
+   correction SRAM              1.228       2%
+   leakage                      0.007       -
+   ===========================  ==========  =======
+
+The clock drives the figure. The tree's buffers take 17.68 mW, and 11.07 mW
+of the registers' 16.95 mW of internal power is on their clock pins, so the
+clock costs about 32.7 mW (41%). Each partition is counted at 5.799 mW from
+its own run, whose activity covers the whole bench run rather than the
+traffic window, so their share is likely understated. The breakdown was not
+repeated on the new outline, whose top is not routed.
