@@ -39,7 +39,9 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "antenna"} {
     set antenna_report $report_dir/5_3_eco_antennas.rpt
     for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
         puts "ECO: antenna repair after detailed route, round $round"
+        protect_clock_network 0
         repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+        protect_clock_network 1
         detailed_route {*}$route_options
     }
     set antenna_nets [check_antennas -report_file $antenna_report]

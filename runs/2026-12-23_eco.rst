@@ -70,5 +70,38 @@ gave no mismatch against the model. On run 5, the ECO partition's sign-off
 items design, bench, gatesim (24 of 24), frozen, structure and faults passed,
 and goals gave cells_changed 1,654 within 2,246; the other checks, the
 equivalence of the ECO netlist with the patched RTL, the ECO top and the
-hand-off views were not run. The ECO must run again on the partition closed
-at commit 19c0ef5.
+hand-off views were not run.
+
+4. On the closed partition
+==========================
+
+``make eco-final`` then ran at 8 threads on the partition closed at commit
+19c0ef5. Its antenna session first stopped on a diode for a clock net that
+the closed database keeps dont_touch (ODB-0373, on
+clknet_leaf_46_g_pair[0].u_coef_store.lane_clk); the session now releases
+the clock nets around antenna repair, as the routing stage does.
+
+.. code-block:: none
+
+   gates of the patch                 1145
+   registers added                    96
+   adder inputs rewired               301
+   instances added                    1534
+   instances resized                  83
+   antenna repair rounds              2
+   router DRC violations              0
+   nets with antenna violations       0
+
+.. table:: ECO on the closed partition, slow corner setup, fast corner hold
+
+   =========================  ==========  ==========  ========
+   Stage                      Setup WNS   Setup TNS   Hold WNS
+   =========================  ==========  ==========  ========
+   ECO routed, extracted      -0.187      -0.394      +0.119
+   final, extracted           -0.184      -0.354      +0.118
+   =========================  ==========  ==========  ========
+
+flow/eco_count.py on the final netlist against the closed one: 1,552 added,
+0 removed, 84 resized, 1,636 changed of 44,913 (3.64%, limit 5%), PASS. The
+bench was not run again on this netlist, and sign-off, the ECO top and the
+hand-off views were not run.

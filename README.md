@@ -67,8 +67,8 @@ commit `8e3e881` and the flow of commit `19c0ef5` (partition) or `b896f1c`
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
-| Late change, instances changed | at most 5% | 1,702 of 44,924 (3.79%), on a copy of an earlier closed partition | `make eco-count`, commit `563aec8` |
-| Late change, setup | 0 | **-0.836 ns** (best -0.493 ns in an earlier run) | ECO stage, commit `563aec8` |
+| Late change, instances changed | at most 5% | 1,636 of 44,913 (3.64%) | `make eco-final`, runs/2026-12-23_eco.rst |
+| Late change, setup and hold | 0 | **-0.184 ns** (TNS -0.354 ns), hold +0.118 ns | `make eco-final`, runs/2026-12-23_eco.rst |
 
 Open items:
 
@@ -83,16 +83,13 @@ Open items:
   clocks, IR and EM, DRC and LVS, flat timing and port clocks. The figures
   of the first outline (flow `008cb02`) stand on signoff/pending.
 - The late change (leaky LMS, specification section 9.1) is built by
-  `make eco` on the closed partition: its bench passes on the patched RTL
-  and on the ECO's final netlist (12 of 12 runs, gatesim 24 of 24) and it
-  changes 3.79% of the instances, but its setup is -0.836 ns at slow. Those
-  figures come from a copy of the partition closed before the last flow
-  fixes (commit `19c0ef5`), so the ECO must run again on the closed
-  partition. Its global placement diverges (GPL-0305) once the 96 new
-  registers are in, and the stage falls back to legalizing them from their
-  starting places, which spreads them. Equivalence against the patched RTL,
-  the ECO levels' sign-off runs, the ECO top and the hand-off views of both
-  have not run.
+  `make eco` on the closed partition (flow of commit `19c0ef5`): it changes
+  1,636 instances (3.64%, limit 5%), routes with 0 DRC and 0 antenna
+  faults, and its final setup is -0.184 ns at slow (TNS -0.354 ns), hold
+  +0.118 ns. Its bench passed on the patched RTL and, in an earlier run on
+  a copy of an older closed partition, on the ECO's final netlist (12 of 12
+  runs, gatesim 24 of 24). Equivalence against the patched RTL, the ECO
+  levels' sign-off runs, the ECO top and the hand-off views have not run.
 - The partition's `rtl` check leaves 371 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
