@@ -27,13 +27,13 @@ module garda_distribution (
     logic [1:0][15:0] pair_ref;
     logic [1:0][63:0] pair_data;
     logic [1:0]       pair_clk;
-    logic [3:0]       station_clk;
+    logic [1:0]       station_clk;
 
     // ------------------------------------------------------------------------
     // Clock gates
     // ------------------------------------------------------------------------
-    // Each station loads only the words of its own partitions. This also
-    // keeps the copies apart, so synthesis cannot merge them.
+    // Each station loads only the words of its own pair of partitions. This
+    // also keeps the two pairs' copies apart, so synthesis cannot merge them.
     for (genvar s = 0; s < 2; s++) begin : g_pair_gate
         garda_clock_gate u_gate (
             .clk     (clk),
@@ -43,12 +43,12 @@ module garda_distribution (
         );
     end
 
-    for (genvar p = 0; p < 4; p++) begin : g_station_gate
+    for (genvar s = 0; s < 2; s++) begin : g_station_gate
         garda_clock_gate u_gate (
             .clk     (clk),
-            .enable  (pair_valid[p/2][p%2]),
+            .enable  (|pair_valid[s]),
             .scan_en (scan_en),
-            .gclk    (station_clk[p])
+            .gclk    (station_clk[s])
         );
     end
 
@@ -100,20 +100,26 @@ module garda_distribution (
         end
     end
 
-    for (genvar p = 0; p < 4; p++) begin : g_station
+    // The second station is shared by the two partitions of a pair: its word
+    // goes to both, and each partition takes it only with its own vec_valid
+    // (specification, section 3.2). One bus per pair then runs east along
+    // the horizontal channel, where one bus per partition did not fit.
+    for (genvar s = 0; s < 2; s++) begin : g_station
         logic [4:0]  chan_q;
         logic [15:0] ref_q;
         logic [63:0] data_q;
 
-        always_ff @(posedge station_clk[p]) begin
-            chan_q <= pair_chan[p/2];
-            ref_q  <= pair_ref[p/2];
-            data_q <= pair_data[p/2];
+        always_ff @(posedge station_clk[s]) begin
+            chan_q <= pair_chan[s];
+            ref_q  <= pair_ref[s];
+            data_q <= pair_data[s];
         end
 
-        assign vec_chan[p] = chan_q;
-        assign vec_ref[p]  = ref_q;
-        assign vec_data[p] = data_q;
+        for (genvar k = 0; k < 2; k++) begin : g_partition
+            assign vec_chan[2*s+k] = chan_q;
+            assign vec_ref[2*s+k]  = ref_q;
+            assign vec_data[2*s+k] = data_q;
+        end
     end
 
 endmodule
