@@ -247,8 +247,11 @@ runs from register to register through wire and repeaters.
    scan_out          out   4      chains 0 to 3
    ================  ====  =====  ==============================================
 
-vec_data and vec_ref are broadcast to all four partitions. Each partition has
-its own vec_valid, vec_first and vec_chan.
+vec_data, vec_ref and vec_chan come from one station register for each pair
+of partitions (u_part0 and u_part1, u_part2 and u_part3), which carries the
+words of both. Each partition has its own vec_valid and vec_first, and takes
+a word only in a cycle of its own vec_valid: between its words the other
+partition's words pass its pins.
 
 3.3 Configuration bus
 ---------------------
@@ -696,10 +699,15 @@ reason from a report, a review or a failing test.
    a8d568f     two-port SRAM collision check moved from the SRAM       top gate-level runs from the all-ones
                wrapper into garda_weight_store, starting at the        start stopped on the check before the
                first edge with rst_n_early low; no logic changes       reset had acted
-   (this)      garda_return registers each partition's beam_valid      top sign-off setup report: u_part0's
+   8e3e881     garda_return registers each partition's beam_valid      top sign-off setup report: u_part0's
                beside its data and clears the beat at the second       beam_valid fanned out to 58 gates of the
                station; station_data is unchanged cycle by cycle       first station through five levels of
                                                                        buffers (-0.828 ns)
+   5a4ec5d     garda_distribution has one second station for each      top global route on the new outline:
+               pair of partitions, whose word, reference and channel   overflow 6,020 beside the horizontal
+               go to both; vec_valid and vec_first stay per            channel, which carried one vector bus
+               partition                                               for each east partition (about 198 nets
+                                                                       against 176 tracks)
    ==========  =====================================================  =========================================
 
 The outline was first fixed at freeze with the partition's width set by its

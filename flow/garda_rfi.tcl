@@ -81,7 +81,21 @@ array set keepout_pin_edge [list $correction_master 10.0]
 set stream_pin_length  240.0
 set axi_pin_length     480.0
 set south_pin_length   240.0
-set south_ports        {clk axi_aclk rst_n axi_aresetn scan_en test_mode scan_in* scan_out*}
+set south_ports        {clk axi_aclk rst_n axi_aresetn scan_en test_mode}
+foreach chain {16 17 18 19 20} {
+    lappend south_ports scan_in\[$chain\] scan_out\[$chain\]
+}
+
+# The partitions' chains leave the channels at the array's west and east
+# ends, since the vertical channel's south half has no room for them beside
+# u_part3's vector bus and u_part1's returns
+set west_scan_ports    {}
+set east_scan_ports    {}
+foreach chain {0 1 2 3 4 5 6 7} {
+    lappend west_scan_ports scan_in\[$chain\] scan_out\[$chain\]
+    lappend east_scan_ports scan_in\[[expr {$chain + 8}]\] scan_out\[[expr {$chain + 8}]\]
+}
+set scan_pin_length    60.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -103,6 +117,336 @@ set max_wire_length         500
 # the horizontal channel). The stations stay in the west strip, and the bus
 # runs along the channel with repeaters only.
 set west_of_array_cells     u_distribution.*
+
+# Global placement ignores placement blockages and rows, and drew the return
+# merge and some stations into the channels near the crossing, the middle of
+# their loads. While it runs, the channels' rows are filled with fixed filler
+# cells, which it does respect, so that only the repair buffers inserted
+# after it stand in the channels.
+set channel_keepout_cell sg13g2_fill_8
+
+# The east pair's stations sit in the west strip at the horizontal channel's
+# height, so that each bit of the vector bus runs straight along the channel
+# and branches at the crossing. Placed higher, the bus branched in the
+# vertical channel's north half and took its tracks there twice.
+set channel_height_cells {^u_distribution\.g_(pair|station)\\\[1\\\]\.}
+set channel_height_span  120.0
+
+rename global_placement global_placement_of_tool
+proc global_placement {args} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::channel_keepout_cell]
+    set width [$master getWidth]
+    set channels {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            lappend channels [$blockage getBBox]
+        }
+    }
+    set keepouts {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach channel $channels {
+            if {[$box yMin] >= [$channel yMin] && [$box yMax] <= [$channel yMax]} {
+                set left [expr {max([$box xMin], [$channel xMin])}]
+                set right [expr {min([$box xMax], [$channel xMax])}]
+                for {set x $left} {$x + $width <= $right} {incr x $width} {
+                    set inst [odb::dbInst_create $block $master channel_keepout_[llength $keepouts]]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x [$box yMin]
+                    $inst setPlacementStatus FIRM
+                    lappend keepouts $inst
+                }
+            }
+        }
+    }
+    puts "channel keep-out cells during global placement: [llength $keepouts]"
+    global_placement_of_tool {*}$args
+    foreach inst $keepouts {
+        odb::dbInst_destroy $inst
+    }
+
+    # Stations held to the horizontal channel's height
+    foreach channel $channels {
+        if {[$channel getDX] > [$channel getDY]} {
+            set middle [expr {([$channel yMin] + [$channel yMax]) / 2}]
+        }
+    }
+    set half_span [ord::microns_to_dbu [expr {$::channel_height_span / 2}]]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![regexp $::channel_height_cells [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set height [[$inst getMaster] getHeight]
+        set held [expr {min(max($y, $middle - $half_span), $middle + $half_span - $height)}]
+        if {$held != $y} {
+            $inst setLocation $x $held
+            incr moved
+        }
+    }
+    puts "cells held to the horizontal channel's height: $moved"
+}
+
+# Design repair spaces a long wire's repeaters evenly along the straight line
+# from driver to load, and legalization then puts those over a partition or
+# the SRAM into the nearest channel or band. The wire between two such
+# repeaters has no route but a detour of up to 2 mm, and the returns of
+# u_part0 and u_part1 came down the vertical channel that way. At placement,
+# each repeater chain that crosses a partition is spaced again along the
+# shortest path around the partitions, with one bend or with two bends
+# through a channel, band or strip. Length inside a channel counts half
+# again, so that u_part0's and u_part1's returns take their bands, while the
+# vector bus, which has no other way, keeps the horizontal channel.
+set channel_path_weight 0.5
+rename repair_design repair_design_of_tool
+proc repair_design {args} {
+    repair_design_of_tool {*}$args
+    if {[info exists ::env(PLACE_STEP)] && $::env(PLACE_STEP) eq "detail"} {
+        route_repeaters_around_partitions
+    }
+}
+
+proc repeater_point {object} {
+    if {[string match "*dbBTerm*" $object]} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [$object getAvgXY] found x y
+    if {!$found} {
+        set box [[$object getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+proc leg_is_clear {from to obstacles} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set left [expr {min($x0, $x1)}]
+    set right [expr {max($x0, $x1)}]
+    set bottom [expr {min($y0, $y1)}]
+    set top [expr {max($y0, $y1)}]
+    foreach box $obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$left < $bx1 && $right > $bx0 && $bottom < $by1 && $top > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc path_length {points} {
+    set length 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Length of a path, with its stretches inside the channels counted half again
+proc path_cost {points channels} {
+    set cost [path_length $points]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        foreach box $channels {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 == $x1 && $x0 >= $bx0 && $x0 <= $bx1} {
+                set inside [expr {min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0)}]
+            } elseif {$y0 == $y1 && $y0 >= $by0 && $y0 <= $by1} {
+                set inside [expr {min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0)}]
+            } else {
+                continue
+            }
+            if {$inside > 0} {
+                set cost [expr {$cost + $::channel_path_weight * $inside}]
+            }
+        }
+    }
+    return $cost
+}
+
+proc path_is_clear {points obstacles} {
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        if {![leg_is_clear $from $to $obstacles]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc route_repeaters_around_partitions {} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu 1.0]
+
+    # Partitions, shrunk a little so that a path along an edge stays clear.
+    # The SRAM leaves Metal5 and TopMetal1 free, so wires may cross it.
+    set obstacles {}
+    foreach inst [instances_of $::partition_master] {
+        set box [$inst getBBox]
+        lappend obstacles [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+                               [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+    }
+
+    set channels {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Lines that a two-bend path may follow: the middles of the gaps between
+    # partitions and between the partitions and the core's edges
+    set core [$block getCoreArea]
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
+        lappend xs [expr {$x0 - $margin}] [expr {$x1 + $margin}]
+        lappend ys [expr {$y0 - $margin}] [expr {$y1 + $margin}]
+    }
+    set corridors_x {}
+    set xs [lsort -integer -unique $xs]
+    foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        set middle [expr {($a + $b) / 2}]
+        if {[leg_is_clear [list $middle [$core yMin]] [list $middle [$core yMin]] $obstacles]} {
+            lappend corridors_x $middle
+        }
+    }
+    set corridors_y {}
+    set ys [lsort -integer -unique $ys]
+    foreach a [lrange $ys 0 end-1] b [lrange $ys 1 end] {
+        lappend corridors_y [expr {($a + $b) / 2}]
+    }
+
+    # Chains of long-wire repeaters, each driving a net with one load
+    set repeaters {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {([string match "wire*" $name] || [string match "max_length*" $name])
+            && [string match "sg13g2_buf*" [[$inst getMaster] getName]]} {
+            dict set repeaters $name $inst
+        }
+    }
+    set moved_chains 0
+    set moved_repeaters 0
+    set unsolved 0
+    foreach name [dict keys $repeaters] {
+        set first [dict get $repeaters $name]
+        set input [[$first findITerm A] getNet]
+
+        # Start only at the chain's first repeater
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver ne "" && [dict exists $repeaters [[$driver getInst] getName]]
+            && [llength [$input getITerms]] + [llength [$input getBTerms]] == 2} {
+            continue
+        }
+        if {$driver eq ""} {
+            set bterms [$input getBTerms]
+            if {[llength $bterms] != 1} continue
+            set driver [lindex $bterms 0]
+        }
+
+        set chain [list $first]
+        set inst $first
+        while 1 {
+            set output [[$inst findITerm X] getNet]
+            set loads {}
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            set loads [concat $loads [$output getBTerms]]
+            if {[llength $loads] != 1} break
+            set load [lindex $loads 0]
+            if {[string match "*dbBTerm*" $load]} break
+            set next [$load getInst]
+            if {![dict exists $repeaters [$next getName]]} break
+            lappend chain $next
+            set inst $next
+        }
+        if {[llength $loads] != 1} continue
+
+        # Leave chains whose repeaters can be joined without a detour
+        set start [repeater_point $driver]
+        set end [repeater_point [lindex $loads 0]]
+        set points [list $start]
+        foreach repeater $chain {
+            lappend points [repeater_point [$repeater findITerm A]]
+        }
+        lappend points $end
+        set blocked 0
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            lassign $from x0 y0
+            lassign $to x1 y1
+            if {![path_is_clear [list $from [list $x1 $y0] $to] $obstacles]
+                && ![path_is_clear [list $from [list $x0 $y1] $to] $obstacles]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} continue
+
+        # Shortest clear path with one bend, or two bends along a corridor
+        lassign $start x0 y0
+        lassign $end x1 y1
+        set candidates [list [list $start [list $x1 $y0] $end] [list $start [list $x0 $y1] $end]]
+        foreach x $corridors_x {
+            lappend candidates [list $start [list $x $y0] [list $x $y1] $end]
+        }
+        foreach y $corridors_y {
+            lappend candidates [list $start [list $x0 $y] [list $x1 $y] $end]
+        }
+        set best ""
+        foreach candidate $candidates {
+            if {![path_is_clear $candidate $obstacles]} continue
+            set cost [path_cost $candidate $channels]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            incr unsolved
+            continue
+        }
+
+        # Equal spacing along the path
+        set best_length [path_length $best]
+        set count [llength $chain]
+        set index 0
+        foreach repeater $chain {
+            incr index
+            set distance [expr {$best_length * $index / ($count + 1.0)}]
+            foreach from [lrange $best 0 end-1] to [lrange $best 1 end] {
+                lassign $from ax ay
+                lassign $to bx by
+                set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+                if {$distance <= $leg} {
+                    set fraction [expr {$leg > 0 ? $distance / double($leg) : 0.0}]
+                    set x [expr {round($ax + ($bx - $ax) * $fraction)}]
+                    set y [expr {round($ay + ($by - $ay) * $fraction)}]
+                    break
+                }
+                set distance [expr {$distance - $leg}]
+            }
+            set master [$repeater getMaster]
+            $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            incr moved_repeaters
+        }
+        incr moved_chains
+    }
+    puts "repeater chains led around the partitions: $moved_chains ($moved_repeaters repeaters), without a clear path: $unsolved"
+}
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -278,10 +622,12 @@ proc floorplan_macros {} {
 # ----------------------------------------------------------------------------
 
 # Streams enter and leave at the height of the horizontal channel, AXI4-Lite
-# above the slave at the east end of the north band, and clocks, resets and
-# scan below the vertical channel
+# above the slave at the east end of the north band, clocks, resets and the
+# top's chains below the vertical channel, and the partitions' chains below
+# the array's west and east ends
 proc floorplan_pins {} {
     global pin_layers stream_pin_length axi_pin_length south_pin_length south_ports
+    global west_scan_ports east_scan_ports scan_pin_length
     global array_right channel_middle channel_x array_left
     lassign [master_size garda_part] partition_width
 
@@ -297,6 +643,10 @@ proc floorplan_pins {} {
     set channel_x_middle [expr {$array_left + $partition_width + $channel_x / 2}]
     set_io_pin_constraint -group -order -pin_names [ports_matching $south_ports] \
         -region bottom:[expr {$channel_x_middle - $south_pin_length / 2}]-[expr {$channel_x_middle + $south_pin_length / 2}]
+    set_io_pin_constraint -group -order -pin_names [ports_matching $west_scan_ports] \
+        -region bottom:[expr {$array_left - $scan_pin_length - 10}]-[expr {$array_left - 10}]
+    set_io_pin_constraint -group -order -pin_names [ports_matching $east_scan_ports] \
+        -region bottom:[expr {$array_right + 10}]-[expr {$array_right + 10 + $scan_pin_length}]
 
     place_pins -hor_layers [dict get $pin_layers horizontal] \
         -ver_layers [dict get $pin_layers vertical] -min_distance 2 -min_distance_in_tracks
