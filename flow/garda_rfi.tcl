@@ -125,19 +125,18 @@ set west_of_array_cells     u_distribution.*
 # after it stand in the channels.
 set channel_keepout_cell sg13g2_fill_8
 
-# The distribution fills the west strip in three windows of height about the
-# horizontal channel. The east pair's second station stays within 60 um of
-# it, so that each bit of its bus runs straight along the channel and
-# branches at the crossing (placed higher, the bus branched in the vertical
-# channel's north half and took its tracks there twice). The ingress
-# registers and the east pair's first station stand around it, and the west
-# pair's stations above it, toward u_part0, so that only one bus crosses the
-# strip at the channel's height.
-set distribution_windows {
-    {^u_distribution\.g_station\\\[1\\\]\.}                 -60  60
-    {^u_distribution\.g_(pair|station)(_gate)?\\\[0\\\]\.}  130  530
-    {^u_distribution\.}                                      -130 130
-}
+# The east pair's stations sit in the west strip at the horizontal channel's
+# height, so that each bit of the vector bus runs straight along the channel
+# and branches at the crossing. Placed higher, the bus branched in the
+# vertical channel's north half and took its tracks there twice.
+set channel_height_cells {^u_distribution\.g_(pair|station)\\\[1\\\]\.}
+set channel_height_span  120.0
+
+# The rest of the distribution fills the west strip beside them. Its
+# distances from the channel's height are stretched, so that the strip keeps
+# routing room after the tree and hold repair add their buffers.
+set spread_cells         {^u_distribution\.}
+set spread_factor        1.6
 
 rename global_placement global_placement_of_tool
 proc global_placement {args} {
@@ -173,30 +172,36 @@ proc global_placement {args} {
         odb::dbInst_destroy $inst
     }
 
-    # Distribution windows
+    # Stations held to the horizontal channel's height, and the rest of the
+    # distribution spread away from it
     foreach channel $channels {
         if {[$channel getDX] > [$channel getDY]} {
             set middle [expr {([$channel yMin] + [$channel yMax]) / 2}]
         }
     }
+    set core [$block getCoreArea]
+    set half_span [ord::microns_to_dbu [expr {$::channel_height_span / 2}]]
     set moved 0
+    set spread 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        foreach {pattern low high} $::distribution_windows {
-            if {![regexp $pattern $name]} continue
-            lassign [$inst getLocation] x y
-            set height [[$inst getMaster] getHeight]
-            set bottom [expr {$middle + [ord::microns_to_dbu $low]}]
-            set top [expr {$middle + [ord::microns_to_dbu $high] - $height}]
-            set held [expr {min(max($y, $bottom), $top)}]
-            if {$held != $y} {
-                $inst setLocation $x $held
-                incr moved
-            }
-            break
+        lassign [$inst getLocation] x y
+        set height [[$inst getMaster] getHeight]
+        if {[regexp $::channel_height_cells $name]} {
+            set held [expr {min(max($y, $middle - $half_span), $middle + $half_span - $height)}]
+            incr moved
+        } elseif {[regexp $::spread_cells $name]} {
+            set offset [expr {$::spread_factor * ($y - $middle)}]
+            set side [expr {$offset < 0 ? -$half_span : $half_span}]
+            set held [expr {round($middle + $side + $offset)}]
+            set held [expr {min(max($held, [$core yMin]), [$core yMax] - $height)}]
+            incr spread
+        } else {
+            continue
         }
+        $inst setLocation $x $held
     }
-    puts "distribution cells moved into their windows: $moved"
+    puts "cells held to the horizontal channel's height: $moved, spread away from it: $spread"
 }
 
 # Design repair spaces a long wire's repeaters evenly along the straight line
