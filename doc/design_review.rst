@@ -291,15 +291,22 @@ of the new outline.
        is corrected.
      - ``make check-em`` on the rebuilt top
    * - O10
-     - West of the crossing the horizontal channel carries the vector buses
-       of both u_part2 and u_part3 (87 pins each) and faces the 12 south
+     - West of the crossing the horizontal channel carried the vector buses
+       of both u_part2 and u_part3 (87 pins each) and faced the 12 south
        pins of u_part0 and of u_part1, about 198 nets against 190
        horizontal tracks on Metal3 and Metal5 (176 after the router's
-       adjustments). The channel strap's via stacks, every 75.6 um on all
-       nine rails, leave about 140 where a stub crosses. R3 counted one bus.
+       adjustments). The vertical channel (about 125 tracks) carried the
+       returns of u_part0 and u_part1 and the return merge, which placement
+       had drawn toward the crossing, and long-wire repeaters spaced on
+       straight lines across the partitions. R3 counted one bus.
      - high
-     - Open. The top's global route on the new outline ended with 6,020 of
-       overflow, and a second one, with the stations kept in the west strip,
-       did not converge. Candidates are staggered feeds in the channel, a
-       vector bus in two beats (an RTL change) or one bus along a band.
-     - the top's global route (runs/2026-12-23_outline.rst, section 4)
+     - Open. One second distribution station for each pair of partitions
+       drives both (RTL change, block specification, section 8.3). The
+       channels' rows are filled with fixed cells during global placement,
+       repeater chains that cross a partition are laid around it, the east
+       pair's stations sit at the channel's height, and the partitions'
+       chains reach ports below the array's ends (block specification,
+       section 8.2). Overflow after three rounds on the tree stage fell to
+       2,279, now mostly in the 100 um west strip at the channel's height,
+       and the flow's global route has not yet converged.
+     - the top's global route (runs/2026-12-24_top.rst)

@@ -667,14 +667,28 @@ strips and the partition keeps its shape.
 
 The top's floorplan script adds the budgets to the array and rounds the die to
 whole rows and sites at the 1.6:1 ratio, and any width or height left by the
-rounding goes to the strips or the bands. The channels keep their rows under
-a soft placement blockage, so that only repeaters and clock buffers stand
-there and the vector bus and the partitions' returns route past them.
+rounding goes to the strips or the bands. The channels hold only repeaters
+and clock buffers. Global placement sees their rows filled with fixed cells,
+and the repair buffers inserted after it may stand there.
 
-West of the crossing the horizontal channel carries the vector buses of both
-u_part2 and u_part3 and faces the south pins of u_part0 and u_part1, about
-198 nets against its 190 horizontal tracks. On this outline the top's global
-route has not converged there (design review, section 2, O10).
+The channels are the top's scarcest resource. The horizontal channel has 190
+tracks on Metal3 and Metal5, and the vertical channel about 125 on Metal2,
+Metal4 and TopMetal1 after the global router's adjustments and the strap's
+via stacks. Their load is kept below that as follows.
+
+* One vector bus for each pair of partitions (85 wires, and a valid and a
+  first for each partition) runs east along the horizontal channel from a
+  station in the west strip at the channel's height, and branches at the
+  crossing to the vec_ pins of u_part2 and u_part3.
+* The returns and configuration responses of u_part0 and u_part1 leave the
+  vertical channel at its ends and run along the bands.
+* The partitions' scan chains reach their ports on the south edge below the
+  array's west and east ends, outside the vertical channel. Clocks, resets,
+  scan enable, test mode and the top's own chains stay below the vertical
+  channel.
+* A chain of repeaters that placement would run across a partition is laid
+  along the cheapest clear path, with a channel's length counted one and a
+  half times, so that a wire with a band or strip at hand takes it.
 
 Every row that holds cells has a strap of its own. A TopMetal1 strap runs down
 the middle of the vertical channel, and a TopMetal2 strap along the middle of

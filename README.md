@@ -12,8 +12,8 @@ in `doc/`.
 
 ![Placed top level on the new outline](runs/images/garda_rfi_place.png)
 
-The picture is the placed top (flow of commit `b896f1c`); the top has not
-been routed on this outline.
+The picture is the placed top (flow of commit `c6a9b8f`, placement at 6
+threads); the top has not been routed on this outline.
 
 ## Status
 
@@ -21,49 +21,52 @@ The design is **not signed off**. The outline was reshaped after the first
 full pass (specification, section 8; design review, section 2): the
 partition keeps its frozen core area and takes the width that makes the
 2 x 2 array fill the 1.6:1 die, so the top die fell from 11.62 to 8.96 mm2.
-Both levels were rebuilt from synthesis on it.
 
 - The partition `garda_part` passes its whole sign-off run (**SIGNOFF
-  PASS**, 29 checks, figures written by `signoff run --record` to
-  runs/signoff.csv) and every own check of its level. Its flow now ends with
-  a repair stage on extracted parasitics (`5_3_repair`), and two builds
-  from synthesis at 8 threads gave bit-identical databases at every stage.
+  PASS**, 30 checks, on the build of commit `5a4ec5d` with the flow of
+  commit `19c0ef5`; figures recorded in runs/signoff.csv) and every own
+  check of its level. Three builds from synthesis, on two machines, gave
+  bit-identical databases at every stage.
 - The top `garda_rfi` is placed and its tree built, but its global route
-  does not converge beside the horizontal channel, which carries about 198
-  nets against about 176 usable tracks (runs/2026-12-23_outline.rst,
-  section 4; design review, O10). It has no routed database on the new
-  outline, so its sign-off run, flat timing, port clocks, electromigration
-  and channels were not run on it. Its last sign-off figures, from the
-  first outline (flow `008cb02`), stay in runs/signoff.csv and on
-  signoff/pending.
+  does not converge. The horizontal channel's overflow is cured: the two
+  east partitions now share one vector bus (RTL change of commit
+  `5a4ec5d`), the channels hold no logic, repeater chains are laid around
+  the partitions and the partitions' chains leave by the array's ends
+  (commits `b689881` and `c6a9b8f`). The overflow after three rounds on the
+  tree stage fell from 4,591 to 2,279 and now lies in the 100 um west strip
+  at the channel's height (runs/2026-12-24_top.rst). The top has no routed
+  database on the new outline, so its sign-off run, flat timing, port
+  clocks, electromigration and channels were not run on it. Its last
+  sign-off figures, from the first outline (flow `008cb02`), stay in
+  runs/signoff.csv and on signoff/pending.
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/), and
   is not closed (open items below).
 
-The RTL is frozen at commit `a23be56` (specification, section 8.3), with two
-changes since, each for a reason from a report (commits `a8d568f` and
-`8e3e881`). Unless a row says otherwise, the figures come from the RTL of
-commit `8e3e881` and the flow of commit `19c0ef5` (partition) or `b896f1c`
-(top), each from the run it names.
+The RTL is frozen at commit `a23be56` (specification, section 8.3), with
+three changes since, each for a reason from a report (commits `a8d568f`,
+`8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
+from the RTL of commit `5a4ec5d` and the flow of commit `19c0ef5`
+(partition) or `c6a9b8f` (top), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector interval | 4 cycles | 4.000 cycles | partition sign-off, bench test=workload |
 | Fixed latency | at most 48 cycles | 40 cycles on every vector | partition sign-off, bench test=workload |
-| Bench, coverage, mutants on RTL | all pass | pass at both levels | partition sign-off; `make ci-bench-top` in CI |
+| Bench, coverage, mutants on RTL | all pass | pass at both levels (top: 16 of 16 runs, 3 surviving mutants within the bar) | partition sign-off; `make ci-bench-top` |
 | Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized, 44,909 finished | runs/2026-12-23_outline.rst |
-| Top cells | 26,000 setting, 1.5x allowed | 20,943 synthesized (19,633 without buffers) | runs/2026-12-23_outline.rst |
+| Top cells | 26,000 setting, 1.5x allowed | 20,874 synthesized (19,539 without buffers) | `make synth-all` (commit `5a4ec5d`) |
 | Partition utilization | 53% | 52.80% placed, 57.16% finished | `make check-utilization` |
 | Partition setup, slow, extracted | 0 | +0.018 ns (sign-off) | runs/2026-12-23_outline.rst |
 | Partition hold, fast, extracted | 0 | +0.099 ns (sign-off) | runs/2026-12-23_outline.rst |
 | Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-23_outline.rst |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/2026-12-23_outline.rst |
-| Partition repeatability | identical rebuild | every stage bit-identical in two builds | runs/2026-12-23_outline.rst |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | runs/2026-12-24_top.rst |
+| Partition repeatability | identical rebuild | every stage bit-identical in three builds on two machines | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst |
 | Partition die area | at most 1,720,000 um2 | 1,710,379 um2 | partition floorplan report |
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | `make garda_rfi-check-floorplan` |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | `make garda_rfi-check-floorplan` |
 | Channels | at most 40 um | 39.84 and 39.90 um (placed top) | `make garda_rfi-check-floorplan` |
-| Top setup, placement | 0 | -0.22 ns, TNS -0.35 ns | runs/2026-12-23_outline.rst |
-| Top global-route overflow | 0 | **6,020** (flow `19c0ef5`); not converged (flow `b896f1c`); 23,455 in a trial | runs/2026-12-23_outline.rst |
+| Top setup, placement and tree | 0 | -0.38 ns placed, -0.068 ns after the tree (flow `b689881`) | runs/2026-12-24_top.rst |
+| Top global-route overflow | 0 | **not converged** (flows `b689881`, `c6a9b8f`); 2,279 after three rounds on the tree stage (was 6,020 after fifty at `19c0ef5`) | runs/2026-12-24_top.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
@@ -72,13 +75,13 @@ commit `8e3e881` and the flow of commit `19c0ef5` (partition) or `b896f1c`
 
 Open items:
 
-- Top global route: the horizontal channel west of the crossing carries
-  both east partitions' vector buses (87 nets each) and the west
-  partitions' 24 south-edge pins, about 198 nets against 190 tracks on
-  Metal3 and Metal5 (176 after adjustments), and the channel strap's via
-  stacks leave about 140 where a stub crosses. The locked limits hold the
-  channels to 40 um and the top to TopMetal1, and the partitions leave no
-  horizontal track. Candidate fixes are listed in the run record.
+- Top global route: with one vector bus for the east pair and the
+  placement fixes, the channels are within their capacity in the trial
+  routes, but the 100 um west strip at the channel's height is not: about
+  439 nets cross it vertically against about 390 tracks, since the ingress
+  registers, both pairs' stations and their buses are stacked along its
+  height. The flow's global route did not converge in two runs. The next
+  step (run record, section 5) lays the strip out across its width.
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks. The figures
   of the first outline (flow `008cb02`) stand on signoff/pending.
@@ -90,7 +93,7 @@ Open items:
   a copy of an older closed partition, on the ECO's final netlist (12 of 12
   runs, gatesim 24 of 24). Equivalence against the patched RTL, the ECO
   levels' sign-off runs, the ECO top and the hand-off views have not run.
-- The partition's `rtl` check leaves 371 of 11,699 compare points to
+- The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
 
