@@ -859,16 +859,18 @@ a / 4,096 for either sign, so both signs decay at the same rate. leak never
 exceeds a, so the leak alone never moves a weight through zero. The reference
 model of the late change applies the same rule.
 
-In the RTL of the late change, each lane computes leak for both components
-into two 6-bit registers as the weight queue's entry 3 loads from entry 2,
-with the frame's threshold. The threshold steps only at edge 1 of a frame
-and entry 3 loads at edges 7 and 11 to 13, so the registered leak is always
-that of the weight being updated. Only a select on bits 3:0 and a carry or
-borrow through bits 15:4 stand ahead of the update adders, so the change
-adds no pipeline stage. Lanes 1 to 3 hold copies of the count registers,
-since one set fanned out across the partition cost 3 ns of buffers.
+In the RTL of the late change, each lane registers for both components, as
+the weight queue's entry 3 loads from entry 2 and with the frame's threshold
+and LEAK, the new bits 3:0 of the leaked weight and the number (0 to 12) of
+bits from bit 4 upward that the leak's carry or borrow flips. That number is
+the length of the run of bits equal to the sign from bit 4 up, gated by the
+carry. The threshold steps only at edge 1 of a frame and entry 3 loads at
+edges 7 and 11 to 13, so the registered leak is always that of the weight
+being updated. Only an XOR of bits 15:4 with a decode of the number stands
+ahead of the update adders, so the change adds no pipeline stage. Lanes 1 to
+3 hold copies of the count registers, since one set fanned out across the
+partition cost 3 ns of buffers.
 
 The change is built as an ECO on the closed partition and is counted in its
-limit of 5% of the partition's instances (2,246 of 44,924). It costs about
-130 cells and 6 registers for each of the eight weight components, and the
-count copies.
+limit of 5% of the partition's instances (2,246 of 44,913). It adds 112
+registers and about 1,240 gates in all.

@@ -3,15 +3,18 @@
 // ============================================================================
 
 // Leak of one weight component, registered as queue entry 3 takes its next
-// weight from entry 2. decay is {up, down, low}: low is the new w[3:0], and
-// up or down tells that w[15:4] steps by one.
+// weight from entry 2. decay[3:0] is the new w[3:0], and decay[7:4] is the
+// number of bits from bit 4 up that the carry or borrow of the leak flips.
+// LEAK is taken here, so that the leak reaches the update adder from
+// registers alone.
 module leak_step (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        shift,
+    input  wire        leak,
     input  wire [15:0] next_weight,
     input  wire [11:0] threshold,
-    output reg  [5:0]  decay
+    output reg  [7:0]  decay
 );
 
     wire        negative  = next_weight[15];
@@ -20,41 +23,52 @@ module leak_step (
     wire [3:0]  amount    = {1'b0, magnitude[14:12]} + {3'd0, low[12]};
     wire [4:0]  nibble    = {1'b0, next_weight[3:0]} + {1'b0, amount ^ {4{~negative}}} + {4'd0, ~negative};
     wire        carry     = nibble[4] ^ ~negative;
+    wire        step      = leak & carry;
+
+    // The carry or borrow into w[15:4] runs on through ones for a negative w
+    // and through zeros for a positive one. Its length is counted from w
+    // alone, beside the sums, and the carry only gates it, to keep the
+    // count off the end of the carry chain.
+    wire [11:0] same;
+    wire [3:0]  length;
+
+    assign same[0] = 1'b1;
+
+    genvar index;
+    for (index = 1; index < 12; index = index + 1) begin : g_same
+        assign same[index] = same[index - 1] & (next_weight[index + 3] == negative);
+    end
+
+    // same is a thermometer code, so its count of ones needs no adder
+    assign length[3] = same[7];
+    assign length[2] = (same[3] & ~same[7]) | same[11];
+    assign length[1] = (same[1] & ~same[3]) | (same[5] & ~same[7]) | (same[9] & ~same[11]);
+    assign length[0] = (same[0] & ~same[1]) | (same[2] & ~same[3]) | (same[4] & ~same[5]) |
+                       (same[6] & ~same[7]) | (same[8] & ~same[9]) | (same[10] & ~same[11]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decay <= 6'd0;
+            decay <= 8'd0;
         end else if (shift) begin
-            decay <= {carry & negative, carry & ~negative, nibble[3:0]};
+            decay <= {length & {4{step}}, leak ? nibble[3:0] : next_weight[3:0]};
         end
     end
 
 endmodule
 
-// Held weight with its leak applied, ahead of the update adder
+// Held weight with its registered leak applied, ahead of the update adder
 module leak_shrink (
     input  wire [15:0] weight,
-    input  wire        leak,
-    input  wire [5:0]  decay,
+    input  wire [7:0]  decay,
     output wire [15:0] decayed
 );
 
-    wire        up   = leak & decay[5];
-    wire        down = leak & decay[4];
-    wire [15:4] ones;
-    wire [15:4] zeros;
-
-    assign ones[4]  = 1'b1;
-    assign zeros[4] = 1'b1;
-
     genvar index;
-    for (index = 5; index < 16; index = index + 1) begin : g_run
-        assign ones[index]  = &weight[index - 1:4];
-        assign zeros[index] = ~|weight[index - 1:4];
+    for (index = 4; index < 16; index = index + 1) begin : g_flip
+        assign decayed[index] = weight[index] ^ (decay[7:4] > index - 4);
     end
 
-    assign decayed[3:0]  = leak ? decay[3:0] : weight[3:0];
-    assign decayed[15:4] = weight[15:4] ^ (({12{up}} & ones) | ({12{down}} & zeros));
+    assign decayed[3:0] = decay[3:0];
 
 endmodule
 

@@ -1,5 +1,5 @@
 diff --git a/rtl/part/garda_lane.sv b/rtl/part/garda_lane.sv
-index 2380e97..1196274 100644
+index 2380e97..0f76353 100644
 --- a/rtl/part/garda_lane.sv
 +++ b/rtl/part/garda_lane.sv
 @@ -12,6 +12,8 @@ module garda_lane (
@@ -15,44 +15,44 @@ index 2380e97..1196274 100644
          return saturate_16(23'(total >>> 1));
      endfunction
  
-+    // Leak of one weight component w as {up, down, low}: with LEAK set, w
-+    // moves toward zero by (|w| + t) >> 12, which is 0 to 8 and never more
-+    // than |w|. low is the new w[3:0], and up or down tells that w[15:4]
-+    // steps by one. Negative w is taken as its ones' complement with a carry
-+    // in, which stays within 16 bits at -32768.
-+    function automatic logic [5:0] leak_step(input logic [15:0] w, input logic [11:0] rounding);
++    // Leak of one weight component w as {run, low}: with LEAK set, w moves
++    // toward zero by (|w| + t) >> 12, which is 0 to 8 and never more than
++    // |w|. low is the new w[3:0], and run is the number of bits from bit 4 up
++    // that the carry or borrow into w[15:4] flips (0 to 12). Negative w is
++    // taken as its ones' complement with a carry in, which stays within 16
++    // bits at -32768.
++    function automatic logic [7:0] leak_step(input logic [15:0] w, input logic enable,
++                                             input logic [11:0] rounding);
 +        logic        negative;
 +        logic [15:0] magnitude;
 +        logic [12:0] low;
 +        logic [3:0]  amount;
 +        logic [4:0]  nibble;
-+        logic        carry;
++        logic        flip;
++        logic [3:0]  run;
 +        negative  = w[15];
 +        magnitude = w ^ {16{negative}};
 +        low       = {1'b0, magnitude[11:0]} + {1'b0, rounding} + {12'd0, negative};
 +        amount    = {1'b0, magnitude[14:12]} + {3'd0, low[12]};
 +        nibble    = {1'b0, w[3:0]} + {1'b0, amount ^ {4{~negative}}} + {4'd0, ~negative};
-+        carry     = nibble[4] ^ ~negative;
-+        return {carry & negative, carry & ~negative, nibble[3:0]};
++        flip      = enable & (nibble[4] ^ ~negative);
++        run       = '0;
++        // A negative w steps up, so its carry runs on through ones, and a
++        // positive w's borrow runs on through zeros
++        for (int i = 4; i < 16; i++) begin
++            run  = run + 4'(flip);
++            flip = flip & (w[i] == negative);
++        end
++        return {run, enable ? nibble[3:0] : w[3:0]};
 +    endfunction
 +
-+    // w with its leak applied: the new low bits, and a carry or a borrow
-+    // through bits 15:4
-+    function automatic logic [15:0] shrink(input logic [15:0] w, input logic enable, input logic [5:0] decay);
++    // w with its registered leak applied: the new low bits, and bits 15:4
++    // flipped from bit 4 up over the run of the carry or borrow
++    function automatic logic [15:0] shrink(input logic [15:0] w, input logic [7:0] decay);
 +        logic [15:0] result;
-+        logic        up;
-+        logic        down;
-+        logic        ones;
-+        logic        zeros;
-+        up          = enable & decay[5];
-+        down        = enable & decay[4];
-+        result[3:0] = enable ? decay[3:0] : w[3:0];
-+        ones        = 1'b1;
-+        zeros       = 1'b1;
++        result[3:0] = decay[3:0];
 +        for (int i = 4; i < 16; i++) begin
-+            result[i] = w[i] ^ ((up & ones) | (down & zeros));
-+            ones      = ones & w[i];
-+            zeros     = zeros & ~w[i];
++            result[i] = w[i] ^ (decay[7:4] > 4'(i - 4));
 +        end
 +        return result;
 +    endfunction
@@ -60,35 +60,37 @@ index 2380e97..1196274 100644
      // ------------------------------------------------------------------------
      // Frame storage
      // ------------------------------------------------------------------------
-@@ -152,8 +196,32 @@ module garda_lane (
+@@ -152,8 +196,34 @@ module garda_lane (
      // ------------------------------------------------------------------------
      // Weight update
      // ------------------------------------------------------------------------
 -    assign writeback_data = {update(w_queue[3][31:16], product_im[21:0]),
 -                             update(w_queue[3][15:0], product_re[21:0])};
 +    // The leak of entry 3 is registered as entry 3 is loaded from entry 2, so
-+    // that only shrink lies ahead of the update adders. The threshold steps
-+    // only at edge 1 of a frame, and entry 3 is loaded for the write-backs at
-+    // edges 7 and 11 to 13 of that frame, so the registered leak always
-+    // belongs to the threshold in use.
-+    logic [5:0] leak_re;
-+    logic [5:0] leak_im;
++    // that only the flip of a run of bits lies ahead of the update adders.
++    // The threshold steps only at edge 1 of a frame, and entry 3 is loaded
++    // for the write-backs at edges 7 and 11 to 13 of that frame, so the
++    // registered leak always belongs to the threshold in use. LEAK is taken
++    // at the same edge, a few cycles ahead of the update, which the access
++    // rules of CTRL allow.
++    logic [7:0] leak_re;
++    logic [7:0] leak_im;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            leak_re <= '0;
 +            leak_im <= '0;
 +        end else if (weight_shift) begin
-+            leak_re <= leak_step(w_queue[2][15:0], threshold);
-+            leak_im <= leak_step(w_queue[2][31:16], threshold);
++            leak_re <= leak_step(w_queue[2][15:0], leak, threshold);
++            leak_im <= leak_step(w_queue[2][31:16], leak, threshold);
 +        end
 +    end
 +
 +    logic [15:0] decayed_re;
 +    logic [15:0] decayed_im;
 +
-+    assign decayed_re = shrink(w_queue[3][15:0], leak, leak_re);
-+    assign decayed_im = shrink(w_queue[3][31:16], leak, leak_im);
++    assign decayed_re = shrink(w_queue[3][15:0], leak_re);
++    assign decayed_im = shrink(w_queue[3][31:16], leak_im);
 +
 +    assign writeback_data = {update(decayed_im, product_im[21:0]),
 +                             update(decayed_re, product_re[21:0])};

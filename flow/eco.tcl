@@ -73,9 +73,10 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "antenna"} {
 # Patch plan
 # ----------------------------------------------------------------------------
 
-# The leak logic, synthesized alone, goes between the held weight and the
-# update adders, whose operand pins are moved onto it. The adders and their
-# saturation stay as they were closed.
+# The leak logic, synthesized alone, registers the leak of the held weight a
+# few cycles early and flips a run of its bits ahead of the update adders,
+# whose operand pins are moved onto it. The adders and their saturation stay
+# as they were closed.
 set plan $build_dir/5_3_eco_plan.tcl
 exec python3 $flow_dir/eco_patch.py \
     --closed $closed_dir/6_final.v --block $build_dir/eco_block.v --top $level \
@@ -423,8 +424,11 @@ proc place_changed_cells {} {
 
 # The new cells are spread by the global placer from their starting places,
 # with every cell of the closed database held in place, and then legalized.
-# The placer can diverge (GPL-0305) on so few free cells. The new cells then
-# go back to their starting places, and the legalizer spreads them alone.
+# Among the held cells the overflow settles at 0.10 to 0.14 by iteration 600
+# while the density penalty grows until the placer diverges (GPL-0305), so it
+# stops at 0.2 and leaves the local overlaps to the legalizer. Should it still
+# diverge, the new cells go back to their starting places, and the legalizer
+# spreads them alone.
 proc place_new_cells {insts} {
     global block closed_masters
     place_near_neighbours $insts
@@ -436,7 +440,7 @@ proc place_new_cells {insts} {
             lappend held $inst
         }
     }
-    if {[catch {global_placement -skip_initial_place -skip_io -density 0.8} message]} {
+    if {[catch {global_placement -skip_initial_place -skip_io -density 0.8 -overflow 0.2} message]} {
         puts "ECO: global placement of the new cells failed ($message), legalizing from their starting places"
         foreach inst $insts start $starts {
             $inst setLocation {*}$start

@@ -314,16 +314,17 @@ def main():
             for bit in range(12):
                 step_bindings[bit_name("threshold", bit)] = lane_thresholds[lane][bit_name("threshold", bit)]
             step_bindings["shift"] = ("old",) + shift_driver
+            step_bindings["leak"] = ("old", existing(LEAK_REGISTER), "Q")
             for bit in range(16):
                 entry = existing(QUEUE_REGISTER.format(lane=lane, bit=base - ENTRY + bit))
                 step_bindings[bit_name("next_weight", bit)] = ("old", entry, "Q")
             step_names = {bit_name("decay", bit): STEP_NAME.format(lane=lane, component=component, bit=bit)
-                          for bit in range(6)}
+                          for bit in range(8)}
             decay = instantiate(step, f"{prefix}eco_step_{component}_", step_bindings, step_names,
                                 lambda name: sibling_of(candidates))
 
-            shrink_bindings = {"leak": ("old", existing(LEAK_REGISTER), "Q")}
-            for bit in range(6):
+            shrink_bindings = {}
+            for bit in range(8):
                 shrink_bindings[bit_name("decay", bit)] = decay[bit_name("decay", bit)]
             for bit, register in enumerate(queue):
                 shrink_bindings[bit_name("weight", bit)] = ("old", register, "Q")

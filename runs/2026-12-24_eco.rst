@@ -1,0 +1,223 @@
+.. ============================================================================
+.. 2026-12-24_eco.rst  Late change: leak registered ahead of the adders
+.. ============================================================================
+
+================================================
+Late change: leak registered ahead of the adders
+================================================
+
+The late change (block specification, section 9.1) is built by ``make eco``
+on the closed partition. Its last run ended at -0.184 ns of setup at the slow
+corner (runs/2026-12-23_eco.rst, section 4). The runs below started from a
+copy of the partition rebuilt from synthesis with the flow of commit 19c0ef5
+(unchanged at 5a4ec5d), whose final timing was again +0.018 ns of setup and
++0.099 ns of hold. They ran at 4 threads. Timing is setup at the slow corner
+and hold at the fast corner, with 5% OCV and the SDC's uncertainty.
+
+1. Cause
+========
+
+Run 1 repeated the committed ECO on this copy. Ahead of its repair, at
+placement parasitics, every violating path started at the LEAK register:
+
+.. code-block:: none
+
+   ECO before repair, placement parasitics
+   corner    setup WNS    setup TNS   hold WNS     hold TNS
+   slow         -5.253    -2245.547      0.000        0.000
+
+   u_cfg.reserved[0]  ->  g_pair[0].u_weight_store.b_din[3]           slack -5.25
+
+After repair the same paths were still the ECO's worst. LEAK's fan-out tree
+to the eight weight components took 0.74 ns (four buffers), and the shrink
+gates 1.77 ns (and4, nand4, nor3, nand4, a buffer, mux2 and xnor2), ahead of
+the update adder that the closed design reaches straight from entry 3 of the
+weight queue:
+
+.. code-block:: none
+
+   3.018 ^ u_cfg.reserved[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   3.753 ^ fanout13948/X (sg13g2_buf_8)
+   5.528 ^ g_lane[0].u_lane/eco_leak_im_82/Y (sg13g2_xnor2_1)
+   5.971 ^ g_lane[0].u_lane/_14704_/X (sg13g2_xor2_1)
+   8.853 ^ g_pair[0].u_weight_store.a_din[17]$_DFF_P_/D           slack 0.309
+
+The repair at placement parasitics held this to +0.309 ns, which routing and
+extraction took to -0.18 ns in the last record. Run 1 was stopped in its
+detailed route once these paths were read, so its final figure is that of
+the last record. Its global placement converged this time, at an overflow of
+0.100 after 2,539 iterations.
+
+2. Fix
+======
+
+The leak of entry 3 is now registered together with LEAK as entry 3 loads
+from entry 2, so that LEAK's fan-out and the leak arithmetic end at
+registers. The interface specification lets each weight update use the old
+or the new LEAK between a write's acceptance and its response, and the
+register takes LEAK a few cycles ahead of the update, inside that window.
+Both the RTL (eco/leak_rtl.patch) and the patch logic (eco/leak_patch.v)
+changed.
+
+Run 2 registered the whole leaked weight, 16 bits for each of the eight
+components. With the count copies that is 176 new sinks of the lane clock,
+more than its leaves with room and a reset to share could take:
+
+.. code-block:: none
+
+   Error: eco.tcl, 531 no register on the clock of
+   g_lane[3].u_lane/u_cmul.b_im_q[3]$_DFF_PN0_ has room on its leaf for
+   g_lane[3].u_lane/leak_im[0]$_DFFE_PN0P_
+
+Runs 3 and 4 register 8 bits for each component: the new bits 3:0, and the
+number of bits from bit 4 up that the leak's carry or borrow flips (0 to
+12). Only an XOR of each of bits 15:4 with a decode of that number stands
+ahead of the adders, and LEAK is off the path. The change takes 112 new
+registers, against 96 before.
+
+In run 2 the global placer diverged again, after its overflow had settled at
+0.136 to 0.14 from iteration 600 on while the density penalty grew to 1e31:
+
+.. code-block:: none
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+It now stops at an overflow of 0.2, which it reached in about 380
+iterations in runs 3 and 4, and the legalizer moved the new cells 0.3 um on
+average and 150 um at most.
+
+In run 3 the ten worst endpoints were all inputs of the leak registers.
+After extraction they missed by up to 0.408 ns, and the routed repair's
+sizing left -0.272 ns in the final database:
+
+.. code-block:: none
+
+   2.923 ^ g_lane[3].u_lane/w_queue[95]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   3.643 ^ fanout13965/X (sg13g2_buf_2)
+   5.504 ^ g_lane[3].u_lane/eco_step_im_200/Y (sg13g2_o21ai_1)
+   7.618 v g_lane[3].u_lane/eco_step_im_227/Y (sg13g2_o21ai_1)
+   9.704 ^ g_lane[3].u_lane/leak_im[4]$_DFFE_PN0P_/D           slack -0.272
+
+The sign bit's fan-out takes 0.7 ns, the carry out of the threshold sum and
+the nibble 4 ns, and the count of the flipped bits, which rippled behind that
+carry, the last 2.1 ns. In run 4 the count is formed from the weight alone,
+beside the sums, as the length of the run of bits equal to the sign from
+bit 4 up, and the carry only gates it. Timed alone at the slow corner, the
+leak step's worst input-to-register delay fell from 4.29 to 3.12 ns, and it
+takes 131 cells for each component instead of 153.
+
+3. Results
+==========
+
+The table below gives each run's figures on the finished partition, with
+extracted parasitics, and the change counted by flow/eco_count.py against the
+closed netlist of 44,913 instances.
+
+.. table:: ECO runs on the closed partition
+
+   ===  ====================================  =============  ==========  ==========  ======  =========
+   Run  Change                                Changed        Setup WNS   Setup TNS   Hold    DRC, ant.
+   ===  ====================================  =============  ==========  ==========  ======  =========
+   \-   closed partition                      \-             +0.018      0.000       +0.099  0, 0
+   1    as committed (last record's final)    1,636 (3.64%)  -0.184      -0.354      +0.118  0, 0
+   2    whole leaked weight registered        stopped        \-          \-          \-      \-
+   3    leak registered, 8 bits a component   1,881 (4.19%)  -0.272      -1.277      +0.127  0, 0
+   4    run length beside the sums            1,672 (3.72%)  -0.038      -0.093      +0.115  0, 0
+   ===  ====================================  =============  ==========  ==========  ======  =========
+
+In run 4 the ECO's own paths met setup after extraction, and none of them
+is among the ten worst endpoints of the final database. Its summary and the
+change count:
+
+.. code-block:: none
+
+   gates of the patch                 1241
+   registers added                    112
+   adder inputs rewired               301
+   instances added                    1612
+   instances resized                  19
+   router DRC violations              0
+   nets with antenna violations       0
+
+   changed                      1672   3.72 % of the closed instances
+
+What is left is the closed design's own worst path, the configuration read
+from u_sequencer.token[10] to cfg_rsp_data[4], which had +0.018 ns in the
+closed database:
+
+.. code-block:: none
+
+   Final timing, extracted parasitics, propagated clocks
+   corner    setup WNS    setup TNS   hold WNS     hold TNS
+   slow         -0.038       -0.093      0.000        0.000
+   fast          0.000        0.000      0.000        0.000
+     worst       2.451                   0.115
+
+                          closed          run 4
+   token[10]/Q            0.044 pF  0.509  0.047 pF  0.519
+   _3860_/Y (nand3_1)     0.053 pF  0.771  0.058 pF  0.824
+   slack                            +0.018           -0.038
+
+Run 4's path takes another branch behind _3860_ than the closed one, and the
+ECO's setup repair swapped the inputs of _3852_, but most of the 56 ps is
+wire. The cells on the path stay where they were closed and their nets keep
+their pins, yet _3860_'s net carries 5 fF more and token[10]'s 3 fF more,
+because the incremental detailed route began with 6,075 violations around
+the new cells and rerouted closed nets of the sequencer while clearing them.
+The routed repair found the path at -0.030 ns and swapped pins on four
+cells, which it reported as +0.072 ns, and the final extraction read
+-0.038 ns again. cfg_rsp_data[3], u_cfg.read_high[9] and u_cfg.read_high[5]
+miss by 0.01 to 0.03 ns on the same logic. Holding the sequencer's wires
+through the ECO's route, or placing the count logic and the taps on start
+and weight_shift away from the sequencer, are the next candidates. Neither
+was tried.
+
+The chains hold 903, 902, 913 and 880 flops. The global placer stopped at
+iteration 381, and the ECO stage took 2,127 s, the routed repair 914 s and
+the finish stage 97 s.
+
+4. Bench and sign-off
+=====================
+
+The patched RTL of runs 3 and 4 passes all 12 bench runs, at 40 cycles of
+latency and a vector interval of 4.000 cycles, LEAK's toggle run included.
+The leak of the patch logic was checked against the model's rule for every
+16-bit weight at 25 thresholds (0, 1, 2,047, 2,048, 4,095 and 20 drawn at
+random), with LEAK set and clear, and gave no mismatch. The ECO partition's
+sign-off items were then run on run 4's netlists and database, with the
+results below.
+
+.. table:: Sign-off items of the ECO partition, run 4
+
+   ==========  ==============  ====================================================
+   Item        Result          Note
+   ==========  ==============  ====================================================
+   lock        pass, 1 of 1
+   design      pass, 14 of 14
+   bench       pass, 15 of 15
+   gatesim     pass, 24 of 24  synthesized and final netlists
+   structure   pass, 6 of 6
+   frozen      pass, 6 of 6    ports, pins, pin order, outline, clock tree
+   placement   pass, 3 of 3    run with goals, for the die area
+   goals       pass, 2 of 2    cells_changed 1,636 of 2,246
+   faults      pass, 1 of 1    eco_count_resized
+   ==========  ==============  ====================================================
+
+Sign-off counts 1,617 added, 19 resized and 16 moved, against
+flow/eco_count.py's 1,653 added and 19 resized. Without placement, goals
+failed on a die area that the run had not measured. The timing items corners,
+parasitics and slack were run as well. Corners and parasitics pass, and slack
+passes 38 of its 39 items. It misses setup in the functional mode at slow by
+0.038 ns, on the path of section 3 (4 of 7,648 endpoints, TNS -0.093 ns),
+with hold at +0.115 ns. That miss stands on signoff/pending, whose row still
+gives the last record's -0.184 ns.
+
+The patched RTL now synthesizes to 31,800 cells, against 38,880 for the
+frozen RTL and 41,017 for run 2's. It has the 76 new registers, and not the
+32 low bits of queue entry 3, which it no longer reads. The rest of the
+difference lies in ABC's mapping of the lanes (7,046 against 8,868 cells
+each), and gatesim passed on that netlist. Equivalence with the patched RTL
+(equiv, rtl), the other sign-off checks of the ECO partition, the ECO top and
+the hand-off views were not run. The block specification (section 9.1) and
+the README still describe the committed ECO, with 6-bit leak registers, LEAK
+read at the update and the last record's figures.

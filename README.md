@@ -70,8 +70,8 @@ from the RTL of commit `5a4ec5d` and the flow of commit `19c0ef5`
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
-| Late change, instances changed | at most 5% | 1,636 of 44,913 (3.64%) | `make eco-final`, runs/2026-12-23_eco.rst |
-| Late change, setup and hold | 0 | **-0.184 ns** (TNS -0.354 ns), hold +0.118 ns | `make eco-final`, runs/2026-12-23_eco.rst |
+| Late change, instances changed | at most 5% | 1,672 of 44,913 (3.72%) | `make eco-final`, runs/2026-12-24_eco.rst |
+| Late change, setup and hold | 0 | **-0.038 ns** (TNS -0.093 ns, 4 endpoints of the closed configuration read path), hold +0.115 ns | `make eco-final` (4 threads), runs/2026-12-24_eco.rst |
 
 Open items:
 
@@ -86,13 +86,16 @@ Open items:
   clocks, IR and EM, DRC and LVS, flat timing and port clocks. The figures
   of the first outline (flow `008cb02`) stand on signoff/pending.
 - The late change (leaky LMS, specification section 9.1) is built by
-  `make eco` on the closed partition (flow of commit `19c0ef5`): it changes
-  1,636 instances (3.64%, limit 5%), routes with 0 DRC and 0 antenna
-  faults, and its final setup is -0.184 ns at slow (TNS -0.354 ns), hold
-  +0.118 ns. Its bench passed on the patched RTL and, in an earlier run on
-  a copy of an older closed partition, on the ECO's final netlist (12 of 12
-  runs, gatesim 24 of 24). Equivalence against the patched RTL, the ECO
-  levels' sign-off runs, the ECO top and the hand-off views have not run.
+  `make eco` on the closed partition: it changes 1,672 instances (3.72%,
+  limit 5%), routes with 0 DRC and 0 antenna faults, and its final setup
+  is -0.038 ns at slow (TNS -0.093 ns), hold +0.115 ns. The miss is on the
+  closed design's own configuration read path (+0.018 ns when closed),
+  whose sequencer nets the ECO's detailed route rerouted. Its bench passes
+  on the patched RTL (12 of 12 runs) and its sign-off items design, bench,
+  gatesim (24 of 24), structure, frozen, placement, goals and faults pass
+  on the ECO's netlists. Equivalence against the patched RTL, the ECO
+  levels' whole sign-off runs, the ECO top and the hand-off views have not
+  run.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
