@@ -138,6 +138,15 @@ set channel_height_span  120.0
 set spread_cells         {^u_distribution\.}
 set spread_factor        1.6
 
+# Across the strip's width the distribution is a pipeline: ingress
+# registers beside the stream pins, first stations in the middle, second
+# stations at the array's edge, in um from the core's west edge
+set distribution_columns {
+    {^u_distribution\.word_}                              0  35
+    {^u_distribution\.g_pair(_gate)?\\\[}                30  65
+    {^u_distribution\.g_station(_gate)?\\\[}             60 100
+}
+
 rename global_placement global_placement_of_tool
 proc global_placement {args} {
     set block [ord::get_db_block]
@@ -198,6 +207,15 @@ proc global_placement {args} {
             incr spread
         } else {
             continue
+        }
+        foreach {pattern left right} $::distribution_columns {
+            if {[regexp $pattern $name]} {
+                set width [[$inst getMaster] getWidth]
+                set left [expr {[$core xMin] + [ord::microns_to_dbu $left]}]
+                set right [expr {[$core xMin] + [ord::microns_to_dbu $right] - $width}]
+                set x [expr {min(max($x, $left), $right)}]
+                break
+            }
         }
         $inst setLocation $x $held
     }
