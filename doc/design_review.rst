@@ -304,9 +304,10 @@ of the new outline.
        drives both (RTL change, block specification, section 8.3). The
        channels' rows are filled with fixed cells during global placement,
        repeater chains that cross a partition are laid around it, the east
-       pair's stations sit at the channel's height, and the partitions'
-       chains reach ports below the array's ends (block specification,
-       section 8.2). Overflow after three rounds on the tree stage fell to
-       2,279, now mostly in the 100 um west strip at the channel's height,
-       and the flow's global route has not yet converged.
+       pair's stations sit at the channel's height, the partitions' chains
+       reach ports below the array's ends, and the distribution is laid
+       across the west strip's width (block specification, section
+       8.2). Overflow after three rounds on the tree stage fell to 1,579,
+       now mostly in the 100 um west strip at the channel's height, and the
+       flow's global route has not yet converged.
      - the top's global route (runs/2026-12-24_top.rst)

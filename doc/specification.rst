@@ -690,6 +690,12 @@ via stacks. Their load is kept below that as follows.
   along the cheapest clear path, with a channel's length counted one and a
   half times, so that a wire with a band or strip at hand takes it.
 
+The west strip is the tightest place left. It holds the stream pins, the
+ingress registers and the four stations of 85 bits, laid across its width
+as a pipeline, and about 440 nets cross it at the channel's height against
+about 390 vertical tracks. On this outline the top's global route has not
+converged there (design review, section 2, O10).
+
 Every row that holds cells has a strap of its own. A TopMetal1 strap runs down
 the middle of the vertical channel, and a TopMetal2 strap along the middle of
 the horizontal channel, which the TopMetal1 stubs crossing that channel every

@@ -130,6 +130,11 @@ within about 450 um of the channel's height.
             pair 130 to 530 um above)
    (trial)  as c6a9b8f with a west strip of 140 um and an east  5,637
             strip of 280 um
+   (trial)  as c6a9b8f with a stretch of 2.5                    2,088
+   a18daf3  as c6a9b8f, and across the strip's width a          1,579
+            pipeline: ingress registers within 35 um of the
+            pins, first stations 30 to 65 um, second stations
+            60 to 100 um from the core's edge
    =======  ==================================================  ========
 
 In the stretched placement 439 nets cross the west strip vertically at
@@ -141,7 +146,11 @@ registers' words to the second stations, and both second stations' buses.
 The fixed windows packed the west pair into 400 um of strip and tripled
 the overflow. The wider west strip relieved it, but the correction unit
 then stood in 280 um, read -0.603 ns after the tree, and its strip and the
-vertical channel's north end overflowed. Neither is kept.
+vertical channel's north end overflowed. Neither is kept. The pipeline
+across the width (commit a18daf3, placement and tree at 4 threads, tree
+stage -0.068 ns) gave the least overflow, but 444 nets still cross the
+strip at y = 1,250 um, since the stream pins span 240 um of the west edge
+and the stations' buses leave toward u_part0, u_part1 and the channel.
 
 The flow's own global route of the stretched placement (commit c6a9b8f,
 placement and tree at 6 threads) also ran its 50 rounds without
@@ -151,13 +160,15 @@ again.
 5. Open
 =======
 
-The top has no routed database on the new outline. The next step is a
-west strip laid out as a pipeline across its width rather than along its
-height: the ingress registers at the stream pins, each pair's first and
-second stations side by side at the channel's height, and the west pair's
-bus to u_part0 and u_part1 leaving from there, so that no word crosses
-the strip's height twice. Sign-off, flat timing, port clocks,
-electromigration and channels of the top were not run.
+The top has no routed database on the new outline. The west strip's 100
+um (specification, section 8.2) holds the stream pins, the ingress
+registers and four stations of 85 bits with their buses, and it has about
+390 vertical tracks where about 440 nets cross it. The next step is a
+wider west strip within the die-area goal: the strips' total enters the
+partition's width (S / 2 - 0.8 B), so this changes the partition's outline
+and takes a partition rebuild, while a wider west strip at the east strip's
+expense failed on the correction unit (section 4). Sign-off, flat timing,
+port clocks, electromigration and channels of the top were not run.
 
 6. Partition sign-off on this machine
 =====================================

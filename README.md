@@ -32,8 +32,8 @@ partition keeps its frozen core area and takes the width that makes the
   east partitions now share one vector bus (RTL change of commit
   `5a4ec5d`), the channels hold no logic, repeater chains are laid around
   the partitions and the partitions' chains leave by the array's ends
-  (commits `b689881` and `c6a9b8f`). The overflow after three rounds on the
-  tree stage fell from 4,591 to 2,279 and now lies in the 100 um west strip
+  (commits `b689881` to `a18daf3`). The overflow after three rounds on the
+  tree stage fell from 4,591 to 1,579 and now lies in the 100 um west strip
   at the channel's height (runs/2026-12-24_top.rst). The top has no routed
   database on the new outline, so its sign-off run, flat timing, port
   clocks, electromigration and channels were not run on it. Its last
@@ -46,7 +46,7 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `19c0ef5`
-(partition) or `c6a9b8f` (top), each from the run it names.
+(partition) or `a18daf3` (top), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,7 +66,7 @@ from the RTL of commit `5a4ec5d` and the flow of commit `19c0ef5`
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | `make garda_rfi-check-floorplan` |
 | Channels | at most 40 um | 39.84 and 39.90 um (placed top) | `make garda_rfi-check-floorplan` |
 | Top setup, placement and tree | 0 | -0.38 ns placed, -0.068 ns after the tree (flow `b689881`) | runs/2026-12-24_top.rst |
-| Top global-route overflow | 0 | **not converged** (flows `b689881`, `c6a9b8f`); 2,279 after three rounds on the tree stage (was 6,020 after fifty at `19c0ef5`) | runs/2026-12-24_top.rst |
+| Top global-route overflow | 0 | **not converged** (flows `b689881`, `c6a9b8f`); 1,579 after three rounds on the tree stage (flow `a18daf3`; 4,591 with the RTL change alone) | runs/2026-12-24_top.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
@@ -78,10 +78,11 @@ Open items:
 - Top global route: with one vector bus for the east pair and the
   placement fixes, the channels are within their capacity in the trial
   routes, but the 100 um west strip at the channel's height is not: about
-  439 nets cross it vertically against about 390 tracks, since the ingress
-  registers, both pairs' stations and their buses are stacked along its
-  height. The flow's global route did not converge in two runs. The next
-  step (run record, section 5) lays the strip out across its width.
+  440 nets cross it vertically against about 390 tracks, since it holds
+  the stream pins, the ingress registers, both pairs' stations and their
+  buses. The flow's global route did not converge in two runs. The next
+  step (run record, section 5) is a wider west strip within the die-area
+  goal, which changes the partition's outline.
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks. The figures
   of the first outline (flow `008cb02`) stand on signoff/pending.
