@@ -167,8 +167,25 @@ registers and four stations of 85 bits with their buses, and it has about
 wider west strip within the die-area goal: the strips' total enters the
 partition's width (S / 2 - 0.8 B), so this changes the partition's outline
 and takes a partition rebuild, while a wider west strip at the east strip's
-expense failed on the correction unit (section 4). Sign-off, flat timing,
-port clocks, electromigration and channels of the top were not run.
+expense failed on the correction unit (section 4). With the partition's
+die area held and the ratio at 1.6, the outline relation of the
+specification (section 8.1) gives these cases before rounding:
+
+.. table:: Outline cases for a wider west strip
+
+   ==========  ==========  ===================  ===================  ========
+   Strips, S   Bands, B    Partition w x h      Top die              Area
+   ==========  ==========  ===================  ===================  ========
+   430         261.25      1,657.3 x 1,032.0    3,784.5 x 2,365.3    8.95 mm2
+   490         261.25      1,642.3 x 1,041.4    3,814.6 x 2,384.1    9.10 mm2
+   490         221.25      1,626.5 x 1,051.6    3,783.0 x 2,364.4    8.94 mm2
+   ==========  ==========  ===================  ===================  ========
+
+A west strip 60 um wider fits the goal of 9.0 mm2 only with bands 20 um
+thinner each (about 107 um), which still have to carry u_part0's and
+u_part1's returns and, in the north band, the AXI slave. Sign-off, flat
+timing, port clocks, electromigration and channels of the top were not
+run.
 
 6. Partition sign-off on this machine
 =====================================

@@ -55,4 +55,5 @@ reached are marked with a dash.
    2026-12-24  b689881  garda_rfi, clock tree       -0.068    -0.08     +0.043  -         -    core 8,908,036   2026-12-24_top.rst
    2026-12-24  b689881  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-24_top.rst
    2026-12-24  c6a9b8f  garda_rfi, global route     -         -         -       no conv.  -    core 8,908,036   2026-12-24_top.rst
+   2026-12-24  9919778  garda_part ECO, final       -0.038    -0.09     +0.115  0         0    core 1,688,014   2026-12-24_eco.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================
