@@ -190,8 +190,8 @@ run.
 6. Partition sign-off on this machine
 =====================================
 
-The whole sign-off run of the rebuilt partition (commit 5a4ec5d, flow
-unchanged since 19c0ef5, without --record) gave the recorded slack again.
+The whole sign-off run of the rebuilt partition (run at commit b689881,
+the partition's flow unchanged since 19c0ef5, without --record) gave the recorded slack again.
 Its power figure reads 6.0886 mW against 6.0769 mW in runs/signoff.csv for
 the same database; the cause was not looked into.
 

@@ -50,7 +50,7 @@ reached are marked with a dash.
    2026-12-23  b896f1c  garda_rfi, placement        -0.22     -0.35     -0.82   -         -    core 8,908,036   2026-12-23_outline.rst
    2026-12-23  b896f1c  garda_rfi, clock tree       +0.021    0.00      -0.052  -         -    core 8,908,036   2026-12-23_outline.rst
    2026-12-23  b896f1c  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-23_outline.rst
-   2026-12-24  5a4ec5d  garda_part, final, rebuilt  +0.018    0.00      +0.099  0         0    core 1,688,014   2026-12-24_top.rst
+   2026-12-24  3c54926  garda_part, final, rebuilt  +0.018    0.00      +0.099  0         0    core 1,688,014   2026-12-24_top.rst
    2026-12-24  b689881  garda_rfi, placement        -0.38     -2.09     -0.82   -         -    core 8,908,036   2026-12-24_top.rst
    2026-12-24  b689881  garda_rfi, clock tree       -0.068    -0.08     +0.043  -         -    core 8,908,036   2026-12-24_top.rst
    2026-12-24  b689881  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-24_top.rst

@@ -23,7 +23,7 @@ partition keeps its frozen core area and takes the width that makes the
 2 x 2 array fill the 1.6:1 die, so the top die fell from 11.62 to 8.96 mm2.
 
 - The partition `garda_part` passes its whole sign-off run (**SIGNOFF
-  PASS**, 30 checks, on the build of commit `5a4ec5d` with the flow of
+  PASS**, 30 checks, run at commit `b689881` on the partition flow of
   commit `19c0ef5`; figures recorded in runs/signoff.csv) and every own
   check of its level. Three builds from synthesis, on two machines, gave
   bit-identical databases at every stage.
