@@ -153,9 +153,17 @@ strip at y = 1,250 um, since the stream pins span 240 um of the west edge
 and the stations' buses leave toward u_part0, u_part1 and the channel.
 
 The flow's own global route of the stretched placement (commit c6a9b8f,
-placement and tree at 6 threads) also ran its 50 rounds without
-converging, took the non-default rules off two trunk nets and started
-again.
+placement and tree at 6 threads) ran 50 rounds five times in 70 minutes,
+taking the non-default rule off one clock net before each new start (two
+trunk taps and the clock nets of the east pair's two station gates), and
+was stopped without converging:
+
+.. code-block:: none
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clktrunk_clk_west_tap_net
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clktrunk_clk_channels_tap_net
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_distribution.g_pair_gate\[1\].u_gate.gclk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_distribution.g_station_gate\[1\].u_gate.gclk
 
 5. Open
 =======
