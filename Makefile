@@ -24,6 +24,7 @@ export NUM_THREADS
 
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
