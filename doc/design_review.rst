@@ -180,7 +180,9 @@ both levels (runs/2026-12-23_close_top.rst), and the revised outline of the
 block specification, section 8, was then reviewed on its own against the
 requirements before its first run. Rows O1 to O4 come from the first review
 and O5 to O9 from the second. O10 was found on the first global route
-of the new outline.
+of the new outline, and O11 on its later global routes. Rows O12 to O14
+come from a review of the strips and bands of O11, which was given only the
+requirements and the revised section 8, before their first run.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -311,3 +313,43 @@ of the new outline.
        now mostly in the 100 um west strip at the channel's height, and the
        flow's global route has not yet converged.
      - the top's global route (runs/2026-12-24_top.rst)
+   * - O11
+     - The west strip of 100 um held about 390 vertical tracks on Metal2,
+       Metal4 and TopMetal1 where about 440 nets of the stream ingress and
+       the four stations cross it at the channel's height, and the flow's
+       global route of the top did not converge there. A west strip of
+       140 um at the east strip's expense left the correction unit at
+       -0.603 ns.
+     - high
+     - The strips take 490 um (west strip 160 um, east strip unchanged)
+       and the bands 221.25 um, so the die keeps its size and the
+       partition becomes 1,625.76 x 1,050.84 um at the same core area
+       (block specification, sections 8.1 to 8.3). The partition is
+       rebuilt on the new outline.
+     - the partition's sign-off and the top's global route
+       (runs/2026-12-24_west_strip.rst)
+   * - O12
+     - The bands lose 16% of their horizontal tracks. Where the north band
+       crosses the AXI slave and the register file, about 196 tracks on
+       Metal3 and Metal5 remain for about 127 through-nets (u_part0's
+       returns and configuration requests).
+     - low
+     - None needed. The margin is 69 tracks, and the south band has about
+       200 to spare.
+     - the top's global route (runs/2026-12-24_west_strip.rst)
+   * - O13
+     - u_part0's beam\_ and cfg\_ pins climb the vertical channel's north
+       end to reach the north band, at least 127 nets against about 125
+       tracks (u_part1's at the south end alike). Not caused by O11.
+     - medium
+     - None in the floorplan. The channel is at its 40 um width and its
+       pins are fixed by the partition. The repeater chains of these nets
+       leave the channel at its ends (block specification, section 8.2),
+       and the top's global route is the judge.
+     - the top's global route (runs/2026-12-24_west_strip.rst)
+   * - O14
+     - Section 8.2 gave the horizontal channel's 190 tracks as the count
+       after the router's adjustments, where that count is 176.
+     - low
+     - Corrected.
+     - this table

@@ -594,11 +594,11 @@ must fill a die 1.6 times as wide as it is tall.
    w = 1.6 h + (1.6 cy - cx) / 2 - S / 2 + 0.8 B
 
 With the partition's die margins (4.80 um at each side, 3.78 um at top and
-bottom), the core width is 1.6 times the core height plus 8.50 um, and the
-core height that gives the frozen area is 1,022.42 um. The floorplan script
+bottom), the core width is 1.6 times the core height less 53.50 um, and the
+core height that gives the frozen area is 1,041.93 um. The floorplan script
 solves this and rounds the height up to whole rows and the width up to whole
-sites, so the core keeps at least its area. The core is 1,647.84 um wide,
-308.21 um more than a macro row with its 40.32 um gap, and the extra width
+sites, so the core keeps at least its area. The core is 1,616.16 um wide,
+276.53 um more than a macro row with its 40.32 um gap, and the extra width
 widens the gap between the two macros of each row.
 
 The partition's port budgets leave the top 4.0 ns of each period for its
@@ -640,29 +640,35 @@ correction SRAM (70,850 um2) filled about 11% of the die outside the
 partitions. Strips of 300 um in all were tried first. The correction unit and
 its complex multiplier then spread along a 193 um east strip and into the
 south band, and placement read -2.62 ns of setup on them, so the east strip
-takes a logic column of about 130 um beside the SRAM and its trunk. Only
-S / 2 - 0.8 B enters the partition's width, so the bands grow with the
-strips and the partition keeps its shape.
+takes a logic column of about 130 um beside the SRAM and its trunk. A
+west strip of 100 um then held about 390 vertical tracks where about 440
+nets of the stream ingress and the stations cross it at the channel's
+height, and the top's global route did not converge there, so the west strip
+takes 160 um. Only S / 2 - 0.8 B enters the partition's width, and the
+bands, which hold little logic, give up the height that keeps the die
+within its area goal, so the partition is 31.68 um narrower and 18.90 um
+taller than with strips of 430 um and bands of 261.25 um.
 
 .. table:: Strip and band budgets
 
    ==============  ===========  ====================================================
    Item            Size (um)    Contents
    ==============  ===========  ====================================================
-   west strip      100          ingress registers, first distribution stations,
-                                stream input pins, clock trunk up the strip
+   west strip      160          stream input pins, ingress registers, first and
+                                second distribution stations, clock trunk up
+                                the strip
    east strip      320.4        correction SRAM on its side (118.78 um), its gap to
                                 the array (20.16 um) and pin keep-out (10 um), the
                                 clock trunk beside it (41.46 um), and a column of
                                 about 130 um for the correction unit, return merge
                                 and egress
    die margins     9.6          4.80 um at each side
-   strips, S       430          west, east and margins
-   each band       126.85       return bus of u_part0 or u_part1, configuration
+   strips, S       490          west, east and margins
+   each band       106.85       return bus of u_part0 or u_part1, configuration
                                 requests and responses, clock trunk (south band),
                                 AXI slave and register file (north band)
    die margins     7.56         3.78 um at top and bottom
-   bands, B        261.25       both bands and margins
+   bands, B        221.25       both bands and margins
    ==============  ===========  ====================================================
 
 The top's floorplan script adds the budgets to the array and rounds the die to
@@ -672,9 +678,9 @@ and clock buffers. Global placement sees their rows filled with fixed cells,
 and the repair buffers inserted after it may stand there.
 
 The channels are the top's scarcest resource. The horizontal channel has 190
-tracks on Metal3 and Metal5, and the vertical channel about 125 on Metal2,
-Metal4 and TopMetal1 after the global router's adjustments and the strap's
-via stacks. Their load is kept below that as follows.
+tracks on Metal3 and Metal5 (176 after the global router's adjustments), and
+the vertical channel about 125 on Metal2, Metal4 and TopMetal1 after the
+adjustments and the strap's via stacks. Their load is kept below that as follows.
 
 * One vector bus for each pair of partitions (85 wires, and a valid and a
   first for each partition) runs east along the horizontal channel from a
@@ -690,11 +696,12 @@ via stacks. Their load is kept below that as follows.
   along the cheapest clear path, with a channel's length counted one and a
   half times, so that a wire with a band or strip at hand takes it.
 
-The west strip is the tightest place left. It holds the stream pins, the
-ingress registers and the four stations of 85 bits, laid across its width
-as a pipeline, and about 440 nets cross it at the channel's height against
-about 390 vertical tracks. On this outline the top's global route has not
-converged there (design review, section 2, O10).
+The west strip holds the stream pins, the ingress registers and the four
+stations of 85 bits, laid across its width as a pipeline: ingress registers
+in its western 35%, first stations from 30% to 65%, second stations from
+60% to its east edge. About 440 nets cross it at the channel's height, and
+its 160 um hold about 660 vertical tracks on Metal2, Metal4 and TopMetal1
+after the global router's adjustments and two strap columns.
 
 Every row that holds cells has a strap of its own. A TopMetal1 strap runs down
 the middle of the vertical channel, and a TopMetal2 strap along the middle of
@@ -742,9 +749,9 @@ goals of both levels.
    ===========================  ===========================  ==================
    Item                         Width x height (um)          Area (um2)
    ===========================  ===========================  ==================
-   partition core               1,647.84 x 1,024.38          1,688,014
-   partition die                1,657.44 x 1,031.94          1,710,379
-   partition array              3,354.72 x 2,103.78          -
+   partition core               1,616.16 x 1,043.28          1,686,107
+   partition die                1,625.76 x 1,050.84          1,708,414
+   partition array              3,291.36 x 2,141.58          -
    top die                      3,786.24 x 2,366.28          8,959,304
    vertical channel             39.84                        -
    horizontal channel           39.90                        -

@@ -140,11 +140,11 @@ set spread_factor        1.6
 
 # Across the strip's width the distribution is a pipeline: ingress
 # registers beside the stream pins, first stations in the middle, second
-# stations at the array's edge, in um from the core's west edge
+# stations at the array's edge, as shares of the west strip's width
 set distribution_columns {
-    {^u_distribution\.word_}                              0  35
-    {^u_distribution\.g_pair(_gate)?\\\[}                30  65
-    {^u_distribution\.g_station(_gate)?\\\[}             60 100
+    {^u_distribution\.word_}                           0.00 0.35
+    {^u_distribution\.g_pair(_gate)?\\\[}             0.30 0.65
+    {^u_distribution\.g_station(_gate)?\\\[}          0.60 1.00
 }
 
 rename global_placement global_placement_of_tool
@@ -211,8 +211,8 @@ proc global_placement {args} {
         foreach {pattern left right} $::distribution_columns {
             if {[regexp $pattern $name]} {
                 set width [[$inst getMaster] getWidth]
-                set left [expr {[$core xMin] + [ord::microns_to_dbu $left]}]
-                set right [expr {[$core xMin] + [ord::microns_to_dbu $right] - $width}]
+                set left [expr {[$core xMin] + [ord::microns_to_dbu [expr {$left * $::west_strip}]]}]
+                set right [expr {[$core xMin] + [ord::microns_to_dbu [expr {$right * $::west_strip}]] - $width}]
                 set x [expr {min(max($x, $left), $right)}]
                 break
             }
@@ -220,14 +220,57 @@ proc global_placement {args} {
         $inst setLocation $x $held
     }
     puts "cells held to the horizontal channel's height: $moved, spread away from it: $spread"
+
+    # Cells left over the array go to its nearest edge. Global placement
+    # left about 160 of them over the partitions' edges and in the channels,
+    # and legalization then put them, return registers among them, into the
+    # channel rows nearest to them.
+    set array_box {}
+    foreach inst [instances_of $::partition_master] {
+        set box [$inst getBBox]
+        if {$array_box eq ""} {
+            set array_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $array_box left bottom right top
+        set array_box [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+                            [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+    lassign $array_box left bottom right top
+    set cleared 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $bottom || [$box yMin] >= $top} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set to_west  [expr {[$box xMax] - $left}]
+        set to_east  [expr {$right - [$box xMin]}]
+        set to_south [expr {[$box yMax] - $bottom}]
+        set to_north [expr {$top - [$box yMin]}]
+        set least [expr {min($to_west, $to_east, $to_south, $to_north)}]
+        if {$least == $to_west} {
+            set x [expr {$left - [$box getDX]}]
+        } elseif {$least == $to_east} {
+            set x $right
+        } elseif {$least == $to_south} {
+            set y [expr {$bottom - [$box getDY]}]
+        } else {
+            set y $top
+        }
+        $inst setLocation $x $y
+        incr cleared
+    }
+    puts "cells moved off the array to its nearest edge: $cleared"
 }
 
 # Design repair spaces a long wire's repeaters evenly along the straight line
 # from driver to load, and legalization then puts those over a partition or
 # the SRAM into the nearest channel or band. The wire between two such
 # repeaters has no route but a detour of up to 2 mm, and the returns of
-# u_part0 and u_part1 came down the vertical channel that way. At placement,
-# each repeater chain that crosses a partition is spaced again along the
+# u_part0 and u_part1 came down the vertical channel that way. At placement
+# and after the clock tree, whose repair buffers the scan nets, each
+# repeater chain that crosses a partition is spaced again along the
 # shortest path around the partitions, with one bend or with two bends
 # through a channel, band or strip. Length inside a channel counts half
 # again, so that u_part0's and u_part1's returns take their bands, while the
@@ -236,7 +279,8 @@ set channel_path_weight 0.5
 rename repair_design repair_design_of_tool
 proc repair_design {args} {
     repair_design_of_tool {*}$args
-    if {[info exists ::env(PLACE_STEP)] && $::env(PLACE_STEP) eq "detail"} {
+    set placing [expr {[info exists ::env(PLACE_STEP)] && $::env(PLACE_STEP) eq "detail"}]
+    if {$placing || [file tail [info script]] eq "cts.tcl"} {
         route_repeaters_around_partitions
     }
 }
@@ -357,7 +401,7 @@ proc route_repeaters_around_partitions {} {
         lappend corridors_y [expr {($a + $b) / 2}]
     }
 
-    # Chains of long-wire repeaters, each driving a net with one load
+    # Chains of long-wire repeaters
     set repeaters {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -409,11 +453,19 @@ proc route_repeaters_around_partitions {} {
             lappend chain $next
             set inst $next
         }
-        if {[llength $loads] != 1} continue
+        if {[llength $loads] == 0} continue
 
-        # Leave chains whose repeaters can be joined without a detour
+        # A chain that ends in several loads ends at their centre. Leave
+        # chains whose repeaters can be joined without a detour.
         set start [repeater_point $driver]
-        set end [repeater_point [lindex $loads 0]]
+        set end_x 0
+        set end_y 0
+        foreach load $loads {
+            lassign [repeater_point $load] x y
+            incr end_x $x
+            incr end_y $y
+        }
+        set end [list [expr {$end_x / [llength $loads]}] [expr {$end_y / [llength $loads]}]]
         set points [list $start]
         foreach repeater $chain {
             lappend points [repeater_point [$repeater findITerm A]]

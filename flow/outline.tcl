@@ -16,14 +16,17 @@ set channel_y          39.90
 # die margins. The partition's width follows from them and the ratio, and
 # only S/2 - 0.8 B enters it. With strips of 300 um the correction unit and
 # its multiplier spread along a 193 um east strip and into the south band
-# (setup -2.62 ns at placement), so the strips take 430 um, the bands the
-# height that keeps the partition as it is.
-set strips_total       430.0
-set bands_total        261.25
+# (setup -2.62 ns at placement). A west strip of 100 um held about 390
+# vertical tracks where about 440 nets of the stream ingress and the
+# distribution stations cross it at the channel's height, so the strips
+# take 490 um, and the bands, which hold little logic, give up the height
+# that keeps the die inside its area goal.
+set strips_total       490.0
+set bands_total        221.25
 
 # Share of the strips west of the array. The east strip holds the
 # correction SRAM on its side and the logic beyond it.
-set west_strip         100.0
+set west_strip         160.0
 
 # ----------------------------------------------------------------------------
 # Partition

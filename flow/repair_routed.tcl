@@ -32,8 +32,11 @@ report_stage_timing 5_3_repair_before "Routed, before repair, extracted parasiti
 # ----------------------------------------------------------------------------
 
 # Sign-off extracts with rules of its own, and the new cells' wires are only
-# estimated here, so the repair keeps a small margin at both sides
-set routed_setup_margin 0.05
+# estimated here, so the repair keeps a margin at both sides. The nets that
+# it touches are routed again, and on the partition of strips of 490 um the
+# final extraction read up to 0.17 ns less setup slack than the repair had
+# left, so the setup margin is 0.20 ns.
+set routed_setup_margin 0.20
 set routed_hold_margin  0.05
 set design_options [list -cap_margin 10 -slew_margin 10]
 
@@ -75,8 +78,21 @@ set connections_before [connection_state]
 global_route -start_incremental -allow_congestion
 protect_clock_network
 repair_design {*}$design_options
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
-repair_design {*}$design_options
+# Pin swaps made other paths through the swapped gates slower once their
+# nets were routed again (partition: -0.068 ns with swaps, -0.001 ns
+# without, at the same margin)
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_pin_swap
+
+# On the partition of strips of 490 um, design repair after setup repair
+# stopped with RSZ-0074 on a net whose global route reached only one of its
+# two pins. The stage then goes on without that round of design repair,
+# and the electrical report below and sign-off show what it left.
+if {[catch {repair_design {*}$design_options} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+        error $message
+    }
+    puts "design repair after setup repair skipped: $message"
+}
 repair_timing -hold -hold_margin $routed_hold_margin
 
 # Only new and resized cells move: every other cell is locked while the
