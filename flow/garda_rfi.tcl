@@ -44,6 +44,26 @@ set groute_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopM
 set groute_critical_nets     10
 set groute_repair_rounds     2
 
+# The top's incremental global route failed after the first repair round:
+# it read an overflow of 196,566 where a new route from the start read 0,
+# and in the next round it stopped on an edge usage of 65535 (GRT-0228). A
+# route from the start takes about 40 s here, so in the global-route stage
+# the top routes from the start wherever an incremental route would end.
+rename global_route global_route_of_tool
+proc global_route {args} {
+    if {[file tail [info script]] ne "route.tcl"} {
+        return [global_route_of_tool {*}$args]
+    }
+    if {"-start_incremental" in $args} {
+        return
+    }
+    if {"-end_incremental" in $args} {
+        set report [lindex $args [expr {[lsearch -exact $args -congestion_report_file] + 1}]]
+        return [global_route_of_tool {*}$::groute_options -congestion_report_file $report]
+    }
+    return [global_route_of_tool {*}$args]
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
