@@ -6,7 +6,15 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.tcl
 source [file dirname [info script]]/extract.tcl
 
+# Rounds after the first start from the last round's database
+set repair_round 1
+if {[info exists ::env(REPAIR_ROUND)]} {
+    set repair_round $::env(REPAIR_ROUND)
+}
 set source_odb $build_dir/5_2_route.odb
+if {$repair_round > 1} {
+    set source_odb $build_dir/5_3_repair.odb
+}
 
 # Extraction drops the router's patches from the database it runs on, so the
 # parasitics come from a session of their own
@@ -25,7 +33,12 @@ set_dont_use $dont_use_cells
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_repair_input_$corner.spef
 }
-report_stage_timing 5_3_repair_before "Routed, before repair, extracted parasitics"
+if {$repair_round == 1} {
+    report_stage_timing 5_3_repair_before "Routed, before repair, extracted parasitics"
+} else {
+    report_stage_timing 5_3_repair_round_${repair_round}_before \
+        "Routed, before repair round $repair_round, extracted parasitics"
+}
 
 # ----------------------------------------------------------------------------
 # Margins
@@ -39,6 +52,11 @@ report_stage_timing 5_3_repair_before "Routed, before repair, extracted parasiti
 set routed_setup_margin 0.20
 set routed_hold_margin  0.05
 set design_options [list -cap_margin 10 -slew_margin 10]
+
+# The nets that a round touches are routed again, and their new wires can
+# be slower than the repair assumed. A second round reads their extraction
+# (partition: -0.001 ns after one round, +0.232 ns after two).
+set routed_repair_rounds 2
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -199,3 +217,10 @@ if {$markers} {
     error "detailed route after the routed repair left $markers DRC violations, see $drc_report"
 }
 save_checkpoint 5_3_repair
+
+if {$repair_round < $routed_repair_rounds} {
+    set next [expr {$repair_round + 1}]
+    puts "routed repair round $next, log in $build_dir/logs/5_3_repair_round_$next.log"
+    exec env REPAIR_ROUND=$next [info nameofexecutable] -exit -no_init -no_splash \
+        -threads $::env(FLOW_THREADS) [info script] >& $build_dir/logs/5_3_repair_round_$next.log
+}
