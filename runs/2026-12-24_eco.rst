@@ -221,3 +221,49 @@ each), and gatesim passed on that netlist. Equivalence with the patched RTL
 the hand-off views were not run. The block specification (section 9.1) and
 the README still describe the committed ECO, with 6-bit leak registers, LEAK
 read at the update and the last record's figures.
+
+5. On the partition of the wider west strip
+===========================================
+
+The partition was rebuilt on the outline of strips of 490 um
+(runs/2026-12-24_west_strip.rst), so the ECO was run again on it with the
+same scripts and patches (``make eco-final``, 4 threads, flow of commit
+02b03a5). Its routed repair now keeps a setup margin of 0.20 ns and makes
+no pin swaps, as the frozen partition's does.
+
+.. table:: ECO on the rebuilt partition
+
+   ===============================  =======================================
+   Figure                           Value
+   ===============================  =======================================
+   closed instances                 44,942
+   added, removed, resized          1,688, 0, 33
+   changed                          1,721 (3.83%, limit 5%)
+   setup, slow (flow's report)      +0.203 ns
+   hold, fast (flow's report)       +0.112 ns
+   router DRC, antenna              0, 0
+   ===============================  =======================================
+
+The configuration read path that missed by 0.038 ns in section 4 no longer
+limits: the ECO's worst path runs from a leak register of lane 2 to the
+weight store's write data.
+
+The ECO partition's whole sign-off run (recorded) passed 29 checks,
+equivalence with the patched RTL, gatesim, DRC, LVS, IR, frozen and goals
+among them (cells_changed 1,684). Slack passed on its own (setup
++0.20257 ns, hold +0.11229 ns) and failed only on the pending row of the
+last miss, which is now removed. Clocks failed at the typical corner:
+
+.. code-block:: none
+
+   FAIL  clocks  8 of 10 items passed
+     fail slew/func/typ_1p20V_25C: 201.35 ps (at most 150),
+     g_lane[3].u_lane/leak_re[5]$_DFFE_PN0P_/CLK; 11 of 3598 pins over
+   SIGNOFF FAIL garda_part-eco (not signed off): 29 passed; failed: slack, clocks
+
+The ECO joins each new leak register to the clock leaf of a nearby closed
+register while the leaf holds fewer than 8 loads, and on 11 pins those
+leaves then exceed the slew limit. The fix, sizing the driver of every
+leaf that the ECO loads or holding fewer loads per leaf, has not been
+made. The partition was rebuilt with two rounds of routed repair after
+this run, so the ECO has to run again on that database.

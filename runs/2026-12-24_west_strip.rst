@@ -81,6 +81,52 @@ rebuild at 8 threads gave -0.001 ns as well (6_final.odb 57166eb8915507e7,
 hold +0.089 ns fast). The path is the one above: the decode gate has no
 larger size in the kit and could not be buffered.
 
+The whole sign-off run of that partition (commit 02b03a5, recorded in
+runs/signoff.csv) passed 28 checks and failed slack alone:
+
+.. code-block:: none
+
+   FAIL  slack  38 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -0.000719 ns (at least 0),
+     u_sequencer.token[10]$_DFF_PN0_/Q to
+     g_lane[0].u_lane/u_cmul.b_im_q[4]$_DFF_PN0_/D; 1 of 7424 endpoints miss
+   SIGNOFF FAIL garda_part (not signed off): 28 passed; failed: slack
+   figures: ... power_mw=6.0173 setup_slack_ns=-0.000719 hold_slack_ns=0.088974
+
+Its own checks passed: scan shift through all four chains, utilization
+52.83% placed and 57.23% finished, port-register skew within 0.266 ns of
+the mean (slow), electromigration at 0.386 of the limit. The kit's extra
+DRC rules alone took 7,177 s of the run.
+
+A fourth attempt ran the routed repair a second time on the first round's
+database, at 3 threads, so that it reads the extraction of the nets that
+the first round routed again. It resized three more cells, and the final
+report read +0.232 ns of setup and +0.090 ns of hold. The routed repair
+now runs two rounds (REPAIR_ROUND, second round logged apart).
+
+The partition was rebuilt with it from the routed database at 8 threads
+(commit e242ea9; 6_final.odb 0b8b3fbdce725c78). The
+second round resized two cells and routed four nets again, and the final
+report gave the same figures as the trial. A sign-off run of the timing,
+extraction, electrical, clock, routing, antenna and equivalence checks
+(``signoff run --only``, not recorded) passed all of them, and LVS too; its slack
+failed only on the pending row, which is now removed:
+
+.. table:: Partition sign-off timing after two rounds of routed repair
+
+   ======  =====  ==============  =============
+   Mode    Check  Corner          Worst slack
+   ======  =====  ==============  =============
+   func    setup  slow            +0.2323 ns
+   func    hold   fast            +0.0897 ns
+   shift   setup  slow            +4.2336 ns
+   shift   hold   fast            +0.0897 ns
+   ======  =====  ==============  =============
+
+The whole sign-off run of this database, whose DRC with the kit's extra
+rules takes about two hours, has not run, so the partition is not yet
+SIGNOFF PASS on it.
+
 3. Top placement
 ================
 
@@ -120,3 +166,70 @@ The flow's global route of the top converged in its first pass:
 
    [INFO GRT-0101] Running extra iterations to remove overflow.
    global route, overflow after layer assignment: 0
+
+The incremental route that follows each repair round then failed. After
+the first round it read an overflow of 196,566 where a route from the
+start read 0, and in the second round it stopped:
+
+.. code-block:: none
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+   (499, 71) usage=65535 limit=3400
+
+A route from the start takes about 40 s on the top, so the top's
+global-route stage now routes from the start wherever an incremental
+route would end (commit 1f9abe1). Both repair rounds and the antenna
+repair then ended at overflow 0. The repair rounds read the setup of the top after the global-route stage
+as below (global-route parasitics). The worst paths are all in the
+correction unit's complex multiplier, from the operand registers to
+u_correction.u_cmul.re_im_low, through about 35 gate levels. Its 2,100
+named cells and their unnamed neighbours spread over 1.3 mm of the east
+strip's height in a column of about 180 um, and the launching and
+capturing registers stood 0.63 ns apart in clock arrival.
+
+.. table:: Top global-route stage, slow setup and fast hold
+
+   ======================  ==========  ==========  ==========
+   Point                   Setup WNS   Setup TNS   Hold WNS
+   ======================  ==========  ==========  ==========
+   before repair           -0.929 ns   -87.50 ns   -0.246 ns
+   after repair round 1    -1.010 ns   -29.49 ns   -0.066 ns
+   after the stage         -0.976 ns   -27.16 ns   -0.044 ns
+   ======================  ==========  ==========  ==========
+
+The detailed route (8 threads) runs from that database. Its violations,
+nearly all Metal2 shorts and spacing at first, fell slowly for two
+iterations and then quickly:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 38069.   (initial route)
+   Short   Metal2 19732  Metal3 3243  Metal4 1267
+   [INFO DRT-0199]   Number of violations = 24999.
+   [INFO DRT-0199]   Number of violations = 22845.
+   [INFO DRT-0199]   Number of violations = 4598.
+   [INFO DRT-0199]   Number of violations = 2017.
+   [INFO DRT-0199]   Number of violations = 1288.    (after 5 iterations)
+
+It was still running when this record was written.
+
+The top is placed and its tree built on the partition views of commit
+02b03a5 before the partition's second repair round. The two views differ
+only in the last digit of some Liberty values (about 0.01 ps), since the
+round changed cells inside the partition alone. The stages before the
+global route were not run again after commit 1f9abe1, whose change acts
+only in the global-route stage.
+
+5. Open
+=======
+
+* The top's detailed route, its routed repair and final stage, and what
+  they leave.
+* The correction unit's multiplier: about 1 ns of setup after the global
+  route. Causes to work on are its spread along the east strip and the
+  clock arrival difference across it.
+* The top's sign-off run, flat timing, port clocks, electromigration and
+  channels have not run on this outline.
+* The partition's whole sign-off run on the database of two repair rounds,
+  and the ECO and its sign-off on that database.
+

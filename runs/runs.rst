@@ -56,4 +56,11 @@ reached are marked with a dash.
    2026-12-24  b689881  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-24_top.rst
    2026-12-24  c6a9b8f  garda_rfi, global route     -         -         -       no conv.  -    core 8,908,036   2026-12-24_top.rst
    2026-12-24  9919778  garda_part ECO, final       -0.038    -0.09     +0.115  0         0    core 1,688,014   2026-12-24_eco.rst
+   2026-12-24  02b03a5  garda_part, global route    +0.278    0.00      +0.135  0         -    core 1,686,107   2026-12-24_west_strip.rst
+   2026-12-24  02b03a5  garda_part, final           -0.001    -0.00     +0.089  0         0    core 1,686,107   2026-12-24_west_strip.rst
+   2026-12-24  e242ea9  garda_part, final           +0.232    0.00      +0.090  0         0    core 1,686,107   2026-12-24_west_strip.rst
+   2026-12-24  02b03a5  garda_part ECO, final       +0.203    0.00      +0.112  0         0    core 1,686,107   2026-12-24_eco.rst
+   2026-12-24  02b03a5  garda_rfi, placement        -0.22     -1.30     -0.84   -         -    core 8,908,036   2026-12-24_west_strip.rst
+   2026-12-24  02b03a5  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -    core 8,908,036   2026-12-24_west_strip.rst
+   2026-12-24  1f9abe1  garda_rfi, global route     -0.976    -27.16    -0.044  0         -    core 8,908,036   2026-12-24_west_strip.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

@@ -12,8 +12,8 @@ in `doc/`.
 
 ![Placed top level on the new outline](runs/images/garda_rfi_place.png)
 
-The picture is the placed top (flow of commit `c6a9b8f`, placement at 6
-threads); the top has not been routed on this outline.
+The picture is the placed top on the wider west strip (flow of commit
+`02b03a5`, placement at 8 threads).
 
 ## Status
 
@@ -21,82 +21,90 @@ The design is **not signed off**. The outline was reshaped after the first
 full pass (specification, section 8; design review, section 2): the
 partition keeps its frozen core area and takes the width that makes the
 2 x 2 array fill the 1.6:1 die, so the top die fell from 11.62 to 8.96 mm2.
+The west strip was then widened from 100 to 160 um at the bands' expense
+(commit `02b03a5`, design review row O11), which made the partition
+1,625.76 x 1,050.84 um and kept the die's size.
 
-- The partition `garda_part` passes its whole sign-off run (**SIGNOFF
-  PASS**, 30 checks, run at commit `b689881` on the partition flow of
-  commit `19c0ef5`; figures recorded in runs/signoff.csv) and every own
-  check of its level. Three builds from synthesis, on two machines, gave
-  bit-identical databases at every stage.
-- The top `garda_rfi` is placed and its tree built, but its global route
-  does not converge. The horizontal channel's overflow is cured: the two
-  east partitions now share one vector bus (RTL change of commit
-  `5a4ec5d`), the channels hold no logic, repeater chains are laid around
-  the partitions and the partitions' chains leave by the array's ends
-  (commits `b689881` to `a18daf3`). The overflow after three rounds on the
-  tree stage fell from 4,591 to 1,579 and now lies in the 100 um west strip
-  at the channel's height (runs/2026-12-24_top.rst). The top has no routed
-  database on the new outline, so its sign-off run, flat timing, port
-  clocks, electromigration and channels were not run on it. Its last
-  sign-off figures, from the first outline (flow `008cb02`), stay in
-  runs/signoff.csv and on signoff/pending.
-- The late change (leaky LMS) is built as an ECO by `make eco` (eco/), and
-  is not closed (open items below).
+- The partition `garda_part` was rebuilt on that outline (8 threads). Its
+  whole sign-off run on the flow of commit `02b03a5` (recorded) passed
+  every check but slack, which missed by 0.000719 ns at slow on one
+  endpoint, a sequencer decode gate that the routed repair could not
+  buffer. The routed repair now runs a second round on the extraction of
+  the nets that the first routed again (commit `e242ea9`), and on the
+  rebuilt partition sign-off's timing, extraction, electrical, clock,
+  routing, antenna, equivalence and LVS checks all pass (setup +0.232 ns slow,
+  hold +0.090 ns fast, `signoff run --only`, runs/2026-12-24_west_strip.rst).
+  Its whole sign-off run, with about two hours of DRC, has not run on that
+  database, so the partition is not yet SIGNOFF PASS. Its own checks pass on
+  that database: scan shift through all four chains, utilization
+  52.83% placed and 57.23% finished, port-register skew within 0.267 ns of
+  the mean at slow, electromigration at 0.386 of the limit.
+- The top `garda_rfi` now routes globally without overflow on the new
+  partition (overflow 0 after layer assignment, both repair rounds and the
+  antenna repair), where it had not converged with the 100 um west strip.
+  Its setup after the global-route stage is -0.976 ns (slow, global-route
+  parasitics), in the correction unit's complex multiplier
+  (u_correction.u_cmul.re_im_low), and hold -0.044 ns (fast). Its detailed
+  route was at 1,288 violations after five iterations (38,069 at first)
+  when these figures were written, so the top's sign-off
+  run, flat timing, port clocks, electromigration and channels were not
+  run on this outline, and its last sign-off figures, from the first
+  outline (flow `008cb02`), stay on signoff/pending.
+- The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
+  the partition of commit `02b03a5` (one round of routed repair): 1,721
+  of 44,942 instances changed (3.83%),
+  setup +0.203 ns and hold +0.112 ns in the flow's final reports, 0 DRC.
+  Its sign-off run misses clock slew at the typical corner (201.35 ps
+  against 150 on 11 clock pins of leaves to which new leak registers were
+  joined); the ECO top and the hand-off views have not run.
 
 The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
-from the RTL of commit `5a4ec5d` and the flow of commit `19c0ef5`
-(partition) or `a18daf3` (top), each from the run it names.
+from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
+(partition) or `1f9abe1` (top), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector interval | 4 cycles | 4.000 cycles | partition sign-off, bench test=workload |
 | Fixed latency | at most 48 cycles | 40 cycles on every vector | partition sign-off, bench test=workload |
 | Bench, coverage, mutants on RTL | all pass | pass at both levels (top: 16 of 16 runs, 3 surviving mutants within the bar) | partition sign-off; `make ci-bench-top` |
-| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized, 44,909 finished | runs/2026-12-23_outline.rst |
+| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized | partition sign-off (size) |
 | Top cells | 26,000 setting, 1.5x allowed | 20,874 synthesized (19,539 without buffers) | `make synth-all` (commit `5a4ec5d`) |
-| Partition utilization | 53% | 52.80% placed, 57.16% finished | `make check-utilization` |
-| Partition setup, slow, extracted | 0 | +0.018 ns (sign-off) | runs/2026-12-23_outline.rst |
-| Partition hold, fast, extracted | 0 | +0.099 ns (sign-off) | runs/2026-12-23_outline.rst |
-| Partition routing | 0 DRC, 0 antenna | 0, 0 | runs/2026-12-23_outline.rst |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | runs/2026-12-24_top.rst |
-| Partition repeatability | identical rebuild | every stage bit-identical in three builds on two machines | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst |
-| Partition die area | at most 1,720,000 um2 | 1,710,379 um2 | partition floorplan report |
-| Top die area | at most 9,000,000 um2 | 8,959,304 um2 | `make garda_rfi-check-floorplan` |
-| Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | `make garda_rfi-check-floorplan` |
-| Channels | at most 40 um | 39.84 and 39.90 um (placed top) | `make garda_rfi-check-floorplan` |
-| Top setup, placement and tree | 0 | -0.38 ns placed, -0.068 ns after the tree (flow `b689881`) | runs/2026-12-24_top.rst |
-| Top global-route overflow | 0 | **not converged** (flows `b689881`, `c6a9b8f`); 1,579 after three rounds on the tree stage (flow `a18daf3`; 4,591 with the RTL change alone) | runs/2026-12-24_top.rst |
+| Partition utilization | 53% | 52.83% placed, 57.23% finished | `make check-utilization` |
+| Partition setup, slow, extracted | 0 | +0.2323 ns (two repair rounds); -0.000719 ns with one | `signoff run --only` and partition sign-off of `02b03a5`, runs/2026-12-24_west_strip.rst |
+| Partition hold, fast, extracted | 0 | +0.0897 ns | `signoff run --only`, runs/2026-12-24_west_strip.rst |
+| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | routing, antenna and LVS pass (two rounds); DRC passes (one round) | as above |
+| Partition sign-off | SIGNOFF PASS | **not passed**: with one round slack missed by 0.000719 ns; the whole run on two rounds has not run | partition sign-off (commit `02b03a5`) |
+| Partition repeatability | identical rebuild | identical on the previous outline (three builds on two machines); not repeated on this outline | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst |
+| Partition die area | at most 1,720,000 um2 | 1,708,414 um2 | partition floorplan report |
+| Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
+| Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
+| Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
+| Top global-route overflow | 0 | **0** (flow `1f9abe1`) | runs/2026-12-24_west_strip.rst |
+| Top setup, hold after global route | 0 | **-0.976 ns** slow, **-0.044 ns** fast (global-route parasitics) | runs/2026-12-24_west_strip.rst |
+| Top detailed route | 0 violations | **not finished**: 38,069 at first, 1,288 after five iterations | runs/2026-12-24_west_strip.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
-| Scan chains | none over 1,000 flops | 872, 872, 871, 871 in the partition | `make check-scan` (partition) |
-| Late change, instances changed | at most 5% | 1,672 of 44,913 (3.72%) | `make eco-final`, runs/2026-12-24_eco.rst |
-| Late change, setup and hold | 0 | **-0.038 ns** (TNS -0.093 ns, 4 endpoints of the closed configuration read path), hold +0.115 ns | `make eco-final` (4 threads), runs/2026-12-24_eco.rst |
+| Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
+| Late change, instances changed | at most 5% | 1,721 of 44,942 (3.83%) | `make eco-final`, runs/2026-12-24_eco.rst |
+| Late change, setup and hold | 0 | +0.203 ns, +0.112 ns (flow's final reports) | `make eco-final` (4 threads), runs/2026-12-24_eco.rst |
+| Late change, sign-off | SIGNOFF PASS | **not passed**: clock slew 201.35 ps against 150 (typical) | ECO sign-off, runs/2026-12-24_eco.rst |
 
 Open items:
 
-- Top global route: with one vector bus for the east pair and the
-  placement fixes, the channels are within their capacity in the trial
-  routes, but the 100 um west strip at the channel's height is not: about
-  440 nets cross it vertically against about 390 tracks, since it holds
-  the stream pins, the ingress registers, both pairs' stations and their
-  buses. The flow's global route did not converge in two runs. The next
-  step (run record, section 5) is a wider west strip within the die-area
-  goal, which changes the partition's outline.
+- Partition: the whole sign-off run on the database of two routed-repair
+  rounds (its timing checks pass), and the ECO again on that database.
+- Top detailed route, routed repair and final stage: not finished.
+- Top timing: the correction unit's complex multiplier reads -0.976 ns
+  after the global-route stage, with about 35 gate levels from the operand
+  registers to re_im_low and its 2,100 cells spread over 1.3 mm of the east
+  strip's height; hold -0.044 ns at fast.
 - Everything the top's routed database would show: timing, electrical,
-  clocks, IR and EM, DRC and LVS, flat timing and port clocks. The figures
-  of the first outline (flow `008cb02`) stand on signoff/pending.
-- The late change (leaky LMS, specification section 9.1) is built by
-  `make eco` on the closed partition: it changes 1,672 instances (3.72%,
-  limit 5%), routes with 0 DRC and 0 antenna faults, and its final setup
-  is -0.038 ns at slow (TNS -0.093 ns), hold +0.115 ns. The miss is on the
-  closed design's own configuration read path (+0.018 ns when closed),
-  whose sequencer nets the ECO's detailed route rerouted. Its bench passes
-  on the patched RTL (12 of 12 runs) and its sign-off items design, bench,
-  gatesim (24 of 24), structure, frozen, placement, goals and faults pass
-  on the ECO's netlists. Equivalence against the patched RTL, the ECO
-  levels' whole sign-off runs, the ECO top and the hand-off views have not
-  run.
+  clocks, IR and EM, DRC and LVS, flat timing and port clocks.
+- Late change: clock slew on the leaves that the new leak registers joined;
+  equivalence against the patched RTL and the other sign-off items are in
+  runs/2026-12-24_eco.rst; the ECO top and the hand-off views have not run.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
@@ -158,10 +166,10 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 
-On the finished partition (flow of commit `19c0ef5`) all pass: scan shift
-through all four chains of the routed netlist, utilization 52.80% placed and
-57.16% finished, port-register skew within 0.213 ns of the mean at slow, and
-electromigration at 0.385 of the limit at worst. The four-state reset
+On the finished partition (flow of commit `e242ea9`) all pass: scan shift
+through all four chains of the routed netlist, utilization 52.83% placed and
+57.23% finished, port-register skew within 0.267 ns of the mean at slow, and
+electromigration at 0.386 of the limit at worst. The four-state reset
 simulation runs in CI. On the top, only the floorplan check has run on the
 new outline (28 of 28 pass on the placed top); the checks of the routed top
 wait for a routed database, and their figures from the first outline
