@@ -209,7 +209,10 @@ iterations and then quickly:
    [INFO DRT-0199]   Number of violations = 22845.
    [INFO DRT-0199]   Number of violations = 4598.
    [INFO DRT-0199]   Number of violations = 2017.
-   [INFO DRT-0199]   Number of violations = 1288.    (after 5 iterations)
+   [INFO DRT-0199]   Number of violations = 1288.
+   [INFO DRT-0199]   Number of violations = 366.
+   [INFO DRT-0199]   Number of violations = 166.
+   [INFO DRT-0199]   Number of violations = 105.     (after 11 iterations)
 
 It was still running when this record was written.
 

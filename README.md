@@ -45,7 +45,7 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   Its setup after the global-route stage is -0.976 ns (slow, global-route
   parasitics), in the correction unit's complex multiplier
   (u_correction.u_cmul.re_im_low), and hold -0.044 ns (fast). Its detailed
-  route was at 1,288 violations after five iterations (38,069 at first)
+  route was at 105 violations after 11 iterations (38,069 at first)
   when these figures were written, so the top's sign-off
   run, flat timing, port clocks, electromigration and channels were not
   run on this outline, and its last sign-off figures, from the first
@@ -83,7 +83,7 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
 | Top global-route overflow | 0 | **0** (flow `1f9abe1`) | runs/2026-12-24_west_strip.rst |
 | Top setup, hold after global route | 0 | **-0.976 ns** slow, **-0.044 ns** fast (global-route parasitics) | runs/2026-12-24_west_strip.rst |
-| Top detailed route | 0 violations | **not finished**: 38,069 at first, 1,288 after five iterations | runs/2026-12-24_west_strip.rst |
+| Top detailed route | 0 violations | **not finished**: 38,069 at first, 105 after 11 iterations | runs/2026-12-24_west_strip.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
