@@ -210,6 +210,9 @@ iterations and then quickly:
    [INFO DRT-0199]   Number of violations = 4598.
    [INFO DRT-0199]   Number of violations = 2017.
    [INFO DRT-0199]   Number of violations = 1288.
+   [INFO DRT-0199]   Number of violations = 922.
+   [INFO DRT-0199]   Number of violations = 608.
+   [INFO DRT-0199]   Number of violations = 467.
    [INFO DRT-0199]   Number of violations = 366.
    [INFO DRT-0199]   Number of violations = 166.
    [INFO DRT-0199]   Number of violations = 105.     (after 11 iterations)
