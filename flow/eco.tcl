@@ -459,12 +459,19 @@ place_new_cells $new_insts
 # Clock, reset and scan position of the new registers
 # ----------------------------------------------------------------------------
 
-# Each new register joins the clock leaf and the reset of the nearest closed
-# register on its sibling's clock whose leaf has room, and the scan chain
-# just ahead of that register. The tree's nets are held from change, so the
-# hold is lifted for each connection and then put back.
+# Each new register takes the reset of the nearest closed register on its
+# sibling's clock, and the scan chain just ahead of that register. Its clock
+# comes from a leaf of the same clock whose sinks lie near it and which has
+# room for it (8 loads at most, the kit's fanout limit). Where no such leaf
+# exists, since the leaves near the new registers are full, the new registers
+# get a leaf of their own: a buffer of the nearby leaves' size, driven by the
+# net that drives the nearest leaf buffer with room, so that the new leaf
+# stands at the depth of its neighbours. A first run joined registers to
+# leaves up to 980 um away, whose wires broke the clock slew limit. The
+# tree's nets are held from change, so the hold is lifted for each
+# connection and then put back.
 proc leaf_root {net} {
-    regsub {^clknet_leaf_[0-9]+_} [$net getName] {} root
+    regsub {^clknet_leaf_(eco_)?[0-9]+_} [$net getName] {} root
     return $root
 }
 
@@ -484,8 +491,41 @@ proc tied {net} {
     return 0
 }
 
-set leaf_loads {}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# Centre of a net's sinks, in database units
+proc sink_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+# A register joins an existing leaf only within this distance of its sinks'
+# centre; the closed leaves span up to about 100 um
+set leaf_reach [expr {60 * $dbu}]
+# New registers that share a new leaf lie within this distance of its first
+set new_leaf_reach [expr {120 * $dbu}]
+
 set candidates {}
+set leaves {}
 foreach inst [$block getInsts] {
     if {![dict exists $closed_masters [$inst getName]]} continue
     set clock [$inst findITerm CLK]
@@ -493,13 +533,14 @@ foreach inst [$block getInsts] {
     if {$clock eq "NULL" || $reset eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
     if {[$clock getNet] eq "NULL" || [$reset getNet] eq "NULL" || [tied [$reset getNet]]} continue
     set leaf [$clock getNet]
-    dict set leaf_loads [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
+    dict set leaves [$leaf getName] [leaf_root $leaf]
     lassign [$inst getLocation] x y
     lappend candidates [list $inst [leaf_root $leaf] $x $y]
 }
 
 set scan_insertions {}
 set taken {}
+set unclocked {}
 foreach register $eco_registers {
     lassign $register name master sibling
     set inst [find_inst $name]
@@ -512,17 +553,13 @@ foreach register $eco_registers {
         if {$other_root ne $root || [dict exists $taken [$other getName]]} continue
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best ne "" && $distance >= $best_distance} continue
-        if {[dict get $leaf_loads [[[$other findITerm CLK] getNet] getName]] >= 8} continue
         set best $other
         set best_distance $distance
     }
     if {$best eq ""} {
-        error "no register on the clock of $sibling has room on its leaf for $name"
+        error "no register on the clock of $sibling is left to take $name into its scan chain"
     }
     dict set taken [$best getName] 1
-    set leaf [[$best findITerm CLK] getNet]
-    dict incr leaf_loads [$leaf getName]
-    connect_held [$inst findITerm CLK] $leaf
     connect_held [$inst findITerm RESET_B] [[$best findITerm RESET_B] getNet]
 
     set best_scan_in [$best findITerm SCD]
@@ -532,6 +569,99 @@ foreach register $eco_registers {
     $best_scan_in connect [[$inst findITerm Q] getNet]
     connect_held [$inst findITerm SCE] [[$best findITerm SCE] getNet]
     dict set scan_insertions [string map {\\[ [ \\] ]} [$best getName]] $name
+
+    # A leaf with room whose sinks lie near
+    set best_leaf ""
+    set best_distance 0
+    dict for {leaf_name leaf_root_name} $leaves {
+        if {$leaf_root_name ne $root} continue
+        set leaf [$block findNet $leaf_name]
+        if {[net_loads $leaf] >= 8} continue
+        lassign [sink_centre $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > $leaf_reach || ($best_leaf ne "" && $distance >= $best_distance)} continue
+        set best_leaf $leaf
+        set best_distance $distance
+    }
+    if {$best_leaf ne ""} {
+        connect_held [$inst findITerm CLK] $best_leaf
+    } else {
+        lappend unclocked [list $inst $root $x $y]
+    }
+}
+
+# New leaves for the registers left: each takes up to 8 registers within
+# reach of the first, nearest first
+set new_leaves {}
+set new_leaf_count 0
+while {[llength $unclocked]} {
+    lassign [lindex $unclocked 0] first root first_x first_y
+    set group {}
+    set rest {}
+    foreach entry [lsort -real -index end [lmap entry $unclocked {
+            lassign $entry inst entry_root x y
+            list {*}$entry [expr {abs($x - $first_x) + abs($y - $first_y)}]}]] {
+        lassign $entry inst entry_root x y distance
+        if {$entry_root eq $root && $distance <= $new_leaf_reach && [llength $group] < 8} {
+            lappend group [list $inst $x $y]
+        } else {
+            lappend rest [lrange $entry 0 3]
+        }
+    }
+    set unclocked $rest
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+
+    # The nearest leaf buffer of the same clock whose input net has room
+    set best_buffer ""
+    set best_distance 0
+    dict for {leaf_name leaf_root_name} $leaves {
+        if {$leaf_root_name ne $root} continue
+        set buffer [net_driver [$block findNet $leaf_name]]
+        if {$buffer eq "NULL"} continue
+        set input_net NULL
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input_net [$iterm getNet]
+            }
+        }
+        if {$input_net eq "NULL" || [net_loads $input_net] >= 8} continue
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $centre_x) + abs($buffer_y - $centre_y)}]
+        if {$best_buffer ne "" && $distance >= $best_distance} continue
+        set best_buffer $buffer
+        set best_input $input_net
+        set best_distance $distance
+    }
+    if {$best_buffer eq ""} {
+        error "no leaf buffer of $root has room on its input net for a new leaf"
+    }
+    set buffer_name "clkbuf_leaf_eco_${new_leaf_count}_$root"
+    set leaf_net [odb::dbNet_create $block "clknet_leaf_eco_${new_leaf_count}_$root"]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$best_buffer getMaster] $buffer_name]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            connect_held $iterm $best_input
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $leaf_net
+        }
+    }
+    foreach entry $group {
+        [[lindex $entry 0] findITerm CLK] connect $leaf_net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    $leaf_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    dict set leaves [$leaf_net getName] $root
+    lappend new_leaves $buffer
+    puts [format "ECO: new leaf %s for %d registers, fed from the input of %s, %.1f um away" \
+        $buffer_name [llength $group] [$best_buffer getName] [expr {$best_distance / double($dbu)}]]
+    incr new_leaf_count
+}
+if {[llength $new_leaves]} {
+    place_changed_cells
 }
 global_connect
 

@@ -22,8 +22,8 @@ gds   = "build/eco/garda_part/6_final.gds"
 [frozen]
 start  = "build/garda_part/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_sequencer.spectrum_count*", "g_lane*spectrum_count*", "g_lane*leak_re*", "g_lane*leak_im*"]
-reason = "the spectrum count and the leak registers of the late change are new sinks of the lane clock"
+except = ["u_sequencer.spectrum_count*", "g_lane*spectrum_count*", "g_lane*leak_re*", "g_lane*leak_im*", "clkbuf_leaf_eco_*"]
+reason = "the spectrum count and the leak registers of the late change are new sinks of the lane clock, on new leaf buffers where the leaves near them are full"
 
 # ---------------------------------------------------------------------------
 # Size of the change
