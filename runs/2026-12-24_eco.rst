@@ -267,3 +267,53 @@ leaves then exceed the slew limit. The fix, sizing the driver of every
 leaf that the ECO loads or holding fewer loads per leaf, has not been
 made. The partition was rebuilt with two rounds of routed repair after
 this run, so the ECO has to run again on that database.
+
+6. Own leaves for new registers, on the two-round partition
+===========================================================
+
+Cause of the slew miss of section 5: the ECO joined each new register to
+the nearest closed register's leaf that still had room, and near the
+lanes' leak registers every leaf of the lane clock already held 8 loads.
+In that run's database the leak registers of lane 3 stood up to 980 um
+from the driver of the leaf that they joined, and 27 of the 64 leak
+registers more than 300 um from it:
+
+.. code-block:: none
+
+   g_lane[3].u_lane/leak_re[5]  978.78 um  clknet_leaf_350_g_pair[0].u_coef_store.lane_clk
+   g_lane[3].u_lane/leak_re[7]  960.36 um  clknet_leaf_348_g_pair[0].u_coef_store.lane_clk
+   g_lane[3].u_lane/leak_im[6]  930.00 um  clknet_leaf_334_g_pair[0].u_coef_store.lane_clk
+   (leaves of 1,021 um half-perimeter, sg13g2_buf_8 drivers)
+
+Fix (flow/eco.tcl, commit 07624b1): a new register joins an existing leaf
+only within 60 um of the centre of that leaf's sinks and while the leaf
+holds fewer than 8 loads. The others are grouped, up to 8 within 120 um,
+and each group gets a new leaf buffer of its neighbours' size, fed from
+the input net of the nearest leaf buffer of the same clock that has room,
+so the new leaf stands at the depth of its neighbours. The reset and the
+scan position still come from the nearest closed register. The [frozen]
+table lists the new leaf buffers (clkbuf_leaf_eco_*) as an exception with
+that reason. The ECO ran again on the partition of two routed-repair
+rounds (6_final.odb 0b8b3fbdce725c78), ``make eco-final`` at 3 threads:
+
+.. code-block:: none
+
+   ECO: 1241 gates and 112 registers added, 0 cells swept
+   ECO: new leaf clkbuf_leaf_eco_0_g_pair[0].u_coef_store.lane_clk for 7 registers,
+        fed from the input of clkbuf_leaf_117_g_pair[0].u_coef_store.lane_clk, 22.2 um away
+   ... 18 new leaves in all, for 1 to 8 registers each, fed from 6.4 to 79.9 um away
+
+.. table:: ECO on the two-round partition (flow of commit 07624b1)
+
+   ===============================  =======================================
+   Figure                           Value
+   ===============================  =======================================
+   closed instances                 44,942
+   added, removed, resized          1,697, 0, 13
+   changed                          1,710 (3.80%, limit 5%)
+   setup, slow, before repair       -0.017 ns (extracted)
+   setup, slow (flow's final)       +0.245 ns
+   hold, fast (flow's final)        +0.096 ns
+   router DRC, antenna              0, 0
+   stage times                      ECO 2,129 s, repair 1,340 s, final 111 s
+   ===============================  =======================================

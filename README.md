@@ -25,20 +25,17 @@ The west strip was then widened from 100 to 160 um at the bands' expense
 (commit `02b03a5`, design review row O11), which made the partition
 1,625.76 x 1,050.84 um and kept the die's size.
 
-- The partition `garda_part` was rebuilt on that outline (8 threads). Its
-  whole sign-off run on the flow of commit `02b03a5` (recorded) passed
-  every check but slack, which missed by 0.000719 ns at slow on one
-  endpoint, a sequencer decode gate that the routed repair could not
-  buffer. The routed repair now runs a second round on the extraction of
-  the nets that the first routed again (commit `e242ea9`), and on the
-  rebuilt partition sign-off's timing, extraction, electrical, clock,
-  routing, antenna, equivalence and LVS checks all pass (setup +0.232 ns slow,
-  hold +0.090 ns fast, `signoff run --only`, runs/2026-12-24_west_strip.rst).
-  Its whole sign-off run, with about two hours of DRC, has not run on that
-  database, so the partition is not yet SIGNOFF PASS. Its own checks pass on
-  that database: scan shift through all four chains, utilization
-  52.83% placed and 57.23% finished, port-register skew within 0.267 ns of
-  the mean at slow, electromigration at 0.386 of the limit.
+- The partition `garda_part` was rebuilt on that outline (8 threads) and
+  is **SIGNOFF PASS** (29 checks, recorded) on the flow of commit `e242ea9`,
+  whose routed repair runs a second round on the extraction of the nets
+  that the first routed again: setup +0.2323 ns (slow), hold +0.0897 ns
+  (fast), DRC 0 with the kit's extra rules (7,817 s), LVS clean, IR drop
+  0.126%, power 6.017 mW, 44,938 cells at 57.23%
+  (runs/2026-12-24_west_strip.rst). Its own checks pass on that database:
+  scan shift through all four chains, utilization 52.83% placed and
+  57.23% finished, port-register skew within 0.267 ns of the mean at slow,
+  electromigration at 0.386 of the limit. With one repair round (commit
+  `02b03a5`) slack had missed by 0.000719 ns on one endpoint.
 - The top `garda_rfi` now routes globally without overflow on the new
   partition (overflow 0 after layer assignment, both repair rounds and the
   antenna repair), where it had not converged with the 100 um west strip.
@@ -72,10 +69,11 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized | partition sign-off (size) |
 | Top cells | 26,000 setting, 1.5x allowed | 20,874 synthesized (19,539 without buffers) | `make synth-all` (commit `5a4ec5d`) |
 | Partition utilization | 53% | 52.83% placed, 57.23% finished | `make check-utilization` |
-| Partition setup, slow, extracted | 0 | +0.2323 ns (two repair rounds); -0.000719 ns with one | `signoff run --only` and partition sign-off of `02b03a5`, runs/2026-12-24_west_strip.rst |
-| Partition hold, fast, extracted | 0 | +0.0897 ns | `signoff run --only`, runs/2026-12-24_west_strip.rst |
-| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | routing, antenna and LVS pass (two rounds); DRC passes (one round) | as above |
-| Partition sign-off | SIGNOFF PASS | **not passed**: with one round slack missed by 0.000719 ns; the whole run on two rounds has not run | partition sign-off (commit `02b03a5`) |
+| Partition setup, slow, extracted | 0 | +0.2323 ns | partition sign-off (flow `e242ea9`, recorded) |
+| Partition hold, fast, extracted | 0 | +0.0897 ns | partition sign-off (flow `e242ea9`, recorded) |
+| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | all pass; DRC 0 with the kit's extra rules | partition sign-off (flow `e242ea9`, recorded) |
+| Partition IR drop, power | 1.5% | 0.126% (1.508 mV); 6.017 mW | partition sign-off (flow `e242ea9`, recorded) |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | partition sign-off (flow `e242ea9`, recorded), runs/2026-12-24_west_strip.rst |
 | Partition repeatability | identical rebuild | identical on the previous outline (three builds on two machines); not repeated on this outline | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst |
 | Partition die area | at most 1,720,000 um2 | 1,708,414 um2 | partition floorplan report |
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
