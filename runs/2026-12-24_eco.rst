@@ -294,7 +294,7 @@ so the new leaf stands at the depth of its neighbours. The reset and the
 scan position still come from the nearest closed register. The [frozen]
 table lists the new leaf buffers (clkbuf_leaf_eco_*) as an exception with
 that reason. The ECO ran again on the partition of two routed-repair
-rounds (6_final.odb 0b8b3fbdce725c78), ``make eco-final`` at 3 threads:
+rounds (6_final.odb 0b8b3fbdce725c78), ``make eco-final`` at 8 threads (FLOW_THREADS):
 
 .. code-block:: none
 

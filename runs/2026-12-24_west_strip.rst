@@ -284,6 +284,46 @@ placer do not serve here as tried; the next attempts are to place the
 unit's registers after global placement and place again incrementally, or
 to give the unit a fence with the SRAM's rows removed from it.
 
+Size of the correction unit. On the placed top (4_place.odb, flow of
+commit 1f9abe1), the unit's 1,024 registers and the 17,311 cells whose
+every sink lies in the unit (found by a fixpoint over the netlist, ports
+excluded) come to 18,335 cells and 234,504 um2. At the top's placement
+density of 0.75 that needs about 313,000 um2, which in the east strip
+(about 320 um wide, 184 um beside the SRAM) is about 1,000 um of its
+height. Their spread (10th to 90th percentile of y: 249 to 1,512 um) is
+therefore not much more than the unit's own size, and holding it
+together would shorten the multiplier's wires by a third at most. The
+remaining causes are the multiplier's depth (about 35 levels in one
+cycle) and the clock arrival difference of 0.63 ns across the unit. Fixes
+to weigh: a pipeline stage inside the correction multiplier (an RTL change
+after the freeze, with this report as its reason, and a latency that the
+bench and the interface specification must then state), or clock
+arrival at the capture registers set later by the tree.
+
+Clock arrival difference in the correction unit. Both registers of the
+worst path hang on the unit's gated clock (u_correction.datapath_clk,
+gate u_correction.u_gate_datapath.u_cell at x 3,625, y 926 um) through six
+tree buffers each (tree database 5_cts.odb; places in um):
+
+.. code-block:: none
+
+   launch  operand_coefficient[15] at y 971:
+     gate (926) -> clkbuf_0 (907) -> clkbuf_1_0_0 (763) -> clkbuf_1_0_1 (536)
+     -> clkbuf_3_3_0 (661) -> clkbuf_5_13 (873) -> clkbuf_leaf_31 (1,115)
+   capture re_im_low[23] at y 1,379:
+     gate (926) -> clkbuf_0 (907) -> clkbuf_1_1_0 (1,077) -> clkbuf_1_1_1 (1,304)
+     -> clkbuf_3_6_0 (1,364) -> clkbuf_5_24 (1,372) -> clkbuf_leaf_37 (1,364)
+
+The launching leaf's branch runs 390 um south of the gate and back north
+to 1,115 um, about 1 mm of clock wire more than the capturing branch.
+The tree builder seems to have split the unit's 1.3 mm-tall sink region
+in halves and put the launching leaf, near the split, into the southern
+half (inferred from the places, not from the builder's log). The two
+paths share the trunk and the gate, so the detour is the likely source
+of the 0.63 ns. A fix to weigh: build
+the unit's gated tree with sink clusters that follow the data path, or
+bring the unit's registers to one side of the split.
+
 6. Open
 =======
 

@@ -42,24 +42,30 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   Its setup after the global-route stage is -0.976 ns (slow, global-route
   parasitics), in the correction unit's complex multiplier
   (u_correction.u_cmul.re_im_low), and hold -0.044 ns (fast). Its detailed
-  route was at 105 violations after 11 iterations (38,069 at first)
-  when these figures were written, so the top's sign-off
-  run, flat timing, port clocks, electromigration and channels were not
-  run on this outline, and its last sign-off figures, from the first
-  outline (flow `008cb02`), stay on signoff/pending.
+  route reached 105 violations after 11 iterations (38,069 at first) and
+  has not finished; a second run from the same database repeated the
+  first four iterations exactly. The top's sign-off run, flat timing,
+  port clocks, electromigration and channels were therefore not run on
+  this outline, and its last sign-off figures, from the first outline
+  (flow `008cb02`), stay on signoff/pending. The correction unit is
+  18,335 cells (234,504 um2) with its fan-in, about 1,000 um of the east
+  strip's height at the placement density, so its setup needs more than
+  holding it together (runs/2026-12-24_west_strip.rst, section 5).
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
-  the partition of commit `02b03a5` (one round of routed repair): 1,721
-  of 44,942 instances changed (3.83%),
-  setup +0.203 ns and hold +0.112 ns in the flow's final reports, 0 DRC.
-  Its sign-off run misses clock slew at the typical corner (201.35 ps
-  against 150 on 11 clock pins of leaves to which new leak registers were
-  joined); the ECO top and the hand-off views have not run.
+  the signed-off partition (flow of commit `07624b1`): 1,710 of 44,942
+  instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
+  flow's final reports, 0 DRC. New registers whose nearby leaves are full
+  now get leaf buffers of their own (18), which cured the clock slew miss
+  of the previous ECO run. ECO_SIGNOFF_LINE
+  The partition's hand-off files of both the frozen design and the ECO
+  build (`make` of the partition's files under build/handoff); the ECO top
+  and the top's hand-off files have not run.
 
 The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition) or `1f9abe1` (top), each from the run it names.
+(partition), `07624b1` (ECO) or `1f9abe1` (top), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,28 +87,27 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
 | Top global-route overflow | 0 | **0** (flow `1f9abe1`) | runs/2026-12-24_west_strip.rst |
 | Top setup, hold after global route | 0 | **-0.976 ns** slow, **-0.044 ns** fast (global-route parasitics) | runs/2026-12-24_west_strip.rst |
-| Top detailed route | 0 violations | **not finished**: 38,069 at first, 105 after 11 iterations | runs/2026-12-24_west_strip.rst |
+| Top detailed route | 0 violations | **not finished**: 38,069 at first, 105 after 11 iterations; a second run repeated the first four exactly | runs/2026-12-24_west_strip.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
-| Late change, instances changed | at most 5% | 1,721 of 44,942 (3.83%) | `make eco-final`, runs/2026-12-24_eco.rst |
-| Late change, setup and hold | 0 | +0.203 ns, +0.112 ns (flow's final reports) | `make eco-final` (4 threads), runs/2026-12-24_eco.rst |
-| Late change, sign-off | SIGNOFF PASS | **not passed**: clock slew 201.35 ps against 150 (typical) | ECO sign-off, runs/2026-12-24_eco.rst |
+| Late change, instances changed | at most 5% | 1,710 of 44,942 (3.80%) | `make eco-final` (flow `07624b1`), runs/2026-12-24_eco.rst |
+| Late change, setup and hold | 0 | +0.245 ns, +0.096 ns (flow's final reports) | `make eco-final` (flow `07624b1`, 8 threads), runs/2026-12-24_eco.rst |
+| Late change, sign-off | SIGNOFF PASS | ECO_SIGNOFF_CELL | ECO sign-off (flow `07624b1`), runs/2026-12-24_eco.rst |
 
 Open items:
 
-- Partition: the whole sign-off run on the database of two routed-repair
-  rounds (its timing checks pass), and the ECO again on that database.
 - Top detailed route, routed repair and final stage: not finished.
 - Top timing: the correction unit's complex multiplier reads -0.976 ns
   after the global-route stage, with about 35 gate levels from the operand
-  registers to re_im_low and its 2,100 cells spread over 1.3 mm of the east
-  strip's height; hold -0.044 ns at fast.
+  registers to re_im_low, a 0.63 ns clock arrival difference across the
+  unit, and its cells over about 1.3 mm of the east strip's height; hold
+  -0.044 ns at fast. A placement region for the unit could not be run by
+  the global placer (GPL-0302, GPL-0305).
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks.
-- Late change: clock slew on the leaves that the new leak registers joined;
-  equivalence against the patched RTL and the other sign-off items are in
-  runs/2026-12-24_eco.rst; the ECO top and the hand-off views have not run.
+- Late change: the ECO top, its sign-off and flat timing, and the top's
+  hand-off files; release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
