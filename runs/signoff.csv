@@ -22,20 +22,20 @@ garda_part-eco,bench_latency_cycles,40
 garda_part-eco,bench_traffic_end_ns,882730
 garda_part-eco,bench_traffic_start_ns,870695
 garda_part-eco,bench_vector_cycles,4
-garda_part-eco,cell_area_um2,654037
-garda_part-eco,cells_changed,1684
+garda_part-eco,cell_area_um2,654398
+garda_part-eco,cells_changed,1695
 garda_part-eco,core_area_um2,1.68611e+06
 garda_part-eco,die_area_um2,1.70841e+06
-garda_part-eco,excepted_endpoints,6880
+garda_part-eco,excepted_endpoints,6878
 garda_part-eco,exceptions,6
-garda_part-eco,hold_slack_ns,0.112291
+garda_part-eco,hold_slack_ns,0.095708
 garda_part-eco,max_delays_ns,7.5
 garda_part-eco,period_ns,7.518
-garda_part-eco,power_mw,6.06967
-garda_part-eco,setup_slack_ns,0.202568
+garda_part-eco,power_mw,6.05059
+garda_part-eco,setup_slack_ns,0.244506
 garda_part-eco,synth_cells,31796
-garda_part-eco,timed_endpoints,21872
-garda_part-eco,wire_length_um,2.30526e+06
+garda_part-eco,timed_endpoints,21871
+garda_part-eco,wire_length_um,2.18966e+06
 garda_rfi,bench_cycles,118602
 garda_rfi,bench_latency_cycles,40
 garda_rfi,bench_traffic_end_ns,882730

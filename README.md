@@ -56,8 +56,9 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
   flow's final reports, 0 DRC. New registers whose nearby leaves are full
   now get leaf buffers of their own (18), which cured the clock slew miss
-  of the previous ECO run. Its whole sign-off run had passed 23 checks (clocks, frozen, slack,
-  LVS and power among them) and was still in DRC when this was written.
+  of the previous ECO run. Its whole sign-off run is **SIGNOFF PASS** (31 checks, recorded;
+  setup +0.2445 ns, hold +0.0957 ns, 1,695 cells changed by sign-off's
+  count); scan shift (4 chains) and electromigration (0.386) pass on it.
   The partition's hand-off files of both the frozen design and the ECO
   build (`make` of the partition's files under build/handoff); the ECO top
   and the top's hand-off files have not run.
@@ -94,7 +95,7 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
 | Late change, instances changed | at most 5% | 1,710 of 44,942 (3.80%) | `make eco-final` (flow `07624b1`), runs/2026-12-24_eco.rst |
 | Late change, setup and hold | 0 | +0.245 ns, +0.096 ns (flow's final reports) | `make eco-final` (flow `07624b1`, 8 threads), runs/2026-12-24_eco.rst |
-| Late change, sign-off | SIGNOFF PASS | **not yet decided**: 23 checks passed, DRC still running | ECO sign-off (flow `07624b1`), runs/2026-12-24_eco.rst |
+| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks | ECO sign-off (flow `07624b1`), runs/2026-12-24_eco.rst |
 
 Open items:
 
