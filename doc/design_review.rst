@@ -182,7 +182,8 @@ requirements before its first run. Rows O1 to O4 come from the first review
 and O5 to O9 from the second. O10 was found on the first global route
 of the new outline, and O11 on its later global routes. Rows O12 to O14
 come from a review of the strips and bands of O11, which was given only the
-requirements and the revised section 8, before their first run.
+requirements and the revised section 8, before their first run. O15 was
+found on the top's global route of that outline.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -353,3 +354,21 @@ requirements and the revised section 8, before their first run.
      - low
      - Corrected.
      - this table
+   * - O15
+     - The correction unit's complex multiplier misses setup on the top by
+       0.976 ns after the global-route stage, from the operand registers
+       to the first stage (u_correction.u_cmul.re_im_low). Its first stage
+       has 4.77 ns of logic at the slow corner but takes 7.13 ns in the
+       layout: its 560 registers and 13,802-cell cone fill about 1,000 um
+       of the 320 um east strip's height, so about 2.4 ns are wires and
+       repeaters. The clock branches differ by 0.202 ns after the
+       reconvergence pessimism.
+     - high
+     - Not closed. A deeper pipeline does not reach the wires, and the
+       reshape of the first stage that saves 1 ns of logic costs 42% more
+       area. Timing-driven placement that weighs 30% of the nets up to 4
+       (the flow's setting since this row) gained 0.13 to 0.2 ns in a
+       trial; a denser placement gained nothing. Still to try: the
+       multiplier's three-product form, which needs less area, or more
+       area beside the unit.
+     - the top's global-route stage (runs/2026-12-24_correction.rst)

@@ -125,6 +125,20 @@ set scan_pin_length    60.0
 # each unit's cells together instead of spread along a whole strip
 set place_density           0.75
 set timing_driven_placement 1
+# In the timing-driven placement the placer reads a worst slack of about
+# -7.5 ns, set by long die-crossing nets that design repair buffers later.
+# With the tool's default of 10% of the nets weighed up to 1.9, the
+# correction multiplier's nets (about -1 ns) got little weight; 30% weighed
+# up to 4 gained 0.13 to 0.2 ns on the multiplier from the tree on (run
+# record "Top level: the correction multiplier and the top route", section 3).
+set timing_driven_options {-timing_driven_nets_percentage 30 -timing_driven_net_weight_max 4}
+
+# A report of the detailed route's violations after every iteration, so that
+# a route stopped early still shows where they lie
+rename detailed_route detailed_route_of_tool
+proc detailed_route {args} {
+    detailed_route_of_tool {*}$args -drc_report_iter_step 1
+}
 set anchor_port_buffers     1
 set remove_rebuffer_chains  1
 # Long top nets get repeaters from the design repair, which otherwise
@@ -196,7 +210,7 @@ proc global_placement {args} {
         }
     }
     puts "channel keep-out cells during global placement: [llength $keepouts]"
-    global_placement_of_tool {*}$args
+    global_placement_of_tool {*}$args {*}$::timing_driven_options
     foreach inst $keepouts {
         odb::dbInst_destroy $inst
     }
