@@ -367,8 +367,9 @@ found on the top's global route of that outline.
      - Not closed. A deeper pipeline does not reach the wires, and the
        reshape of the first stage that saves 1 ns of logic costs 42% more
        area. Timing-driven placement that weighs 30% of the nets up to 4
-       (the flow's setting since this row) gained 0.13 to 0.2 ns in a
-       trial; a denser placement gained nothing. Still to try: the
+       (the flow's setting since this row) gave -0.79 ns at the end of the
+       global-route stage, but u_ingress's reset paths then missed by
+       1.748 ns; a denser placement gained nothing. Still to try: the
        multiplier's three-product form, which needs less area, or more
        area beside the unit.
      - the top's global-route stage (runs/2026-12-24_correction.rst)

@@ -180,3 +180,49 @@ not known; the top's route stage now writes one after every iteration
 The placement change of section 3 went into the flow, and the top was
 built again from its floorplan at 8 threads, the flow's count.
 
+.. table:: Top, flow of commit cd4f4ab, 8 threads
+
+   ==============================  ==========  ==========  ==========
+   Point                           Setup WNS   Setup TNS   Hold WNS
+   ==============================  ==========  ==========  ==========
+   placement (ideal clocks)        -1.08 ns    -64.49 ns   -0.85 ns
+   clock tree                      -0.037 ns   -0.061 ns   +0.038 ns
+   global route, before repair     -0.755 ns   -80.48 ns   -0.393 ns
+   after repair round 1            -0.879 ns   -49.13 ns   -0.036 ns
+   after repair round 2            -1.315 ns   -95.11 ns   -0.039 ns
+   global route, stage end         -1.748 ns   -127.80 ns  -0.061 ns
+   ==============================  ==========  ==========  ==========
+
+Every figure equals the trial's at 4 and 6 threads. The placement's worst
+paths are u_ingress's reset max_delay paths, which the tree stage's repair
+mends; the correction unit reads -0.26 ns there. After the first repair
+round the worst path is again u_correction.u_cmul.re_im_low (bit 28).
+The stage took 3,556 s and ended at overflow 0. At its end the correction
+unit reads -0.79 ns (u_correction.u_cmul.re_im_low[33]), against -0.976 ns
+in the build of commit e66e80d, but the worst paths are now u_ingress's
+registers' reset max_delay paths from rst_n (u_ingress.guard[0] and others,
+-1.31 ns after round 2 and -1.748 ns at the stage's end), which were met in
+that build. Their cause was not looked into before this record was
+written. The change therefore gains on the multiplier and loses on these
+paths; the global-route database of this build is the start of the next
+detailed route only once they are mended.
+
+6. Open
+=======
+
+* The top's detailed route, its routed repair and final stage, and what
+  they leave. The route's last iterations work few regions nearly
+  serially; the per-iteration report of the route stage is to locate
+  them.
+* u_ingress's reset max_delay paths: -1.748 ns at the end of the
+  global-route stage of commit cd4f4ab, met in the build before it.
+* The correction multiplier: -0.79 ns at the end of the global-route stage
+  of commit cd4f4ab (design review O15). Still to try: the
+  three-product form of the complex multiplier, which needs less area,
+  or more area beside the unit, and a tree for the unit's gated clock
+  without the launching branch's detour (0.202 ns).
+* The global-route stage's first repair round makes the worst setup slack
+  worse in both builds (by 0.08 and 0.12 ns) while it lowers the total;
+  not looked into.
+* The top's sign-off run, flat timing, port clocks, electromigration and
+  channels have not run on this outline.

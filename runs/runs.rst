@@ -63,4 +63,10 @@ reached are marked with a dash.
    2026-12-24  02b03a5  garda_rfi, placement        -0.22     -1.30     -0.84   -         -    core 8,908,036   2026-12-24_west_strip.rst
    2026-12-24  02b03a5  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -    core 8,908,036   2026-12-24_west_strip.rst
    2026-12-24  1f9abe1  garda_rfi, global route     -0.976    -27.16    -0.044  0         -    core 8,908,036   2026-12-24_west_strip.rst
+   2026-12-24  e66e80d  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -    core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  e66e80d  garda_rfi, global route     -0.976    -27.16    -0.044  0         -    core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  e66e80d  garda_rfi, route (stopped)  -         -         -       -         706  core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  cd4f4ab  garda_rfi, placement        -1.08     -64.49    -0.85   -         -    core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  cd4f4ab  garda_rfi, clock tree       -0.037    -0.06     +0.038  -         -    core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  cd4f4ab  garda_rfi, global route     -1.748    -127.80   -0.061  0         -    core 8,908,036   2026-12-24_correction.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

@@ -36,21 +36,28 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   57.23% finished, port-register skew within 0.267 ns of the mean at slow,
   electromigration at 0.386 of the limit. With one repair round (commit
   `02b03a5`) slack had missed by 0.000719 ns on one endpoint.
-- The top `garda_rfi` now routes globally without overflow on the new
+- The top `garda_rfi` routes globally without overflow on the new
   partition (overflow 0 after layer assignment, both repair rounds and the
-  antenna repair), where it had not converged with the 100 um west strip.
-  Its setup after the global-route stage is -0.976 ns (slow, global-route
-  parasitics), in the correction unit's complex multiplier
-  (u_correction.u_cmul.re_im_low), and hold -0.044 ns (fast). Its detailed
-  route reached 105 violations after 11 iterations (38,069 at first) and
-  has not finished; a second run from the same database repeated the
-  first four iterations exactly. The top's sign-off run, flat timing,
-  port clocks, electromigration and channels were therefore not run on
-  this outline, and its last sign-off figures, from the first outline
-  (flow `008cb02`), stay on signoff/pending. The correction unit is
-  18,335 cells (234,504 um2) with its fan-in, about 1,000 um of the east
-  strip's height at the placement density, so its setup needs more than
-  holding it together (runs/2026-12-24_west_strip.rst, section 5).
+  antenna repair). Rebuilt from its floorplan on the partition's final
+  views (flow `e66e80d`, 8 threads), its setup after the global-route
+  stage is -0.976 ns (slow, global-route parasitics) in the first stage of
+  the correction unit's complex multiplier (u_correction.u_cmul.re_im_low),
+  and hold -0.044 ns (fast). That stage has 4.77 ns of logic at the slow
+  corner but takes 7.13 ns in the layout, since its cone of 13,802 cells
+  fills about 1,000 um of the east strip's height; the clock branches cost
+  0.202 ns after the reconvergence pessimism (runs/2026-12-24_correction.rst,
+  design review O15). Its detailed route (14 threads) fell from 37,573 to
+  706 violations in eight iterations, the last ones running nearly
+  serially, and was stopped unfinished, as the earlier one was. The
+  timing-driven placement now weighs 30% of the nets up to 4 (commit
+  `cd4f4ab`): -0.037 ns after the tree (from -0.243), -0.755 ns before
+  the global-route repair (from -0.929) and -0.79 ns at the stage's end (from
+  -0.976), the same at 4, 6 and 8 threads as far as compared; but
+  u_ingress's reset max_delay paths from rst_n then fall to -1.748 ns at
+  the stage's end (met before), not yet looked into. The top's sign-off run, flat timing, port
+  clocks, electromigration and channels were therefore not run on this
+  outline, and its last sign-off figures, from the first outline (flow
+  `008cb02`), stay on signoff/pending.
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
   the signed-off partition (flow of commit `07624b1`): 1,710 of 44,942
   instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
@@ -67,7 +74,8 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `1f9abe1` (top), each from the run it names.
+(partition), `07624b1` (ECO) or `e66e80d` and `cd4f4ab` (top), each from
+the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -87,9 +95,9 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
-| Top global-route overflow | 0 | **0** (flow `1f9abe1`) | runs/2026-12-24_west_strip.rst |
-| Top setup, hold after global route | 0 | **-0.976 ns** slow, **-0.044 ns** fast (global-route parasitics) | runs/2026-12-24_west_strip.rst |
-| Top detailed route | 0 violations | **not finished**: 38,069 at first, 105 after 11 iterations; a second run repeated the first four exactly | runs/2026-12-24_west_strip.rst |
+| Top global-route overflow | 0 | **0** (flows `e66e80d` and `cd4f4ab`) | runs/2026-12-24_correction.rst |
+| Top setup, hold after global route | 0 | **-0.976 ns** slow, **-0.044 ns** fast (flow `e66e80d`); **-1.748 ns** slow (u_ingress reset max_delay; multiplier -0.79 ns), **-0.061 ns** fast (flow `cd4f4ab`) | runs/2026-12-24_correction.rst |
+| Top detailed route | 0 violations | **not finished**: 37,573 at first, 706 after 8 iterations at 14 threads (flow `e66e80d`, stopped); 105 after 11 iterations at 8 threads in an earlier run (flow `1f9abe1`) | runs/2026-12-24_correction.rst, runs/2026-12-24_west_strip.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
@@ -99,13 +107,16 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 
 Open items:
 
-- Top detailed route, routed repair and final stage: not finished.
-- Top timing: the correction unit's complex multiplier reads -0.976 ns
-  after the global-route stage, with about 35 gate levels from the operand
-  registers to re_im_low, a 0.63 ns clock arrival difference across the
-  unit, and its cells over about 1.3 mm of the east strip's height; hold
+- Top detailed route, routed repair and final stage: not finished. The
+  route's last iterations run nearly serially on few regions, which are
+  not yet located (the route stage now reports them after every
+  iteration).
+- Top timing: the correction unit's complex multiplier misses setup by
+  about 1 ns after the global-route stage, mostly in the wires of its
+  first stage's cone across the east strip (design review O15); hold
   -0.044 ns at fast. A placement region for the unit could not be run by
-  the global placer (GPL-0302, GPL-0305).
+  the global placer (GPL-0302, GPL-0305), and a denser placement gained
+  nothing; the stronger timing-driven placement gains some of it.
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks.
 - Late change: the ECO top, its sign-off and flat timing, and the top's
