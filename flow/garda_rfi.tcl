@@ -296,6 +296,219 @@ proc global_placement {args} {
         incr cleared
     }
     puts "cells moved off the array to its nearest edge: $cleared"
+
+    build_reset_branches
+}
+
+# ----------------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------------
+
+# The placer's own repair gave each reset bypass output one fanout tree, a
+# chain of buffers round the die from wherever the bypass gates fell (the
+# east edge). After the global-route stage's repair rounds one branch of it
+# ran about 5 mm for 1.4 mm and the rst_n max_delay paths missed by 1.75 ns
+# (run record "Top level: the detailed route's violations and the reset",
+# section 4). Each bypass output with at least reset_least_sinks reset pins
+# behind it loses that tree: its gates and the synchronizer stages before
+# them go beside the rst_n pin, under the vertical channel, and it drives
+# one branch buffer per region (strips and bands) at the centre of that
+# region's reset pins. Design repair then builds each region's tree and
+# the repeaters of each branch.
+set reset_port          rst_n
+set reset_least_sinks   64
+set reset_branch_buffer sg13g2_buf_16
+set reset_cone_depth    6
+
+proc reset_is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc reset_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+# Sinks of a net through its buffers; the buffers go to buffers_var
+proc reset_tree_sinks {net buffers_var} {
+    upvar $buffers_var buffers
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[reset_is_buffer $inst] && ![$inst isFixed]} {
+            lappend buffers $inst
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend sinks {*}[reset_tree_sinks $out buffers]
+            }
+        } else {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+
+proc reset_region {x y} {
+    global reset_plan
+    lassign $reset_plan left bottom right top
+    if {$x < $left}   {return west}
+    if {$x > $right}  {return east}
+    if {$y > $top}    {return north}
+    if {$y < $bottom} {return south}
+    # Channels: the nearest of the four
+    set distances [list [expr {$x - $left}] west [expr {$right - $x}] east \
+                        [expr {$top - $y}] north [expr {$y - $bottom}] south]
+    set best ""
+    set least ""
+    foreach {distance name} $distances {
+        if {$least eq "" || $distance < $least} {
+            set least $distance
+            set best $name
+        }
+    }
+    return $best
+}
+
+proc build_reset_branches {} {
+    global reset_port reset_least_sinks reset_branch_buffer reset_cone_depth reset_plan
+    set block [ord::get_db_block]
+    set left ""; set bottom ""; set right ""; set top ""
+    foreach inst [instances_of $::partition_master] {
+        set box [$inst getBBox]
+        foreach {name value op} [list left [$box xMin] min bottom [$box yMin] min right [$box xMax] max top [$box yMax] max] {
+            if {[set $name] eq ""} {
+                set $name $value
+            } else {
+                set $name [expr "${op}([set $name], $value)"]
+            }
+        }
+    }
+    set reset_plan [list $left $bottom $right $top]
+
+    # Roots: drivers that are no buffer, found upward from every reset pin
+    set roots [dict create]
+    foreach inst [$block getInsts] {
+        set term [$inst findITerm RESET_B]
+        if {$term eq "NULL"} continue
+        set net [$term getNet]
+        while {$net ne "NULL"} {
+            set driver [reset_driver $net]
+            if {$driver eq "" || ![reset_is_buffer [$driver getInst]] || [[$driver getInst] isFixed]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net ne "NULL" && $driver ne ""} {
+            dict set roots [$net getName] $net
+        }
+    }
+
+    # Root point: above the reset pin, in the south band
+    set bterm [$block findBTerm $reset_port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set root_y [expr {$bottom / 2}]
+
+    set master [[ord::get_db] findMaster $reset_branch_buffer]
+    set made 0
+    dict for {name net} $roots {
+        set buffers {}
+        set sinks [reset_tree_sinks $net buffers]
+        set resets 0
+        foreach sink $sinks {
+            if {[[$sink getMTerm] getName] eq "RESET_B"} {
+                incr resets
+            }
+        }
+        if {$resets < $reset_least_sinks} continue
+
+        # The old tree goes
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $net
+        }
+        set outs {}
+        foreach buffer $buffers {
+            set out [[$buffer findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend outs $out
+            }
+            odb::dbInst_destroy $buffer
+        }
+        foreach out $outs {
+            if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+                odb::dbNet_destroy $out
+            }
+        }
+
+        # The root's gates and the registers before them go to the root point
+        set driver [[reset_driver $net] getInst]
+        set cone [list $driver]
+        set frontier [list $driver]
+        for {set depth 0} {$depth < $reset_cone_depth} {incr depth} {
+            set next {}
+            foreach inst $frontier {
+                foreach term [$inst getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set in [$term getNet]
+                    if {$in eq "NULL" || [$in getSigType] in {POWER GROUND CLOCK}} continue
+                    if {[llength [$in getBTerms]]} continue
+                    set from [reset_driver $in]
+                    if {$from eq ""} continue
+                    set source [$from getInst]
+                    if {[$source isFixed] || [string match input* [$source getName]]} continue
+                    if {$source in $cone} continue
+                    # Only the reset's own logic: nets of few loads
+                    if {[llength [$in getITerms]] > 4} continue
+                    lappend cone $source
+                    lappend next $source
+                }
+            }
+            set frontier $next
+        }
+        foreach inst $cone {
+            $inst setLocation $root_x $root_y
+        }
+
+        # One branch for each region
+        set groups [dict create]
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] found x y
+            if {!$found} {
+                lassign [[$sink getInst] getLocation] x y
+            }
+            dict lappend groups [reset_region $x $y] [list $sink $x $y]
+        }
+        foreach region [lsort [dict keys $groups]] {
+            set members [dict get $groups $region]
+            set sx 0.0; set sy 0.0
+            foreach member $members {
+                lassign $member sink x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set n [llength $members]
+            set buffer [odb::dbInst_create $block $master reset_branch_${made}_$region]
+            $buffer setLocation [expr {round($sx / $n)}] [expr {round($sy / $n)}]
+            $buffer setPlacementStatus PLACED
+            set out [odb::dbNet_create $block reset_branch_${made}_${region}_net]
+            foreach member $members {
+                set sink [lindex $member 0]
+                $sink disconnect
+                $sink connect $out
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            puts [format "reset branch %s from %s: %d sinks" $region $name $n]
+        }
+        puts [format "reset tree %s: %d reset pins, %d buffers removed, %d cells moved to the root point" \
+                  $name $resets [llength $buffers] [llength $cone]]
+        incr made
+    }
+    puts "reset trees rebuilt: $made"
 }
 
 # Design repair spaces a long wire's repeaters evenly along the straight line
