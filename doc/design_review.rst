@@ -183,7 +183,8 @@ and O5 to O9 from the second. O10 was found on the first global route
 of the new outline, and O11 on its later global routes. Rows O12 to O14
 come from a review of the strips and bands of O11, which was given only the
 requirements and the revised section 8, before their first run. O15 was
-found on the top's global route of that outline.
+found on the top's global route of that outline, O16 on the global-route
+stage of a later build, and O17 on the top's detailed route.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -371,5 +372,40 @@ found on the top's global route of that outline.
        global-route stage, but u_ingress's reset paths then missed by
        1.748 ns; a denser placement gained nothing. Still to try: the
        multiplier's three-product form, which needs less area, or more
-       area beside the unit.
-     - the top's global-route stage (runs/2026-12-24_correction.rst)
+       area beside the unit. With the reset branches of O16 the stage
+       ends at -0.671 ns, the multiplier again the worst.
+     - the top's global-route stage (runs/2026-12-24_correction.rst;
+       runs/2026-12-25_route.rst, section 5)
+   * - O16
+     - The core reset's fanout tree (371 reset pins) was built by the
+       placer's repair as one chain of buffers round the die from the
+       bypass gates at the east edge. After the global-route stage's
+       repair rounds, each of which routes the design again from the
+       start, one branch detoured about 5 mm round the full south half of
+       the vertical channel, and the rst_n max_delay paths missed by
+       1.748 ns.
+     - high
+     - The global-placement step rebuilds each reset tree of at least 64
+       pins: the bypass gates and synchronizer stages stand above the
+       rst_n pin, and the root drives one buffer for each strip and band
+       at the centre of its pins; design repair builds the rest. The reset
+       paths then keep +4.50 ns or more, and the stage's worst setup is
+       -0.671 ns (from -1.748).
+     - the top's global-route stage, trial on the committed flow
+       (runs/2026-12-25_route.rst, section 5)
+   * - O17
+     - The top's detailed route runs nearly serially for its last
+       iterations. 92% of its violations in the first iterations, and all
+       of them from the ninth on, lie in the east strip; the last ones
+       within 70 um east of the correction SRAM's pin edge, among the
+       complex multiplier's nets, the east clock tap's nets and the
+       correction unit's gated clocks.
+     - high
+     - Not closed. Less Metal2 and Metal3 for the global route in the
+       east strip left the global route unable to remove its overflow,
+       and a placement density of 0.60 cost 0.74 to 0.85 ns on the
+       multiplier for 5% fewer violations there. Still to try: a wider
+       keep-out at the SRAM's pin edge, the clock tap moved off it, and
+       the multiplier's three-product form, which needs less area.
+     - the detailed-route stage's reports of each iteration
+       (runs/2026-12-25_route.rst, sections 1 to 3 and 6)

@@ -69,4 +69,8 @@ reached are marked with a dash.
    2026-12-24  cd4f4ab  garda_rfi, placement        -1.08     -64.49    -0.85   -         -    core 8,908,036   2026-12-24_correction.rst
    2026-12-24  cd4f4ab  garda_rfi, clock tree       -0.037    -0.06     +0.038  -         -    core 8,908,036   2026-12-24_correction.rst
    2026-12-24  cd4f4ab  garda_rfi, global route     -1.748    -127.80   -0.061  0         -    core 8,908,036   2026-12-24_correction.rst
+   2026-12-25  cd4f4ab  garda_rfi, route (stopped)  -         -         -       -         91   core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, placement        -0.26     -0.83     -0.85   -         -    core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, clock tree       -0.039    -0.21     +0.038  -         -    core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, global route     -0.671    -12.39    -0.028  0         -    core 8,908,036   2026-12-25_route.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

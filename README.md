@@ -38,26 +38,35 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   `02b03a5`) slack had missed by 0.000719 ns on one endpoint.
 - The top `garda_rfi` routes globally without overflow on the new
   partition (overflow 0 after layer assignment, both repair rounds and the
-  antenna repair). Rebuilt from its floorplan on the partition's final
-  views (flow `e66e80d`, 8 threads), its setup after the global-route
-  stage is -0.976 ns (slow, global-route parasitics) in the first stage of
-  the correction unit's complex multiplier (u_correction.u_cmul.re_im_low),
-  and hold -0.044 ns (fast). That stage has 4.77 ns of logic at the slow
-  corner but takes 7.13 ns in the layout, since its cone of 13,802 cells
-  fills about 1,000 um of the east strip's height; the clock branches cost
-  0.202 ns after the reconvergence pessimism (runs/2026-12-24_correction.rst,
-  design review O15). Its detailed route (14 threads) fell from 37,573 to
-  706 violations in eight iterations, the last ones running nearly
-  serially, and was stopped unfinished, as the earlier one was. The
-  timing-driven placement now weighs 30% of the nets up to 4 (commit
-  `cd4f4ab`): -0.037 ns after the tree (from -0.243), -0.755 ns before
-  the global-route repair (from -0.929) and -0.79 ns at the stage's end (from
-  -0.976), the same at 4, 6 and 8 threads as far as compared; but
-  u_ingress's reset max_delay paths from rst_n then fall to -1.748 ns at
-  the stage's end (met before), not yet looked into. The top's sign-off run, flat timing, port
-  clocks, electromigration and channels were therefore not run on this
-  outline, and its last sign-off figures, from the first outline (flow
-  `008cb02`), stay on signoff/pending.
+  antenna repair). Its global placement now rebuilds the core reset's
+  fanout tree as one branch per strip and band from a root above the rst_n
+  pin (commit `2e38fa9`, design review O16): before, the placer's tree was
+  one chain of buffers round the die, and after the repair rounds of the
+  global-route stage one branch detoured about 5 mm, so that the rst_n
+  max_delay paths missed by 1.748 ns (flow `cd4f4ab`). With the branches
+  (flow `2e38fa9`, a trial build at 2 threads up to global route) the
+  global-route stage ends at setup -0.671 ns / -12.39 ns (slow,
+  global-route parasitics), worst in the correction unit's complex
+  multiplier, and hold -0.028 ns (fast); the reset paths keep +4.50 ns or
+  more (runs/2026-12-25_route.rst, section 5). The multiplier's first
+  stage has 4.77 ns of logic at the slow corner but takes 7.13 ns in the
+  layout, its cone filling about 1,000 um of the east strip's height
+  (runs/2026-12-24_correction.rst, design review O15).
+- The top's detailed route has not finished yet. On the
+  global-route database of flow `cd4f4ab` (14 threads) it fell from
+  38,185 violations to 91 after 13 iterations (2 h 42 min); the
+  first iterations took about 20 minutes each, the later ones 5 to 21
+  minutes on few regions. 92% of the violations of its first iterations,
+  and all of them from the ninth on, lie in the east strip, the last ones
+  within 70 um east of the correction SRAM's pin edge among the
+  multiplier's, the east clock tap's and the correction unit's gated-clock
+  nets (design review O17). Less Metal2 and Metal3 for the global route
+  there could not be routed without overflow, and a placement density of
+  0.60 cost 0.74 to 0.85 ns on the multiplier for 5% fewer violations
+  there (runs/2026-12-25_route.rst, sections 1 to 3). The top's sign-off
+  run, flat timing, port clocks, electromigration and channels were
+  therefore not run on this outline, and its last sign-off figures, from
+  the first outline (flow `008cb02`), stay on signoff/pending.
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
   the signed-off partition (flow of commit `07624b1`): 1,710 of 44,942
   instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
@@ -74,8 +83,8 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `e66e80d` and `cd4f4ab` (top), each from
-the run it names.
+(partition), `07624b1` (ECO) or `e66e80d`, `cd4f4ab` and `2e38fa9` (top),
+each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -95,9 +104,9 @@ the run it names.
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
-| Top global-route overflow | 0 | **0** (flows `e66e80d` and `cd4f4ab`) | runs/2026-12-24_correction.rst |
-| Top setup, hold after global route | 0 | **-0.976 ns** slow, **-0.044 ns** fast (flow `e66e80d`); **-1.748 ns** slow (u_ingress reset max_delay; multiplier -0.79 ns), **-0.061 ns** fast (flow `cd4f4ab`) | runs/2026-12-24_correction.rst |
-| Top detailed route | 0 violations | **not finished**: 37,573 at first, 706 after 8 iterations at 14 threads (flow `e66e80d`, stopped); 105 after 11 iterations at 8 threads in an earlier run (flow `1f9abe1`) | runs/2026-12-24_correction.rst, runs/2026-12-24_west_strip.rst |
+| Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab` and `2e38fa9`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst |
+| Top setup, hold after global route | 0 | **-0.671 ns** slow (correction multiplier), **-0.028 ns** fast (flow `2e38fa9`, trial build at 2 threads); -1.748 ns (reset paths) and -0.061 ns with flow `cd4f4ab`; -0.976 ns and -0.044 ns with flow `e66e80d` | runs/2026-12-25_route.rst, runs/2026-12-24_correction.rst |
+| Top detailed route | 0 violations | **not finished**: 38,185 at first, 91 after 13 iterations at 14 threads (flow `cd4f4ab`, stopped unfinished after 2 h 42 min); 706 after 8 iterations (flow `e66e80d`, stopped) | runs/2026-12-25_route.rst, runs/2026-12-24_correction.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
@@ -108,15 +117,16 @@ the run it names.
 Open items:
 
 - Top detailed route, routed repair and final stage: not finished. The
-  route's last iterations run nearly serially on few regions, which are
-  not yet located (the route stage now reports them after every
-  iteration).
+  route's last iterations work on the east strip beside the correction
+  SRAM's pin edge (design review O17). The committed flow (`2e38fa9`,
+  reset branches) was built up to global route only as a trial at 2
+  threads; its build at the flow's 8 threads and its detailed route are
+  still to run.
 - Top timing: the correction unit's complex multiplier misses setup by
-  about 1 ns after the global-route stage, mostly in the wires of its
-  first stage's cone across the east strip (design review O15); hold
-  -0.044 ns at fast. A placement region for the unit could not be run by
-  the global placer (GPL-0302, GPL-0305), and a denser placement gained
-  nothing; the stronger timing-driven placement gains some of it.
+  0.671 ns after the global-route stage, mostly in the wires of its first
+  stage's cone across the east strip (design review O15). A placement
+  region for the unit could not be run by the global placer (GPL-0302,
+  GPL-0305); denser (0.85) and sparser (0.60) placements gained nothing.
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks.
 - Late change: the ECO top, its sign-off and flat timing, and the top's
