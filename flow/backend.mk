@@ -19,6 +19,12 @@ garda_rfi_SCAN_ENV     := PARTITION_SCAN_CHAINS=$(PARTITION_SCAN_CHAINS)
 garda_part_CTS_INPUTS  :=
 garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
 
+# The top's detailed route ends after 14 iterations, and the nets of the
+# violations left are routed again (flow/route.tcl). Its last violations
+# stood unchanged from the seventeenth iteration on.
+garda_part_ROUTE_ENV   :=
+garda_rfi_ROUTE_ENV    := ROUTE_END_ITERATION=14 ROUTE_MEND_ROUNDS=3
+
 KLAYOUT ?= klayout
 
 # ----------------------------------------------------------------------------
@@ -46,7 +52,7 @@ define level_backend
 $(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_SCAN_ENV))
 $(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),,1)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
-$(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail)
+$(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail $($(1)_ROUTE_ENV))
 $(call backend_stage,$(1),5_3_repair,5_2_route,repair_routed.tcl,flow/extract.tcl,)
 $(call backend_stage,$(1),6_final,5_3_repair,finish.tcl,flow/extract.tcl $(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
 

@@ -273,7 +273,89 @@ set_dont_use $dont_use_cells
 
 set drc_report $report_dir/5_2_route_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
+
+# Nets named by the violations of a router report
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    set handle [open $report r]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                close $handle
+                error "router report $report names net $name, which the database does not hold"
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    close $handle
+    return [dict values $nets]
+}
+
+# The router works on until no violation is left or until its last
+# iteration. On the top, its last violations stood unchanged from the
+# seventeenth iteration on, in the densest part of the east strip, half of
+# them against clock nets to which the tree builder gave a non-default rule
+# of wider spacing (run record "Top level: the routed top", section 2). A
+# level may end the router earlier (route_end_iteration). What it leaves is
+# then mended net by net: each clock net named loses its non-default rule,
+# each net named loses its wires, and those nets are routed again from a
+# global route of their own, up to route_mend_rounds times. Both come from
+# the level's stage settings (flow/backend.mk).
+set route_end_iteration ""
+set route_mend_rounds 0
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+    set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
+if {[info exists ::env(ROUTE_MEND_ROUNDS)]} {
+    set route_mend_rounds $::env(ROUTE_MEND_ROUNDS)
+}
+if {$route_end_iteration ne ""} {
+    lappend route_options -droute_end_iter $route_end_iteration
+}
 detailed_route {*}$route_options
+if {$route_mend_rounds > 0} {
+    write_db $build_dir/5_2_route_unmended.odb
+}
+
+# The level's global-route wrapper routes from the start in place of an
+# incremental route; here only the mended nets are routed again
+set incremental_global_route global_route
+if {[llength [info commands global_route_of_tool]]} {
+    set incremental_global_route global_route_of_tool
+}
+for {set round 1} {$round <= $route_mend_rounds} {incr round} {
+    set nets [violation_nets $drc_report]
+    if {[llength $nets] == 0} break
+    set rules 0
+    $incremental_global_route -start_incremental -allow_congestion
+    foreach net $nets {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr rules
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "mending round $round: [llength $nets] nets routed again, $rules clock rules taken off"
+    $incremental_global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/5_2_route_congestion_mend_$round.rpt
+    set mend_report $report_dir/5_2_route_mend_${round}_drc.rpt
+    file delete $mend_report
+    detailed_route -output_drc $mend_report -verbose 1
+    file copy -force $mend_report $drc_report
+}
 
 # Each round of antenna repair routes the touched nets again. On detailed
 # routes the repair takes one iteration a round.
