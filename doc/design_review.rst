@@ -184,7 +184,7 @@ of the new outline, and O11 on its later global routes. Rows O12 to O14
 come from a review of the strips and bands of O11, which was given only the
 requirements and the revised section 8, before their first run. O15 was
 found on the top's global route of that outline, O16 on the global-route
-stage of a later build, and O17 on the top's detailed route.
+stage of a later build, and O17 and O18 on the top's detailed route.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -404,8 +404,28 @@ stage of a later build, and O17 on the top's detailed route.
      - Not closed. Less Metal2 and Metal3 for the global route in the
        east strip left the global route unable to remove its overflow,
        and a placement density of 0.60 cost 0.74 to 0.85 ns on the
-       multiplier for 5% fewer violations there. Still to try: a wider
-       keep-out at the SRAM's pin edge, the clock tap moved off it, and
-       the multiplier's three-product form, which needs less area.
+       multiplier for 5% fewer violations there. A keep-out of 20 um at
+       the SRAM's pin edge with the east clock tap moved off it left the
+       router's first iteration as heavy in the east strip (19,289
+       against 19,013). The cells there fill 90% to 100% of each 20 um
+       square. Still to try: the multiplier's three-product form, which
+       needs less area.
      - the detailed-route stage's reports of each iteration
-       (runs/2026-12-25_route.rst, sections 1 to 3 and 6)
+       (runs/2026-12-25_route.rst, sections 1 to 3 and 6;
+       runs/2026-12-25_top_routed.rst, section 3)
+   * - O18
+     - The top's detailed route stops converging: from its seventeenth
+       iteration it keeps the same 13 violations in the east strip's
+       densest part, half of them against clock roots to which the tree
+       builder gave its default non-default rule of wider spacing.
+     - high
+     - The top's router ends after 14 iterations, and its violations
+       left are mended: the named clock nets lose the rule, the named
+       nets lose their wires and are routed again (flow/route.tcl,
+       settings in flow/backend.mk). Not closed: the router ended at 21
+       violations, and the first mending round's incremental route rose to
+       85 in its first five iterations and was stopped unfinished.
+       Building the tree without the rule in the east strip, and an end
+       iteration for the mending's route, are still to try.
+     - the detailed-route stage's report and summary
+       (runs/2026-12-25_top_routed.rst, sections 2, 4 and 5)

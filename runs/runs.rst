@@ -73,4 +73,8 @@ reached are marked with a dash.
    2026-12-25  2e38fa9  garda_rfi, placement        -0.26     -0.83     -0.85   -         -    core 8,908,036   2026-12-25_route.rst
    2026-12-25  2e38fa9  garda_rfi, clock tree       -0.039    -0.21     +0.038  -         -    core 8,908,036   2026-12-25_route.rst
    2026-12-25  2e38fa9  garda_rfi, global route     -0.671    -12.39    -0.028  0         -    core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, route (stopped)  -         -         -       -         13   core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  2e38fa9  garda_rfi ECO, placement    -1.26     -397.05   -0.84   -         -    core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  2e38fa9  garda_rfi ECO, clock tree   -0.338    -12.08    +0.043  -         -    core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  c2034a4  garda_rfi ECO, global rte   -1.447    -562.01   -0.085  0         -    core 8,908,036   2026-12-25_top_routed.rst
    ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================

@@ -52,21 +52,35 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   stage has 4.77 ns of logic at the slow corner but takes 7.13 ns in the
   layout, its cone filling about 1,000 um of the east strip's height
   (runs/2026-12-24_correction.rst, design review O15).
-- The top's detailed route has not finished yet. On the
-  global-route database of flow `cd4f4ab` (14 threads) it fell from
-  38,185 violations to 91 after 13 iterations (2 h 42 min); the
-  first iterations took about 20 minutes each, the later ones 5 to 21
-  minutes on few regions. 92% of the violations of its first iterations,
-  and all of them from the ninth on, lie in the east strip, the last ones
-  within 70 um east of the correction SRAM's pin edge among the
-  multiplier's, the east clock tap's and the correction unit's gated-clock
-  nets (design review O17). Less Metal2 and Metal3 for the global route
-  there could not be routed without overflow, and a placement density of
-  0.60 cost 0.74 to 0.85 ns on the multiplier for 5% fewer violations
-  there (runs/2026-12-25_route.rst, sections 1 to 3). The top's sign-off
-  run, flat timing, port clocks, electromigration and channels were
-  therefore not run on this outline, and its last sign-off figures, from
-  the first outline (flow `008cb02`), stay on signoff/pending.
+- The top's detailed route (flow `2e38fa9`, 11 threads) fell from
+  37,709 violations to 13 in 17 iterations and then kept the same 13 in
+  the east strip's densest part, half of them against clock roots to
+  which the tree builder gave its wider-spacing rule (design review O18);
+  it was stopped in iteration 20. Since commit `c2034a4` the top's router
+  ends after 14 iterations and the violations it leaves are mended: the
+  named clock nets lose the rule, the named nets are routed again
+  (runs/2026-12-25_top_routed.rst, sections 2 and 4). On this
+  outline's build the router then ended at 21 violations after 14
+  iterations (the database is kept as 5_2_route_unmended.odb in the
+  build); the first mending round (15 nets, 3 clock rules off) read 395,
+  146, 106, 104 and 85 violations in the first five iterations of its
+  incremental route and was stopped there, unfinished, so that the work
+  could land. The top is still not routed clean.
+  A keep-out of 20 um at the correction SRAM's pin edge with the east
+  clock tap moved off it did not lighten the router's work there; the
+  cells fill 90% to 100% of each 20 um square beside the SRAM (design
+  review O17). The top's routed repair, final stage, sign-off run, flat
+  timing, port clocks, electromigration and channels have therefore not
+  run on this outline, and its last sign-off figures, from the first
+  outline (flow `008cb02`), stay on signoff/pending.
+- The top on the ECO partition's views was built up to global route
+  (placement at 8 threads): overflow 0, setup -1.447 ns, hold -0.085 ns.
+  Its worst paths are the rst_n max_delay paths again: the rst_n net to
+  the reset bypass gates passes 24 repeaters, since the same net feeds
+  the core reset's copy in the AXI domain at the east strip and repair
+  built that branch as one chain with the near loads at its end. The
+  reset fix of commit `2e38fa9` therefore does not hold at every thread
+  count (runs/2026-12-25_top_routed.rst, section 6).
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
   the signed-off partition (flow of commit `07624b1`): 1,710 of 44,942
   instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
@@ -83,7 +97,7 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `e66e80d`, `cd4f4ab` and `2e38fa9` (top),
+(partition), `07624b1` (ECO) or `e66e80d`, `cd4f4ab`, `2e38fa9` and `c2034a4` (top),
 each from the run it names.
 
 | Target | Limit | Measured | Run |
@@ -106,7 +120,7 @@ each from the run it names.
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab` and `2e38fa9`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst |
 | Top setup, hold after global route | 0 | **-0.671 ns** slow (correction multiplier), **-0.028 ns** fast (flow `2e38fa9`, trial build at 2 threads); -1.748 ns (reset paths) and -0.061 ns with flow `cd4f4ab`; -0.976 ns and -0.044 ns with flow `e66e80d` | runs/2026-12-25_route.rst, runs/2026-12-24_correction.rst |
-| Top detailed route | 0 violations | **not finished**: 38,185 at first, 91 after 13 iterations at 14 threads (flow `cd4f4ab`, stopped unfinished after 2 h 42 min); 706 after 8 iterations (flow `e66e80d`, stopped) | runs/2026-12-25_route.rst, runs/2026-12-24_correction.rst |
+| Top detailed route | 0 violations | **not clean**: 37,709 at first, 21 after 14 iterations (flow `c2034a4`, 11 threads), then 85 after five iterations of the first mending round (stopped unfinished); the same 13 from iteration 17 to 19 (flow `2e38fa9`, stopped) | runs/2026-12-25_top_routed.rst, runs/2026-12-25_route.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
@@ -116,12 +130,14 @@ each from the run it names.
 
 Open items:
 
-- Top detailed route, routed repair and final stage: not finished. The
-  route's last iterations work on the east strip beside the correction
-  SRAM's pin edge (design review O17). The committed flow (`2e38fa9`,
-  reset branches) was built up to global route only as a trial at 2
-  threads; its build at the flow's 8 threads and its detailed route are
-  still to run.
+- Top detailed route, routed repair and final stage: not finished
+  (above; design reviews O17 and O18). The top's stages up to global
+  route come from a build at 2 threads; the build at the flow's 8 threads
+  has not run. The tree builder's wider-spacing rule on the clock roots in
+  the east strip is still on, and the mending takes it off only where the
+  router fails.
+- The rst_n net's far branch to the AXI-domain copy of the core reset,
+  which costs the reset paths 1.45 ns on the ECO top's build.
 - Top timing: the correction unit's complex multiplier misses setup by
   0.671 ns after the global-route stage, mostly in the wires of its first
   stage's cone across the east strip (design review O15). A placement
