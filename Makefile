@@ -67,6 +67,14 @@ REMOVE_BUFFERS ?= 0
 # are hardened separately and stay black boxes.
 KEEP_MODULES_garda_part := garda_lane
 KEEP_MODULES_garda_rfi  :=
+
+# Multipliers as Booth trees in the partition. The top's correction
+# multiplier (29 x 7 bits a partial product) maps about 1.5 ns faster
+# without them (ABC's estimate at the slow corner, 2.98 against 4.44 ns),
+# since the Booth pass ends each product in an adder of its own that the
+# Sklansky map never sees.
+BOOTH_garda_part := 1
+BOOTH_garda_rfi  := 0
 BLACKBOXES_garda_part   :=
 BLACKBOXES_garda_rfi    := garda_part
 
@@ -76,6 +84,7 @@ synth_settings = \
     'BLACKBOXES=$(BLACKBOXES_$(1))' \
     'BLACKBOX_FILES=$(foreach module,$(BLACKBOXES_$(1)),$(RTL_FILES_$(module)))' \
     'KEEP_MODULES=$(KEEP_MODULES_$(1))' \
+    BOOTH=$(BOOTH_$(1)) \
     CELL_LIB=$(CELL_LIB_SLOW) \
     'MACRO_LIBS=$(MACRO_LIBS_SLOW)' \
     'DONT_USE_CELLS=$(DONT_USE_CELLS)' \

@@ -48,14 +48,15 @@ hierarchy -check -top $design
 
 # Slang makes a module for every instance, named after its path, so kept
 # modules are found by the name that the RTL gives them.
+set booth [expr {$::env(BOOTH) ? "-booth" : ""}]
 if {[llength $::env(KEEP_MODULES)]} {
-    synth -top $design -booth -run :fine
+    synth -top $design {*}$booth -run :fine
     foreach module $::env(KEEP_MODULES) {
         select -assert-any "=$module\$*"
         setattr -mod -set keep_hierarchy 1 "=$module\$*"
     }
 }
-synth -top $design -flatten -booth -run coarse:fine
+synth -top $design -flatten {*}$booth -run coarse:fine
 
 select -assert-none {t:$dlatch} {t:$adlatch} {t:$dlatchsr}
 
