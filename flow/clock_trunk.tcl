@@ -730,6 +730,12 @@ proc clock_trunk::run {clocks report} {
     }
     set nets [tree_nets]
     lappend report_lines "" "Nets given to the tree builder: [llength $nets]"
+    # The builder's wider-spacing rule on its root nets (its default) stood
+    # against half of the detailed route's last violations, which no later
+    # iteration moved, beside the correction SRAM (run record "Top level: the
+    # routed top", section 2). The trunks above are this script's own
+    # repeaters; the builder's roots are the taps' and the gated clocks'
+    # nets, and they are routed with the default rule.
     clock_tree_synthesis \
         -clk_nets [join [lmap net $nets {$net getName}] " "] \
         -sink_clustering_enable \
@@ -738,6 +744,7 @@ proc clock_trunk::run {clocks report} {
         -distance_between_buffers $cts_buffer_distance \
         -buf_list $cts_buffers \
         -root_buf $cts_root_buffer \
+        -apply_ndr none \
         -repair_clock_nets
     set_propagated_clock [all_clocks]
     pull_leaf_buffers 100.0

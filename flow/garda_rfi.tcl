@@ -181,6 +181,46 @@ set distribution_columns {
     {^u_distribution\.g_station(_gate)?\\\[}          0.60 1.00
 }
 
+# The correction unit's logic packs the east strip beside its SRAM's pin
+# edge to 0.27 to 0.30 pins per um2 in 20 um squares (at most 0.24 in the
+# partition), and the detailed router left its last violations there, at
+# the cells' pin access (run record "Top level: the routed top", sections 3
+# and 7). Every cell east of the partition array keeps east_strip_padding
+# free sites on each side when the placement stage legalizes it, so that
+# the strip's cells spread along it and their pins have room. Later stages
+# legalize without it: with the padding kept through the tree stage, each
+# of its legalizations moved the strip's cells by 6 to 21 um on average, as
+# the tree's buffers came in, and the correction multiplier's paths went
+# from -0.03 ns to -5.99 ns (run record "Top level: the east strip",
+# section 3).
+set east_strip_padding 1
+
+rename detailed_placement detailed_placement_of_tool
+proc detailed_placement {args} {
+    pad_east_strip
+    detailed_placement_of_tool {*}$args
+}
+
+proc pad_east_strip {} {
+    if {$::east_strip_padding <= 0} return
+    if {[file tail [info script]] ne "place.tcl"} return
+    set edge ""
+    foreach inst [instances_of $::partition_master] {
+        set right [[$inst getBBox] xMax]
+        if {$edge eq "" || $right > $edge} {
+            set edge $right
+        }
+    }
+    set padded 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        if {[lindex [$inst getLocation] 0] < $edge} continue
+        dpl::set_padding_inst $inst $::east_strip_padding $::east_strip_padding
+        incr padded
+    }
+    puts "cells padded in the east strip: $padded"
+}
+
 rename global_placement global_placement_of_tool
 proc global_placement {args} {
     set block [ord::get_db_block]
@@ -509,6 +549,56 @@ proc build_reset_branches {} {
         incr made
     }
     puts "reset trees rebuilt: $made"
+    split_reset_port_net $root_x $root_y
+}
+
+# The reset pin's own net feeds the bypass gates and the core synchronizer
+# beside the pin and also the core reset's synchronizer in the AXI domain in
+# the east strip. Design repair buffered it as one chain that ran to the far
+# load first and reached the near gates at its end, 24 repeaters on, and the
+# rst_n max_delay paths missed by 1.45 ns (run record "Top level: the routed
+# top", section 6). Loads farther than reset_near_distance from the root
+# point get a buffer of their own there, so that the near gates keep a short
+# net and repair buffers the far branch alone.
+set reset_near_distance 200.0
+
+proc split_reset_port_net {root_x root_y} {
+    global reset_port reset_branch_buffer reset_near_distance
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $reset_port]
+    set net [$bterm getNet]
+    # Past the port's input buffer, where there is one
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [reset_is_buffer $inst] && [llength [$net getITerms]] == 1} {
+            set net [[$inst findITerm X] getNet]
+        }
+    }
+    set limit [ord::microns_to_dbu $reset_near_distance]
+    set far {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        if {abs($x - $root_x) + abs($y - $root_y) > $limit} {
+            lappend far $term
+        }
+    }
+    if {[llength $far] == 0} {
+        puts "reset pin net [$net getName]: no far loads"
+        return
+    }
+    set master [[ord::get_db] findMaster $reset_branch_buffer]
+    set buffer [odb::dbInst_create $block $master reset_far_branch]
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block reset_far_branch_net]
+    foreach term $far {
+        $term disconnect
+        $term connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    puts "reset pin net [$net getName]: [llength $far] far loads on a branch of their own"
 }
 
 # Design repair spaces a long wire's repeaters evenly along the straight line

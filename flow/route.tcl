@@ -274,50 +274,64 @@ set_dont_use $dont_use_cells
 set drc_report $report_dir/5_2_route_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
 
-# Nets named by the violations of a router report
-proc violation_nets {report} {
+# Violations of a router report: the nets each names and its box
+proc router_violations {report} {
     set block [ord::get_db_block]
-    set nets [dict create]
+    set violations {}
     if {![file exists $report]} {
         return {}
     }
+    set nets {}
     set handle [open $report r]
     foreach line [split [read $handle] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source [split [string trim $sources]] {
-            if {![regexp {^net:(.+)$} $source -> name]} continue
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source [split [string trim $sources]] {
+                if {![regexp {^net:(.+)$} $source -> name]} continue
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    close $handle
+                    error "router report $report names net $name, which the database does not hold"
+                }
+                lappend nets $net
             }
-            if {$net eq "NULL"} {
-                close $handle
-                error "router report $report names net $name, which the database does not hold"
-            }
-            dict set nets [$net getName] $net
+        } elseif {[regexp {bbox = \( *([\d.]+), *([\d.]+) *\) - \( *([\d.]+), *([\d.]+) *\)} $line -> x0 y0 x1 y1]} {
+            lappend violations [list $nets [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
         }
     }
     close $handle
-    return [dict values $nets]
+    return $violations
 }
 
 # The router works on until no violation is left or until its last
 # iteration. On the top, its last violations stood unchanged from the
 # seventeenth iteration on, in the densest part of the east strip, half of
 # them against clock nets to which the tree builder gave a non-default rule
-# of wider spacing (run record "Top level: the routed top", section 2). A
-# level may end the router earlier (route_end_iteration). What it leaves is
-# then mended net by net: each clock net named loses its non-default rule,
-# each net named loses its wires, and those nets are routed again from a
-# global route of their own, up to route_mend_rounds times. Both come from
-# the level's stage settings (flow/backend.mk).
+# of wider spacing, the others shorts at cells' pins (run record "Top level:
+# the routed top", section 2). A level may end the router earlier
+# (route_end_iteration). What it leaves is then mended, up to
+# route_mend_rounds times: the nets named lose their wires and any
+# non-default rule, and are routed again from a global route of their own,
+# by a detailed route of at most route_mend_end_iteration iterations. From
+# the second round on, every net of a cell within route_mend_reach of a
+# violation that a round left is routed again as well, so that the router
+# may move the wires round the cells' pins. Cells stay where they are: on
+# the top, rounds that legalized the cells at the violations again with a
+# free site beside them moved 76 and 91 cells and raised 21 violations to
+# 926 and 19 to 2,368 (run record "Top level: the east strip", section 2).
+# The settings come from the level's stage settings (flow/backend.mk).
 set route_end_iteration ""
 set route_mend_rounds 0
-if {[info exists ::env(ROUTE_END_ITERATION)]} {
-    set route_end_iteration $::env(ROUTE_END_ITERATION)
-}
-if {[info exists ::env(ROUTE_MEND_ROUNDS)]} {
-    set route_mend_rounds $::env(ROUTE_MEND_ROUNDS)
+set route_mend_end_iteration 6
+set route_mend_reach 3.0
+foreach {name variable} {ROUTE_END_ITERATION route_end_iteration ROUTE_MEND_ROUNDS route_mend_rounds
+                         ROUTE_MEND_END_ITERATION route_mend_end_iteration} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
 }
 if {$route_end_iteration ne ""} {
     lappend route_options -droute_end_iter $route_end_iteration
@@ -333,13 +347,38 @@ set incremental_global_route global_route
 if {[llength [info commands global_route_of_tool]]} {
     set incremental_global_route global_route_of_tool
 }
+set reach [ord::microns_to_dbu $route_mend_reach]
 for {set round 1} {$round <= $route_mend_rounds} {incr round} {
-    set nets [violation_nets $drc_report]
-    if {[llength $nets] == 0} break
+    set violations [router_violations $drc_report]
+    if {[llength $violations] == 0} break
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set cells [dict create]
+    foreach violation $violations {
+        lassign $violation named box
+        foreach net $named {
+            dict set nets [$net getName] $net
+        }
+        # A round that left many violations is followed by one like the first
+        if {$round == 1 || [llength $violations] > 100} continue
+        lassign $box x0 y0 x1 y1
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] + $reach < $x0 || [$cell xMin] - $reach > $x1 ||
+                [$cell yMax] + $reach < $y0 || [$cell yMin] - $reach > $y1} continue
+            dict set cells [$inst getName] $inst
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                dict set nets [$net getName] $net
+            }
+        }
+    }
     set rules 0
     $incremental_global_route -start_incremental -allow_congestion
-    foreach net $nets {
-        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    foreach net [dict values $nets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
             incr rules
         }
@@ -348,12 +387,12 @@ for {set round 1} {$round <= $route_mend_rounds} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "mending round $round: [llength $nets] nets routed again, $rules clock rules taken off"
+    puts "mending round $round: [llength $violations] violations, [dict size $cells] cells beside them, [dict size $nets] nets routed again, $rules non-default rules taken off"
     $incremental_global_route -end_incremental -allow_congestion \
         -congestion_report_file $report_dir/5_2_route_congestion_mend_$round.rpt
     set mend_report $report_dir/5_2_route_mend_${round}_drc.rpt
     file delete $mend_report
-    detailed_route -output_drc $mend_report -verbose 1
+    detailed_route -output_drc $mend_report -verbose 1 -droute_end_iter $route_mend_end_iteration
     file copy -force $mend_report $drc_report
 }
 
