@@ -20,10 +20,13 @@ garda_part_CTS_INPUTS  :=
 garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
 
 # The top's detailed route ends after 14 iterations, and the nets of the
-# violations left are routed again (flow/route.tcl). Its last violations
-# stood unchanged from the seventeenth iteration on.
-garda_part_ROUTE_ENV   :=
-garda_rfi_ROUTE_ENV    := ROUTE_END_ITERATION=14 ROUTE_MEND_ROUNDS=3
+# violations left are routed again in a stage of their own (flow/route.tcl),
+# so that a change to the mending starts from the routed database. Its last
+# violations stood unchanged from the seventeenth iteration on.
+garda_part_DROUTE_ENV  :=
+garda_rfi_DROUTE_ENV   := ROUTE_END_ITERATION=14
+garda_part_MEND_ENV    :=
+garda_rfi_MEND_ENV     := ROUTE_MEND_ROUNDS=3
 
 KLAYOUT ?= klayout
 
@@ -52,7 +55,8 @@ define level_backend
 $(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_SCAN_ENV))
 $(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),,1)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
-$(call backend_stage,$(1),5_2_route,5_1_groute,route.tcl,,ROUTE_STEP=detail $($(1)_ROUTE_ENV))
+$(call backend_stage,$(1),5_2_droute,5_1_groute,route.tcl,,ROUTE_STEP=detail $($(1)_DROUTE_ENV))
+$(call backend_stage,$(1),5_2_route,5_2_droute,route.tcl,,ROUTE_STEP=mend $($(1)_MEND_ENV))
 $(call backend_stage,$(1),5_3_repair,5_2_route,repair_routed.tcl,flow/extract.tcl,)
 $(call backend_stage,$(1),6_final,5_3_repair,finish.tcl,flow/extract.tcl $(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
 

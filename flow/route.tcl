@@ -268,11 +268,9 @@ if {$step eq "global"} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-load_clocked_checkpoint $build_dir/5_1_groute.odb
-set_dont_use $dont_use_cells
-
+# The router's report of the detailed-route stage, and the mending stage's
+set droute_report $report_dir/5_2_droute_drc.rpt
 set drc_report $report_dir/5_2_route_drc.rpt
-set route_options [list -output_drc $drc_report -verbose 1]
 
 # Violations of a router report: the nets each names and its box
 proc router_violations {report} {
@@ -315,30 +313,131 @@ proc router_violations {report} {
 # (route_end_iteration). What it leaves is then mended, up to
 # route_mend_rounds times: the nets named lose their wires and any
 # non-default rule, and are routed again from a global route of their own,
-# by a detailed route of at most route_mend_end_iteration iterations. From
-# the second round on, every net of a cell within route_mend_reach of a
-# violation that a round left is routed again as well, so that the router
-# may move the wires round the cells' pins. Cells stay where they are: on
-# the top, rounds that legalized the cells at the violations again with a
-# free site beside them moved 76 and 91 cells and raised 21 violations to
-# 926 and 19 to 2,368 (run record "Top level: the east strip", section 2).
-# The settings come from the level's stage settings (flow/backend.mk).
+# by a detailed route of at most route_mend_end_iteration iterations. A
+# violation that a round leaves is at a pin that the router cannot reach
+# past its neighbours' wires: from the second round on, each cell on one of
+# its nets that lies within route_mend_reach of it moves to the nearest
+# free place within route_mend_window that keeps a free site on each side,
+# and its nets are routed again too. No other cell moves: on the top,
+# rounds that legalized the cells at the violations again with free sites
+# beside them moved 76 and 91 cells and raised 21 violations to 926 and 19
+# to 2,368, and a round that routed again every net of the cells beside
+# three violations raised them to 53 (run record "Top level: the east
+# strip", section 2). The settings come from the level's stage settings
+# (flow/backend.mk).
 set route_end_iteration ""
 set route_mend_rounds 0
 set route_mend_end_iteration 6
-set route_mend_reach 3.0
+set route_mend_reach 1.0
+set route_mend_window 30.0
 foreach {name variable} {ROUTE_END_ITERATION route_end_iteration ROUTE_MEND_ROUNDS route_mend_rounds
                          ROUTE_MEND_END_ITERATION route_mend_end_iteration} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
 }
-if {$route_end_iteration ne ""} {
-    lappend route_options -droute_end_iter $route_end_iteration
+if {$step eq "detail"} {
+    load_clocked_checkpoint $build_dir/5_1_groute.odb
+    set_dont_use $dont_use_cells
+    set route_options [list -output_drc $droute_report -verbose 1]
+    file delete $droute_report
+    if {$route_end_iteration ne ""} {
+        lappend route_options -droute_end_iter $route_end_iteration
+    }
+    detailed_route {*}$route_options
+    save_checkpoint 5_2_droute
+    exit
 }
-detailed_route {*}$route_options
+
+# ----------------------------------------------------------------------------
+# Mending, antenna repair and the route's summary
+# ----------------------------------------------------------------------------
+
+load_clocked_checkpoint $build_dir/5_2_droute.odb
+set_dont_use $dont_use_cells
+set route_options [list -output_drc $drc_report -verbose 1]
+file delete $drc_report
+if {[file exists $droute_report]} {
+    file copy -force $droute_report $drc_report
+}
+
+# Each round of antenna repair routes the touched nets again. On detailed
+# routes the repair takes one iteration a round. Where the level mends, the
+# repair comes first and its routes end after route_mend_end_iteration
+# iterations, so that the mending takes up what they leave: on the top,
+# the diodes of 151 nets raised the route's violations to 2,625, and the
+# router's count fell only slowly below 20 (run record "Top level: the
+# east strip", section 5).
+set antenna_report $report_dir/5_2_route_antennas.rpt
+set antenna_options $route_options
 if {$route_mend_rounds > 0} {
-    write_db $build_dir/5_2_route_unmended.odb
+    lappend antenna_options -droute_end_iter $route_mend_end_iteration
+}
+for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+    puts "antenna repair after detailed route, round $round"
+    protect_clock_network 0
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    protect_clock_network 1
+    detailed_route {*}$antenna_options
+}
+
+# Nearest place for a cell within window (dbu) of where it stands, in a row
+# of its height, with one free site on each side; empty if there is none
+proc free_place {inst window} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    set left [expr {$x - $window}]
+    set right [expr {$x + $width + $window}]
+    set best ""
+    set least ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box dy] != $height} continue
+        set row_y [$box yMin]
+        if {abs($row_y - $y) > $window} continue
+        if {[$box xMax] < $left || [$box xMin] > $right} continue
+        set origin [$box xMin]
+        set site [[$row getSite] getWidth]
+        # Occupied spans of the row near the cell, the cell itself left out
+        set spans {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst} continue
+            set cell [$other getBBox]
+            if {[$cell yMax] <= $row_y || [$cell yMin] >= $row_y + $height} continue
+            if {[$cell xMax] < $left || [$cell xMin] > $right} continue
+            lappend spans [list [$cell xMin] [$cell xMax]]
+        }
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
+            set cell [$blockage getBBox]
+            if {[$cell yMax] <= $row_y || [$cell yMin] >= $row_y + $height} continue
+            lappend spans [list [$cell xMin] [$cell xMax]]
+        }
+        lappend spans [list [$box xMax] [$box xMax]]
+        set start $origin
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span from to
+            # Site starts in the gap from start to from, a free site each side
+            set first [expr {$origin + (($start + $site - $origin + $site - 1) / $site) * $site}]
+            set last [expr {$origin + (($from - $site - $width - $origin) / $site) * $site}]
+            set first [expr {max($first, $origin + (($left - $origin + $site - 1) / $site) * $site)}]
+            set last [expr {min($last, $origin + (($right - $width - $origin) / $site) * $site)}]
+            if {$first <= $last} {
+                set target [expr {$origin + ((min(max($x, $first), $last) - $origin) / $site) * $site}]
+                set target [expr {max($target, $first)}]
+                set distance [expr {abs($target - $x) + abs($row_y - $y)}]
+                if {$least eq "" || $distance < $least} {
+                    set least $distance
+                    set best [list $target $row_y [$row getOrient]]
+                }
+            }
+            set start [expr {max($start, $to)}]
+        }
+    }
+    return $best
 }
 
 # The level's global-route wrapper routes from the start in place of an
@@ -359,20 +458,31 @@ for {set round 1} {$round <= $route_mend_rounds} {incr round} {
         foreach net $named {
             dict set nets [$net getName] $net
         }
-        # A round that left many violations is followed by one like the first
-        if {$round == 1 || [llength $violations] > 100} continue
+        if {$round == 1} continue
         lassign $box x0 y0 x1 y1
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} continue
-            set cell [$inst getBBox]
-            if {[$cell xMax] + $reach < $x0 || [$cell xMin] - $reach > $x1 ||
-                [$cell yMax] + $reach < $y0 || [$cell yMin] - $reach > $y1} continue
-            dict set cells [$inst getName] $inst
-            foreach term [$inst getITerms] {
-                set net [$term getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                dict set nets [$net getName] $net
+        foreach net $named {
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+                set cell [$inst getBBox]
+                if {[$cell xMax] + $reach < $x0 || [$cell xMin] - $reach > $x1 ||
+                    [$cell yMax] + $reach < $y0 || [$cell yMin] - $reach > $y1} continue
+                dict set cells [$inst getName] $inst
             }
+        }
+    }
+    set moved 0
+    foreach inst [dict values $cells] {
+        set place [free_place $inst [ord::microns_to_dbu $route_mend_window]]
+        if {$place eq ""} continue
+        lassign $place x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr moved
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
         }
     }
     set rules 0
@@ -387,7 +497,7 @@ for {set round 1} {$round <= $route_mend_rounds} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "mending round $round: [llength $violations] violations, [dict size $cells] cells beside them, [dict size $nets] nets routed again, $rules non-default rules taken off"
+    puts "mending round $round: [llength $violations] violations, [dict size $cells] cells at them, $moved moved, [dict size $nets] nets routed again, $rules non-default rules taken off"
     $incremental_global_route -end_incremental -allow_congestion \
         -congestion_report_file $report_dir/5_2_route_congestion_mend_$round.rpt
     set mend_report $report_dir/5_2_route_mend_${round}_drc.rpt
@@ -396,16 +506,6 @@ for {set round 1} {$round <= $route_mend_rounds} {incr round} {
     file copy -force $mend_report $drc_report
 }
 
-# Each round of antenna repair routes the touched nets again. On detailed
-# routes the repair takes one iteration a round.
-set antenna_report $report_dir/5_2_route_antennas.rpt
-for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
-    puts "antenna repair after detailed route, round $round"
-    protect_clock_network 0
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-    protect_clock_network 1
-    detailed_route {*}$route_options
-}
 set antenna_nets [check_antennas -report_file $antenna_report]
 
 # The router's last count of violations stands in its report, one entry each
