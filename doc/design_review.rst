@@ -373,9 +373,17 @@ stage of a later build, and O17 and O18 on the top's detailed route.
        1.748 ns; a denser placement gained nothing. Still to try: the
        multiplier's three-product form, which needs less area, or more
        area beside the unit. With the reset branches of O16 the stage
-       ends at -0.671 ns, the multiplier again the worst.
+       ends at -0.671 ns, the multiplier again the worst. The Booth
+       multipliers were then found to be the logic's cost: synthesized
+       alone, the multiplier reads 4,441 ps in ABC's estimate with them and
+       2,977 ps without, at 4% less area. The top is now synthesized without
+       them (the partition keeps them, its netlist unchanged); on the
+       rebuild at 8 threads the global-route stage ends at -0.132 ns, TNS
+       -0.80 ns (u_correction.product_im[40]). Not closed until the top is
+       routed.
      - the top's global-route stage (runs/2026-12-24_correction.rst;
-       runs/2026-12-25_route.rst, section 5)
+       runs/2026-12-25_route.rst, section 5; runs/2026-12-25_east_strip.rst,
+       sections 1 and 4)
    * - O16
      - The core reset's fanout tree (371 reset pins) was built by the
        placer's repair as one chain of buffers round the die from the
@@ -390,9 +398,13 @@ stage of a later build, and O17 and O18 on the top's detailed route.
        rst_n pin, and the root drives one buffer for each strip and band
        at the centre of its pins; design repair builds the rest. The reset
        paths then keep +4.50 ns or more, and the stage's worst setup is
-       -0.671 ns (from -1.748).
+       -0.671 ns (from -1.748). On the ECO top the rst_n net itself then
+       ran through 24 repeaters to the bypass gates, since it also feeds
+       u_reset_core_in_axi in the east strip: the reset pin's loads beyond
+       200 um of the root point now hang on a buffer of their own there.
      - the top's global-route stage, trial on the committed flow
-       (runs/2026-12-25_route.rst, section 5)
+       (runs/2026-12-25_route.rst, section 5; runs/2026-12-25_east_strip.rst,
+       sections 1 and 4)
    * - O17
      - The top's detailed route runs nearly serially for its last
        iterations. 92% of its violations in the first iterations, and all
@@ -408,8 +420,12 @@ stage of a later build, and O17 and O18 on the top's detailed route.
        the SRAM's pin edge with the east clock tap moved off it left the
        router's first iteration as heavy in the east strip (19,289
        against 19,013). The cells there fill 90% to 100% of each 20 um
-       square. Still to try: the multiplier's three-product form, which
-       needs less area.
+       square. A free site each side of every east-strip cell through the
+       tree stage stretched the multiplier to -5.99 ns; kept at the
+       placement stage only, the tree's and the repairs' cells fill the
+       gaps again, and at global route the strip holds as many 20 um
+       squares over 0.24 pins per um2 as before (64 against 66). Still to
+       try: the multiplier's three-product form, which needs less area.
      - the detailed-route stage's reports of each iteration
        (runs/2026-12-25_route.rst, sections 1 to 3 and 6;
        runs/2026-12-25_top_routed.rst, section 3)
@@ -419,13 +435,18 @@ stage of a later build, and O17 and O18 on the top's detailed route.
        densest part, half of them against clock roots to which the tree
        builder gave its default non-default rule of wider spacing.
      - high
-     - The top's router ends after 14 iterations, and its violations
-       left are mended: the named clock nets lose the rule, the named
-       nets lose their wires and are routed again (flow/route.tcl,
-       settings in flow/backend.mk). Not closed: the router ended at 21
-       violations, and the first mending round's incremental route rose to
-       85 in its first five iterations and was stopped unfinished.
-       Building the tree without the rule in the east strip, and an end
-       iteration for the mending's route, are still to try.
+     - The tree is built without the rule (-apply_ndr none). The top's
+       router ends after 14 iterations, and a stage of its own mends what
+       is left: the named nets lose their wires and are routed again,
+       six iterations a round; from the second round on, the cells at a
+       violation left move to the nearest free place. Not closed: on the
+       21 violations of the build of flow 2e38fa9, with every rule taken
+       off, the mending left 3 shorts between two signal nets at one place
+       (3,666.7, 1,313.8 um), which moving the cell at them did not clear;
+       the antenna repair after it (151 nets, 176 diodes) raised the count
+       to 2,625, and its bounded routes and the mending came back to 20.
+       The rebuild without Booth trees converged more slowly (1,094 after
+       nine iterations against 192).
      - the detailed-route stage's report and summary
-       (runs/2026-12-25_top_routed.rst, sections 2, 4 and 5)
+       (runs/2026-12-25_top_routed.rst, sections 2, 4 and 5;
+       runs/2026-12-25_east_strip.rst, section 2)

@@ -15,66 +15,70 @@ reached are marked with a dash.
 
 .. table:: Runs
 
-   ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================
-   Date        Commit   Level and stage             WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)       Record
-   ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================
-   2026-12-22  c300820  both, first synthesis       -         -         -       -         -    part 823,319     2026-12-22_synth_first.rst
-   2026-12-22  dce4401  both, synthesis (Sklansky)  -         -         -       -         -    part 839,781     2026-12-22_synth_first.rst
-   2026-12-22  df4f645  garda_part, placement       0.00      0.00      -0.71   -         -    core 1,681,245   2026-12-22_place_part.rst
-   2026-12-22  df4f645  garda_rfi, placement        -2.73     -91.59    -0.18   -         -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  df4f645  garda_rfi, global route     -2.58     -191.36   -       0         -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  47e71ae  garda_rfi, global route     -9.40     -555.16   -       270       -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  a23be56  garda_rfi, placement        -0.00     -0.00     -0.16   -         -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  a23be56  garda_rfi, global route     -3.66     -122.25   -       0         -    core 11,563,904  2026-12-22_place_top.rst
-   2026-12-22  6101a63  garda_part, clock tree      +0.361    0.00      +0.186  -         -    core 1,681,245   2026-12-22_full_part.rst
-   2026-12-22  6101a63  garda_part, global route    +0.354    0.00      +0.155  0         -    core 1,681,245   2026-12-22_full_part.rst
-   2026-12-22  6101a63  garda_part, final           +0.275    0.00      +0.120  0         0    core 1,681,245   2026-12-22_full_part.rst
-   2026-12-22  da3eae4  garda_rfi, clock tree       -0.051    -0.05     -0.954  -         -    core 11,563,904  2026-12-22_full_top.rst
-   2026-12-22  da3eae4  garda_rfi, global route     -         -         -       no conv.  -    core 11,563,904  2026-12-22_full_top.rst
-   2026-12-23  d376962  garda_rfi, clock tree       +0.015    0.00      +0.039  -         -    core 11,563,904  2026-12-23_route_top.rst
-   2026-12-23  2c14c0a  garda_rfi, global route     -1.499    -7.28     -0.026  0         -    core 11,563,904  2026-12-23_route_top.rst
-   2026-12-23  2c14c0a  garda_rfi, final            -1.299    -6.90     -0.157  0         0    core 11,563,904  2026-12-23_route_top.rst
-   2026-12-23  362e668  garda_rfi, clock tree       +0.029    0.00      +0.039  -         -    core 11,563,904  2026-12-23_route_top.rst
-   2026-12-23  362e668  garda_rfi, global route     -5.633    -23.99    +0.024  0         -    core 11,563,904  2026-12-23_route_top.rst
-   2026-12-23  362e668  garda_rfi, final            -3.633    -32.68    -0.106  0         0    core 11,563,904  2026-12-23_route_top.rst
-   2026-12-23  5826827  garda_part, final           +0.421    0.00      +0.124  0         0    core 1,681,245   2026-12-23_close_top.rst
-   2026-12-23  5826827  garda_rfi, final (trial)    -0.805    -5.81     -0.017  0         0    core 11,563,904  2026-12-23_close_top.rst
-   2026-12-23  008cb02  garda_rfi, clock tree       +0.016    0.00      +0.044  -         -    core 11,563,904  2026-12-23_close_top.rst
-   2026-12-23  008cb02  garda_rfi, global route     -0.178    -0.71     +0.039  0         -    core 11,563,904  2026-12-23_close_top.rst
-   2026-12-23  008cb02  garda_rfi, final            -0.828    -1.89     -0.079  0         0    core 11,563,904  2026-12-23_close_top.rst
-   2026-12-23  505c128  garda_part, final           +0.103    0.00      +0.105  0         0    core 1,688,014   2026-12-23_outline.rst
-   2026-12-23  19c0ef5  garda_part, global route    +0.163    0.00      +0.144  0         -    core 1,688,014   2026-12-23_outline.rst
-   2026-12-23  19c0ef5  garda_part, final           +0.018    0.00      +0.099  0         0    core 1,688,014   2026-12-23_outline.rst
-   2026-12-23  19c0ef5  garda_rfi, placement        -0.54     -20.98    -0.82   -         -    core 8,908,036   2026-12-23_outline.rst
-   2026-12-23  19c0ef5  garda_rfi, global route     -         -         -       6,020     -    core 8,908,036   2026-12-23_outline.rst
-   2026-12-23  b896f1c  garda_rfi, placement        -0.22     -0.35     -0.82   -         -    core 8,908,036   2026-12-23_outline.rst
-   2026-12-23  b896f1c  garda_rfi, clock tree       +0.021    0.00      -0.052  -         -    core 8,908,036   2026-12-23_outline.rst
-   2026-12-23  b896f1c  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-23_outline.rst
-   2026-12-24  3c54926  garda_part, final, rebuilt  +0.018    0.00      +0.099  0         0    core 1,688,014   2026-12-24_top.rst
-   2026-12-24  b689881  garda_rfi, placement        -0.38     -2.09     -0.82   -         -    core 8,908,036   2026-12-24_top.rst
-   2026-12-24  b689881  garda_rfi, clock tree       -0.068    -0.08     +0.043  -         -    core 8,908,036   2026-12-24_top.rst
-   2026-12-24  b689881  garda_rfi, global route     -         -         -       stopped   -    core 8,908,036   2026-12-24_top.rst
-   2026-12-24  c6a9b8f  garda_rfi, global route     -         -         -       no conv.  -    core 8,908,036   2026-12-24_top.rst
-   2026-12-24  9919778  garda_part ECO, final       -0.038    -0.09     +0.115  0         0    core 1,688,014   2026-12-24_eco.rst
-   2026-12-24  02b03a5  garda_part, global route    +0.278    0.00      +0.135  0         -    core 1,686,107   2026-12-24_west_strip.rst
-   2026-12-24  02b03a5  garda_part, final           -0.001    -0.00     +0.089  0         0    core 1,686,107   2026-12-24_west_strip.rst
-   2026-12-24  e242ea9  garda_part, final           +0.232    0.00      +0.090  0         0    core 1,686,107   2026-12-24_west_strip.rst
-   2026-12-24  02b03a5  garda_part ECO, final       +0.203    0.00      +0.112  0         0    core 1,686,107   2026-12-24_eco.rst
-   2026-12-24  02b03a5  garda_rfi, placement        -0.22     -1.30     -0.84   -         -    core 8,908,036   2026-12-24_west_strip.rst
-   2026-12-24  02b03a5  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -    core 8,908,036   2026-12-24_west_strip.rst
-   2026-12-24  1f9abe1  garda_rfi, global route     -0.976    -27.16    -0.044  0         -    core 8,908,036   2026-12-24_west_strip.rst
-   2026-12-24  e66e80d  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -    core 8,908,036   2026-12-24_correction.rst
-   2026-12-24  e66e80d  garda_rfi, global route     -0.976    -27.16    -0.044  0         -    core 8,908,036   2026-12-24_correction.rst
-   2026-12-24  e66e80d  garda_rfi, route (stopped)  -         -         -       -         706  core 8,908,036   2026-12-24_correction.rst
-   2026-12-24  cd4f4ab  garda_rfi, placement        -1.08     -64.49    -0.85   -         -    core 8,908,036   2026-12-24_correction.rst
-   2026-12-24  cd4f4ab  garda_rfi, clock tree       -0.037    -0.06     +0.038  -         -    core 8,908,036   2026-12-24_correction.rst
-   2026-12-24  cd4f4ab  garda_rfi, global route     -1.748    -127.80   -0.061  0         -    core 8,908,036   2026-12-24_correction.rst
-   2026-12-25  cd4f4ab  garda_rfi, route (stopped)  -         -         -       -         91   core 8,908,036   2026-12-25_route.rst
-   2026-12-25  2e38fa9  garda_rfi, placement        -0.26     -0.83     -0.85   -         -    core 8,908,036   2026-12-25_route.rst
-   2026-12-25  2e38fa9  garda_rfi, clock tree       -0.039    -0.21     +0.038  -         -    core 8,908,036   2026-12-25_route.rst
-   2026-12-25  2e38fa9  garda_rfi, global route     -0.671    -12.39    -0.028  0         -    core 8,908,036   2026-12-25_route.rst
-   2026-12-25  2e38fa9  garda_rfi, route (stopped)  -         -         -       -         13   core 8,908,036   2026-12-25_top_routed.rst
-   2026-12-25  2e38fa9  garda_rfi ECO, placement    -1.26     -397.05   -0.84   -         -    core 8,908,036   2026-12-25_top_routed.rst
-   2026-12-25  2e38fa9  garda_rfi ECO, clock tree   -0.338    -12.08    +0.043  -         -    core 8,908,036   2026-12-25_top_routed.rst
-   2026-12-25  c2034a4  garda_rfi ECO, global rte   -1.447    -562.01   -0.085  0         -    core 8,908,036   2026-12-25_top_routed.rst
-   ==========  =======  ==========================  ========  ========  ======  ========  ===  ===============  ==========================
+   ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================
+   Date        Commit   Level and stage             WNS (ns)  TNS (ns)  Hold    Overflow  DRC    Area (um2)       Record
+   ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================
+   2026-12-22  c300820  both, first synthesis       -         -         -       -         -      part 823,319     2026-12-22_synth_first.rst
+   2026-12-22  dce4401  both, synthesis (Sklansky)  -         -         -       -         -      part 839,781     2026-12-22_synth_first.rst
+   2026-12-22  df4f645  garda_part, placement       0.00      0.00      -0.71   -         -      core 1,681,245   2026-12-22_place_part.rst
+   2026-12-22  df4f645  garda_rfi, placement        -2.73     -91.59    -0.18   -         -      core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  df4f645  garda_rfi, global route     -2.58     -191.36   -       0         -      core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  47e71ae  garda_rfi, global route     -9.40     -555.16   -       270       -      core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  a23be56  garda_rfi, placement        -0.00     -0.00     -0.16   -         -      core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  a23be56  garda_rfi, global route     -3.66     -122.25   -       0         -      core 11,563,904  2026-12-22_place_top.rst
+   2026-12-22  6101a63  garda_part, clock tree      +0.361    0.00      +0.186  -         -      core 1,681,245   2026-12-22_full_part.rst
+   2026-12-22  6101a63  garda_part, global route    +0.354    0.00      +0.155  0         -      core 1,681,245   2026-12-22_full_part.rst
+   2026-12-22  6101a63  garda_part, final           +0.275    0.00      +0.120  0         0      core 1,681,245   2026-12-22_full_part.rst
+   2026-12-22  da3eae4  garda_rfi, clock tree       -0.051    -0.05     -0.954  -         -      core 11,563,904  2026-12-22_full_top.rst
+   2026-12-22  da3eae4  garda_rfi, global route     -         -         -       no conv.  -      core 11,563,904  2026-12-22_full_top.rst
+   2026-12-23  d376962  garda_rfi, clock tree       +0.015    0.00      +0.039  -         -      core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  2c14c0a  garda_rfi, global route     -1.499    -7.28     -0.026  0         -      core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  2c14c0a  garda_rfi, final            -1.299    -6.90     -0.157  0         0      core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  362e668  garda_rfi, clock tree       +0.029    0.00      +0.039  -         -      core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  362e668  garda_rfi, global route     -5.633    -23.99    +0.024  0         -      core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  362e668  garda_rfi, final            -3.633    -32.68    -0.106  0         0      core 11,563,904  2026-12-23_route_top.rst
+   2026-12-23  5826827  garda_part, final           +0.421    0.00      +0.124  0         0      core 1,681,245   2026-12-23_close_top.rst
+   2026-12-23  5826827  garda_rfi, final (trial)    -0.805    -5.81     -0.017  0         0      core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  008cb02  garda_rfi, clock tree       +0.016    0.00      +0.044  -         -      core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  008cb02  garda_rfi, global route     -0.178    -0.71     +0.039  0         -      core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  008cb02  garda_rfi, final            -0.828    -1.89     -0.079  0         0      core 11,563,904  2026-12-23_close_top.rst
+   2026-12-23  505c128  garda_part, final           +0.103    0.00      +0.105  0         0      core 1,688,014   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_part, global route    +0.163    0.00      +0.144  0         -      core 1,688,014   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_part, final           +0.018    0.00      +0.099  0         0      core 1,688,014   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_rfi, placement        -0.54     -20.98    -0.82   -         -      core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  19c0ef5  garda_rfi, global route     -         -         -       6,020     -      core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  b896f1c  garda_rfi, placement        -0.22     -0.35     -0.82   -         -      core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  b896f1c  garda_rfi, clock tree       +0.021    0.00      -0.052  -         -      core 8,908,036   2026-12-23_outline.rst
+   2026-12-23  b896f1c  garda_rfi, global route     -         -         -       stopped   -      core 8,908,036   2026-12-23_outline.rst
+   2026-12-24  3c54926  garda_part, final, rebuilt  +0.018    0.00      +0.099  0         0      core 1,688,014   2026-12-24_top.rst
+   2026-12-24  b689881  garda_rfi, placement        -0.38     -2.09     -0.82   -         -      core 8,908,036   2026-12-24_top.rst
+   2026-12-24  b689881  garda_rfi, clock tree       -0.068    -0.08     +0.043  -         -      core 8,908,036   2026-12-24_top.rst
+   2026-12-24  b689881  garda_rfi, global route     -         -         -       stopped   -      core 8,908,036   2026-12-24_top.rst
+   2026-12-24  c6a9b8f  garda_rfi, global route     -         -         -       no conv.  -      core 8,908,036   2026-12-24_top.rst
+   2026-12-24  9919778  garda_part ECO, final       -0.038    -0.09     +0.115  0         0      core 1,688,014   2026-12-24_eco.rst
+   2026-12-24  02b03a5  garda_part, global route    +0.278    0.00      +0.135  0         -      core 1,686,107   2026-12-24_west_strip.rst
+   2026-12-24  02b03a5  garda_part, final           -0.001    -0.00     +0.089  0         0      core 1,686,107   2026-12-24_west_strip.rst
+   2026-12-24  e242ea9  garda_part, final           +0.232    0.00      +0.090  0         0      core 1,686,107   2026-12-24_west_strip.rst
+   2026-12-24  02b03a5  garda_part ECO, final       +0.203    0.00      +0.112  0         0      core 1,686,107   2026-12-24_eco.rst
+   2026-12-24  02b03a5  garda_rfi, placement        -0.22     -1.30     -0.84   -         -      core 8,908,036   2026-12-24_west_strip.rst
+   2026-12-24  02b03a5  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -      core 8,908,036   2026-12-24_west_strip.rst
+   2026-12-24  1f9abe1  garda_rfi, global route     -0.976    -27.16    -0.044  0         -      core 8,908,036   2026-12-24_west_strip.rst
+   2026-12-24  e66e80d  garda_rfi, clock tree       -0.243    -1.96     +0.046  -         -      core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  e66e80d  garda_rfi, global route     -0.976    -27.16    -0.044  0         -      core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  e66e80d  garda_rfi, route (stopped)  -         -         -       -         706    core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  cd4f4ab  garda_rfi, placement        -1.08     -64.49    -0.85   -         -      core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  cd4f4ab  garda_rfi, clock tree       -0.037    -0.06     +0.038  -         -      core 8,908,036   2026-12-24_correction.rst
+   2026-12-24  cd4f4ab  garda_rfi, global route     -1.748    -127.80   -0.061  0         -      core 8,908,036   2026-12-24_correction.rst
+   2026-12-25  cd4f4ab  garda_rfi, route (stopped)  -         -         -       -         91     core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, placement        -0.26     -0.83     -0.85   -         -      core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, clock tree       -0.039    -0.21     +0.038  -         -      core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, global route     -0.671    -12.39    -0.028  0         -      core 8,908,036   2026-12-25_route.rst
+   2026-12-25  2e38fa9  garda_rfi, route (stopped)  -         -         -       -         13     core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  2e38fa9  garda_rfi ECO, placement    -1.26     -397.05   -0.84   -         -      core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  2e38fa9  garda_rfi ECO, clock tree   -0.338    -12.08    +0.043  -         -      core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  c2034a4  garda_rfi ECO, global rte   -1.447    -562.01   -0.085  0         -      core 8,908,036   2026-12-25_top_routed.rst
+   2026-12-25  cd709fb  garda_rfi, placement        -0.03     -0.05     -0.87   -         -      core 8,908,036   2026-12-25_east_strip.rst
+   2026-12-25  cd709fb  garda_rfi, clock tree       +0.009    0.00      +0.025  -         -      core 8,908,036   2026-12-25_east_strip.rst
+   2026-12-25  cd709fb  garda_rfi, global route     -0.132    -0.80     -0.014  0         -      core 8,908,036   2026-12-25_east_strip.rst
+   2026-12-25  cd709fb  garda_rfi, route (stopped)  -         -         -       -         1,094  core 8,908,036   2026-12-25_east_strip.rst
+   ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

@@ -12,8 +12,8 @@ in `doc/`.
 
 ![Placed top level on the new outline](runs/images/garda_rfi_place.png)
 
-The picture is the placed top on the wider west strip (flow of commit
-`02b03a5`, placement at 8 threads).
+The picture is the placed top (flow of commits `6d24dd0` and `cd709fb`,
+placement at 8 threads; runs/2026-12-25_east_strip.rst, section 4).
 
 ## Status
 
@@ -36,51 +36,45 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   57.23% finished, port-register skew within 0.267 ns of the mean at slow,
   electromigration at 0.386 of the limit. With one repair round (commit
   `02b03a5`) slack had missed by 0.000719 ns on one endpoint.
-- The top `garda_rfi` routes globally without overflow on the new
-  partition (overflow 0 after layer assignment, both repair rounds and the
-  antenna repair). Its global placement now rebuilds the core reset's
-  fanout tree as one branch per strip and band from a root above the rst_n
-  pin (commit `2e38fa9`, design review O16): before, the placer's tree was
-  one chain of buffers round the die, and after the repair rounds of the
-  global-route stage one branch detoured about 5 mm, so that the rst_n
-  max_delay paths missed by 1.748 ns (flow `cd4f4ab`). With the branches
-  (flow `2e38fa9`, a trial build at 2 threads up to global route) the
-  global-route stage ends at setup -0.671 ns / -12.39 ns (slow,
-  global-route parasitics), worst in the correction unit's complex
-  multiplier, and hold -0.028 ns (fast); the reset paths keep +4.50 ns or
-  more (runs/2026-12-25_route.rst, section 5). The multiplier's first
-  stage has 4.77 ns of logic at the slow corner but takes 7.13 ns in the
-  layout, its cone filling about 1,000 um of the east strip's height
-  (runs/2026-12-24_correction.rst, design review O15).
-- The top's detailed route (flow `2e38fa9`, 11 threads) fell from
-  37,709 violations to 13 in 17 iterations and then kept the same 13 in
-  the east strip's densest part, half of them against clock roots to
-  which the tree builder gave its wider-spacing rule (design review O18);
-  it was stopped in iteration 20. Since commit `c2034a4` the top's router
-  ends after 14 iterations and the violations it leaves are mended: the
-  named clock nets lose the rule, the named nets are routed again
-  (runs/2026-12-25_top_routed.rst, sections 2 and 4). On this
-  outline's build the router then ended at 21 violations after 14
-  iterations (the database is kept as 5_2_route_unmended.odb in the
-  build); the first mending round (15 nets, 3 clock rules off) read 395,
-  146, 106, 104 and 85 violations in the first five iterations of its
-  incremental route and was stopped there, unfinished, so that the work
-  could land. The top is still not routed clean.
-  A keep-out of 20 um at the correction SRAM's pin edge with the east
-  clock tap moved off it did not lighten the router's work there; the
-  cells fill 90% to 100% of each 20 um square beside the SRAM (design
-  review O17). The top's routed repair, final stage, sign-off run, flat
-  timing, port clocks, electromigration and channels have therefore not
-  run on this outline, and its last sign-off figures, from the first
-  outline (flow `008cb02`), stay on signoff/pending.
-- The top on the ECO partition's views was built up to global route
-  (placement at 8 threads): overflow 0, setup -1.447 ns, hold -0.085 ns.
-  Its worst paths are the rst_n max_delay paths again: the rst_n net to
-  the reset bypass gates passes 24 repeaters, since the same net feeds
-  the core reset's copy in the AXI domain at the east strip and repair
-  built that branch as one chain with the near loads at its end. The
-  reset fix of commit `2e38fa9` therefore does not hold at every thread
-  count (runs/2026-12-25_top_routed.rst, section 6).
+- The top `garda_rfi` was rebuilt at the flow's 8 threads (tree at 1) on
+  the flow of commits `6d24dd0` and `cd709fb`
+  (runs/2026-12-25_east_strip.rst): synthesized without Booth multipliers,
+  which the partition keeps (the correction multiplier maps 1.5 ns faster
+  in ABC's estimate); a buffer of its own for the reset pin's far load;
+  the tree without the builder's wider-spacing rule; one free site each
+  side of every east-strip cell at placement. Placement -0.03 ns, tree
+  +0.009 / +0.025 ns, and the global-route stage ends at **-0.132 ns**
+  (TNS -0.80 ns, slow, global-route parasitics, correction unit) and
+  **-0.014 ns** hold (fast), overflow 0, in 733 s; before, flow `2e38fa9`
+  ended at -0.671 / -0.028 ns.
+- The top's detailed route is **not clean** yet. The rebuild's router
+  (8 threads, ends after 14 iterations) read 43,287, 31,687, 30,321,
+  7,509, 4,020, 2,868, 2,251, 1,704 and 1,094 violations in its first
+  nine iterations, against 37,709 to 192 for the build of flow `2e38fa9`,
+  all in the 100 um east of the correction SRAM, and was stopped
+  unfinished when the work landed.
+  The route is now two stages (commit `b2faf7b`), so that the mending starts from the
+  routed database (5_2_droute, then 5_2_route: antenna repair with
+  bounded routes, then up to three mending rounds in which the named nets
+  are routed again and, from the second round on, the cells at a
+  violation left move to the nearest free place). On the routed database
+  of flow `2e38fa9` (21 violations) the mending left 3 Metal2 shorts
+  between two signal nets in one column beside the correction SRAM, which
+  moving the cell at them did not clear (design review O18).
+  On that database the new mending stage's antenna repair (151 nets, 176
+  diodes) raised the count to 2,625 and its routes came back to 19, and
+  the mending rounds did not go below 20. The routed repair, tried on the
+  same database, read setup -0.761 ns and hold -0.016 ns before repair and
+  then stopped (RSZ-0074) on nets whose global route read back from the
+  database misses a pin (runs/2026-12-25_east_strip.rst, section 5).
+  The top's routed repair, final stage, sign-off run, flat timing, port
+  clocks, electromigration and channels have therefore not run on this
+  outline with a clean route, and its last sign-off figures, from the
+  first outline (flow `008cb02`), stay on signoff/pending.
+- The top on the ECO partition's views was last built up to global route
+  on flow `2e38fa9` (setup -1.447 ns, the rst_n far branch that the
+  reset change above answers); it has not been rebuilt on the flow of
+  this status.
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
   the signed-off partition (flow of commit `07624b1`): 1,710 of 44,942
   instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
@@ -97,7 +91,7 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `e66e80d`, `cd4f4ab`, `2e38fa9` and `c2034a4` (top),
+(partition), `07624b1` (ECO) or `2e38fa9`, `c2034a4`, `6d24dd0` and `cd709fb` (top),
 each from the run it names.
 
 | Target | Limit | Measured | Run |
@@ -106,7 +100,7 @@ each from the run it names.
 | Fixed latency | at most 48 cycles | 40 cycles on every vector | partition sign-off, bench test=workload |
 | Bench, coverage, mutants on RTL | all pass | pass at both levels (top: 16 of 16 runs, 3 surviving mutants within the bar) | partition sign-off; `make ci-bench-top` |
 | Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized | partition sign-off (size) |
-| Top cells | 26,000 setting, 1.5x allowed | 20,874 synthesized (19,539 without buffers) | `make synth-all` (commit `5a4ec5d`) |
+| Top cells | 26,000 setting, 1.5x allowed | 22,165 synthesized (21,071 without buffers) | `make synth-all` (flow of commit `6d24dd0`) |
 | Partition utilization | 53% | 52.83% placed, 57.23% finished | `make check-utilization` |
 | Partition setup, slow, extracted | 0 | +0.2323 ns | partition sign-off (flow `e242ea9`, recorded) |
 | Partition hold, fast, extracted | 0 | +0.0897 ns | partition sign-off (flow `e242ea9`, recorded) |
@@ -119,8 +113,8 @@ each from the run it names.
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab` and `2e38fa9`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst |
-| Top setup, hold after global route | 0 | **-0.671 ns** slow (correction multiplier), **-0.028 ns** fast (flow `2e38fa9`, trial build at 2 threads); -1.748 ns (reset paths) and -0.061 ns with flow `cd4f4ab`; -0.976 ns and -0.044 ns with flow `e66e80d` | runs/2026-12-25_route.rst, runs/2026-12-24_correction.rst |
-| Top detailed route | 0 violations | **not clean**: 37,709 at first, 21 after 14 iterations (flow `c2034a4`, 11 threads), then 85 after five iterations of the first mending round (stopped unfinished); the same 13 from iteration 17 to 19 (flow `2e38fa9`, stopped) | runs/2026-12-25_top_routed.rst, runs/2026-12-25_route.rst |
+| Top setup, hold after global route | 0 | **-0.132 ns** slow (correction unit), **-0.014 ns** fast (flow `cd709fb`, 8 threads); -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads); -1.748 ns (reset paths) and -0.061 ns with flow `cd4f4ab` | runs/2026-12-25_east_strip.rst, runs/2026-12-25_route.rst |
+| Top detailed route | 0 violations | **not clean**: 43,287 at first and 1,094 after nine iterations on the rebuild at 8 threads (flow `cd709fb`, stopped unfinished); on the routed database of flow `2e38fa9` (21) the mending left 3 shorts, and after antenna repair 20 | runs/2026-12-25_east_strip.rst, runs/2026-12-25_top_routed.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
@@ -131,22 +125,16 @@ each from the run it names.
 Open items:
 
 - Top detailed route, routed repair and final stage: not finished
-  (above; design reviews O17 and O18). The top's stages up to global
-  route come from a build at 2 threads; the build at the flow's 8 threads
-  has not run. The tree builder's wider-spacing rule on the clock roots in
-  the east strip is still on, and the mending takes it off only where the
-  router fails.
-- The rst_n net's far branch to the AXI-domain copy of the core reset,
-  which costs the reset paths 1.45 ns on the ECO top's build.
-- Top timing: the correction unit's complex multiplier misses setup by
-  0.671 ns after the global-route stage, mostly in the wires of its first
-  stage's cone across the east strip (design review O15). A placement
-  region for the unit could not be run by the global placer (GPL-0302,
-  GPL-0305); denser (0.85) and sparser (0.60) placements gained nothing.
+  (above; design reviews O17 and O18). The route of the rebuild at 8
+  threads was stopped unfinished; the mending left 3 shorts on the older
+  build's route.
+- Top timing: the correction unit still sets the worst setup path after
+  the global-route stage (-0.132 ns), now without Booth multipliers
+  (design review O15).
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks.
-- Late change: the ECO top, its sign-off and flat timing, and the top's
-  hand-off files; release 1.0.
+- Late change: the ECO top on the current flow, its sign-off and flat
+  timing, and the top's hand-off files; release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
