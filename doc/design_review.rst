@@ -446,7 +446,7 @@ stage of a later build, and O17 and O18 on the top's detailed route.
        the antenna repair after it (151 nets, 176 diodes) raised the count
        to 2,625, and its bounded routes and the mending came back to 20.
        The rebuild without Booth trees converged more slowly (1,094 after
-       nine iterations against 192).
+       ten iterations against 89).
      - the detailed-route stage's report and summary
        (runs/2026-12-25_top_routed.rst, sections 2, 4 and 5;
        runs/2026-12-25_east_strip.rst, section 2)

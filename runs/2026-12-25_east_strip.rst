@@ -160,9 +160,10 @@ record "Top level: the routed top", 11 threads):
    6          382         2,251
    7          299         1,704
    8          192         1,094
+   9          89          845
    =========  ==========  ==========
 
-The route was stopped in its tenth iteration when the work landed; the
+The route was stopped in its eleventh iteration when the work landed; the
 split stages of commit b2faf7b would start the next run from its global
 route again. All of the rebuild's violations after iteration 6 lie in the
 east strip,

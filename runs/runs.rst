@@ -80,5 +80,5 @@ reached are marked with a dash.
    2026-12-25  cd709fb  garda_rfi, placement        -0.03     -0.05     -0.87   -         -      core 8,908,036   2026-12-25_east_strip.rst
    2026-12-25  cd709fb  garda_rfi, clock tree       +0.009    0.00      +0.025  -         -      core 8,908,036   2026-12-25_east_strip.rst
    2026-12-25  cd709fb  garda_rfi, global route     -0.132    -0.80     -0.014  0         -      core 8,908,036   2026-12-25_east_strip.rst
-   2026-12-25  cd709fb  garda_rfi, route (stopped)  -         -         -       -         1,094  core 8,908,036   2026-12-25_east_strip.rst
+   2026-12-25  cd709fb  garda_rfi, route (stopped)  -         -         -       -         845    core 8,908,036   2026-12-25_east_strip.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

@@ -49,8 +49,8 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   ended at -0.671 / -0.028 ns.
 - The top's detailed route is **not clean** yet. The rebuild's router
   (8 threads, ends after 14 iterations) read 43,287, 31,687, 30,321,
-  7,509, 4,020, 2,868, 2,251, 1,704 and 1,094 violations in its first
-  nine iterations, against 37,709 to 192 for the build of flow `2e38fa9`,
+  7,509, 4,020, 2,868, 2,251, 1,704, 1,094 and 845 violations in its
+  first ten iterations, against 37,709 to 89 for the build of flow `2e38fa9`,
   all in the 100 um east of the correction SRAM, and was stopped
   unfinished when the work landed.
   The route is now two stages (commit `b2faf7b`), so that the mending starts from the
@@ -114,7 +114,7 @@ each from the run it names.
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab` and `2e38fa9`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst |
 | Top setup, hold after global route | 0 | **-0.132 ns** slow (correction unit), **-0.014 ns** fast (flow `cd709fb`, 8 threads); -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads); -1.748 ns (reset paths) and -0.061 ns with flow `cd4f4ab` | runs/2026-12-25_east_strip.rst, runs/2026-12-25_route.rst |
-| Top detailed route | 0 violations | **not clean**: 43,287 at first and 1,094 after nine iterations on the rebuild at 8 threads (flow `cd709fb`, stopped unfinished); on the routed database of flow `2e38fa9` (21) the mending left 3 shorts, and after antenna repair 20 | runs/2026-12-25_east_strip.rst, runs/2026-12-25_top_routed.rst |
+| Top detailed route | 0 violations | **not clean**: 43,287 at first and 845 after ten iterations on the rebuild at 8 threads (flow `cd709fb`, stopped unfinished); on the routed database of flow `2e38fa9` (21) the mending left 3 shorts, and after antenna repair 20 | runs/2026-12-25_east_strip.rst, runs/2026-12-25_top_routed.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
