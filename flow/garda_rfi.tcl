@@ -49,8 +49,23 @@ set groute_repair_rounds     2
 # and in the next round it stopped on an edge usage of 65535 (GRT-0228). A
 # route from the start takes about 40 s here, so in the global-route stage
 # the top routes from the start wherever an incremental route would end.
+#
+# The routed repair's resizer builds the trees of the nets it changes from
+# their global routes, and on the top it stopped with RSZ-0074 ("found
+# route to 1 pins, expected 2") on nets of three or four pins with a load in
+# the driver's routing cell (_02169_, _02554_, net10918), in its design
+# repair on the routes read back from the database. There the incremental
+# route begins with a route of every net from the start, which leaves the
+# wires alone; the first design repair and the hold repair then passed,
+# and the design repair after setup repair stopped so once, which the stage
+# skips (run record "Top level: ties and density in the east strip",
+# section 4).
 rename global_route global_route_of_tool
 proc global_route {args} {
+    if {[file tail [info script]] eq "repair_routed.tcl" && "-start_incremental" in $args} {
+        global_route_of_tool -allow_congestion
+        return [global_route_of_tool {*}$args]
+    }
     if {[file tail [info script]] ne "route.tcl"} {
         return [global_route_of_tool {*}$args]
     }
@@ -62,6 +77,19 @@ proc global_route {args} {
         return [global_route_of_tool {*}$::groute_options -congestion_report_file $report]
     }
     return [global_route_of_tool {*}$args]
+}
+
+# The routed setup repair still stopped with RSZ-0074 when rebuffering
+# _02169_'s driver, and without buffering moves on net10918; with placement
+# estimates under the extraction, and with the guides cleared, it crashed
+# in the global router while rebuffering (same record, section 4). On the
+# top it sizes gates only.
+rename repair_timing repair_timing_of_tool
+proc repair_timing {args} {
+    if {[file tail [info script]] eq "repair_routed.tcl" && "-setup" in $args} {
+        return [repair_timing_of_tool {*}$args -sequence sizeup]
+    }
+    return [repair_timing_of_tool {*}$args]
 }
 
 # ----------------------------------------------------------------------------
@@ -121,8 +149,11 @@ set scan_pin_length    60.0
 # Placement
 # ----------------------------------------------------------------------------
 
-# The strips are wider than their logic needs, and a higher target keeps
-# each unit's cells together instead of spread along a whole strip
+# A higher target keeps each unit's cells together instead of spread along
+# a whole strip. At the partition's 0.60 the correction unit spread along
+# the east strip and its multiplier read -0.65 ns after the tree, against
+# -0.03 ns at 0.75 (run record "Top level: ties and density in the east
+# strip", section 2).
 set place_density           0.75
 set timing_driven_placement 1
 # In the timing-driven placement the placer reads a worst slack of about
@@ -195,10 +226,58 @@ set distribution_columns {
 # section 3).
 set east_strip_padding 1
 
+# Tie cells go to their loads before each legalization of the placement
+# and tree stages. Global placement put the 109 tie cells of the correction
+# SRAM's test inputs at the die's east edge, about 180 um from the SRAM's
+# pin edge, so that their wires crossed the strip where the router left its
+# last violations; and the legalizations after it drew tie cells away from
+# their loads, from 45 tie nets of 20 to 100 um and 119 over 100 um after
+# global placement to 388 and 185 at global route (run record "Top level:
+# ties and density in the east strip", section 1). The later stages keep
+# them where legalization puts them, since their moves must keep the routes.
+set ties_at_loads 1
+
 rename detailed_placement detailed_placement_of_tool
 proc detailed_placement {args} {
     pad_east_strip
+    place_ties_at_loads
     detailed_placement_of_tool {*}$args
+}
+
+# Each tie cell moves to the mean of its loads' pin positions; legalization
+# then puts it on the nearest free sites
+proc place_ties_at_loads {} {
+    if {!$::ties_at_loads} return
+    if {[file tail [info script]] ni {place.tcl cts.tcl}} return
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+        if {[$inst isFixed] || ![$inst isPlaced]} continue
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                lassign [$load getAvgXY] found x y
+                if {!$found} continue
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+        }
+        if {$loads == 0} continue
+        set x [expr {$sum_x / $loads - [$master getWidth] / 2}]
+        set y [expr {$sum_y / $loads - [$master getHeight] / 2}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "tie cells moved to their loads: $moved"
 }
 
 proc pad_east_strip {} {
