@@ -184,7 +184,8 @@ of the new outline, and O11 on its later global routes. Rows O12 to O14
 come from a review of the strips and bands of O11, which was given only the
 requirements and the revised section 8, before their first run. O15 was
 found on the top's global route of that outline, O16 on the global-route
-stage of a later build, and O17 and O18 on the top's detailed route.
+stage of a later build, O17 and O18 on the top's detailed route, and O19
+and O20 on the top's placement and routed repair.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -424,11 +425,17 @@ stage of a later build, and O17 and O18 on the top's detailed route.
        tree stage stretched the multiplier to -5.99 ns; kept at the
        placement stage only, the tree's and the repairs' cells fill the
        gaps again, and at global route the strip holds as many 20 um
-       squares over 0.24 pins per um2 as before (64 against 66). Still to
-       try: the multiplier's three-product form, which needs less area.
+       squares over 0.24 pins per um2 as before (64 against 66). On the
+       flow with the tie cells of O19, the density of 0.60 read -0.647 ns
+       after the tree, a quarter of the zone in front of the SRAM held by
+       fixed cells during global placement -2.04 ns at placement, and the
+       partition's global-route adjustments over the east strip left an
+       overflow of 33,471. Still to try: the multiplier's three-product
+       form, which needs less area.
      - the detailed-route stage's reports of each iteration
        (runs/2026-12-25_route.rst, sections 1 to 3 and 6;
-       runs/2026-12-25_top_routed.rst, section 3)
+       runs/2026-12-25_top_routed.rst, section 3;
+       runs/2026-12-25_ties.rst, section 2)
    * - O18
      - The top's detailed route stops converging: from its seventeenth
        iteration it keeps the same 13 violations in the east strip's
@@ -450,3 +457,38 @@ stage of a later build, and O17 and O18 on the top's detailed route.
      - the detailed-route stage's report and summary
        (runs/2026-12-25_top_routed.rst, sections 2, 4 and 5;
        runs/2026-12-25_east_strip.rst, section 2)
+   * - O19
+     - The correction SRAM's 110 tied inputs each have a tie cell of
+       their own, and global placement put the 109 of its test inputs at
+       the die's east edge, about 180 um from their pins, so that their
+       wires crossed the east strip where the router's violations stood.
+       Across the top, legalization drew tie cells from their loads from
+       stage to stage: the tie nets' length grew from 57,351 um after
+       global placement to 89,015 um at global route, 185 of them over
+       100 um.
+     - medium
+     - Before each legalization of the placement and tree stages, every
+       tie cell moves to the mean of its loads' pins. At global route the
+       tie nets come to 28,346 um, 13 over 100 um, and the SRAM's tie
+       cells stand just outside its pin-edge keep-out. The router's
+       iterations then read 8% to 63% fewer violations than on the same
+       flow without the move (39,674 against 43,287 at first, 465 against
+       845 after ten iterations), and it ended at 142 after 14, all in
+       front of the upper half of the SRAM's data pins (O17).
+     - placement and global-route stages, the detailed route's reports
+       (runs/2026-12-25_ties.rst, sections 1 and 3)
+   * - O20
+     - The routed repair of the top stops with RSZ-0074 ("found route to
+       1 pins, expected 2") on nets of three or four pins with a load in
+       the driver's routing cell, where the resizer builds a net's tree
+       from its global route; with placement estimates under the
+       extraction it crashed in the global router instead.
+     - high
+     - On the top the routed repair routes every net from the start before
+       its incremental route opens, and its setup repair sizes gates only.
+       On the mended database of flow 2e38fa9 the stage then ran through:
+       229 gates resized (-0.761 to -0.739 ns), 34 hold buffers, 583 nets
+       routed again to 0 violations. The design repair after setup repair
+       stopped once and was skipped, as the stage does. Not closed until
+       the top's own routed database passes through it.
+     - the routed-repair stage (runs/2026-12-25_ties.rst, section 4)

@@ -8,8 +8,9 @@
 # rest of the correction unit brown, clock cells cyan, others grey), the
 # correction SRAM and the partition array's edge (green), and each
 # violation's centre (red). Generated runs/images/garda_rfi_route_east.png
-# from a cell list of flow/dump_cells.tcl and the stage's reports
-# 5_2_route_drc.rpt-N.rpt.
+# and runs/images/garda_rfi_route_ties.png from a cell list of
+# flow/dump_cells.tcl and the route stage's reports of each iteration
+# (5_2_route_drc.rpt-N.rpt, since the route's split 5_2_droute_drc.rpt-N.rpt).
 #
 # Usage: route_violations.py CELLS OUT.png REPORT:TITLE...
 

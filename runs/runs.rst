@@ -81,4 +81,15 @@ reached are marked with a dash.
    2026-12-25  cd709fb  garda_rfi, clock tree       +0.009    0.00      +0.025  -         -      core 8,908,036   2026-12-25_east_strip.rst
    2026-12-25  cd709fb  garda_rfi, global route     -0.132    -0.80     -0.014  0         -      core 8,908,036   2026-12-25_east_strip.rst
    2026-12-25  cd709fb  garda_rfi, route (stopped)  -         -         -       -         845    core 8,908,036   2026-12-25_east_strip.rst
+   2026-12-25  ea4e231  garda_rfi, placement        -0.09     -0.12     -0.87   -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, clock tree       -0.027    -0.03     +0.041  -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, global route     -0.300    -1.11     +0.031  0         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, route (A)        -         -         -       -         142    core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, placement (B)    -0.78     -24.75    -0.86   -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, clock tree (B)   -0.647    -3.73     +0.039  -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, placement (C)    -2.04     -40.16    -0.86   -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, global rte (D)   -         -         -       33,471    -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, placement (E)    -0.75     -14.10    -0.85   -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, clock tree (E)   -0.187    -1.38     +0.042  -         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-25  ea4e231  garda_rfi, global rte (E)   -0.909    -33.79    -0.032  0         -      core 8,908,036   2026-12-25_ties.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

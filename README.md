@@ -12,8 +12,8 @@ in `doc/`.
 
 ![Placed top level on the new outline](runs/images/garda_rfi_place.png)
 
-The picture is the placed top (flow of commits `6d24dd0` and `cd709fb`,
-placement at 8 threads; runs/2026-12-25_east_strip.rst, section 4).
+The picture is the placed top (flow of commit `ea4e231`, build A at 8
+threads; runs/2026-12-25_ties.rst, section 3).
 
 ## Status
 
@@ -37,39 +37,47 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   electromigration at 0.386 of the limit. With one repair round (commit
   `02b03a5`) slack had missed by 0.000719 ns on one endpoint.
 - The top `garda_rfi` was rebuilt at the flow's 8 threads (tree at 1) on
-  the flow of commits `6d24dd0` and `cd709fb`
-  (runs/2026-12-25_east_strip.rst): synthesized without Booth multipliers,
-  which the partition keeps (the correction multiplier maps 1.5 ns faster
-  in ABC's estimate); a buffer of its own for the reset pin's far load;
-  the tree without the builder's wider-spacing rule; one free site each
-  side of every east-strip cell at placement. Placement -0.03 ns, tree
-  +0.009 / +0.025 ns, and the global-route stage ends at **-0.132 ns**
-  (TNS -0.80 ns, slow, global-route parasitics, correction unit) and
-  **-0.014 ns** hold (fast), overflow 0, in 733 s; before, flow `2e38fa9`
-  ended at -0.671 / -0.028 ns.
-- The top's detailed route is **not clean** yet. The rebuild's router
-  (8 threads, ends after 14 iterations) read 43,287, 31,687, 30,321,
-  7,509, 4,020, 2,868, 2,251, 1,704, 1,094 and 845 violations in its
-  first ten iterations, against 37,709 to 89 for the build of flow `2e38fa9`,
-  all in the 100 um east of the correction SRAM, and was stopped
-  unfinished when the work landed.
-  The route is now two stages (commit `b2faf7b`), so that the mending starts from the
-  routed database (5_2_droute, then 5_2_route: antenna repair with
-  bounded routes, then up to three mending rounds in which the named nets
-  are routed again and, from the second round on, the cells at a
-  violation left move to the nearest free place). On the routed database
-  of flow `2e38fa9` (21 violations) the mending left 3 Metal2 shorts
-  between two signal nets in one column beside the correction SRAM, which
-  moving the cell at them did not clear (design review O18).
-  On that database the new mending stage's antenna repair (151 nets, 176
-  diodes) raised the count to 2,625 and its routes came back to 19, and
-  the mending rounds did not go below 20. The routed repair, tried on the
-  same database, read setup -0.761 ns and hold -0.016 ns before repair and
-  then stopped (RSZ-0074) on nets whose global route read back from the
-  database misses a pin (runs/2026-12-25_east_strip.rst, section 5).
-  The top's routed repair, final stage, sign-off run, flat timing, port
-  clocks, electromigration and channels have therefore not run on this
-  outline with a clean route, and its last sign-off figures, from the
+  the flow of commit `ea4e231` (runs/2026-12-25_ties.rst), which adds to
+  the flow of commits `6d24dd0` and `cd709fb` (no Booth multipliers at the
+  top, a buffer of its own for the reset pin's far load, no wider-spacing
+  rule on the tree, one free site each side of every east-strip cell at
+  placement; runs/2026-12-25_east_strip.rst) one change: before each
+  legalization of the placement and tree stages every tie cell moves to
+  its loads. Global placement had put the correction SRAM's 109 test-input
+  tie cells at the die's east edge, 180 um from their pins, and the top's
+  tie nets had grown to 89,015 um at global route; they now come to
+  28,346 um (design review O19). Placement -0.09 ns, tree -0.027 /
+  +0.041 ns, global-route stage **-0.300 ns** (TNS -1.11 ns, slow,
+  global-route parasitics, the complex multiplier) and **+0.031 ns** hold
+  (fast), overflow 0, in 647 s.
+- The top's detailed route is **not clean** yet. On that build (8
+  threads, ends after 14 iterations) the router read 39,674 violations
+  after its first iteration, 465 after its tenth and 142 at its end
+  (3 h 31 min), 8% to 63% fewer than the same flow without the tie move
+  (43,287 to 845 in ten iterations), and more than flow `2e38fa9` with
+  Booth multipliers (37,709 to 21). Of the 142, 139 are on Metal2, 129 of
+  them between y = 1,300 and 1,480 um, within 140 um east of the
+  correction SRAM's pin edge, in front of the upper half of its data
+  pins, where the cells fill 0.77 of the area and a sixth of them are
+  repeaters of nets that pass through (design review O17). The mending
+  stage was running on it when the work landed: two antenna-repair
+  rounds (171 and 4 diodes) and their bounded routes had left 89 and then
+  140 violations, and no mending round had run. A placement density of
+  0.60, a quarter of the zone in front of the SRAM held by fixed cells
+  during global placement, and the partition's routing adjustments over
+  the east strip were tried again on this flow and each cost more than
+  it could gain; the Booth multipliers with the tie move routed no better
+  than build A in the first four iterations (runs/2026-12-25_ties.rst,
+  sections 2, 3 and 5).
+- The routed repair stopped with RSZ-0074 where the resizer builds a
+  net's tree from its global route (design review O20). On the top it now
+  routes every net from the start before its incremental route opens,
+  and its setup repair sizes gates only; on the mended database of flow
+  `2e38fa9` it then ran through (229 gates resized, 34 hold buffers, 583
+  nets routed again to 0 violations; runs/2026-12-25_ties.rst, section 4).
+  The top's mending stage, routed repair, final stage, sign-off run, flat
+  timing, port clocks, electromigration and channels have not run on a
+  clean route of this outline, and its last sign-off figures, from the
   first outline (flow `008cb02`), stay on signoff/pending.
 - The top on the ECO partition's views was last built up to global route
   on flow `2e38fa9` (setup -1.447 ns, the rst_n far branch that the
@@ -91,7 +99,7 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `2e38fa9`, `c2034a4`, `6d24dd0` and `cd709fb` (top),
+(partition), `07624b1` (ECO) or `2e38fa9`, `c2034a4`, `cd709fb` and `ea4e231` (top),
 each from the run it names.
 
 | Target | Limit | Measured | Run |
@@ -112,9 +120,9 @@ each from the run it names.
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
-| Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab` and `2e38fa9`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst |
-| Top setup, hold after global route | 0 | **-0.132 ns** slow (correction unit), **-0.014 ns** fast (flow `cd709fb`, 8 threads); -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads); -1.748 ns (reset paths) and -0.061 ns with flow `cd4f4ab` | runs/2026-12-25_east_strip.rst, runs/2026-12-25_route.rst |
-| Top detailed route | 0 violations | **not clean**: 43,287 at first and 845 after ten iterations on the rebuild at 8 threads (flow `cd709fb`, stopped unfinished); on the routed database of flow `2e38fa9` (21) the mending left 3 shorts, and after antenna repair 20 | runs/2026-12-25_east_strip.rst, runs/2026-12-25_top_routed.rst |
+| Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
+| Top setup, hold after global route | 0 | **-0.300 ns** slow (complex multiplier), **+0.031 ns** fast (flow `ea4e231`, 8 threads); -0.132 ns and -0.014 ns with flow `cd709fb`; -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads) | runs/2026-12-25_ties.rst, runs/2026-12-25_east_strip.rst |
+| Top detailed route | 0 violations | **not clean**: 142 after 14 iterations on build A (flow `ea4e231`, 8 threads); 845 after ten on flow `cd709fb`; on the routed database of flow `2e38fa9` (21) the mending left 3 shorts, and after antenna repair 20 | runs/2026-12-25_ties.rst, runs/2026-12-25_east_strip.rst, runs/2026-12-25_top_routed.rst |
 | Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
 | Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
@@ -124,13 +132,12 @@ each from the run it names.
 
 Open items:
 
-- Top detailed route, routed repair and final stage: not finished
-  (above; design reviews O17 and O18). The route of the rebuild at 8
-  threads was stopped unfinished; the mending left 3 shorts on the older
-  build's route.
-- Top timing: the correction unit still sets the worst setup path after
-  the global-route stage (-0.132 ns), now without Booth multipliers
-  (design review O15).
+- Top detailed route, mending, routed repair and final stage: not
+  finished (above; design reviews O17 to O20). Build A's route left
+  142 violations in front of the correction SRAM's pin edge; the
+  mending left 3 shorts on the older build's route.
+- Top timing: the complex multiplier sets the worst setup path after the
+  global-route stage (-0.300 ns on build A, design review O15).
 - Everything the top's routed database would show: timing, electrical,
   clocks, IR and EM, DRC and LVS, flat timing and port clocks.
 - Late change: the ECO top on the current flow, its sign-off and flat
