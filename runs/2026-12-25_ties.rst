@@ -293,7 +293,10 @@ non-default rule and the east strip's padding at placement (run record
   landed: its first antenna repair (146 nets, 171 diodes) and bounded
   route read 2,924, 552, 493, 175, 132, 101 and 89 violations, fewer
   than the 142 it began with; the second (4 nets, 4 diodes) 295, 193,
-  186, 173, 169, 150 and 140; the third (1 net) had begun. No mending
-  round had run.
+  186, 173, 169, 150 and 140; the third (1 net, 1 diode) 243, 197, 195,
+  191, 191, 190 and 179. Its first mending round (179 violations, 50
+  nets routed again) read 1,093, 446, 462 and 346 in its first four
+  iterations. Each antenna round after the first and the mending raised
+  the count.
 - The top's sign-off run, flat timing, port clocks, electromigration and
   channels on a clean route of this outline.

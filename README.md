@@ -60,9 +60,10 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   correction SRAM's pin edge, in front of the upper half of its data
   pins, where the cells fill 0.77 of the area and a sixth of them are
   repeaters of nets that pass through (design review O17). The mending
-  stage was running on it when the work landed: two antenna-repair
-  rounds (171 and 4 diodes) and their bounded routes had left 89 and then
-  140 violations, and no mending round had run. A placement density of
+  stage was running on it when the work landed: three antenna-repair
+  rounds (171, 4 and 1 diodes) and their bounded routes left 89, 140 and
+  179 violations, and its first mending round (50 nets) stood at 346
+  after four iterations. A placement density of
   0.60, a quarter of the zone in front of the SRAM held by fixed cells
   during global placement, and the partition's routing adjustments over
   the east strip were tried again on this flow and each cost more than
