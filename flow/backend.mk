@@ -19,14 +19,28 @@ garda_rfi_SCAN_ENV     := PARTITION_SCAN_CHAINS=$(PARTITION_SCAN_CHAINS)
 garda_part_CTS_INPUTS  :=
 garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
 
-# The top's detailed route ends after 14 iterations, and the nets of the
-# violations left are routed again in a stage of their own (flow/route.tcl),
-# so that a change to the mending starts from the routed database. Its last
-# violations stood unchanged from the seventeenth iteration on.
+# The top's detailed route ends after 14 iterations, and what it leaves is
+# taken up in a stage of its own (flow/route.tcl), so that a change there
+# starts from the routed database. Its last violations stood unchanged
+# from the seventeenth iteration on. The stage repairs antennas in up to
+# three rounds, each with a detailed route of up to 12 iterations, and does
+# not mend: on the top with the tie cells at their loads, the first
+# antenna round's route of six iterations took 142 violations to 89 and
+# was still falling, and the mending raised 179 to 256 and then to about
+# 1,000 (run record "Top level: ties and density in the east strip",
+# section 6).
+#
+# ROUTE_KEEP_VIOLATIONS=1 keeps a routed database that still has
+# violations, so that the later stages and sign-off measure it; sign-off's
+# design-rule check then fails on them. By default the stage stops.
+ROUTE_KEEP_VIOLATIONS ?= 0
 garda_part_DROUTE_ENV  :=
 garda_rfi_DROUTE_ENV   := ROUTE_END_ITERATION=14
 garda_part_MEND_ENV    :=
-garda_rfi_MEND_ENV     := ROUTE_MEND_ROUNDS=3
+garda_rfi_MEND_ENV     := ROUTE_MEND_ROUNDS=0 ROUTE_ANTENNA_ROUNDS=3 ROUTE_ANTENNA_END_ITERATION=12 \
+                          ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
+garda_part_REPAIR_ENV  :=
+garda_rfi_REPAIR_ENV   := REPAIR_ROUTE_END_ITERATION=12 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
 
 KLAYOUT ?= klayout
 
@@ -57,7 +71,7 @@ $(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),,1)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
 $(call backend_stage,$(1),5_2_droute,5_1_groute,route.tcl,,ROUTE_STEP=detail $($(1)_DROUTE_ENV))
 $(call backend_stage,$(1),5_2_route,5_2_droute,route.tcl,,ROUTE_STEP=mend $($(1)_MEND_ENV))
-$(call backend_stage,$(1),5_3_repair,5_2_route,repair_routed.tcl,flow/extract.tcl,)
+$(call backend_stage,$(1),5_3_repair,5_2_route,repair_routed.tcl,flow/extract.tcl,$($(1)_REPAIR_ENV))
 $(call backend_stage,$(1),6_final,5_3_repair,finish.tcl,flow/extract.tcl $(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
 
 # The check alone, on the stitched database, every time it is asked for

@@ -174,8 +174,23 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 # Detailed route of the touched nets, antennas
 # ----------------------------------------------------------------------------
 
+# A level whose route is not yet clean bounds these routes
+# (REPAIR_ROUTE_END_ITERATION) and may keep their violations
+# (ROUTE_KEEP_VIOLATIONS, as in flow/route.tcl), so that the routed
+# database can be measured; by default the stage stops on them.
+set repair_route_end_iteration ""
+set route_keep_violations 0
+foreach {name variable} {REPAIR_ROUTE_END_ITERATION repair_route_end_iteration
+                         ROUTE_KEEP_VIOLATIONS route_keep_violations} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable $::env($name)
+    }
+}
 set drc_report $report_dir/5_3_repair_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
+if {$repair_route_end_iteration ne ""} {
+    lappend route_options -droute_end_iter $repair_route_end_iteration
+}
 detailed_route {*}$route_options
 
 set antenna_report $report_dir/5_3_repair_antennas.rpt
@@ -205,6 +220,9 @@ puts $handle [format "%-34s %d" "cells removed" $removed]
 puts $handle [format "%-34s %d" "nets routed again" [dict size $touched]]
 puts $handle [format "%-34s %d" "router DRC violations" $markers]
 puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+if {$markers && $route_keep_violations} {
+    puts $handle [format "%-34s %s" "violations kept" "yes (ROUTE_KEEP_VIOLATIONS)"]
+}
 close $handle
 puts "router DRC violations: $markers, nets with antenna violations: $antenna_nets"
 
@@ -213,8 +231,11 @@ foreach corner [array names capacitance_scale] {
 }
 report_utilization $report_dir/5_3_repair_utilization.rpt
 if {$markers} {
-    write_db $build_dir/5_3_repair_failed.odb
-    error "detailed route after the routed repair left $markers DRC violations, see $drc_report"
+    if {!$route_keep_violations} {
+        write_db $build_dir/5_3_repair_failed.odb
+        error "detailed route after the routed repair left $markers DRC violations, see $drc_report"
+    }
+    puts "detailed route after the routed repair left $markers DRC violations, kept for measurement (ROUTE_KEEP_VIOLATIONS=1), see $drc_report"
 }
 save_checkpoint 5_3_repair
 

@@ -325,13 +325,28 @@ proc router_violations {report} {
 # three violations raised them to 53 (run record "Top level: the east
 # strip", section 2). The settings come from the level's stage settings
 # (flow/backend.mk).
+#
+# Antenna repair comes first, in up to route_antenna_rounds rounds; a level
+# may bound each round's detailed route by route_antenna_end_iteration.
+#
+# A level whose route is not yet clean may keep the routed database with
+# its violations (route_keep_violations), so that timing, power and the
+# other checks can be measured on it. The stage then says how many it
+# kept, and sign-off's design-rule check fails on them; by default the
+# stage stops.
 set route_end_iteration ""
 set route_mend_rounds 0
 set route_mend_end_iteration 6
 set route_mend_reach 1.0
 set route_mend_window 30.0
+set route_antenna_rounds 3
+set route_antenna_end_iteration ""
+set route_keep_violations 0
 foreach {name variable} {ROUTE_END_ITERATION route_end_iteration ROUTE_MEND_ROUNDS route_mend_rounds
-                         ROUTE_MEND_END_ITERATION route_mend_end_iteration} {
+                         ROUTE_MEND_END_ITERATION route_mend_end_iteration
+                         ROUTE_ANTENNA_ROUNDS route_antenna_rounds
+                         ROUTE_ANTENNA_END_ITERATION route_antenna_end_iteration
+                         ROUTE_KEEP_VIOLATIONS route_keep_violations} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
@@ -370,10 +385,12 @@ if {[file exists $droute_report]} {
 # east strip", section 5).
 set antenna_report $report_dir/5_2_route_antennas.rpt
 set antenna_options $route_options
-if {$route_mend_rounds > 0} {
+if {$route_antenna_end_iteration ne ""} {
+    lappend antenna_options -droute_end_iter $route_antenna_end_iteration
+} elseif {$route_mend_rounds > 0} {
     lappend antenna_options -droute_end_iter $route_mend_end_iteration
 }
-for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+for {set round 1} {$round <= $route_antenna_rounds && [check_antennas -report_file $antenna_report]} {incr round} {
     puts "antenna repair after detailed route, round $round"
     protect_clock_network 0
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
@@ -522,12 +539,18 @@ if {[file exists $drc_report]} {
 set handle [open $report_dir/5_2_route_summary.rpt w]
 puts $handle [format "%-34s %d" "router DRC violations" $markers]
 puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+if {$markers && $route_keep_violations} {
+    puts $handle [format "%-34s %s" "violations kept" "yes (ROUTE_KEEP_VIOLATIONS)"]
+}
 close $handle
 puts "router DRC violations: $markers, nets with antenna violations: $antenna_nets"
 
 report_utilization $report_dir/5_2_route_utilization.rpt
 if {$markers} {
-    write_db $build_dir/5_2_route_failed.odb
-    error "detailed route left $markers DRC violations, see $drc_report"
+    if {!$route_keep_violations} {
+        write_db $build_dir/5_2_route_failed.odb
+        error "detailed route left $markers DRC violations, see $drc_report"
+    }
+    puts "detailed route left $markers DRC violations, kept for measurement (ROUTE_KEEP_VIOLATIONS=1), see $drc_report"
 }
 save_checkpoint 5_2_route
