@@ -19,16 +19,17 @@ garda_rfi_SCAN_ENV     := PARTITION_SCAN_CHAINS=$(PARTITION_SCAN_CHAINS)
 garda_part_CTS_INPUTS  :=
 garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
 
-# The top's detailed route ends after 14 iterations, and what it leaves is
-# taken up in a stage of its own (flow/route.tcl), so that a change there
-# starts from the routed database. Its last violations stood unchanged
-# from the seventeenth iteration on. The stage repairs antennas in up to
-# three rounds, each with a detailed route of up to 12 iterations, and does
-# not mend: on the top with the tie cells at their loads, the first
-# antenna round's route of six iterations took 142 violations to 89 and
-# was still falling, and the mending raised 179 to 256 and then to about
-# 1,000 (run record "Top level: ties and density in the east strip",
-# section 6).
+# The top's detailed route ends after 14 iterations, and a second detailed
+# route of up to 30 iterations continues it in a stage of its own
+# (5_2_continue, flow/route.tcl), at 6 threads: on build A it took the 142
+# violations that the first left to 0 after 21 iterations, where the first
+# route's count had fallen by 3 an iteration (run record "Top level: the
+# continued detailed route", section 1). The route stage then repairs
+# antennas in up to three rounds, each with a detailed route of up to 30
+# iterations, and does not mend: on build A the mending raised 179
+# violations to 256 and then to about 1,000 (run record "Top level: ties
+# and density in the east strip", section 6). The routed repair's routes
+# end after 30 iterations too.
 #
 # ROUTE_KEEP_VIOLATIONS=1 keeps a routed database that still has
 # violations, so that the later stages and sign-off measure it; sign-off's
@@ -36,11 +37,14 @@ garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
 ROUTE_KEEP_VIOLATIONS ?= 0
 garda_part_DROUTE_ENV  :=
 garda_rfi_DROUTE_ENV   := ROUTE_END_ITERATION=14
+garda_rfi_CONTINUE_ENV := ROUTE_CONTINUE_END_ITERATION=30
+garda_part_ROUTE_SOURCE := 5_2_droute
+garda_rfi_ROUTE_SOURCE  := 5_2_continue
 garda_part_MEND_ENV    :=
-garda_rfi_MEND_ENV     := ROUTE_MEND_ROUNDS=0 ROUTE_ANTENNA_ROUNDS=3 ROUTE_ANTENNA_END_ITERATION=12 \
-                          ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
+garda_rfi_MEND_ENV     := ROUTE_SOURCE=5_2_continue ROUTE_MEND_ROUNDS=0 ROUTE_ANTENNA_ROUNDS=3 \
+                          ROUTE_ANTENNA_END_ITERATION=30 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
 garda_part_REPAIR_ENV  :=
-garda_rfi_REPAIR_ENV   := REPAIR_ROUTE_END_ITERATION=12 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
+garda_rfi_REPAIR_ENV   := REPAIR_ROUTE_END_ITERATION=30 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
 
 KLAYOUT ?= klayout
 
@@ -70,7 +74,7 @@ $(call backend_stage,$(1),4_2_scan,4_place,scan.tcl,$($(1)_SCAN_INPUTS),$($(1)_S
 $(call backend_stage,$(1),5_cts,4_2_scan,cts.tcl,$($(1)_CTS_INPUTS),,1)
 $(call backend_stage,$(1),5_1_groute,5_cts,route.tcl,,ROUTE_STEP=global)
 $(call backend_stage,$(1),5_2_droute,5_1_groute,route.tcl,,ROUTE_STEP=detail $($(1)_DROUTE_ENV))
-$(call backend_stage,$(1),5_2_route,5_2_droute,route.tcl,,ROUTE_STEP=mend $($(1)_MEND_ENV))
+$(call backend_stage,$(1),5_2_route,$($(1)_ROUTE_SOURCE),route.tcl,,ROUTE_STEP=mend $($(1)_MEND_ENV))
 $(call backend_stage,$(1),5_3_repair,5_2_route,repair_routed.tcl,flow/extract.tcl,$($(1)_REPAIR_ENV))
 $(call backend_stage,$(1),6_final,5_3_repair,finish.tcl,flow/extract.tcl $(2),KLAYOUT=$(KLAYOUT) QT_QPA_PLATFORM=offscreen)
 
@@ -91,6 +95,9 @@ endef
 # The top's GDS holds the partition's
 $(eval $(call level_backend,garda_part,))
 $(eval $(call level_backend,garda_rfi,$(BUILD)/garda_part/6_final.gds))
+
+# Only the top continues its detailed route
+$(eval $(call backend_stage,garda_rfi,5_2_continue,5_2_droute,route.tcl,,ROUTE_STEP=continue $(garda_rfi_CONTINUE_ENV),6))
 
 # Written by the final stage with the database. One rule a file, since a
 # pattern rule with several targets is grouped, and a missing file then

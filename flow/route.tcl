@@ -342,7 +342,11 @@ set route_mend_window 30.0
 set route_antenna_rounds 3
 set route_antenna_end_iteration ""
 set route_keep_violations 0
+set route_continue_end_iteration 30
+set route_source 5_2_droute
 foreach {name variable} {ROUTE_END_ITERATION route_end_iteration ROUTE_MEND_ROUNDS route_mend_rounds
+                         ROUTE_CONTINUE_END_ITERATION route_continue_end_iteration
+                         ROUTE_SOURCE route_source
                          ROUTE_MEND_END_ITERATION route_mend_end_iteration
                          ROUTE_ANTENNA_ROUNDS route_antenna_rounds
                          ROUTE_ANTENNA_END_ITERATION route_antenna_end_iteration
@@ -364,16 +368,38 @@ if {$step eq "detail"} {
     exit
 }
 
+# A level may continue the detailed route in a stage of its own: a new
+# detailed route on the routed database keeps its wires, and its iterations
+# start again from the router's first settings. On the top, whose first
+# route ended after 14 iterations with 142 violations, falling by 3 an
+# iteration, the continued route read 142 until its third iteration and
+# then 134, 115, 106, 73, 56, 51, 38, 36, 36, 12, 12, 12, 8, 8, 3, 3 and
+# 0 after its twentieth (run record "Top level: the continued detailed
+# route", section 1).
+if {$step eq "continue"} {
+    load_clocked_checkpoint $build_dir/5_2_droute.odb
+    set_dont_use $dont_use_cells
+    set continue_report $report_dir/5_2_continue_drc.rpt
+    file delete $continue_report
+    detailed_route -output_drc $continue_report -verbose 1 -droute_end_iter $route_continue_end_iteration
+    save_checkpoint 5_2_continue
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Mending, antenna repair and the route's summary
 # ----------------------------------------------------------------------------
 
-load_clocked_checkpoint $build_dir/5_2_droute.odb
+load_clocked_checkpoint $build_dir/$route_source.odb
 set_dont_use $dont_use_cells
 set route_options [list -output_drc $drc_report -verbose 1]
 file delete $drc_report
-if {[file exists $droute_report]} {
-    file copy -force $droute_report $drc_report
+set source_report $report_dir/${route_source}_drc.rpt
+if {$route_source eq "5_2_droute"} {
+    set source_report $droute_report
+}
+if {[file exists $source_report]} {
+    file copy -force $source_report $drc_report
 }
 
 # Each round of antenna repair routes the touched nets again. On detailed
