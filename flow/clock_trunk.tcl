@@ -604,12 +604,70 @@ proc clock_trunk::delay_leaf {name count master} {
     $input connect $net
 }
 
+# Delay behind a buffer that drives both registers and buffers of the
+# tree: only its registers move to the end of the chain, beside it
+proc clock_trunk::delay_sinks {name count master} {
+    set leaf [[ord::get_db_block] findInst $name]
+    set net [[$leaf findITerm X] getNet]
+    set sinks [sink_terms $net]
+    lassign [$leaf getLocation] x y
+    set index 0
+    while {[[ord::get_db_block] findInst ${name}_sinks_delay_$index] ne "NULL"} {
+        incr index
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set net [add_buffer $master ${name}_sinks_delay_[expr {$index + $i}] [um $x] [um $y] $net]
+    }
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+}
+
+# Clock inputs on a net that are not buffers of the tree: registers,
+# clock gates and macros (the tree builder's dummy loads stay)
+proc clock_trunk::sink_terms {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} continue
+        if {[string match sg13g2_inv_* [$master getName]]} continue
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# Whether a buffer's output also feeds buffers of the tree
+proc clock_trunk::drives_tree {name} {
+    set leaf [[ord::get_db_block] findInst $name]
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A leaf is the buffer that drives a register's clock pin. Where that
+# buffer also drives other buffers of the tree, a delay ahead of it would
+# delay their leaves too, which have lags of their own: on the top, 11
+# delay buffers ahead of clkbuf_4_12_0 of the east tap, for the one
+# register it drives, came on top of the 5 ahead of its leaf
+# clkbuf_leaf_74, and the out_data registers there were 0.78 ns after the
+# mean after the tree and 1.1 ns at the final stage (run record "Top
+# level: the continued detailed route", section 4). Such a buffer's
+# registers get the delay behind it instead.
 proc clock_trunk::balance_leaves {} {
     variable delay_buffer
     variable leaf_most
     variable report_lines
     set done {}
     set total 0
+    set shared 0
     for {set round 0} {$round < 3} {incr round} {
         set lags [leaf_lags]
         set changed 0
@@ -617,7 +675,12 @@ proc clock_trunk::balance_leaves {} {
             set before [expr {[dict exists $done $leaf] ? [dict get $done $leaf] : 0}]
             set count [expr {min($leaf_most - $before, max(1, int(floor($lag / 0.060))))}]
             if {$count <= 0} continue
-            delay_leaf $leaf $count $delay_buffer
+            if {[drives_tree $leaf]} {
+                delay_sinks $leaf $count $delay_buffer
+                incr shared
+            } else {
+                delay_leaf $leaf $count $delay_buffer
+            }
             dict incr done $leaf $count
             incr total $count
             incr changed
@@ -625,7 +688,7 @@ proc clock_trunk::balance_leaves {} {
         lappend report_lines [format "  round %d: %d early leaf buffers delayed" $round $changed]
         if {!$changed} break
     }
-    lappend report_lines "Early leaves: [dict size $done] leaf buffers, $total delay buffers"
+    lappend report_lines "Early leaves: [dict size $done] leaf buffers, $total delay buffers ($shared behind buffers that also drive the tree)"
 }
 
 # ----------------------------------------------------------------------------
