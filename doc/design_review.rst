@@ -184,8 +184,9 @@ of the new outline, and O11 on its later global routes. Rows O12 to O14
 come from a review of the strips and bands of O11, which was given only the
 requirements and the revised section 8, before their first run. O15 was
 found on the top's global route of that outline, O16 on the global-route
-stage of a later build, O17 and O18 on the top's detailed route, and O19
-and O20 on the top's placement and routed repair.
+stage of a later build, O17 and O18 on the top's detailed route, O19
+and O20 on the top's placement and routed repair, and O21 on the first
+routed top of this outline.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -430,12 +431,19 @@ and O20 on the top's placement and routed repair.
        after the tree, a quarter of the zone in front of the SRAM held by
        fixed cells during global placement -2.04 ns at placement, and the
        partition's global-route adjustments over the east strip left an
-       overflow of 33,471. Still to try: the multiplier's three-product
-       form, which needs less area.
+       overflow of 33,471. The last 142 violations of build A (O19)
+       are shorts and spacing at the pin access of adder-array cells, in
+       a zone that the global route sees only about a tenth busier than
+       its neighbours. A second detailed route on the routed database
+       (stage 5_2_continue) takes them to 0 in 21 iterations, and the
+       route stage's antenna rounds route back to 0 each time. Closed for
+       the route stage on build A; the zone's density stays, and the
+       routed repair's moves there reopen it (O20).
      - the detailed-route stage's reports of each iteration
        (runs/2026-12-25_route.rst, sections 1 to 3 and 6;
        runs/2026-12-25_top_routed.rst, section 3;
-       runs/2026-12-25_ties.rst, section 2)
+       runs/2026-12-25_ties.rst, section 2;
+       runs/2026-12-26_continue.rst, sections 1 to 3)
    * - O18
      - The top's detailed route stops converging: from its seventeenth
        iteration it keeps the same 13 violations in the east strip's
@@ -453,10 +461,15 @@ and O20 on the top's placement and routed repair.
        the antenna repair after it (151 nets, 176 diodes) raised the count
        to 2,625, and its bounded routes and the mending came back to 20.
        The rebuild without Booth trees converged more slowly (1,094 after
-       ten iterations against 89).
+       ten iterations against 89). On build A the mending raised 179
+       violations to about 1,000 and is no longer used; a second detailed
+       route from the router's first settings (stage 5_2_continue, 6
+       threads) takes the route of 14 iterations from 142 to 0, and the
+       stage repeats byte for byte. Closed on build A.
      - the detailed-route stage's report and summary
        (runs/2026-12-25_top_routed.rst, sections 2, 4 and 5;
-       runs/2026-12-25_east_strip.rst, section 2)
+       runs/2026-12-25_east_strip.rst, section 2;
+       runs/2026-12-26_continue.rst, sections 1 and 2)
    * - O19
      - The correction SRAM's 110 tied inputs each have a tie cell of
        their own, and global placement put the 109 of its test inputs at
@@ -489,6 +502,27 @@ and O20 on the top's placement and routed repair.
        On the mended database of flow 2e38fa9 the stage then ran through:
        229 gates resized (-0.761 to -0.739 ns), 34 hold buffers, 583 nets
        routed again to 0 violations. The design repair after setup repair
-       stopped once and was skipped, as the stage does. Not closed until
-       the top's own routed database passes through it.
-     - the routed-repair stage (runs/2026-12-25_ties.rst, section 4)
+       stopped once and was skipped, as the stage does. On build A's
+       clean route it ran without RSZ-0074 (605 gates sized up, -1.209 to
+       -0.430 ns with its 0.2 ns margin, 60 hold buffers), but the sized
+       gates and the cells they displaced in the full east strip put
+       1,276 nets to be routed again, and its detailed route read 17,311
+       violations after its first iteration and hundreds after its
+       eighth. Not closed.
+     - the routed-repair stage (runs/2026-12-25_ties.rst, section 4;
+       runs/2026-12-26_continue.rst, section 6)
+   * - O21
+     - On the first routed top of this outline the out_data port
+       registers' clock came 1.1 ns after the mean of the clk port
+       registers at the slow corner (limit 0.5 ns), and 0.78 ns already
+       after the tree. The balance of early leaves put delay ahead of
+       each buffer that drives a register; where that buffer also drives
+       leaf buffers, the delay came on top of theirs (11 ahead of
+       clkbuf_4_12_0 of the east tap, 5 ahead of its leaf).
+     - high
+     - The registers of a buffer that also drives the tree get their
+       delay behind it, on a net of their own. After the tree on build
+       A's scan database the clk port registers come within 0.428 ns of
+       their mean (slow). Not yet routed.
+     - the tree stage and the port-clock check
+       (runs/2026-12-26_continue.rst, sections 4 and 5)

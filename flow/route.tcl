@@ -372,10 +372,10 @@ if {$step eq "detail"} {
 # detailed route on the routed database keeps its wires, and its iterations
 # start again from the router's first settings. On the top, whose first
 # route ended after 14 iterations with 142 violations, falling by 3 an
-# iteration, the continued route read 142 until its third iteration and
-# then 134, 115, 106, 73, 56, 51, 38, 36, 36, 12, 12, 12, 8, 8, 3, 3 and
-# 0 after its twentieth (run record "Top level: the continued detailed
-# route", section 1).
+# iteration, the continued route read 142 for its first three iterations,
+# then 134, 115, 115, 106, 73, 56, 51, 38, 36, 36, 12, 12, 12, 8, 8, 3, 3,
+# and 0 after its twenty-first (run record "Top level: the continued
+# detailed route", section 1).
 if {$step eq "continue"} {
     load_clocked_checkpoint $build_dir/5_2_droute.odb
     set_dont_use $dont_use_cells

@@ -92,4 +92,8 @@ reached are marked with a dash.
    2026-12-25  ea4e231  garda_rfi, placement (E)    -0.75     -14.10    -0.85   -         -      core 8,908,036   2026-12-25_ties.rst
    2026-12-25  ea4e231  garda_rfi, clock tree (E)   -0.187    -1.38     +0.042  -         -      core 8,908,036   2026-12-25_ties.rst
    2026-12-25  ea4e231  garda_rfi, global rte (E)   -0.909    -33.79    -0.032  0         -      core 8,908,036   2026-12-25_ties.rst
+   2026-12-26  8c22497  garda_rfi, cont. route (A)  -         -         -       -         0      core 8,908,036   2026-12-26_continue.rst
+   2026-12-26  8c22497  garda_rfi, route stage (A)  -         -         -       -         0      core 8,908,036   2026-12-26_continue.rst
+   2026-12-26  8c22497  garda_rfi, final, no rep.   -1.322    -32.35    -0.047  -         0      core 8,908,036   2026-12-26_continue.rst
+   2026-12-26  dc970df  garda_rfi, clock tree       +0.004    0.00      +0.039  -         -      core 8,908,036   2026-12-26_continue.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

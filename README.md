@@ -10,10 +10,11 @@ SRAMs in all. The block specification, the interface specification (ports,
 registers and access rules), the integration notes and the design review are
 in `doc/`.
 
-![Placed top level on the new outline](runs/images/garda_rfi_place.png)
+![Routed top level on the new outline](runs/images/garda_rfi_routed.png)
 
-The picture is the placed top (flow of commit `ea4e231`, build A at 8
-threads; runs/2026-12-25_ties.rst, section 3).
+The picture is the routed top before routed repair (build A, flow of
+commit `8c22497` at 8 threads; runs/2026-12-26_continue.rst, section 4).
+The flow's final stage after routed repair has not run on this outline.
 
 ## Status
 
@@ -50,36 +51,47 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   +0.041 ns, global-route stage **-0.300 ns** (TNS -1.11 ns, slow,
   global-route parasitics, the complex multiplier) and **+0.031 ns** hold
   (fast), overflow 0, in 647 s.
-- The top's detailed route is **not clean** yet. On that build (8
-  threads, ends after 14 iterations) the router read 39,674 violations
-  after its first iteration, 465 after its tenth and 142 at its end
-  (3 h 31 min), 8% to 63% fewer than the same flow without the tie move
-  (43,287 to 845 in ten iterations), and more than flow `2e38fa9` with
-  Booth multipliers (37,709 to 21). Of the 142, 139 are on Metal2, 129 of
-  them between y = 1,300 and 1,480 um, within 140 um east of the
-  correction SRAM's pin edge, in front of the upper half of its data
-  pins, where the cells fill 0.77 of the area and a sixth of them are
-  repeaters of nets that pass through (design review O17). The mending
-  stage was running on it when the work landed: three antenna-repair
-  rounds (171, 4 and 1 diodes) and their bounded routes left 89, 140 and
-  179 violations, and its first mending round (50 nets) stood at 346
-  after four iterations. A placement density of
-  0.60, a quarter of the zone in front of the SRAM held by fixed cells
-  during global placement, and the partition's routing adjustments over
-  the east strip were tried again on this flow and each cost more than
-  it could gain; the Booth multipliers with the tie move routed no better
-  than build A in the first four iterations (runs/2026-12-25_ties.rst,
-  sections 2, 3 and 5).
-- The routed repair stopped with RSZ-0074 where the resizer builds a
-  net's tree from its global route (design review O20). On the top it now
-  routes every net from the start before its incremental route opens,
-  and its setup repair sizes gates only; on the mended database of flow
-  `2e38fa9` it then ran through (229 gates resized, 34 hold buffers, 583
-  nets routed again to 0 violations; runs/2026-12-25_ties.rst, section 4).
-  The top's mending stage, routed repair, final stage, sign-off run, flat
-  timing, port clocks, electromigration and channels have not run on a
-  clean route of this outline, and its last sign-off figures, from the
-  first outline (flow `008cb02`), stay on signoff/pending.
+- The top's route is **clean** on build A with the flow of commit
+  `8c22497`. Its first detailed route (14 iterations) left 142
+  violations at the pin access of adder-array cells in front of the
+  correction SRAM's upper data pins; a second detailed route on that
+  database, a stage of its own (`5_2_continue`, 6 threads), took them to
+  0 in 21 iterations (1 h 04 min), and make's run of the stage wrote a
+  database byte-identical to the first run's. The route stage's three
+  antenna rounds (171, 4 and 1 diodes) each routed back to 0 (35 min);
+  one net, station_data[106], keeps an antenna ratio of 391.5 against
+  200 (runs/2026-12-26_continue.rst, sections 1 to 3; design review O17,
+  O18). The mending stage, which raised A's violations, is no longer
+  used.
+- That routed database was measured before routed repair (the final
+  stage run on it in a folder of its own; sign-off's timing, layout and
+  deck checks with `--only`, and the own checks): routing 0 violations,
+  0 opens, 0 shorts; IR drop **1.388%** (VSS) and 0.487% (VDD) against
+  1.5%; power 61.71 mW on the workload (clock network 24.52 mW, with
+  1,353 delay buffers of the tree's balance); electromigration 0.516;
+  channels within 40 um; scan shift through all 21 chains; DRC and LVS were still running when this was written.
+  Still open on it: setup **-1.322 ns** (slow; a nor4_1 driving 437 um
+  to the correction unit's operand register), recovery -0.289 ns at the
+  out_data registers' resets, hold -0.047 ns (fast), clk port skew
+  0.824 ns at the out_data registers, clock slew 155 ps against 150, a
+  4.4 ns slew on the nor4_1's net, the SRAM's A_DOUT[27] at 68.7 fF
+  against 64, and flat timing (setup -1.451 ns, hold -0.167 ns)
+  (section 4).
+- The out_data registers' late clock comes from the tree's balance of
+  early leaves, which put delay ahead of a buffer that drives both a
+  register and six leaf buffers, on top of those leaves' own delay
+  (design review O21). The flow of commit `dc970df` puts such a
+  register's delay behind the buffer; its tree stage on build A's scan
+  database brings the clk port registers within 0.428 ns of their mean
+  (was 0.782 ns after the tree), not yet routed (section 5).
+- The routed repair ran on A's clean route without RSZ-0074: it sized
+  605 gates (-1.209 to -0.430 ns with its 0.2 ns margin) and put in 60
+  hold buffers, but the sized gates and the cells they displaced in the
+  full east strip put 1,276 nets to be routed again, and its detailed
+  route read 17,311 violations after its first iteration and 533 after its ninth
+  when the work landed (section 6; design review O20). The flow's
+  final stage, the whole sign-off run and flat timing after repair have
+  not run on this outline; the top is **not signed off**.
 - The top on the ECO partition's views was last built up to global route
   on flow `2e38fa9` (setup -1.447 ns, the rst_n far branch that the
   reset change above answers); it has not been rebuilt on the flow of
@@ -100,8 +112,8 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 three changes since, each for a reason from a report (commits `a8d568f`,
 `8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
 from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `2e38fa9`, `c2034a4`, `cd709fb` and `ea4e231` (top),
-each from the run it names.
+(partition), `07624b1` (ECO) or `2e38fa9`, `c2034a4`, `cd709fb`, `ea4e231`,
+`8c22497` and `dc970df` (top), each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -120,12 +132,17 @@ each from the run it names.
 | Partition die area | at most 1,720,000 um2 | 1,708,414 um2 | partition floorplan report |
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
-| Channels | at most 40 um | 39.84 and 39.90 um | top floorplan report |
+| Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
 | Top setup, hold after global route | 0 | **-0.300 ns** slow (complex multiplier), **+0.031 ns** fast (flow `ea4e231`, 8 threads); -0.132 ns and -0.014 ns with flow `cd709fb`; -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads) | runs/2026-12-25_ties.rst, runs/2026-12-25_east_strip.rst |
-| Top detailed route | 0 violations | **not clean**: 142 after 14 iterations on build A (flow `ea4e231`, 8 threads); 845 after ten on flow `cd709fb`; on the routed database of flow `2e38fa9` (21) the mending left 3 shorts, and after antenna repair 20 | runs/2026-12-25_ties.rst, runs/2026-12-25_east_strip.rst, runs/2026-12-25_top_routed.rst |
-| Top timing, routing, IR, DRC, LVS | sign-off limits | **not measured on this outline** | signoff/pending |
-| Flat timing, top port clocks, top EM | 0, 0.5 ns, 1.0 | **not measured on this outline** | signoff/pending |
+| Top detailed route | 0 violations | **0** after the route stage on build A (flow `8c22497`: 142 after 14 iterations, 0 after the continued route, 0 after each antenna round); the routed repair's route after it had not ended (above 500) | runs/2026-12-26_continue.rst, sections 1 to 3 and 6 |
+| Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
+| Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
+| Top DRC, LVS | 0, clean | running when this was written | same |
+| Top setup, hold (extracted) | 0 | **-1.322 ns** slow, **-0.047 ns** fast, recovery -0.289 ns, before routed repair | same |
+| Top clocks, electrical | 0.5 ns port skew, 150 ps, 2.507 ns | port skew **0.824 ns**, clock slew 155 ps, slew 4.401 ns, SRAM output 68.7 fF against 64 | same |
+| Flat timing | 0 | setup **-1.451 ns**, hold **-0.167 ns** (slow), -0.087 ns (fast), before routed repair | `make check-flat-timing` on the route stage's database |
+| Top port clocks, EM, scan shift | 0.5 ns, 1.0, all chains | port clocks **1.098 ns** (out_data; 0.428 ns after the tree with commit `dc970df`), EM **0.516**, scan shift **21 of 21** chains | own checks on the route stage's database; tree stage of commit `dc970df` |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
 | Late change, instances changed | at most 5% | 1,710 of 44,942 (3.80%) | `make eco-final` (flow `07624b1`), runs/2026-12-24_eco.rst |
 | Late change, setup and hold | 0 | +0.245 ns, +0.096 ns (flow's final reports) | `make eco-final` (flow `07624b1`, 8 threads), runs/2026-12-24_eco.rst |
@@ -133,14 +150,17 @@ each from the run it names.
 
 Open items:
 
-- Top detailed route, mending, routed repair and final stage: not
-  finished (above; design reviews O17 to O20). Build A's route left
-  142 violations in front of the correction SRAM's pin edge; the
-  mending left 3 shorts on the older build's route.
-- Top timing: the complex multiplier sets the worst setup path after the
-  global-route stage (-0.300 ns on build A, design review O15).
-- Everything the top's routed database would show: timing, electrical,
-  clocks, IR and EM, DRC and LVS, flat timing and port clocks.
+- Top routed repair and final stage: the routed repair's detailed
+  route in the full east strip had not ended (design review O20); the
+  flow's final stage, the whole sign-off run and flat timing after
+  repair have not run on this outline.
+- Top timing on the routed database before repair: setup -1.322 ns,
+  recovery -0.289 ns, hold -0.047 ns; flat timing -1.451 ns and
+  -0.167 ns (signoff/pending).
+- Top clocks: port skew 0.824 ns (answered at the tree stage by commit
+  `dc970df`, not yet routed; design review O21) and clock slew 155 ps.
+- Top electrical: a 4.4 ns slew on one nor4_1 net and the correction
+  SRAM's A_DOUT[27] at 68.7 fF; one antenna net (station_data[106]).
 - Late change: the ECO top on the current flow, its sign-off and flat
   timing, and the top's hand-off files; release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
@@ -187,6 +207,14 @@ steps that passed and failed.
 
 Stages rebuild when the content of their inputs changes. `build` may be a
 link to a folder outside the checkout.
+
+The route and routed-repair stages stop on any detailed-route violation
+they leave. `make ... ROUTE_KEEP_VIOLATIONS=1` keeps such a database and
+goes on, so that timing, power and the other checks can be measured on
+it; sign-off's routing check then fails on the violations. The top's
+detailed route runs in two stages: `5_2_droute` (14 iterations) and
+`5_2_continue`, a second detailed route of up to 30 iterations on the
+first one's database, at 6 threads.
 
 ## Own checks
 
