@@ -205,7 +205,7 @@ CHECK_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 FINAL_PART := $(BUILD)/garda_part/6_final.odb
 FINAL_TOP  := $(BUILD)/garda_rfi/6_final.odb
 
-.PHONY: check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing own-checks
+.PHONY: check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid own-checks
 
 # Shift through every chain of the routed netlists
 check-scan: $(FINAL_PART) $(FINAL_TOP)
@@ -243,9 +243,21 @@ check-em: $(FINAL_PART) $(FINAL_TOP)
 check-flat-timing: $(FINAL_PART) $(FINAL_TOP)
 	THREADS=$(CHECK_THREADS) flow/flat_timing.sh
 
+# Metal1 pin shapes on the 5 nm grid in the top's GDS, partitions included
+# and the kit's SRAMs left out. It stands in for sign-off's rule
+# metal1_pin_Offgrid at the top, which reads the kit's SRAMs inside the
+# partitions (signoff/pending). Without the black boxes it fails on the
+# kit's own SRAM layout.
+PYTHON_EXE ?= python3
+KIT_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+check-offgrid: $(BUILD)/garda_rfi/6_final.gds
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON_EXE) flow/check_offgrid.py $(BUILD)/garda_rfi/6_final.gds --top garda_rfi \
+	    $(foreach cell,$(KIT_SRAMS),--black-box $(cell)) --report $(BUILD)/checks/offgrid.rpt
+
 own-checks:
 	@passed=0; failed=0; \
-	for step in ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing; do \
+	for step in ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \

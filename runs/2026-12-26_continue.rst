@@ -144,7 +144,25 @@ without routed repair, not of the flow's final stage.
                           driving 437 um (pin to pin) to an a21oi and a diode;
                           u_correction.u_sram's A_DOUT[27] 68.67 fF against 64
    others       pass      corners, parasitics, constrained, exceptions, sdc
+   lvs          pass      11 of 11 (959 s); the partitions, signed off at their own
+                          level, and the kit's SRAM as black boxes
+   drc          fail      3 of 4 items; rule metal1_pin_Offgrid, 6,144 markers (main
+                          rules, 6,600 s; the kit's extra rules left out at this size)
    ===========  ========  ===============================================================
+
+All 6,144 DRC markers lie in the eight SRAMs RM_IHPSG13_1P_256x48 that
+the partitions hold, 768 in each and none elsewhere. The kit's own GDS of
+that SRAM has 513 zero-area Metal1 pin shapes off the 5 nm grid. Sign-off
+leaves the same SRAM out as a black box where the top places it (the
+correction SRAM) and at the partition's own level, but reads it inside the
+partitions' GDS at the top. The row stays on signoff/pending as a
+'tool:' row, and an own check stands in (``make check-offgrid``,
+flow/check_offgrid.py): of the routed top's 6,931,461 Metal1 pin shapes,
+partitions included and the kit's SRAMs left out, none is off the grid
+(1 min 40 s); with the kit's SRAMs read it fails, on their shapes. The
+first LVS run failed on one item only because this measurement's folder
+did not hold the partition's sign-off record; run again with it, LVS
+passes.
 
 The worst setup path runs from a return station's register through four
 wire buffers and a nor4_1 whose output net, 138 by 299 um between its

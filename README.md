@@ -69,7 +69,13 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   0 opens, 0 shorts; IR drop **1.388%** (VSS) and 0.487% (VDD) against
   1.5%; power 61.71 mW on the workload (clock network 24.52 mW, with
   1,353 delay buffers of the tree's balance); electromigration 0.516;
-  channels within 40 um; scan shift through all 21 chains; DRC and LVS were still running when this was written.
+  channels within 40 um; scan shift through all 21 chains; LVS
+  clean (11 of 11; the partitions, signed off at their own level, and
+  the kit's SRAM as black boxes); DRC clean but for the kit's own
+  off-grid Metal1 pin shapes in the eight SRAMs inside the partitions,
+  which sign-off reads at the top though it leaves the same SRAM out as
+  a black box where the top places it (6,144 markers; a 'tool:' row on
+  signoff/pending, with `make check-offgrid` standing in, which passes).
   Still open on it: setup **-1.322 ns** (slow; a nor4_1 driving 437 um
   to the correction unit's operand register), recovery -0.289 ns at the
   out_data registers' resets, hold -0.047 ns (fast), clk port skew
@@ -138,7 +144,7 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Top detailed route | 0 violations | **0** after the route stage on build A (flow `8c22497`: 142 after 14 iterations, 0 after the continued route, 0 after each antenna round); the routed repair's route after it had not ended (above 500) | runs/2026-12-26_continue.rst, sections 1 to 3 and 6 |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
-| Top DRC, LVS | 0, clean | running when this was written | same |
+| Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
 | Top setup, hold (extracted) | 0 | **-1.322 ns** slow, **-0.047 ns** fast, recovery -0.289 ns, before routed repair | same |
 | Top clocks, electrical | 0.5 ns port skew, 150 ps, 2.507 ns | port skew **0.824 ns**, clock slew 155 ps, slew 4.401 ns, SRAM output 68.7 fF against 64 | same |
 | Flat timing | 0 | setup **-1.451 ns**, hold **-0.167 ns** (slow), -0.087 ns (fast), before routed repair | `make check-flat-timing` on the route stage's database |
@@ -161,6 +167,9 @@ Open items:
   `dc970df`, not yet routed; design review O21) and clock slew 155 ps.
 - Top electrical: a 4.4 ns slew on one nor4_1 net and the correction
   SRAM's A_DOUT[27] at 68.7 fF; one antenna net (station_data[106]).
+- Top DRC: sign-off's rule metal1_pin_Offgrid fails on the kit's own
+  SRAM layout inside the partitions; the row on signoff/pending starts
+  with 'tool:', and `make check-offgrid` stands in for it.
 - Late change: the ECO top on the current flow, its sign-off and flat
   timing, and the top's hand-off files; release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
@@ -231,15 +240,19 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-port-clocks` | insertion delay and skew of the registers on port paths |
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
+| `make check-offgrid` | Metal1 pin shapes of the top's GDS on the 5 nm grid, partitions included, the kit's SRAMs left out; stands in for sign-off's rule metal1_pin_Offgrid at the top (signoff/pending, a 'tool:' row) |
 
 On the finished partition (flow of commit `e242ea9`) all pass: scan shift
 through all four chains of the routed netlist, utilization 52.83% placed and
 57.23% finished, port-register skew within 0.267 ns of the mean at slow, and
 electromigration at 0.386 of the limit at worst. The four-state reset
-simulation runs in CI. On the top, only the floorplan check has run on the
-new outline (28 of 28 pass on the placed top); the checks of the routed top
-wait for a routed database, and their figures from the first outline
-(flow `008cb02`) are on signoff/pending.
+simulation runs in CI. On the top's routed database before routed repair
+(flow of commit `8c22497`, runs/2026-12-26_continue.rst, section 4):
+channels, electromigration (0.516), scan shift (21 of 21 chains) and the
+off-grid check (6,931,461 Metal1 pin shapes, none off the grid) pass;
+port clocks (1.098 ns) and flat timing fail. The off-grid check has no
+bad input in `tests/faults/`: it was seen to fail on that GDS with the
+kit's SRAMs not left out, on the kit's own off-grid pin shapes.
 
 ## Layout of the repository
 
