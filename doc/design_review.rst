@@ -506,9 +506,11 @@ routed top of this outline.
        clean route it ran without RSZ-0074 (605 gates sized up, -1.209 to
        -0.430 ns with its 0.2 ns margin, 60 hold buffers), but the sized
        gates and the cells they displaced in the full east strip put
-       1,276 nets to be routed again, and its detailed route read 17,311
-       violations after its first iteration and hundreds after its
-       eighth. Not closed.
+       1,276 nets to be routed again; its detailed route read 17,311
+       violations after its first iteration and 0 after its twentieth
+       (2 h 32 min). Its antenna round (99 diodes on 20 nets) then
+       stopped with DRT-0352 on the congested guides of the repair's own
+       global route. Not closed.
      - the routed-repair stage (runs/2026-12-25_ties.rst, section 4;
        runs/2026-12-26_continue.rst, section 6)
    * - O21

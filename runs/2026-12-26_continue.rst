@@ -239,21 +239,32 @@ buffers. Legalized with every other cell locked, 64 cells were added
 and 530 resized or moved, and 1,276 nets lost their wires.
 
 Its detailed route of those nets read 17,311, 5,644, 5,120, 1,789, 959,
-705, 615, 571 and 533 violations after its first nine iterations (6 to
-25 minutes each), and was still running when this was written. The sized gates stand in the
-full zone of section 1, where a larger cell moves to the nearest free
-sites and its nets, and its neighbours' nets, are routed again.
+705, 615, 571, 533, 418, 92, 38, 37, 37, 19, 19, 7, 8, 5 and 0
+violations, clean after 20 iterations (2 h 32 min). The sized gates stand
+in the full zone of section 1, where a larger cell moves to the nearest
+free sites and its nets, and its neighbours' nets, are routed again.
+
+The antenna check after it found 20 nets (32 pins); the repair put in 99
+diodes and routed the 20 nets again globally, and the detailed route
+that followed stopped at once with DRT-0352 ("Input route guides are
+congested"). The stage failed there, so no routed-repair database was
+saved and its second round did not run. The same loop in the route stage
+(section 3) ran on the global-route stage's guides; here the guides come
+from the routed repair's own global route, which allows congestion.
 
 7. Open
 =======
 
-- The routed repair's route in the east strip (section 6). To try, each
-  judged on the route's counts: a second detailed route after the
-  first, as the route stage now does; setup repair at the global-route
-  stage with a margin for what the detailed route adds in the east strip
-  (-0.300 ns there against -1.322 ns extracted on the same cells), so
-  that less is left to size after routing; and sizing only where the
-  larger cell fits in place.
+- The routed repair's antenna round (section 6): its detailed route
+  refuses the congested guides that the repair's global route leaves.
+  To find: where that route is congested, and whether the guides of the
+  diode nets alone can be routed without congestion.
+- The routed repair's cost in the east strip (section 6): its route took
+  2 h 32 min to come back to 0. To try, each judged on the route's
+  counts: setup repair at the global-route stage with a margin for what
+  the detailed route adds in the east strip (-0.300 ns there against
+  -1.322 ns extracted on the same cells), so that less is left to size
+  after routing; and sizing only where the larger cell fits in place.
 - The worst setup path (section 4): a nor4_1 whose output runs 437 um
   (pin to pin) to the correction unit's operand logic, left unbuffered
   at global route and loaded with 171 fF once routed.

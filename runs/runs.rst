@@ -11,7 +11,9 @@ corner with 5% OCV and the 225 ps uncertainty, from estimated parasitics
 and ideal clocks up to placement, propagated clocks after the tree and
 extracted parasitics at the final stage. Hold is at the fast corner, before
 the tree at placement. Stages that were not
-reached are marked with a dash.
+reached are marked with a dash, and a stage that stopped on an error with
+"stop" in the DRC column. The row "final, no rep." is the final stage run
+on the route stage's database, without routed repair, for measurement.
 
 .. table:: Runs
 
@@ -95,5 +97,6 @@ reached are marked with a dash.
    2026-12-26  8c22497  garda_rfi, cont. route (A)  -         -         -       -         0      core 8,908,036   2026-12-26_continue.rst
    2026-12-26  8c22497  garda_rfi, route stage (A)  -         -         -       -         0      core 8,908,036   2026-12-26_continue.rst
    2026-12-26  8c22497  garda_rfi, final, no rep.   -1.322    -32.35    -0.047  -         0      core 8,908,036   2026-12-26_continue.rst
+   2026-12-26  8c22497  garda_rfi, routed rep. (A)  -         -         -       -         stop   core 8,908,036   2026-12-26_continue.rst
    2026-12-26  dc970df  garda_rfi, clock tree       +0.004    0.00      +0.039  -         -      core 8,908,036   2026-12-26_continue.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

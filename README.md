@@ -71,33 +71,38 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   1,353 delay buffers of the tree's balance); electromigration 0.516;
   channels within 40 um; scan shift through all 21 chains; LVS
   clean (11 of 11; the partitions, signed off at their own level, and
-  the kit's SRAM as black boxes); DRC clean but for the kit's own
-  off-grid Metal1 pin shapes in the eight SRAMs inside the partitions,
-  which sign-off reads at the top though it leaves the same SRAM out as
-  a black box where the top places it (6,144 markers; a 'tool:' row on
-  signoff/pending, with `make check-offgrid` standing in, which passes).
+  the kit's SRAM as black boxes); DRC (main rules) **fails** one rule,
+  metal1_pin_Offgrid, with 6,144 markers, all on the kit's own off-grid
+  Metal1 pin shapes in the eight SRAMs inside the partitions, which
+  sign-off reads at the top though it leaves the same SRAM out as a
+  black box where the top places it (a 'tool:' row on signoff/pending,
+  with `make check-offgrid` standing in, which passes).
   Still open on it: setup **-1.322 ns** (slow; a nor4_1 driving 437 um
   to the correction unit's operand register), recovery -0.289 ns at the
   out_data registers' resets, hold -0.047 ns (fast), clk port skew
   0.824 ns at the out_data registers, clock slew 155 ps against 150, a
   4.4 ns slew on the nor4_1's net, the SRAM's A_DOUT[27] at 68.7 fF
   against 64, and flat timing (setup -1.451 ns, hold -0.167 ns)
-  (section 4).
+  (runs/2026-12-26_continue.rst, section 4).
 - The out_data registers' late clock comes from the tree's balance of
   early leaves, which put delay ahead of a buffer that drives both a
   register and six leaf buffers, on top of those leaves' own delay
   (design review O21). The flow of commit `dc970df` puts such a
   register's delay behind the buffer; its tree stage on build A's scan
   database brings the clk port registers within 0.428 ns of their mean
-  (was 0.782 ns after the tree), not yet routed (section 5).
+  (was 0.782 ns after the tree), not yet routed
+  (runs/2026-12-26_continue.rst, section 5).
 - The routed repair ran on A's clean route without RSZ-0074: it sized
   605 gates (-1.209 to -0.430 ns with its 0.2 ns margin) and put in 60
   hold buffers, but the sized gates and the cells they displaced in the
   full east strip put 1,276 nets to be routed again, and its detailed
-  route read 17,311 violations after its first iteration and 533 after its ninth
-  when the work landed (section 6; design review O20). The flow's
-  final stage, the whole sign-off run and flat timing after repair have
-  not run on this outline; the top is **not signed off**.
+  route read 17,311 violations after its first iteration and came back
+  to 0 after 20 (2 h 32 min). Its antenna round then put 99 diodes on 20
+  nets, and the detailed route after it stopped with DRT-0352 on the
+  congested guides of the repair's own global route, so the stage failed
+  (runs/2026-12-26_continue.rst, section 6; design review O20). The flow's final stage, the whole
+  sign-off run and flat timing after repair have not run on this
+  outline; the top is **not signed off**.
 - The top on the ECO partition's views was last built up to global route
   on flow `2e38fa9` (setup -1.447 ns, the rst_n far branch that the
   reset change above answers); it has not been rebuilt on the flow of
@@ -141,7 +146,7 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
 | Top setup, hold after global route | 0 | **-0.300 ns** slow (complex multiplier), **+0.031 ns** fast (flow `ea4e231`, 8 threads); -0.132 ns and -0.014 ns with flow `cd709fb`; -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads) | runs/2026-12-25_ties.rst, runs/2026-12-25_east_strip.rst |
-| Top detailed route | 0 violations | **0** after the route stage on build A (flow `8c22497`: 142 after 14 iterations, 0 after the continued route, 0 after each antenna round); the routed repair's route after it had not ended (above 500) | runs/2026-12-26_continue.rst, sections 1 to 3 and 6 |
+| Top detailed route | 0 violations | **0** after the route stage on build A (flow `8c22497`: 142 after 14 iterations, 0 after the continued route, 0 after each antenna round); the routed repair's route 0 after 20 iterations, its antenna round stopped with DRT-0352 | runs/2026-12-26_continue.rst, sections 1 to 3 and 6 |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
@@ -156,8 +161,8 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 
 Open items:
 
-- Top routed repair and final stage: the routed repair's detailed
-  route in the full east strip had not ended (design review O20); the
+- Top routed repair and final stage: the routed repair's antenna round
+  stops with DRT-0352 on congested guides (design review O20); the
   flow's final stage, the whole sign-off run and flat timing after
   repair have not run on this outline.
 - Top timing on the routed database before repair: setup -1.322 ns,
