@@ -249,8 +249,13 @@ diodes and routed the 20 nets again globally, and the detailed route
 that followed stopped at once with DRT-0352 ("Input route guides are
 congested"). The stage failed there, so no routed-repair database was
 saved and its second round did not run. The same loop in the route stage
-(section 3) ran on the global-route stage's guides; here the guides come
-from the routed repair's own global route, which allows congestion.
+(section 3) repaired its diodes without setting up the global router
+again; here the antenna repair set up the router's grid anew (its log
+reads "Global adjustment: 0%", and the grid and layer lines of a new
+route) before it routed the 20 nets, and the detailed route refused
+their guides. Whether those guides are congested because the new grid
+lacks the routed repair's layer adjustments, or for another reason, is
+not yet known.
 
 7. Open
 =======
