@@ -59,8 +59,9 @@ any time. No order between the two is required.
    axi_aresetn   AXI slave   immediate                     8 clk cycles
    ============  ==========  ============================  ===================
 
-Both inputs are brought into both clock domains, which is why each needs four
-axi_aclk cycles (eight clk cycles) of low time. Because the assertion of
+Both inputs clear logic on axi_aclk, which is why each needs four axi_aclk
+cycles (eight clk cycles) of low time. rst_n is also synchronized into the
+clk domain, and axi_aresetn clears only the AXI slave. Because the assertion of
 rst_n is synchronized, clk must run while rst_n is low, and a reset asserted
 with the clock stopped takes effect only when the clock starts. At power-up,
 both resets must be held low until both clocks run. rst_n is released at the

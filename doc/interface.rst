@@ -145,8 +145,9 @@ the order is free, either outcome is correct and a testbench must accept both.
    * - Requests
      - Outcome
    * - Host write or read of a weight, and the LMS loop on that weight
-     - The access waits while a frame of its channel runs (frame cycles 0 to
-       15). A write lands before the frame's first weight read, and the frame
+     - The access waits while a frame of its channel is in frame cycles 0 to
+       13, and can take cycles 14 and 15 before the next frame of that
+       channel. A write lands before the frame's first weight read, and the frame
        updates the written value, or after the frame's last write-back, and
        replaces the updated value. A read returns the weight from before or
        after a frame, never a mix. Whether an access falls before or after a
@@ -243,7 +244,8 @@ streams are given in the block specification, sections 2.2 and 2.3.
      - stays until taken
      - dropped, with bvalid and rvalid low
    * - awready, wready, arready
-     - low while the core is in reset and until the transfer is idle
+     - low at every axi_aclk edge from the clearing of the core until it runs
+       again and the transfer is idle
      - low in reset and until the transfer is idle
 
 A write that a core reset cuts short, and a frame whose write-backs it cuts

@@ -78,7 +78,6 @@ reset is brought into each domain that it clears through the wrapper
    Reset into domain              Form          Used at                Stages
    =============================  ============  =====================  =========
    rst_n into clk                 sync assert   top and partition      2 + 1
-   axi_aresetn into clk           sync assert   top                    2 + 1
    rst_n into axi_aclk            sync assert   top                    2 + 1
    axi_aresetn into axi_aclk      async assert  top                    2
    =============================  ============  =====================  =========
@@ -114,7 +113,7 @@ cycle t and first high again in cycle u:
 
 A reset input must stay low for at least four cycles of the clock of every
 domain that it clears, which is eight clk cycles for both inputs, because each
-also clears logic on axi_aclk.
+clears logic on axi_aclk.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -133,8 +132,10 @@ SRAM contents survive every reset. Registers return to their reset values
                         until the first vector after
                         in_sos reaches egress; vectors
                         in flight give no word
-   s_axi_awready,       low while the core is in reset,   low in reset and until the
-   wready, arready      until the transfer is idle        transfer is idle
+   s_axi_awready,       low at every axi_aclk edge        low in reset and until the
+   wready, arready      from edge t+2 until the core      transfer is idle
+                        runs again and the transfer
+                        is idle
    s_axi_bvalid,        an accepted access that the       low in reset; a response that
    rvalid               core has not answered gets        was pending is dropped
                         SLVERR; a response already
@@ -146,13 +147,18 @@ SRAM contents survive every reset. Registers return to their reset values
 The AXI slave passes each access to the core as a request toggle, answered by
 an acknowledge toggle.
 
+- The slave's view of the core's reset falls one clk edge before the core
+  is cleared (edge t+1), so no access is accepted at an axi_aclk edge from
+  the clearing of the core until it runs again.
 - While the core is in reset, the slave answers an access that it had
-  accepted and passed on with SLVERR (read data zero), clears its request
-  toggle to the acknowledge's reset value, and keeps its ready outputs low.
-  A write answered so may or may not have taken effect.
-- While the AXI slave is in reset, an access that has reached the core
-  completes there, and its response is dropped. The core then sets its
-  acknowledge toggle to the request's reset value.
+  accepted and passed on with SLVERR (read data zero), returns its request
+  toggle to the acknowledge's reset value at its next edge, and keeps its
+  ready outputs low. A write answered so may or may not have taken effect.
+- The AXI reset clears neither the request toggle nor the access that it
+  carries, and the core samples them only as synchronous inputs. An access
+  that the slave has accepted therefore completes in the core even when the
+  AXI slave is reset before the core has taken it, and its response is
+  dropped. After the reset the slave takes no access until the toggles agree.
 - The ready outputs rise only when both domains are out of reset, the core is
   idle and the toggles agree.
 
@@ -510,10 +516,12 @@ interval reads the updated weights.
 A configuration access to a weight uses port A of its weight store, and one to
 a coefficient uses its coefficient macro. It takes the first SRAM edge that the
 datapath leaves free, so it never stalls the datapath. An access to a local
-channel whose frame is running (cycles 0 to 15) waits until that frame ends.
-A host write therefore lands either before a vector's first read or after its
-last write-back, and a host read returns either the weight before the vector
-or the updated one, never a mix. The two ports of a weight store never address
+channel waits while a frame of that channel is in frame cycles 0 to 13, from
+its first weight read to its last write-back. It can take frame cycles 14 and
+15, so it is served between two frames of its channel even when they follow
+each other every 16 cycles. A host write therefore lands either before a
+vector's first read or after its last write-back, and a host read returns
+either the weight before the vector or the updated one, never a mix. The two ports of a weight store never address
 one word in the same cycle.
 
 A coefficient word holds both beams of one port, so a write of one beam's

@@ -3,19 +3,19 @@
 # ============================================================================
 
 diff --git a/tb/garda_tb.sv b/tb/garda_tb.sv
-index 428b57f..d52747d 100644
+index 61ee73d..2d7d1f1 100644
 --- a/tb/garda_tb.sv
 +++ b/tb/garda_tb.sv
-@@ -45,6 +45,8 @@ module garda_tb;
+@@ -45,6 +45,8 @@
    localparam logic [7:0] OP_CHECK_FILL   = 8'h0A;
    localparam logic [7:0] OP_WATCHED      = 8'h0B;
    localparam logic [7:0] OP_READ_COUNT   = 8'h0C;
 +  localparam logic [7:0] OP_LOOP         = 8'h0D;
 +  localparam logic [7:0] OP_READ_WATCHED = 8'h0E;
+   localparam logic [7:0] OP_WRITE_SERVED = 8'h0F;
+   localparam logic [7:0] OP_WRITE_KEPT   = 8'h10;
  
-   // operation flag: accepted at the first edge at which the slave can take it
-   localparam logic [7:0] OP_PROMPT       = 8'h80;
-@@ -53,6 +55,9 @@ module garda_tb;
+@@ -55,6 +57,9 @@
    localparam logic [3:0]  RESP_ANY    = 4'hF;
    localparam logic [31:0] MASK_ALL    = 32'hFFFFFFFF;
  
@@ -25,7 +25,7 @@ index 428b57f..d52747d 100644
    // ==========================================================================
    // Design under test
    // ==========================================================================
-@@ -135,8 +140,11 @@ module garda_tb;
+@@ -137,8 +142,11 @@
    // Run state
    // ==========================================================================
  
@@ -37,7 +37,7 @@ index 428b57f..d52747d 100644
    real   period_ns;
    real   ingress_delay;
    real   master_delay;
-@@ -189,6 +197,15 @@ module garda_tb;
+@@ -194,6 +202,15 @@
    int     watch_slot;
    int     alt_index;
  
@@ -53,7 +53,7 @@ index 428b57f..d52747d 100644
    // running totals for counter reads
    int     words_upto   [STIM_DEPTH];
    int     spectra_upto [STIM_DEPTH];
-@@ -211,6 +228,9 @@ module garda_tb;
+@@ -216,6 +233,9 @@
    // ==========================================================================
  
    function automatic void fail(input string message);
@@ -63,7 +63,7 @@ index 428b57f..d52747d 100644
      if (error_count == 0) begin
        first_error = message;
      end
-@@ -335,6 +355,27 @@ module garda_tb;
+@@ -350,6 +370,27 @@
      end
    endtask
  
@@ -91,7 +91,7 @@ index 428b57f..d52747d 100644
    task automatic check_egress();
      logic [91:0] expected;
      int          expected_cycle;
-@@ -343,8 +384,8 @@ module garda_tb;
+@@ -358,8 +399,8 @@
  
      expected = '0;
      due      = 1'b0;
@@ -102,7 +102,7 @@ index 428b57f..d52747d 100644
        expected_cycle = int'(expected[91:68]);
        due            = expected_cycle == stim_cycle;
      end
-@@ -463,6 +504,10 @@ module garda_tb;
+@@ -478,6 +519,10 @@
          if (stim_index < stim_count) begin
            line = stim_mem[stim_index + 1];
            stim_index++;
@@ -113,7 +113,7 @@ index 428b57f..d52747d 100644
            axi_aresetn = line[87];
            rst_n       = line[86];
            test_mode   = line[85];
-@@ -473,7 +518,9 @@ module garda_tb;
+@@ -488,7 +533,9 @@
            ref_data    = line[79:64];
            in_data     = line[63:0];
            spectra_total += int'(line[82] && line[81]);
@@ -124,7 +124,7 @@ index 428b57f..d52747d 100644
            if (line[83]) begin
              marks.push_back(stim_cycle);
              mark_total++;
-@@ -802,6 +849,43 @@ module garda_tb;
+@@ -818,6 +865,43 @@
      end
    endtask
  
@@ -168,7 +168,7 @@ index 428b57f..d52747d 100644
    // ==========================================================================
    // Fill pattern
    // ==========================================================================
-@@ -1002,6 +1086,26 @@ module garda_tb;
+@@ -1084,6 +1168,26 @@
            check_count(addr, read_data, resp, accept, stim_cycle - 1);
          end
  
@@ -192,10 +192,10 @@ index 428b57f..d52747d 100644
 +          check_watched_read(addr, data, want, mask, read_data, resp, dropped);
 +        end
 +
-         default: begin
-           abort_run($sformatf("unknown operation %02h in line %0d", code, index));
-         end
-@@ -1029,7 +1133,11 @@ module garda_tb;
+         // M cycles over the latency of the write before it
+         OP_WRITE_SERVED: begin
+           reference = write_latency;
+@@ -1127,7 +1231,11 @@
      return total;
    endfunction
  
@@ -207,7 +207,7 @@ index 428b57f..d52747d 100644
      if (mark_total == 0) begin
        return;
      end
-@@ -1039,76 +1147,47 @@ module garda_tb;
+@@ -1137,78 +1245,48 @@
      if (latency_differs) begin
        fail("vector latency is not the same for every vector");
      end
@@ -249,12 +249,14 @@ index 428b57f..d52747d 100644
 -    scan_en         = 1'b0;
 -    test_mode       = 1'b0;
 -    scan_in         = 21'h0;
+-    core_sync_core  = 3'b111;
 -    core_sync_axi   = 3'b111;
 -    axi_sync_axi    = 2'b11;
 -    axi_sync_core   = 3'b111;
 -    core_reset_seen = 1'b0;
 -    outstanding     = 0;
 -    last_answer_cycle = 0;
+-    write_latency   = 0;
 -    prompt_access   = 1'b0;
 -    prompt_count    = 0;
 -    alt_index       = 0;
@@ -264,6 +266,7 @@ index 428b57f..d52747d 100644
 +  task automatic clear_case();
 +    outstanding        = 0;
 +    last_answer_cycle  = 0;
++    write_latency      = 0;
 +    prompt_access      = 1'b0;
 +    alt_index          = 0;
 +    watch_slot         = -1;
@@ -313,7 +316,7 @@ index 428b57f..d52747d 100644
      egress_first_cycle = 0;
      egress_last_cycle  = 0;
      mark_first_cycle   = 0;
-@@ -1116,18 +1195,20 @@ module garda_tb;
+@@ -1216,18 +1294,20 @@
      mark_total         = 0;
      traffic_start_ns   = 0.0;
      traffic_end_ns     = 0.0;
@@ -345,7 +348,7 @@ index 428b57f..d52747d 100644
      $display("run %s, clk period %0.3f ns", test_name, period_ns);
  
      // case files, each led by its line count
-@@ -1141,6 +1222,7 @@ module garda_tb;
+@@ -1241,6 +1321,7 @@
      $readmemh({case_dir, "alternatives.hex"}, alt_mem);
      stim_count   = int'(stim_mem[0]);
      egress_count = int'(egress_mem[0]);
@@ -353,7 +356,7 @@ index 428b57f..d52747d 100644
      op_count     = int'(op_mem[0]);
      alt_count    = int'(alt_mem[0]);
      if (op_count == 0 || op_count >= OP_DEPTH || stim_count >= STIM_DEPTH || egress_count >= EGRESS_DEPTH ||
-@@ -1148,16 +1230,14 @@ module garda_tb;
+@@ -1248,16 +1329,14 @@
        $display("BENCH FAIL case files of %s missing or too long", test_name);
        $finish;
      end
@@ -375,7 +378,7 @@ index 428b57f..d52747d 100644
      rst_n       = 1'b0;
      axi_aresetn = 1'b0;
      repeat (16) @(posedge clk);
-@@ -1174,10 +1254,96 @@ module garda_tb;
+@@ -1274,10 +1353,97 @@
        axi_next();
      end
      repeat (8) @(posedge clk);
@@ -417,6 +420,7 @@ index 428b57f..d52747d 100644
 +    scan_en         = 1'b0;
 +    test_mode       = 1'b0;
 +    scan_in         = 21'h0;
++    core_sync_core  = 3'b111;
 +    core_sync_axi   = 3'b111;
 +    axi_sync_axi    = 2'b11;
 +    axi_sync_core   = 3'b111;

@@ -80,7 +80,7 @@ reason = "synchronized inside each partition, whose own sign-off checks the sync
 scheme = "reset"
 from   = ["rst_n", "axi_aresetn"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, each synchronized into every domain that it clears"
+reason = "asynchronous reset inputs. rst_n is synchronized in assertion and release into clk and axi_aclk. axi_aresetn clears only AXI slave registers that the core never samples, and its release is synchronized"
 
 # ---------------------------------------------------------------------------
 # Netlist structure

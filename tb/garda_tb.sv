@@ -45,6 +45,8 @@ module garda_tb;
   localparam logic [7:0] OP_CHECK_FILL   = 8'h0A;
   localparam logic [7:0] OP_WATCHED      = 8'h0B;
   localparam logic [7:0] OP_READ_COUNT   = 8'h0C;
+  localparam logic [7:0] OP_WRITE_SERVED = 8'h0F;
+  localparam logic [7:0] OP_WRITE_KEPT   = 8'h10;
 
   // operation flag: accepted at the first edge at which the slave can take it
   localparam logic [7:0] OP_PROMPT       = 8'h80;
@@ -156,7 +158,9 @@ module garda_tb;
   int     egress_index;
   bit     skip_check;
 
-  // core reset seen by the AXI side, and axi_aresetn seen by both sides
+  // core reset seen by the core and by the AXI side, and axi_aresetn seen
+  // by both sides
+  logic [2:0] core_sync_core;
   logic [2:0] core_sync_axi;
   logic [1:0] axi_sync_axi;
   logic [2:0] axi_sync_core;
@@ -165,6 +169,7 @@ module garda_tb;
   // accesses taken and not yet answered, for the one-access rule
   int         outstanding;
   int         last_answer_cycle;
+  int         write_latency;
   bit         prompt_access;
   int         prompt_count;
 
@@ -266,15 +271,20 @@ module garda_tb;
   // Reset views
   // ==========================================================================
 
-  // Reference synchronizers with the timing of the block specification: the
-  // AXI side sees rst_n after three axi_aclk edges and clears at once on
-  // axi_aresetn, releasing after two.
+  // Reference synchronizers with the timing of the block specification. The
+  // core is cleared just after the third clk edge after rst_n falls and runs
+  // from the third edge after it rises. The AXI side sees rst_n after three
+  // axi_aclk edges and clears at once on axi_aresetn, releasing after two.
   always @(posedge axi_aclk or negedge axi_aresetn) begin
     if (!axi_aresetn) begin
       axi_sync_axi = 2'b00;
     end else begin
       axi_sync_axi = {axi_sync_axi[0], 1'b1};
     end
+  end
+
+  always @(posedge clk) begin
+    core_sync_core = {core_sync_core[1:0], rst_n};
   end
 
   always @(posedge axi_aclk) begin
@@ -291,6 +301,7 @@ module garda_tb;
 
   task automatic watch_ports();
     bit core_in_reset;
+    bit core_cleared;
     bit slave_in_reset;
 
     forever begin
@@ -302,16 +313,20 @@ module garda_tb;
       // test_mode bypasses the synchronizers
       if (test_mode) begin
         core_in_reset  = !rst_n || !axi_aresetn;
+        core_cleared   = 1'b0;
         slave_in_reset = !axi_aresetn;
       end else begin
-        core_in_reset  = !core_sync_axi[2] || !axi_sync_core[2];
+        core_in_reset  = !core_sync_core[2] || !core_sync_axi[2] || !axi_sync_core[2];
+        core_cleared   = !core_sync_core[2];
         slave_in_reset = !axi_aresetn || !axi_sync_axi[1];
       end
 
-      // ready and response outputs while either domain is in reset
+      // ready and response outputs while either domain is in reset, the
+      // core's from its clearing on
       if (clk_cycles >= 8 && (core_in_reset || slave_in_reset)) begin
         if (s_axi_awready || s_axi_wready || s_axi_arready) begin
-          fail($sformatf("ready high in reset (awready %0b wready %0b arready %0b, rst_n %0b axi_aresetn %0b)",
+          fail($sformatf("ready high %s (awready %0b wready %0b arready %0b, rst_n %0b axi_aresetn %0b)",
+                         core_cleared ? "while the core is cleared" : "in reset",
                          s_axi_awready, s_axi_wready, s_axi_arready, rst_n, axi_aresetn));
         end
       end
@@ -617,6 +632,7 @@ module garda_tb;
         b_done = 1'b1;
         outstanding--;
         last_answer_cycle = int'(clk_cycles - ingress_origin);
+        write_latency     = last_answer_cycle - accept_cycle;
         if (watch_slot >= 0) begin
           watch_answer[watch_slot] = last_answer_cycle;
         end
@@ -881,6 +897,71 @@ module garda_tb;
     end
   endtask
 
+  // The write is accepted with BREADY low, and axi_aresetn falls the given
+  // number of clk cycles after the edge that accepts it. The core must
+  // still complete the write, so the read after the reset finds it.
+  task automatic run_write_kept(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                                input int fall, input int low, input logic [31:0] want,
+                                input logic [31:0] mask);
+    logic [31:0] read_data;
+    logic [1:0]  resp;
+    bit          taken;
+    bit          dropped;
+    bit          touched;
+    int          accept;
+    int          count;
+
+    if (ingress_running && !ingress_done) begin
+      abort_run($sformatf("write to %04h across an AXI reset set during the ingress", addr));
+    end
+    wait_axi_out_of_reset();
+    s_axi_awaddr  = addr;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobe;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b0;
+    taken         = 1'b0;
+    accept        = -1;
+    count         = 0;
+    while (!taken) begin
+      axi_sample();
+      taken = s_axi_awready && s_axi_wready;
+      if (taken) begin
+        accept = int'(clk_cycles - ingress_origin);
+      end
+      axi_next();
+      count++;
+      if (count > 400) begin
+        abort_run($sformatf("AXI write to %04h hangs", addr));
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    outstanding++;
+
+    // AXI reset alone, the response dropped
+    repeat (fall) @(posedge clk);
+    if (fall > 0) begin
+      #(master_delay);
+    end
+    axi_aresetn = 1'b0;
+    outstanding--;
+    repeat (low) @(posedge clk);
+    #(master_delay);
+    axi_aresetn = 1'b1;
+    note_access("write", addr, data, 2'b00, 1'b1, 1'b0, accept);
+
+    axi_read(addr, 0, 0, read_data, resp, dropped, touched, accept);
+    note_access("read", addr, read_data, resp, dropped, touched, accept);
+    if (dropped || resp != 2'b00) begin
+      fail($sformatf("read of %04h after an AXI reset answered %0d", addr, resp));
+    end else if ((read_data & mask) != (want & mask)) begin
+      fail($sformatf("write to %04h accepted before axi_aresetn fell was lost: read back %08h, expected %08h",
+                     addr, read_data, want));
+    end
+  endtask
+
   task automatic run_operations();
     logic [175:0] line;
     logic [7:0]   code;
@@ -899,6 +980,7 @@ module garda_tb;
     bit           dropped;
     bit           touched;
     int           accept;
+    int           reference;
 
     for (int index = 1; index <= op_count; index++) begin
       line        = op_mem[index];
@@ -1002,6 +1084,22 @@ module garda_tb;
           check_count(addr, read_data, resp, accept, stim_cycle - 1);
         end
 
+        // M cycles over the latency of the write before it
+        OP_WRITE_SERVED: begin
+          reference = write_latency;
+          axi_write(addr, data, strobe, aw_delay, w_delay, ready_delay, resp, dropped, touched, accept);
+          note_access("write", addr, data, resp, dropped, touched, accept);
+          check_write(addr, expected, resp, dropped, touched);
+          if (!dropped && write_latency > reference + int'(mask)) begin
+            fail($sformatf("write to %04h held off too long: answered %0d cycles after its acceptance, limit %0d (%0d over the write before it)",
+                           addr, write_latency, reference + int'(mask), mask));
+          end
+        end
+
+        OP_WRITE_KEPT: begin
+          run_write_kept(addr, data, strobe, aw_delay, w_delay, want, mask);
+        end
+
         default: begin
           abort_run($sformatf("unknown operation %02h in line %0d", code, index));
         end
@@ -1072,12 +1170,14 @@ module garda_tb;
     scan_en         = 1'b0;
     test_mode       = 1'b0;
     scan_in         = 21'h0;
+    core_sync_core  = 3'b111;
     core_sync_axi   = 3'b111;
     axi_sync_axi    = 2'b11;
     axi_sync_core   = 3'b111;
     core_reset_seen = 1'b0;
     outstanding     = 0;
     last_answer_cycle = 0;
+    write_latency   = 0;
     prompt_access   = 1'b0;
     prompt_count    = 0;
     alt_index       = 0;

@@ -69,8 +69,9 @@ module garda_part_cfg (
     // Slot grant
     // ------------------------------------------------------------------------
     // A weight or coefficient access waits while a frame of its own local
-    // channel is in cycles 0 to 15, and takes only edges that the datapath
-    // leaves free.
+    // channel is in cycles 0 to 13, and takes only edges that the datapath
+    // leaves free, so it can go in cycle 14 or 15 between frames of that
+    // channel that follow each other every 16 cycles.
     assign blocked            = frame_running && (running_channel == address[7:3]);
     assign weight_access      = (state == EXECUTE) & target_weight & ~weight_busy & ~blocked;
     assign coefficient_access = (state == EXECUTE) & target_coefficient & ~coefficient_busy & ~blocked;

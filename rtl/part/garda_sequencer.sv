@@ -98,8 +98,11 @@ module garda_sequencer (
         end
     end
 
+    // frame_running covers frame cycles 0 to 13: the frame's last weight
+    // write-back is taken in cycle 13, and cycles 14 and 15 leave both
+    // stores to the configuration slave before the next frame's first read.
     assign frame_active    = start | (|token);
-    assign frame_running   = start | (|token[15:1]);
+    assign frame_running   = start | (|token[13:1]);
     assign running_channel = start ? word_channel : frame_channel;
 
     // ------------------------------------------------------------------------

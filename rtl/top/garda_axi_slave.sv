@@ -86,31 +86,35 @@ module garda_axi_slave (
     // ------------------------------------------------------------------------
     // Request to the core
     // ------------------------------------------------------------------------
-    // While the core is in reset the request toggle returns to the reset
-    // value of the acknowledge, and an access that the core holds is
-    // answered here with SLVERR. The write flag and the address reset with
-    // the toggle, because the core can take a toggle cleared by an AXI reset
-    // for a request before it sees that reset, and it then only reads ID.
+    // The core samples the request toggle and its fields on clk, so they
+    // change only at axi_aclk edges: the AXI reset leaves them alone, and an
+    // access accepted before it completes in the core while its response is
+    // dropped. While the core is in reset the toggle returns, synchronously,
+    // to the reset value of the acknowledge, and an access that the core
+    // holds is answered here with SLVERR.
     assign answered = pending & core_run & (request == acknowledge);
     assign cut_off  = pending & ~core_run;
 
-    always_ff @(posedge axi_aclk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge axi_aclk) begin
+        if (accept) begin
+            request         <= ~request;
+            request_write   <= accept_write;
+            request_address <= accept_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+        end else if (!core_run) begin
             request         <= 1'b0;
-            pending         <= 1'b0;
             request_write   <= 1'b0;
             request_address <= '0;
+        end
+    end
+
+    always_ff @(posedge axi_aclk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
         end else begin
             if (accept) begin
-                request         <= ~request;
-                pending         <= 1'b1;
-                request_write   <= accept_write;
-                request_address <= accept_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
-            end else if (!core_run) begin
-                request         <= 1'b0;
-                pending         <= 1'b0;
-            end else if (answered) begin
-                pending         <= 1'b0;
+                pending <= 1'b1;
+            end else if (!core_run || answered) begin
+                pending <= 1'b0;
             end
         end
     end

@@ -6,7 +6,6 @@ module garda_regfile (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        axi_run,
 
     input  logic        request,
     input  logic        request_write,
@@ -54,7 +53,6 @@ module garda_regfile (
 
     logic        start;
     logic        done;
-    logic        drop;
     logic        access_clk;
     logic        response_clk;
     logic [15:2] address_q;
@@ -79,14 +77,14 @@ module garda_regfile (
     // ------------------------------------------------------------------------
     // Access handshake
     // ------------------------------------------------------------------------
-    // An access still running when the AXI side is reset completes, and the
-    // acknowledge then returns to the reset value of the request.
-    assign start = ~busy & axi_run & (request != acknowledge);
+    // The request toggle and its fields are axi_aclk registers that the AXI
+    // reset does not clear, so every access that the slave accepts is run
+    // here once, whether or not the AXI side is reset meanwhile.
+    assign start = ~busy & (request != acknowledge);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy        <= 1'b0;
-            drop        <= 1'b0;
             acknowledge <= 1'b0;
         end else begin
             if (start) begin
@@ -96,15 +94,7 @@ module garda_regfile (
             end
 
             if (done) begin
-                drop <= 1'b0;
-            end else if (busy && !axi_run) begin
-                drop <= 1'b1;
-            end
-
-            if (done) begin
-                acknowledge <= (drop || !axi_run) ? 1'b0 : ~acknowledge;
-            end else if (!busy && !axi_run) begin
-                acknowledge <= 1'b0;
+                acknowledge <= ~acknowledge;
             end
         end
     end

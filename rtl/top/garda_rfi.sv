@@ -53,9 +53,6 @@ module garda_rfi (
     logic             core_early_axi;
     logic             core_out_axi;
     logic             core_run;
-    logic             axi_early_core;
-    logic             axi_out_core;
-    logic             axi_run;
 
     // Ingress to distribution
     logic [63:0]      word_data;
@@ -145,8 +142,8 @@ module garda_rfi (
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // The other domain's reset is seen from its early stage to its last, so
-    // the view covers the whole time that the domain is cleared.
+    // The core's reset is seen in the AXI domain from its early stage to its
+    // last, so the view covers the whole time that the core is cleared.
     garda_reset_sync #(.SYNC_ASSERT(1)) u_reset_core_in_axi (
         .clk         (axi_aclk),
         .rst_n_in    (rst_n),
@@ -155,16 +152,10 @@ module garda_rfi (
         .rst_n_out   (core_out_axi)
     );
 
-    garda_reset_sync #(.SYNC_ASSERT(1)) u_reset_axi_in_core (
-        .clk         (clk),
-        .rst_n_in    (axi_aresetn),
-        .test_mode   (test_mode),
-        .rst_n_early (axi_early_core),
-        .rst_n_out   (axi_out_core)
-    );
-
-    assign core_run = core_early_axi & core_out_axi;
-    assign axi_run  = axi_early_core & axi_out_core;
+    // The AXI side also reads the core's own early stage, a clk register
+    // that falls one edge before the core is cleared, so that no ready is
+    // high at an axi_aclk edge from the clearing of the core until it runs.
+    assign core_run = core_early_axi & core_out_axi & core_rst_early;
 
     // ========================================================================
     // Vector path
@@ -386,7 +377,6 @@ module garda_rfi (
         .clk               (clk),
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
-        .axi_run           (axi_run),
         .request           (request),
         .request_write     (request_write),
         .request_address   (request_address),

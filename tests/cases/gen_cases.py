@@ -64,6 +64,11 @@ CASES = pathlib.Path(__file__).resolve().parent
 #     09 wait only              0A read a fill back, fields as for 04
 #     0B write watched by alternatives.hex, M = its number
 #     0C counter read, checked against the bench's own count
+#     0F write whose time from acceptance to response exceeds that of the
+#        write before it by at most M clk cycles
+#     10 write accepted with BREADY low, with axi_aresetn low for W clk
+#        cycles from A clk cycles after the edge that accepts it, then a
+#        read of the word, which must give E under the mask M
 #
 # Bit 7 of O marks a prompt access, offered while a reset holds the slave
 # off or in the first cycle after it ends, with the core idle. Its ready
@@ -105,6 +110,8 @@ OP_WAIT         = 0x09
 OP_CHECK_FILL   = 0x0A
 OP_WATCHED      = 0x0B
 OP_READ_COUNT   = 0x0C
+OP_WRITE_SERVED = 0x0F
+OP_WRITE_KEPT   = 0x10
 
 OP_PROMPT       = 0x80
 
@@ -115,6 +122,7 @@ MASK_32     = 0xFFFFFFFF
 WEIGHT_BITS      = 14
 COEFFICIENT_BITS = 12
 TAIL_CYCLES      = 60
+FRAME_CYCLES     = 16
 WATCH_SPAN       = 80
 
 # ----------------------------------------------------------------------------
@@ -270,6 +278,14 @@ class Case:
         index = len(self.watched)
         self.watched.append((cycle, address, data, rule))
         self.operation(OP_WATCHED, address, data, mask=index, cycle=cycle)
+
+    def write_kept(self, address, data, fall, low):
+        """A write after the ingress with axi_aresetn asserted in the clk
+        cycle fall after the edge that accepts it, then read back."""
+        assert self.model.write(address, data) == gm.OKAY
+        expect, _ = self.model.read(address)
+        self.operation(OP_WRITE_KEPT, address, data, expect=expect, mask=MASK_32,
+                       aw_delay=fall, w_delay=low)
 
     def read_count(self, address, cycle):
         """A counter read during the ingress, checked against the bench's
@@ -506,8 +522,10 @@ def count_accesses(operations):
         code = operation[0] & ~OP_PROMPT
         if code == OP_FILL:
             total += operation[8] >> 16
-        elif code in (OP_WRITE, OP_WRITE_SHADOW, OP_READ, OP_WRITE_READ):
+        elif code in (OP_WRITE, OP_WRITE_SHADOW, OP_READ, OP_WRITE_SERVED):
             total += 1
+        elif code in (OP_WRITE_READ, OP_WRITE_KEPT):
+            total += 2
     return total
 
 
@@ -622,12 +640,11 @@ class Schedule:
     """Accesses during the ingress, in time order. Fixed ones are placed
     first; optional ones go where they leave ACCESS_CYCLES to either side.
 
-    The request and acknowledge toggles between the AXI slave and the core
-    return to their reset values with either reset, so a fault there shows
-    only after an odd or only after an even number of accesses since the
-    last reset. A fixed access can ask for the parity of the accesses that
-    the bench makes before it since the last reset, and optional accesses
-    are dropped or added to give it."""
+    The AXI slave passes accesses to the core as request and acknowledge
+    toggles, so a fault there can show only after an odd or only after an
+    even number of accesses. A fixed access can ask for the parity of the
+    accesses that the bench makes before it since the last reset, and
+    optional accesses are dropped or added to give it."""
 
     def __init__(self, case, filler):
         self.case = case
@@ -743,6 +760,7 @@ def case_reset_core():
     case.spectrum(range(24), quiet=quiet)
     schedule.stream(first + 8, case.now, makers)
     schedule.emit(busy)
+    ready_pulses(case)
 
     case.finish_stimulus()
     case.read_weights(active)
@@ -751,6 +769,27 @@ def case_reset_core():
     case.operation(OP_CHECK_SHADOW)
     case.standard_checks()
     return case
+
+
+def ready_pulses(case, count=32, low=9):
+    """rst_n pulses against writes of CONTROL offered back to back, count
+    of them falling in odd stimulus cycles (axi_aclk rising at edges t+1
+    and t+3) and count in even ones. The writes give CONTROL its reset
+    value, so whether one lands does not matter, and the port monitor
+    checks that none is accepted from the clearing of the core until it
+    runs again."""
+    case.idle(ACCESS_CYCLES)
+    first = case.now
+    for parity in (1, 0):
+        for _ in range(count):
+            reset = case.now + case.random.randint(16, 48)
+            reset += (reset - parity) % 2
+            case.window(reset, low, "rst_n")
+            case.idle(reset + low - case.now)
+    case.idle(ACCESS_CYCLES)
+    for index in range((case.now - first) // 12):
+        case.operation(OP_WRITE, gm.ADDRESS_CONTROL, gm.CONTROL_RESET,
+                       cycle=first if index == 0 else 0)
 
 
 def case_reset_axi():
@@ -767,10 +806,10 @@ def case_reset_axi():
     # whether the access at release must be taken at once.
     # In the last two pulses the access it meets is a correction read that
     # makes the count of accesses since the last reset odd, and that the
-    # core answers in the cycle after axi_aresetn falls, before it sees the
-    # reset. The acknowledge toggle is then high, and the core must clear it
-    # while the AXI side is in reset. Both releases are even stimulus
-    # cycles, which start between two axi_aclk edges.
+    # core answers in the cycle after axi_aresetn falls, so its response is
+    # dropped after the core has answered. The access offered at release
+    # must still be taken at once. Both releases are even stimulus cycles,
+    # which start between two axi_aclk edges.
     pulses = [
         (100, 10, -6, 0, 0, False),
         (200, 9, -4, 0, None, False),
@@ -809,6 +848,17 @@ def case_reset_axi():
         case.read_coefficients(channel)
     case.operation(OP_CHECK_SHADOW)
     case.standard_checks()
+
+    # Writes accepted at the axi_aclk edge just before axi_aresetn falls
+    # complete in the core with their responses dropped, and read back as
+    # written. The last one has the reset one clk cycle later.
+    case.write(gm.ADDRESS_CONTROL, gm.CONTROL_RESET)
+    case.write_kept(gm.ADDRESS_CONTROL, 0x0000001B, fall=0, low=9)
+    case.write_kept(gm.weight_address(2, 5), 0xF44BD051, fall=0, low=8)
+    case.write_kept(gm.coefficient_address(29, 11, 1), 0x0123F456, fall=0, low=10)
+    case.write_kept(gm.weight_address(31, 0), 0x7FFF8000, fall=1, low=9)
+    case.standard_checks()
+    case.read_weights([2, 31])
     return case
 
 
@@ -1039,7 +1089,7 @@ def case_repeat16():
     case = Case("repeat16", 8)
     case.setup(23, (2, 2, 2, 2), reserved=(0, 0, 0, 0))
     channels = [0, 1, 2, 3]
-    case.load_channels(channels, 0x8000)
+    case.load_channels(channels + [4, 5, 6, 7], 0x8000)
     case.start()
 
     data = [(case.ports(), case.sample()) for _ in channels]
@@ -1049,8 +1099,34 @@ def case_repeat16():
             ports, reference = data[channel]
             case.vector(ports=ports, reference=reference, sos=channel == 0)
 
+    # Host accesses while every partition runs a frame of its local channel
+    # 0 every 16 cycles. Channel 0 has a zero reference here, so its weights
+    # neither change nor act on the egress. A write of one of them must be
+    # served between two of its frames, within two frames of the time that
+    # the same write to a channel at rest takes, and must read back as
+    # written.
+    case.idle(48)
+    first = case.now
+    weight = gm.weight_address(0, 3)
+    value = 0x0722F925
+    case.cuts.append((first, [(weight, value)]))
+    for _ in range(40):
+        for channel in channels:
+            ports, reference = data[channel]
+            case.vector(ports=ports, reference=(0, 0) if channel == 0 else reference,
+                        sos=channel == 0)
+    case.write(gm.correction_address(6, 1), 0x07FF0800, cycle=first + 200)
+    case.write(gm.weight_address(4, 9), 0xF44BD051, cycle=first + 240)
+    case.read(gm.coefficient_address(5, 2, 1), cycle=first + 280)
+    case.operation(OP_READ, gm.ADDRESS_STATUS, expect=gm.STATUS_EARLY_SOS,
+                   mask=gm.STATUS_EARLY_SOS, cycle=first + 320)
+    case.operation(OP_WRITE_SERVED, weight, value, mask=2 * FRAME_CYCLES,
+                   cycle=first + 360)
+    case.operation(OP_READ, weight, expect=value, mask=MASK_32, cycle=first + 400)
+
     case.finish_stimulus()
-    case.read_weights(channels)
+    case.read_weights(channels + [4])
+    case.read(gm.correction_address(6, 1))
     case.standard_checks()
     return case
 
