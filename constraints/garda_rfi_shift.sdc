@@ -12,6 +12,14 @@ create_clock -name axi_aclk -period 40.000 [get_ports axi_aclk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
+# The chip may place the axi_aclk pin's edges up to 0.250 ns before or after
+# those of clk (integration notes, section 2), so the paths between the two
+# clocks carry that offset on top of each clock's own uncertainty.
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+    set_clock_uncertainty -from $from -to $to -setup 0.475
+    set_clock_uncertainty -from $from -to $to -hold  0.300
+}
+
 # ----------------------------------------------------------------------------
 # Variation and port environment
 # ----------------------------------------------------------------------------

@@ -37,8 +37,11 @@ The block has two clock inputs, listed below for each mode.
 The chip's clock generator derives axi_aclk from the source of clk, and every
 rising edge of axi_aclk must coincide with a rising edge of clk at the block's
 clock pins. The block times every transfer between the two clocks as a
-synchronous path, so any offset between the two clock pins is taken from the
-margin of those paths. No clock of the block is asynchronous to
+synchronous path, and it tolerates an offset of up to 0.25 ns of either sign
+between the rising edges at the two clock pins, at the slow and the fast
+corner and in both modes. The constraints add that offset to the uncertainty
+of every path between the two clocks (0.475 ns for setup, 0.300 ns for hold),
+so sign-off covers it. No clock of the block is asynchronous to
 another. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
 225 ps setup uncertainty and 50 ps hold uncertainty, and hold also at the
 fast corner. In shift mode both clock pins carry the 25 MHz shift clock.
