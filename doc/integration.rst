@@ -341,7 +341,7 @@ hand-off SDC applies.
 ==================
 
 These tables are of the first outline. On the present outline the
-partition measures 1,657.44 x 1,031.94 um and the top 3,786.24 x 2,366.28
+partition measures 1,625.76 x 1,050.84 um and the top 3,786.24 x 2,366.28
 um (block specification, section 8.3), the top's partition chains have
 their ports below the array's west and east ends, and the tables are
 generated again once the top is routed on it.

@@ -17,10 +17,13 @@ sections 3.1 and 3.2.
 
 The slave has a 16-bit byte address and 32-bit data, and no AWPROT or ARPROT.
 It holds one access at a time. The low two address bits are ignored. It
-accepts AW and W together, in one cycle in which both are valid. When a write
-and a read are both offered to an idle slave in one cycle, the write is taken
-first. Responses are OKAY, or SLVERR for an address that maps nothing and for
-an access cut short by a core reset.
+accepts AW and W together, in one cycle in which both are valid. The slave
+chooses the next access at an axi_aclk edge at which it is idle, and raises
+the ready outputs of that access in the following cycle. A write whose AW and
+W are both valid at that edge is taken first. Otherwise a read whose arvalid
+is high at that edge is taken first, even if a write's valids rise in the
+next cycle. Responses are OKAY, or SLVERR for an address that maps nothing
+and for an access cut short by a core reset.
 
 After it accepts an access, the slave keeps awready, wready and arready low
 until the response of that access has been taken. A write has taken effect
@@ -169,18 +172,19 @@ the order is free, either outcome is correct and a testbench must accept both.
      - A word rounded after the write uses the new value, and all four
        components of one egress word are rounded with the same h. A word on
        out_data before the write was accepted has the old value, and a word
-       on out_data from the eighth cycle after the write's response on has
-       the new one, since words already past rounding are still in the egress
-       pipeline when the response returns. Between these,
-       the order is free per word, but no word has the old value after a word
-       with the new one.
+       on out_data from the eighth cycle after the first cycle in which the
+       write's bvalid is high has the new one, since words already past
+       rounding are still in the egress pipeline when the response returns.
+       Between these, the order is free per word, but no word has the old
+       value after a word with the new one.
    * - Write of a partition's CTRL while its frames run
      - Each weight update uses the old or the new step s, and the order is
        free per update. A vector whose word 0 is on in_data after the write's
        response is updated with the new step. LEAK of the late change
        follows the same rule: the update of a vector whose frame ends before
        the write is accepted uses the old LEAK, and a vector whose word 0 is
-       on in_data after the write's response uses the new one. The spectrum
+       on in_data after the write's response uses the new one. The step and
+       LEAK of one update may come from different CTRL values. The spectrum
        count runs whether LEAK is set or not, so setting LEAK continues the
        threshold sequence and never restarts it (bench run leak_toggle of
        the late change).
@@ -193,10 +197,11 @@ the order is free, either outcome is correct and a testbench must accept both.
        read and its response, with all 32 bits from that cycle. Whether a
        count made in that cycle is included is free.
    * - A write and a read of one address offered at once
-     - The slave holds one access at a time, and takes the write first when
-       both are offered in one cycle. The read is accepted after the write's
-       response and returns the written value, unless a row above changes the
-       word in between.
+     - The slave holds one access at a time and takes first the access
+       chosen by the rule in section 2. The other is accepted after the first
+       one's response. A read taken second returns the written value, and a
+       read taken first the value from before the write, unless a row above
+       changes the word in between.
    * - The two ports of a weight store
      - Lane 2s uses port A and lane 2s+1 port B, always at different words,
        and host accesses use port A and wait for a running frame. The two

@@ -219,6 +219,8 @@ Samples are two's complement, real part in the low half:
    out_data     {z1.im, z1.re, z0.im, z0.re}, 16 bits each, z0.re in 15:0
    ===========  ===========================================================
 
+in_sos and in_data are ignored while in_valid is low.
+
 scan_in and scan_out bits 15:0 carry the partitions' chains (bit 4p+i is chain
 i of u_part\ *p*), bits 19:16 the top's clk chains and bit 20 the top's
 axi_aclk chain.
@@ -394,12 +396,13 @@ whole run.
 
 A vector is four ingress words on consecutive cycles. Word k holds ports 4k to
 4k+3. in_sos marks word 0 of channel 0, and the reference sample is valid with
-word 0 (ref_valid high in the same cycle). Channel numbers count vectors from
-the word with in_sos. Every vector that starts while the block is out of reset
-and synchronized gives exactly one egress word, at a fixed latency of 40
-cycles from the cycle in which its word 0 is on in_data to the cycle in which
-its egress word is on out_data. out_sos marks the word of channel 0. Vectors
-still in flight when a core reset takes effect give no word.
+word 0 (ref_valid high in the same cycle). ref_valid and ref_data are read
+only with word 0. Channel numbers count vectors from the word with in_sos.
+Every vector that starts while the block is out of reset and synchronized
+gives exactly one egress word, at a fixed latency of 40 cycles from the cycle
+in which its word 0 is on in_data to the cycle in which its egress word is on
+out_data. out_sos marks the word of channel 0. Vectors still in flight when
+a core reset takes effect give no word.
 
 5.2 Vectors that cannot be processed
 ------------------------------------
@@ -425,6 +428,12 @@ change any weight.
                                 the same partition
    ===========================  ============================  ==================  ======================================
 
+A vector that meets several cases sets the bit of each. An ingress case sets
+its bit at edge n+2, the rising clk edge at the end of cycle n+2, where the
+word that shows the case is on in_data in cycle n. For GAP, cycle n is the
+cycle in which the missing word was due. SAT is set at the edge that ends the
+cycle in which its word is on out_data.
+
 A word with in_sos that ends the wait after a reset or the lost state is the
 normal start of a spectrum and sets no status bit. A zero word for a vector of
 channel 0 carries out_sos like any other word of channel 0. A vector taken as
@@ -432,13 +441,14 @@ channel 0 after a missing in_sos is processed normally. SPECTRA counts the
 words with in_sos that are taken.
 
 In the lost state the ingress keeps counting valid words in groups of four,
-continuing the count of the vector that had the gap. The rest of that vector
-gives no further word, since the vector already has its zero word. Each later
-group gives a zero word 40 cycles after its first word, with out_sos low,
-until a word with in_sos starts channel 0 again. An early in_sos is a word with
-in_sos that the count holds as word 1, 2 or 3 of a vector, or as word 0 of
-channel 1 to 127. After a reset of the core the ingress ignores every word
-until a word with in_sos.
+continuing the count of the vector that had the gap. In this state, in_valid
+low sets no status bit and does not restart the count. The rest of that
+vector gives no further word, since the vector already has its zero word.
+Each later group gives a zero word 40 cycles after its first word, with
+out_sos low, until a word with in_sos starts channel 0 again. An early in_sos
+is a word with in_sos that the count holds as word 1, 2 or 3 of a vector, or
+as word 0 of channel 1 to 127. After a reset of the core the ingress ignores
+every word until a word with in_sos.
 
 A partition overrun happens only when in_sos restarts the count early, after
 an early in_sos or at the end of the lost state, because at full rate
