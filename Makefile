@@ -200,48 +200,62 @@ ci:
 # Own checks of the finished layout
 # ----------------------------------------------------------------------------
 
+# Databases and reports follow BUILD, so that a make of the ECO runs the
+# same checks in the ECO's folders
 CHECK_THREADS ?= 2
 CHECK_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+CHECK_DIR  := $(BUILD)/checks
 FINAL_PART := $(BUILD)/garda_part/6_final.odb
 FINAL_TOP  := $(BUILD)/garda_rfi/6_final.odb
 
-.PHONY: check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid own-checks
+.PHONY: check-scan check-utilization check-utilization-place check-utilization-final check-channels \
+        check-port-clocks check-em check-flat-timing check-offgrid check-macros own-checks
 
 # Shift through every chain of the routed netlists
 check-scan: $(FINAL_PART) $(FINAL_TOP)
 	python3 tests/scan/run.py --level garda_part --netlist $(BUILD)/garda_part/6_final.v \
-	    --chains $(BUILD)/garda_part/reports/scan_chains.txt
+	    --chains $(BUILD)/garda_part/reports/scan_chains.txt --work $(CHECK_DIR)/scan/garda_part
 	python3 tests/scan/run.py --level garda_rfi --netlist $(BUILD)/garda_rfi/6_final.v \
-	    --chains $(BUILD)/garda_rfi/reports/scan_chains.txt --partition-netlist $(BUILD)/garda_part/6_final.v
+	    --chains $(BUILD)/garda_rfi/reports/scan_chains.txt --partition-netlist $(BUILD)/garda_part/6_final.v \
+	    --work $(CHECK_DIR)/scan/garda_rfi
 
 # The outline is sized at placement for 53%; the finished partition adds the
 # tree, hold and antenna cells
-check-utilization: $(BUILD)/garda_part/4_place.odb $(FINAL_PART)
+check-utilization: check-utilization-place check-utilization-final
+
+check-utilization-place: $(BUILD)/garda_part/4_place.odb
 	CHECK_SOURCE=$(BUILD)/garda_part/4_place.odb UTILIZATION_MIN=51 UTILIZATION_MAX=55 \
-	    CHECK_REPORT=$(BUILD)/checks/utilization_place.rpt $(CHECK_OPENROAD) flow/check_utilization.tcl
+	    CHECK_REPORT=$(CHECK_DIR)/utilization_place.rpt $(CHECK_OPENROAD) flow/check_utilization.tcl
+
+check-utilization-final: $(FINAL_PART)
 	CHECK_SOURCE=$(FINAL_PART) UTILIZATION_MIN=51 UTILIZATION_MAX=60 \
-	    CHECK_REPORT=$(BUILD)/checks/utilization_final.rpt $(CHECK_OPENROAD) flow/check_utilization.tcl
+	    CHECK_REPORT=$(CHECK_DIR)/utilization_final.rpt $(CHECK_OPENROAD) flow/check_utilization.tcl
 
 check-channels: $(FINAL_TOP)
-	CHECK_SOURCE=$(FINAL_TOP) CHANNEL_MAX=40 CHECK_REPORT=$(BUILD)/checks/channels.rpt \
+	CHECK_SOURCE=$(FINAL_TOP) CHANNEL_MAX=40 CHECK_REPORT=$(CHECK_DIR)/channels.rpt \
 	    $(CHECK_OPENROAD) flow/check_channels.tcl
 
 # Insertion delay and skew of the registers on port paths, each level and mode
 check-port-clocks: $(FINAL_PART) $(FINAL_TOP)
 	@for level in garda_part garda_rfi; do \
 	    for mode in func shift; do \
-	        LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/6_final.odb \
-	            $(CHECK_OPENROAD) flow/check_port_clocks.tcl || exit 1; \
+	        LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/6_final.odb PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	            REPORT_DIR=$(CHECK_DIR)/port_clocks $(CHECK_OPENROAD) flow/check_port_clocks.tcl || exit 1; \
 	    done; \
 	done
 
-# The top reads the partition's power, so the partition runs first
+# The top reads the partition's power at the check's typical corner, so the
+# partition runs first
 check-em: $(FINAL_PART) $(FINAL_TOP)
-	LEVEL=garda_part ODB=$(FINAL_PART) $(CHECK_OPENROAD) flow/check_em.tcl
-	LEVEL=garda_rfi ODB=$(FINAL_TOP) $(CHECK_OPENROAD) flow/check_em.tcl
+	LEVEL=garda_part ODB=$(FINAL_PART) REPORT_DIR=$(CHECK_DIR)/em $(CHECK_OPENROAD) flow/check_em.tcl
+	LEVEL=garda_rfi ODB=$(FINAL_TOP) REPORT_DIR=$(CHECK_DIR)/em \
+	    PARTITION_REPORT=$(CHECK_DIR)/em/garda_part/power_typ.rpt $(CHECK_OPENROAD) flow/check_em.tcl
 
 check-flat-timing: $(FINAL_PART) $(FINAL_TOP)
-	THREADS=$(CHECK_THREADS) flow/flat_timing.sh
+	THREADS=$(CHECK_THREADS) REPORT_DIR=$(CHECK_DIR)/flat_timing \
+	    TOP_NETLIST=$(BUILD)/garda_rfi/6_final.v 'TOP_SPEF=$(BUILD)/garda_rfi/6_final_{corner}.spef' \
+	    PART_NETLIST=$(BUILD)/garda_part/6_final.v 'PART_SPEF=$(BUILD)/garda_part/6_final_{corner}.spef' \
+	    flow/flat_timing.sh
 
 # Metal1 pin shapes on the 5 nm grid in the top's GDS, partitions included
 # and the kit's SRAMs left out. It stands in for sign-off's rule
@@ -251,13 +265,25 @@ check-flat-timing: $(FINAL_PART) $(FINAL_TOP)
 PYTHON_EXE ?= python3
 KIT_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 check-offgrid: $(BUILD)/garda_rfi/6_final.gds
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECK_DIR)
 	$(PYTHON_EXE) flow/check_offgrid.py $(BUILD)/garda_rfi/6_final.gds --top garda_rfi \
-	    $(foreach cell,$(KIT_SRAMS),--black-box $(cell)) --report $(BUILD)/checks/offgrid.rpt
+	    $(foreach cell,$(KIT_SRAMS),--black-box $(cell)) --report $(CHECK_DIR)/offgrid.rpt
 
-own-checks:
-	@passed=0; failed=0; \
-	for step in ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid; do \
+# Every macro of the closed partition and top, SRAMs and partitions, keeps
+# its instance name, master, location and orientation in the ECO. The
+# frozen check of sign-off has no key for macros alone.
+check-macros: $(FINAL_PART) $(FINAL_TOP) $(ECO_PART)/6_final.odb $(ECO_TOP)/6_final.odb
+	@status=0; \
+	for level in garda_part garda_rfi; do \
+	    CLOSED_SOURCE=$(BUILD)/$$level/6_final.odb CHECK_SOURCE=$(ECO_BUILD)/$$level/6_final.odb \
+	        CHECK_REPORT=$(CHECK_DIR)/macros_$$level.rpt $(CHECK_OPENROAD) flow/check_macros.tcl || status=1; \
+	done; \
+	exit $$status
+
+# $(call check_steps,TITLE,STEPS): every step runs; the last line counts them
+define check_steps
+	+@passed=0; failed=0; \
+	for step in $(2); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
@@ -266,23 +292,56 @@ own-checks:
 	        echo "=== $$step FAILED"; \
 	    fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+own-checks:
+	$(call check_steps,own checks,ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid)
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO
+# ----------------------------------------------------------------------------
+
+# Each check of the finished layout runs on the ECO's databases in a make
+# of its own in the ECO's folder (ECO_MAKE). own-checks there would start
+# its steps without the -o of ECO_MAKE and rebuild the partition from
+# synthesis in that folder. The ECO has no placement stage, so only the
+# finished partition's utilization is checked. The four-state reset
+# simulation is not run on the ECO, because Icarus does not read the
+# streaming concatenation of the late change's sequencer.
+ECO_CHECKS := check-scan check-utilization-final check-channels check-port-clocks check-em \
+              check-flat-timing check-offgrid
+
+.PHONY: $(addprefix eco-,$(ECO_CHECKS)) own-checks-eco
+
+$(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_TOP)/6_final.odb
+	+@$(ECO_MAKE) $*
+
+own-checks-eco:
+	$(call check_steps,own checks of the ECO,eco-count check-macros $(addprefix eco-,$(ECO_CHECKS)))
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco
 
 # Each level from a clean checkout to GDS, then the whole sign-off run of the
-# level and the own checks. The partition's run comes first, since the top's
-# 'levels' check reads it.
+# level and the own checks, first of the frozen design and then of the ECO.
+# A partition's run comes before its top's, since the top's 'levels' check
+# reads it.
 signoff-part: $(FINAL_PART) garda_part-views
 	$(SIGNOFF) run signoff/garda_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_part
 
 signoff-top: $(FINAL_TOP)
 	$(SIGNOFF) run signoff/garda_rfi.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_rfi
+
+signoff-part-eco: $(ECO_PART)/6_final.odb
+	$(SIGNOFF) run signoff/garda_part_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_part_eco
+
+signoff-top-eco: $(ECO_TOP)/6_final.odb
+	$(SIGNOFF) run signoff/garda_rfi_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/garda_rfi_eco
 
 # The top's supply is fed at the ends of its TopMetal2 straps, where the chip
 # grid joins it. The generated list is committed, since sign-off reads it.
@@ -291,12 +350,7 @@ power-feeds: $(BUILD)/garda_rfi/3_pdn.odb
 	ODB=$< FEED_LAYER=TopMetal2 FEEDS=signoff/garda_rfi.feeds.toml $(CHECK_OPENROAD) flow/power_feeds.tcl
 
 signoff:
-	@status=0; \
-	for step in signoff-part signoff-top own-checks; do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step FAILED"; }; \
-	done; \
-	exit $$status
+	$(call check_steps,sign-off,signoff-part signoff-top own-checks signoff-part-eco signoff-top-eco own-checks-eco)
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records

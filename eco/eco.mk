@@ -20,7 +20,9 @@ ECO_CHANGE_LIMIT ?= 5
 # The ECO levels are built by the stock rules in a make of their own, whose
 # build folder is the ECO's. The ECO stage stands in for the partition's
 # routed database there (5_2_route.odb links to it), so that make never
-# rebuilds the partition's earlier stages in the ECO folder.
+# rebuilds the partition's earlier stages in the ECO folder. Make passes no
+# -o down to a further make, so every make in the ECO folder is started
+# with ECO_MAKE, on a recipe line marked '+' for -n and the job server.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
            -o $(ECO_PART)/5_2_route.odb
 
@@ -51,7 +53,7 @@ eco-src: $(ECO_SRC)/patched
 # ----------------------------------------------------------------------------
 
 $(ECO_PART)/1_synth.v: $(ECO_SRC)/patched FORCE
-	@$(ECO_MAKE) $@
+	+@$(ECO_MAKE) $@
 
 eco-synth: $(ECO_PART)/1_synth.v
 
@@ -108,7 +110,7 @@ eco-part: $(ECO_PART)/5_3_eco.odb
 # ----------------------------------------------------------------------------
 
 $(ECO_PART)/6_final.odb: $(ECO_PART)/5_3_eco.odb $(ECO_PART)/1_synth.v FORCE
-	@$(ECO_MAKE) $@
+	+@$(ECO_MAKE) $@
 
 # Added, removed and resized instances of the finished partition against the
 # closed one
@@ -121,10 +123,10 @@ eco-count: $(ECO_PART)/reports/eco_count.rpt
 eco-final: $(ECO_PART)/reports/eco_count.rpt
 
 eco-views: $(ECO_PART)/reports/eco_count.rpt
-	@$(ECO_MAKE) garda_part-views
+	+@$(ECO_MAKE) garda_part-views
 
 $(ECO_TOP)/6_final.odb: eco-views FORCE
-	@$(ECO_MAKE) $@
+	+@$(ECO_MAKE) $@
 
 eco-top: $(ECO_TOP)/6_final.odb
 

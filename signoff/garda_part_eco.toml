@@ -42,6 +42,16 @@ build   = "python3 tests/faults/eco_count_resized.py build/garda_part/6_final.v 
 command = "python3 flow/eco_count.py --closed build/garda_part/6_final.v --changed build/eco/garda_part/6_final.v --limit 5 --report build/eco/garda_part/reports/eco_count_fault.rpt"
 says    = "FAIL"
 
+# Every macro of the closed partition keeps its name, master, location and
+# orientation; flow/check_macros.tcl holds that, since [frozen] has no key
+# for macros alone
+[[fault]]
+name    = "macro_moved"
+build   = "env FAULT_SOURCE=build/eco/garda_part/6_final.odb FAULT_OUTPUT=build/eco/garda_part/6_final.odb openroad -exit -no_init -no_splash tests/faults/macro_moved.tcl"
+command = "env CLOSED_SOURCE=build/garda_part/6_final.odb CHECK_SOURCE=build/eco/garda_part/6_final.odb openroad -exit -no_init -no_splash flow/check_macros.tcl"
+says    = "moved from"
+needs   = ["build/garda_part/6_final.odb", "build/eco/garda_part/6_final.odb"]
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------

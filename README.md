@@ -214,7 +214,7 @@ steps that passed and failed.
 | `make garda_part-final`, `make garda_rfi-final` | scan, clock tree, routing, repair on extracted parasitics, fill and GDS of a level |
 | `make eco` | the late change as an ECO on the closed partition, and the top on its views |
 | `make handoff` | hand-off views of the frozen design and the ECO, in `build/handoff` |
-| `make signoff` | both levels to GDS, the whole `signoff run` of each, then the own checks |
+| `make signoff` | both levels and the ECO to GDS, the whole `signoff run` of all four configurations, and the own checks of the frozen design and of the ECO |
 | `make own-checks` | the project's own checks of the finished layout (below) |
 | `make power-feeds` | the top's supply feed points for sign-off, `signoff/garda_rfi.feeds.toml` |
 | `make pictures` | reduced layout pictures in `runs/images` |
@@ -240,12 +240,14 @@ does not check, and each has been seen to fail on a bad input kept in
 |---|---|
 | `make ci-reset` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-scan` | shift through every chain of both routed netlists (Verilator) |
-| `make check-utilization` | partition utilization, cells and macros over the core |
+| `make check-utilization` | partition utilization, cells and macros over the core, placed (`check-utilization-place`) and finished (`check-utilization-final`) |
 | `make check-channels` | the 2 x 2 array and its channels at the top |
 | `make check-port-clocks` | insertion delay and skew of the registers on port paths |
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 | `make check-offgrid` | Metal1 pin shapes of the top's GDS on the 5 nm grid, partitions included, the kit's SRAMs left out; stands in for sign-off's rule metal1_pin_Offgrid at the top (signoff/pending, a 'tool:' row) |
+| `make eco-count` | instances that the ECO added, removed or resized, at most 5% of the closed partition's |
+| `make check-macros` | every macro of the closed partition and top (SRAMs and partitions) against the ECO's: the same instances, each with its master, location and orientation |
 
 On the finished partition (flow of commit `e242ea9`) all pass: scan shift
 through all four chains of the routed netlist, utilization 52.83% placed and
@@ -258,6 +260,24 @@ off-grid check (6,931,461 Metal1 pin shapes, none off the grid) pass;
 port clocks (1.098 ns) and flat timing fail. The off-grid check has no
 bad input in `tests/faults/`: it was seen to fail on that GDS with the
 kit's SRAMs not left out, on the kit's own off-grid pin shapes.
+
+`make own-checks` runs the checks of the table on the frozen design.
+`make own-checks-eco` runs the change count, the macro check and the
+same checks on the ECO's databases in `build/eco` (`make eco-check-scan`
+and so on, with reports in `build/eco/checks`). The ECO has no placement
+stage of its own, so only the finished partition's utilization is checked
+there. The four-state reset simulation does not run on the ECO's patched
+RTL, because Icarus 13 does not read the streaming concatenation of the
+late change's sequencer ("sorry: Streaming concatenation not supported").
+`make signoff` runs both sets.
+
+The macro check is needed because sign-off's frozen check has no key for
+macros alone. It compares the routed databases of each level, and writes
+`build/checks/macros_garda_part.rpt` and `macros_garda_rfi.rpt`. On a
+floorplan database of the partition it passed against the database
+itself (4 macros unchanged) and failed on the copy that
+`tests/faults/macro_moved.tcl` writes, in which one SRAM is moved 2 um
+north. It has not yet run on a routed pair.
 
 ## Layout of the repository
 
