@@ -99,7 +99,19 @@ repair_design {*}$design_options
 # Pin swaps made other paths through the swapped gates slower once their
 # nets were routed again (partition: -0.068 ns with swaps, -0.001 ns
 # without, at the same margin)
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_pin_swap
+set setup_options [list -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_pin_swap]
+
+# The partition's setup repair stopped with RSZ-0074 in its first move, on a
+# fanout buffer's net whose global route reached one of its five pins.
+# Buffering, buffer removal and cloning build trees from those routes, so
+# the repair then runs again with gate sizing alone.
+if {[catch {repair_timing {*}$setup_options} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+        error $message
+    }
+    puts "setup repair repeated with sizing alone: $message"
+    repair_timing {*}$setup_options -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 
 # On the partition of strips of 490 um, design repair after setup repair
 # stopped with RSZ-0074 on a net whose global route reached only one of its
