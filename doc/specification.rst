@@ -67,20 +67,23 @@ with the test enable on scan_en.
 2.2 Reset synchronizers
 -----------------------
 
-Each domain has its own active-low reset input (rst_n, axi_aresetn). Every
-reset is brought into each domain that it clears through the wrapper
-``garda_reset_sync``. The wrapper has two forms, selected by its parameter
-``SYNC_ASSERT``:
+Each domain has its own active-low reset input (rst_n, axi_aresetn), which
+is brought into each domain that it clears. The wrapper ``garda_reset_sync``
+has two forms, selected by its parameter ``SYNC_ASSERT``, and the AXI side's
+view of rst_n has a form of its own:
 
 .. table:: Reset synchronizers
 
-   =============================  ============  =====================  =========
-   Reset into domain              Form          Used at                Stages
-   =============================  ============  =====================  =========
-   rst_n into clk                 sync assert   top and partition      2 + 1
-   rst_n into axi_aclk            sync assert   top                    2 + 1
-   axi_aresetn into axi_aclk      async assert  top                    2
-   =============================  ============  =====================  =========
+   =============================  =============  ====================  ==========
+   Reset into domain              Form           Used at               Stages
+   =============================  =============  ====================  ==========
+   rst_n into clk                 sync assert    top and partition     2 + 1
+   rst_n into axi_aclk            sync assert,   top                   1 falling,
+                                  first stage                          2 rising
+                                  on the
+                                  falling edge
+   axi_aresetn into axi_aclk      async assert   top                   2
+   =============================  =============  ====================  ==========
 
 The synchronous form samples the reset input in two flip-flops with no reset
 of their own and adds a third register. The output of the second stage
@@ -92,6 +95,15 @@ which the enables are already low. A reset takes effect at the third rising
 clock edge after its input falls, and is released at the third rising edge
 after its input rises. The AXI domain holds no SRAM, so axi_aresetn clears the
 AXI slave at once, as AXI requires, and is released through two stages.
+
+The AXI side's view of rst_n samples rst_n on the falling edge of axi_aclk,
+which coincides with the clk edge between two rising edges of axi_aclk, and
+then in two registers on its rising edge. The view is low from the second
+stage's fall to the third stage's rise. It falls at the first rising
+axi_aclk edge after edge t (edge t+1 or t+2), so no ready is high at an
+axi_aclk edge after the core is cleared, and it rises at the second rising
+axi_aclk edge after edge u, after the core runs again. It gates the ready
+outputs of the AXI slave, which are driven by axi_aclk registers only.
 
 test_mode bypasses every synchronizer, so scan sees each reset input directly.
 
@@ -147,9 +159,9 @@ SRAM contents survive every reset. Registers return to their reset values
 The AXI slave passes each access to the core as a request toggle, answered by
 an acknowledge toggle.
 
-- The slave's view of the core's reset falls one clk edge before the core
-  is cleared (edge t+1), so no access is accepted at an axi_aclk edge from
-  the clearing of the core until it runs again.
+- The slave's view of the core's reset (section 2.2) falls at the first
+  axi_aclk edge after edge t, so no access is accepted at an axi_aclk edge
+  from the clearing of the core until it runs again.
 - While the core is in reset, the slave answers an access that it had
   accepted and passed on with SLVERR (read data zero), returns its request
   toggle to the acknowledge's reset value at its next edge, and keeps its

@@ -3,7 +3,7 @@
 # ============================================================================
 
 diff --git a/tb/garda_tb.sv b/tb/garda_tb.sv
-index 61ee73d..2d7d1f1 100644
+index 057074d..1f7b7a5 100644
 --- a/tb/garda_tb.sv
 +++ b/tb/garda_tb.sv
 @@ -45,6 +45,8 @@
@@ -37,7 +37,7 @@ index 61ee73d..2d7d1f1 100644
    real   period_ns;
    real   ingress_delay;
    real   master_delay;
-@@ -194,6 +202,15 @@
+@@ -195,6 +203,15 @@
    int     watch_slot;
    int     alt_index;
  
@@ -53,7 +53,7 @@ index 61ee73d..2d7d1f1 100644
    // running totals for counter reads
    int     words_upto   [STIM_DEPTH];
    int     spectra_upto [STIM_DEPTH];
-@@ -216,6 +233,9 @@
+@@ -217,6 +234,9 @@
    // ==========================================================================
  
    function automatic void fail(input string message);
@@ -63,7 +63,7 @@ index 61ee73d..2d7d1f1 100644
      if (error_count == 0) begin
        first_error = message;
      end
-@@ -350,6 +370,27 @@
+@@ -359,6 +379,27 @@
      end
    endtask
  
@@ -91,7 +91,7 @@ index 61ee73d..2d7d1f1 100644
    task automatic check_egress();
      logic [91:0] expected;
      int          expected_cycle;
-@@ -358,8 +399,8 @@
+@@ -367,8 +408,8 @@
  
      expected = '0;
      due      = 1'b0;
@@ -102,7 +102,7 @@ index 61ee73d..2d7d1f1 100644
        expected_cycle = int'(expected[91:68]);
        due            = expected_cycle == stim_cycle;
      end
-@@ -478,6 +519,10 @@
+@@ -487,6 +528,10 @@
          if (stim_index < stim_count) begin
            line = stim_mem[stim_index + 1];
            stim_index++;
@@ -113,7 +113,7 @@ index 61ee73d..2d7d1f1 100644
            axi_aresetn = line[87];
            rst_n       = line[86];
            test_mode   = line[85];
-@@ -488,7 +533,9 @@
+@@ -497,7 +542,9 @@
            ref_data    = line[79:64];
            in_data     = line[63:0];
            spectra_total += int'(line[82] && line[81]);
@@ -124,7 +124,7 @@ index 61ee73d..2d7d1f1 100644
            if (line[83]) begin
              marks.push_back(stim_cycle);
              mark_total++;
-@@ -818,6 +865,43 @@
+@@ -827,6 +874,43 @@
      end
    endtask
  
@@ -168,7 +168,7 @@ index 61ee73d..2d7d1f1 100644
    // ==========================================================================
    // Fill pattern
    // ==========================================================================
-@@ -1084,6 +1168,26 @@
+@@ -1093,6 +1177,26 @@
            check_count(addr, read_data, resp, accept, stim_cycle - 1);
          end
  
@@ -195,7 +195,7 @@ index 61ee73d..2d7d1f1 100644
          // M cycles over the latency of the write before it
          OP_WRITE_SERVED: begin
            reference = write_latency;
-@@ -1127,7 +1231,11 @@
+@@ -1136,7 +1240,11 @@
      return total;
    endfunction
  
@@ -207,7 +207,7 @@ index 61ee73d..2d7d1f1 100644
      if (mark_total == 0) begin
        return;
      end
-@@ -1137,78 +1245,48 @@
+@@ -1146,79 +1254,48 @@
      if (latency_differs) begin
        fail("vector latency is not the same for every vector");
      end
@@ -250,7 +250,8 @@ index 61ee73d..2d7d1f1 100644
 -    test_mode       = 1'b0;
 -    scan_in         = 21'h0;
 -    core_sync_core  = 3'b111;
--    core_sync_axi   = 3'b111;
+-    core_sync_first = 1'b1;
+-    core_sync_axi   = 2'b11;
 -    axi_sync_axi    = 2'b11;
 -    axi_sync_core   = 3'b111;
 -    core_reset_seen = 1'b0;
@@ -316,7 +317,7 @@ index 61ee73d..2d7d1f1 100644
      egress_first_cycle = 0;
      egress_last_cycle  = 0;
      mark_first_cycle   = 0;
-@@ -1216,18 +1294,20 @@
+@@ -1226,18 +1303,20 @@
      mark_total         = 0;
      traffic_start_ns   = 0.0;
      traffic_end_ns     = 0.0;
@@ -348,7 +349,7 @@ index 61ee73d..2d7d1f1 100644
      $display("run %s, clk period %0.3f ns", test_name, period_ns);
  
      // case files, each led by its line count
-@@ -1241,6 +1321,7 @@
+@@ -1251,6 +1330,7 @@
      $readmemh({case_dir, "alternatives.hex"}, alt_mem);
      stim_count   = int'(stim_mem[0]);
      egress_count = int'(egress_mem[0]);
@@ -356,7 +357,7 @@ index 61ee73d..2d7d1f1 100644
      op_count     = int'(op_mem[0]);
      alt_count    = int'(alt_mem[0]);
      if (op_count == 0 || op_count >= OP_DEPTH || stim_count >= STIM_DEPTH || egress_count >= EGRESS_DEPTH ||
-@@ -1248,16 +1329,14 @@
+@@ -1258,16 +1338,14 @@
        $display("BENCH FAIL case files of %s missing or too long", test_name);
        $finish;
      end
@@ -378,7 +379,7 @@ index 61ee73d..2d7d1f1 100644
      rst_n       = 1'b0;
      axi_aresetn = 1'b0;
      repeat (16) @(posedge clk);
-@@ -1274,10 +1353,97 @@
+@@ -1284,10 +1362,98 @@
        axi_next();
      end
      repeat (8) @(posedge clk);
@@ -421,7 +422,8 @@ index 61ee73d..2d7d1f1 100644
 +    test_mode       = 1'b0;
 +    scan_in         = 21'h0;
 +    core_sync_core  = 3'b111;
-+    core_sync_axi   = 3'b111;
++    core_sync_first = 1'b1;
++    core_sync_axi   = 2'b11;
 +    axi_sync_axi    = 2'b11;
 +    axi_sync_core   = 3'b111;
 +    core_reset_seen = 1'b0;

@@ -1171,7 +1171,7 @@ set scan_port_buffer   sg13g2_buf_1
 set scan_row_band      200
 
 # First stages of the reset synchronizers, which no chain may end on
-set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1* u_reset_core_in_axi.stage1*}
+set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1* core_first_axi*}
 
 # ----------------------------------------------------------------------------
 # Clock tree

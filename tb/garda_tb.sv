@@ -161,7 +161,8 @@ module garda_tb;
   // core reset seen by the core and by the AXI side, and axi_aresetn seen
   // by both sides
   logic [2:0] core_sync_core;
-  logic [2:0] core_sync_axi;
+  logic       core_sync_first;
+  logic [1:0] core_sync_axi;
   logic [1:0] axi_sync_axi;
   logic [2:0] axi_sync_core;
   bit         core_reset_seen;
@@ -273,8 +274,10 @@ module garda_tb;
 
   // Reference synchronizers with the timing of the block specification. The
   // core is cleared just after the third clk edge after rst_n falls and runs
-  // from the third edge after it rises. The AXI side sees rst_n after three
-  // axi_aclk edges and clears at once on axi_aresetn, releasing after two.
+  // from the third edge after it rises. The AXI side samples rst_n on the
+  // falling edge of axi_aclk and then twice on its rising edge, and its view
+  // is low from the second stage's fall to the third stage's rise. It clears
+  // at once on axi_aresetn and releases after two edges.
   always @(posedge axi_aclk or negedge axi_aresetn) begin
     if (!axi_aresetn) begin
       axi_sync_axi = 2'b00;
@@ -287,8 +290,12 @@ module garda_tb;
     core_sync_core = {core_sync_core[1:0], rst_n};
   end
 
+  always @(negedge axi_aclk) begin
+    core_sync_first <= rst_n;
+  end
+
   always @(posedge axi_aclk) begin
-    core_sync_axi = {core_sync_axi[1:0], rst_n};
+    core_sync_axi <= {core_sync_axi[0], core_sync_first};
   end
 
   always @(posedge clk) begin
@@ -316,7 +323,7 @@ module garda_tb;
         core_cleared   = 1'b0;
         slave_in_reset = !axi_aresetn;
       end else begin
-        core_in_reset  = !core_sync_core[2] || !core_sync_axi[2] || !axi_sync_core[2];
+        core_in_reset  = !core_sync_core[2] || !core_sync_axi[1] || !axi_sync_core[2];
         core_cleared   = !core_sync_core[2];
         slave_in_reset = !axi_aresetn || !axi_sync_axi[1];
       end
@@ -540,7 +547,7 @@ module garda_tb;
     if (test_mode) begin
       return rst_n && axi_aresetn;
     end
-    return axi_aresetn && axi_sync_axi[1] && core_sync_axi[1] && core_sync_axi[2];
+    return axi_aresetn && axi_sync_axi[1] && core_sync_axi[0] && core_sync_axi[1];
   endfunction
 
   // An access offered to an idle slave once both domains run is taken at the
@@ -1171,7 +1178,8 @@ module garda_tb;
     test_mode       = 1'b0;
     scan_in         = 21'h0;
     core_sync_core  = 3'b111;
-    core_sync_axi   = 3'b111;
+    core_sync_first = 1'b1;
+    core_sync_axi   = 2'b11;
     axi_sync_axi    = 2'b11;
     axi_sync_core   = 3'b111;
     core_reset_seen = 1'b0;

@@ -50,6 +50,7 @@ module garda_rfi (
     logic             core_rst_early;
     logic             core_rst_n;
     logic             axi_rst_n;
+    logic             core_first_axi;
     logic             core_early_axi;
     logic             core_out_axi;
     logic             core_run;
@@ -142,20 +143,21 @@ module garda_rfi (
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // The core's reset is seen in the AXI domain from its early stage to its
-    // last, so the view covers the whole time that the core is cleared.
-    garda_reset_sync #(.SYNC_ASSERT(1)) u_reset_core_in_axi (
-        .clk         (axi_aclk),
-        .rst_n_in    (rst_n),
-        .test_mode   (test_mode),
-        .rst_n_early (core_early_axi),
-        .rst_n_out   (core_out_axi)
-    );
+    // rst_n into axi_aclk. The first stage samples on the falling edge of
+    // axi_aclk, which coincides with the clk edge between two rising edges,
+    // so the view falls at the first rising axi_aclk edge after edge t and
+    // never after the core is cleared. It runs from the second stage to the
+    // third, so it covers the whole time that the core is cleared.
+    always_ff @(negedge axi_aclk) begin
+        core_first_axi <= rst_n;
+    end
 
-    // The AXI side also reads the core's own early stage, a clk register
-    // that falls one edge before the core is cleared, so that no ready is
-    // high at an axi_aclk edge from the clearing of the core until it runs.
-    assign core_run = core_early_axi & core_out_axi & core_rst_early;
+    always_ff @(posedge axi_aclk) begin
+        core_early_axi <= core_first_axi;
+        core_out_axi   <= core_early_axi;
+    end
+
+    assign core_run = test_mode ? rst_n : (core_early_axi & core_out_axi);
 
     // ========================================================================
     // Vector path
