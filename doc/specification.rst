@@ -765,9 +765,6 @@ reason from a report, a review or a failing test.
                go to both; vec_valid and vec_first stay per            channel, which carried one vector bus
                partition                                               for each east partition (about 198 nets
                                                                        against 176 tracks)
-   0dc920c     the AXI slave's readies also follow the core's early    top simulation: a write offered back to
-               reset stage, so they are low from the core's            back was accepted one clk cycle after the
-               clearing (section 2.3)                                  core was cleared and answered SLVERR
    0dc920c     the request toggle and its fields are left out of       top simulation: a write accepted before
                the AXI reset and return to the acknowledge's reset     axi_aresetn fell never ran in the core,
                value only while the core is in reset; the core's       and the toggle could change between clk
@@ -775,6 +772,9 @@ reason from a report, a review or a failing test.
    0dc920c     garda_sequencer's frame_running covers frame cycles     top simulation: a weight write waited
                0 to 13, so a host access of a channel takes cycles     2,127 cycles while frames of its channel
                14 and 15 between its frames (section 6.3)              ran every 16 cycles
+   f8f86ec     the AXI side's view of rst_n samples rst_n first on    top simulation: a write offered back to
+               the falling edge of axi_aclk, so the readies are       back was accepted one clk cycle after the
+               low from the core's clearing (sections 2.2, 2.3)       core was cleared and answered SLVERR
    ==========  =====================================================  =========================================
 
 The outline was first fixed at freeze with the partition's width set by its
