@@ -145,7 +145,7 @@ SRAM contents survive every reset. Registers return to their reset values
                         in_sos reaches egress; vectors
                         in flight give no word
    s_axi_awready,       low at every axi_aclk edge        low in reset and until the
-   wready, arready      from edge t+2 until the core      transfer is idle
+   wready, arready      after edge t+2 until the core     transfer is idle
                         runs again and the transfer
                         is idle
    s_axi_bvalid,        an accepted access that the       low in reset; a response that
