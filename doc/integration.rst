@@ -167,8 +167,10 @@ electromigration limits.
 7. Test
 =======
 
-Every flip-flop of the block is on a scan chain, and the chains are listed
-below. No chain holds more than 1,000 flip-flops.
+Every flip-flop of the block but one is on a scan chain, and the chains are
+listed below. The one left out is the falling-edge first stage of the AXI
+side's view of rst_n, which test_mode bypasses (block specification, section
+9). No chain holds more than 1,000 flip-flops.
 
 .. table:: Scan chains
 

@@ -847,7 +847,10 @@ a clock buffer with more than 8 loads gets a level below it.
 9. Test and the late change
 ===========================
 
-Every flip-flop is scanned. Each partition has four chains, the top has four
+Every flip-flop is scanned but one, the first stage of the AXI side's view of
+rst_n (section 2.2). It samples on the falling edge of axi_aclk, so in a chain
+of rising-edge flip-flops it would pass its bit on in the same cycle, and
+test_mode bypasses it. Each partition has four chains, the top has four
 chains of clk flip-flops and one of axi_aclk flip-flops, and no chain holds
 more than 1,000 flip-flops. test_mode forces every SRAM enable low and
 bypasses the reset synchronizers. Both reset inputs therefore stay high while

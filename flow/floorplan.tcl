@@ -14,8 +14,17 @@ check_constraints 2_floorplan
 
 # On this kit scan_replace crashes once the grid exists, so every flop takes
 # its scan twin here, before the outline is sized from the cell area. The
-# enables and chains are connected after placement.
+# enables and chains are connected after placement. A level may keep some
+# flops out of the chains (scan_excluded_flops in its settings).
+set excluded_flops {}
+if {[info exists scan_excluded_flops]} {
+    set excluded_flops [get_cells $scan_excluded_flops]
+    set_dont_touch $excluded_flops
+}
 scan_replace
+if {[llength $excluded_flops]} {
+    unset_dont_touch $excluded_flops
+}
 
 # ----------------------------------------------------------------------------
 # Outline and tracks
