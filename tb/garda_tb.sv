@@ -310,7 +310,9 @@ module garda_tb;
     bit core_in_reset;
     bit core_cleared;
     bit slave_in_reset;
+    bit slave_cleared;
 
+    slave_cleared = 1'b0;
     forever begin
       @(negedge clk);
       if (!rst_n) begin
@@ -339,6 +341,18 @@ module garda_tb;
       end
       if (clk_cycles >= 8 && slave_in_reset && (s_axi_bvalid || s_axi_rvalid)) begin
         fail("bvalid or rvalid high while the AXI slave is in reset");
+      end
+
+      // A response pending at an AXI reset is dropped, so none is presented
+      // until an access is taken again. A handshake seen here completes at
+      // the next axi_aclk edge, and its response comes at a later one.
+      if (clk_cycles >= 8 && slave_in_reset) begin
+        slave_cleared = 1'b1;
+      end else if (slave_cleared && (s_axi_bvalid || s_axi_rvalid)) begin
+        fail("bvalid or rvalid high after an AXI reset, with no access taken since");
+      end
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)) begin
+        slave_cleared = 1'b0;
       end
 
       // the slave holds one access at a time

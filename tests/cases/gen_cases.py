@@ -1359,8 +1359,16 @@ def case_test_mode():
     # reset that follows brings the ingress back to waiting for in_sos.
     first = case.now
     release = case.window(first + 100, 10, "rst_n")
-    case.window(first, 160, "test_mode")
-    leave = case.window(first + 160, 10, "rst_n")
+    case.window(first, 300, "test_mode")
+    leave = case.window(first + 300, 10, "rst_n")
+
+    # AXI resets under test_mode, one falling in an even stimulus cycle,
+    # between two axi_aclk edges, and one in an odd cycle
+    write_reset = first + 200 + (first % 2)
+    case.window(write_reset, 8, "axi_aresetn")
+    read_reset = first + 255 + (first % 2)
+    case.window(read_reset, 9, "axi_aresetn")
+
     case.window(first, leave + 4 - first, "skip")
     case.idle(4)
     four()
@@ -1381,6 +1389,16 @@ def case_test_mode():
     case.operation(OP_READ, gm.ADDRESS_ID, expect=gm.ID_VALUE, mask=MASK_32, cycle=release)
     case.operation(OP_WRITE, gm.coefficient_address(2, 3, 1), 0x00000555, resp=RESP_ANY,
                    cycle=release + 30)
+
+    # axi_aresetn under test_mode clears the AXI slave at once. Each pulse
+    # meets a response held by BREADY or RREADY, which must go low in the
+    # cycle in which axi_aresetn falls and never return, and the access
+    # offered during the pulse is taken at the first edge after it.
+    case.operation(OP_WRITE, gm.ADDRESS_STATUS, 0, ready_delay=30, cycle=write_reset - 30)
+    case.operation(OP_READ, gm.ADDRESS_ID, expect=gm.ID_VALUE, mask=MASK_32, cycle=write_reset + 1,
+                   prompt=True)
+    case.operation(OP_READ, gm.ADDRESS_CONTROL, mask=0, ready_delay=30, cycle=read_reset - 30)
+    case.operation(OP_WRITE, gm.ADDRESS_STATUS, 0, cycle=read_reset + 1, prompt=True)
 
     case.finish_stimulus()
     case.read_weights(channels)
