@@ -38,10 +38,11 @@ their fixes and their coverage are listed below.
        alone the core can repeat the last write. The slave also raised its
        ready outputs while the core was in reset.
      - high
-     - rst_n is brought into both domains, and the AXI side sees the core's
-       reset from the core's own early stage on. The AXI reset leaves the
-       request toggle and its fields alone, so an accepted access always
-       completes in the core. The ready outputs stay low until both domains
+     - rst_n is brought into both domains. The AXI side's view of it
+       takes its first stage on the falling edge of axi_aclk, so it falls
+       before the core is cleared in either phase of axi_aclk. The AXI
+       reset leaves the request toggle and its fields alone, so an
+       accepted access always completes in the core. The ready outputs stay low until both domains
        are out of reset and the transfer is idle (block specification,
        sections 2.2 and 2.3).
      - test=reset_core and test=reset_axi, each in mid-traffic with an AXI

@@ -99,4 +99,12 @@ on the route stage's database, without routed repair, for measurement.
    2026-12-26  8c22497  garda_rfi, final, no rep.   -1.322    -32.35    -0.047  -         0      core 8,908,036   2026-12-26_continue.rst
    2026-12-26  8c22497  garda_rfi, routed rep. (A)  -         -         -       -         stop   core 8,908,036   2026-12-26_continue.rst
    2026-12-26  dc970df  garda_rfi, clock tree       +0.004    0.00      +0.039  -         -      core 8,908,036   2026-12-26_continue.rst
+   2026-12-26  8c53a22  garda_part, global route    +0.254    0.00      +0.139  0         -      core 1,686,107   2026-12-26_axi_slot.rst
+   2026-12-26  8c53a22  garda_part, final           +0.230    0.00      +0.130  0         0      core 1,686,107   2026-12-26_axi_slot.rst
+   2026-12-26  8c53a22  garda_part ECO, final       +0.230    0.00      +0.130  0         0      core 1,686,107   2026-12-26_axi_slot.rst
+   2026-12-26  0dc920c  garda_rfi, placement        -3.73     -21.82    -0.88   -         -      core 8,908,036   2026-12-26_axi_slot.rst
+   2026-12-26  f8f86ec  garda_rfi, placement        -1.02     -15.00    -0.87   -         -      core 8,908,036   2026-12-26_axi_slot.rst
+   2026-12-26  1115be0  garda_rfi, placement        -0.25     -0.67     -0.88   -         -      core 8,908,036   2026-12-26_axi_slot.rst
+   2026-12-26  1115be0  garda_rfi, clock tree       -0.030    -0.04     +0.034  -         -      core 8,908,036   2026-12-26_axi_slot.rst
+   2026-12-26  1115be0  garda_rfi, global route     -0.549    -2.12     +0.037  0         -      core 8,908,036   2026-12-26_axi_slot.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================
