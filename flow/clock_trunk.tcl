@@ -692,6 +692,39 @@ proc clock_trunk::balance_leaves {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clones of the tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder clones a clock gate or tap whose sinks lie far apart, and
+# on the top of the late change it left the clone of u_correction's
+# datapath clock gate with its clock pin unconnected, so a register went
+# unclocked. An input of a clone that is left open joins the net of the same
+# input of the cell it was cloned from.
+proc clock_trunk::connect_clones {} {
+    variable report_lines
+    set block [ord::get_db_block]
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} continue
+        set original [$block findInst $original_name]
+        if {$original eq "NULL"} {
+            error "clock tree: no cell $original_name for its clone [$inst getName]"
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [[$original findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                error "clock tree: $original_name/$pin is open as well as its clone's"
+            }
+            $iterm connect $net
+            lappend joined "[$inst getName]/$pin"
+        }
+    }
+    lappend report_lines "" "Open inputs of the tree builder's clones joined: [llength $joined] [join $joined { }]"
+}
+
+# ----------------------------------------------------------------------------
 # Fanout of the tree
 # ----------------------------------------------------------------------------
 
@@ -809,6 +842,7 @@ proc clock_trunk::run {clocks report} {
         -root_buf $cts_root_buffer \
         -apply_ndr none \
         -repair_clock_nets
+    connect_clones
     set_propagated_clock [all_clocks]
     pull_leaf_buffers 100.0
     split_fanout $fanout_limit
