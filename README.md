@@ -26,17 +26,37 @@ The west strip was then widened from 100 to 160 um at the bands' expense
 (commit `02b03a5`, design review row O11), which made the partition
 1,625.76 x 1,050.84 um and kept the die's size.
 
-- The partition `garda_part` was rebuilt on that outline (8 threads) and
-  is **SIGNOFF PASS** (29 checks, recorded) on the flow of commit `e242ea9`,
-  whose routed repair runs a second round on the extraction of the nets
-  that the first routed again: setup +0.2323 ns (slow), hold +0.0897 ns
-  (fast), DRC 0 with the kit's extra rules (7,817 s), LVS clean, IR drop
-  0.126%, power 6.017 mW, 44,938 cells at 57.23%
-  (runs/2026-12-24_west_strip.rst). Its own checks pass on that database:
-  scan shift through all four chains, utilization 52.83% placed and
-  57.23% finished, port-register skew within 0.267 ns of the mean at slow,
-  electromigration at 0.386 of the limit. With one repair round (commit
-  `02b03a5`) slack had missed by 0.000719 ns on one endpoint.
+- The RTL of commits `0dc920c` and `f8f86ec` mends three bugs of the AXI
+  port and the slot grant: the readies are low at every axi_aclk edge after
+  the core is cleared (the AXI side's view of rst_n takes its first stage
+  on the falling edge of axi_aclk), an access that the slave has accepted
+  completes in the core across an AXI reset, and a host access of a
+  channel takes frame cycles 14 and 15 between that channel's frames
+  (specification, sections 2.2, 2.3, 6.3 and 8.3). The top's constraints
+  carry a tolerated pin offset of 0.25 ns of either sign between clk and
+  axi_aclk (integration notes, section 2). The bench has a check of each
+  fix that fails on the RTL before it (runs/2026-12-26_axi_slot.rst).
+- The partition `garda_part` was rebuilt on that RTL (flow of commit
+  `8c53a22`, 8 threads), whose routed repair repeats its setup repair with
+  sizing alone after RSZ-0074. Final stage: setup +0.2296 ns (slow), hold
+  +0.1299 ns (fast), DRC 0 with the kit's extra rules, LVS clean, IR drop
+  0.103%, power 5.837 mW, 38,873 cells synthesized. Its whole sign-off run
+  is **SIGNOFF PASS** (29 checks, recorded with `--record`; a first run
+  had failed 'record' alone, on power moved from the earlier record's
+  6.017 mW; runs/2026-12-26_axi_slot.rst, sections 3 and 6). Its own checks pass: scan
+  shift through all four chains, utilization 52.93% placed and 57.17%
+  finished, port-register skew within 0.114 ns of the mean, electromigration
+  at 0.232 of the limit.
+- On the fixed RTL and the rebuilt partition's views, the top (flow of
+  commit `1115be0`, 8 threads, tree at 1) reads -0.030 ns / +0.034 ns
+  after the tree and **-0.549 ns** / +0.037 ns at the global-route stage
+  (slow setup, fast hold; the correction unit's multiplier, as before),
+  with no overflow. Its detailed route was started for measurement only
+  (42,278, 28,403, 28,319 and 6,556 violations after iterations 0 to 3 at
+  10 threads, about 14 min each) and stopped; it has not been routed
+  (runs/2026-12-26_axi_slot.rst, section 5). The top's bullets below come
+  from the RTL before the fixes, without the offset, on the partition's
+  earlier views.
 - The top `garda_rfi` was rebuilt at the flow's 8 threads (tree at 1) on
   the flow of commit `ea4e231` (runs/2026-12-25_ties.rst), which adds to
   the flow of commits `6d24dd0` and `cd709fb` (no Booth multipliers at the
@@ -103,42 +123,44 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   (runs/2026-12-26_continue.rst, section 6; design review O20). The flow's final stage, the whole
   sign-off run and flat timing after repair have not run on this
   outline; the top is **not signed off**.
-- The top on the ECO partition's views was last built up to global route
-  on flow `2e38fa9` (setup -1.447 ns, the rst_n far branch that the
-  reset change above answers); it has not been rebuilt on the flow of
-  this status.
+- The top on the ECO partition's views (flow of commit `4e8301e`) is
+  built up to global route: -0.634 ns setup (slow) and -0.399 ns hold
+  (slow), no overflow. The tree stage had first
+  stopped on a clone of a clock gate that the tree builder left with its
+  clock pin open; the flow now joins such inputs to the original's net,
+  but the clone's registers then run 1.1 ns early, which the hold miss
+  shows (runs/2026-12-26_axi_slot.rst, section 6).
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
-  the signed-off partition (flow of commit `07624b1`): 1,710 of 44,942
-  instances changed (3.80%), setup +0.245 ns and hold +0.096 ns in the
-  flow's final reports, 0 DRC. New registers whose nearby leaves are full
-  now get leaf buffers of their own (18), which cured the clock slew miss
-  of the previous ECO run. Its whole sign-off run is **SIGNOFF PASS** (31 checks, recorded;
-  setup +0.2445 ns, hold +0.0957 ns, 1,695 cells changed by sign-off's
-  count); scan shift (4 chains) and electromigration (0.386) pass on it.
-  The partition's hand-off files of both the frozen design and the ECO
-  build (`make` of the partition's files under build/handoff); the ECO top
-  and the top's hand-off files have not run.
+  the rebuilt partition: 1,656 of 44,888 instances changed (3.69%), setup
+  +0.230 ns and hold +0.130 ns in the flow's final reports, every macro
+  unchanged (`make check-macros`). Scan shift, utilization (58.53%), port
+  clocks and electromigration (0.232) pass on it. Its whole sign-off run is
+  **SIGNOFF PASS** (31 checks, recorded; runs/2026-12-26_axi_slot.rst,
+  section 6). `make signoff` now builds and
+  signs off the ECO at both levels too; the ECO top, its sign-off and the
+  top's hand-off files have not run on this RTL.
 
 The RTL is frozen at commit `a23be56` (specification, section 8.3), with
-three changes since, each for a reason from a report (commits `a8d568f`,
-`8e3e881` and `5a4ec5d`). Unless a row says otherwise, the figures come
-from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
-(partition), `07624b1` (ECO) or `2e38fa9`, `c2034a4`, `cd709fb`, `ea4e231`,
-`8c22497` and `dc970df` (top), each from the run it names.
+changes since, each for a reason from a report or a failing test (commits
+`a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c` and `f8f86ec`). The partition's
+and the late change's figures come from the RTL of commit `f8f86ec` and the
+flow of commit `8c53a22`; the top's routed figures come from the RTL of
+commit `5a4ec5d` and the flow of commits `2e38fa9`, `c2034a4`, `cd709fb`,
+`ea4e231`, `8c22497` and `dc970df`, each from the run it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector interval | 4 cycles | 4.000 cycles | partition sign-off, bench test=workload |
 | Fixed latency | at most 48 cycles | 40 cycles on every vector | partition sign-off, bench test=workload |
 | Bench, coverage, mutants on RTL | all pass | pass at both levels (top: 16 of 16 runs, 3 surviving mutants within the bar) | partition sign-off; `make ci-bench-top` |
-| Partition cells | 34,000 setting, 1.5x allowed | 38,880 synthesized | partition sign-off (size) |
+| Partition cells | 34,000 setting, 1.5x allowed | 38,873 synthesized | partition sign-off (size), runs/2026-12-26_axi_slot.rst |
 | Top cells | 26,000 setting, 1.5x allowed | 22,165 synthesized (21,071 without buffers) | `make synth-all` (flow of commit `6d24dd0`) |
-| Partition utilization | 53% | 52.83% placed, 57.23% finished | `make check-utilization` |
-| Partition setup, slow, extracted | 0 | +0.2323 ns | partition sign-off (flow `e242ea9`, recorded) |
-| Partition hold, fast, extracted | 0 | +0.0897 ns | partition sign-off (flow `e242ea9`, recorded) |
-| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | all pass; DRC 0 with the kit's extra rules | partition sign-off (flow `e242ea9`, recorded) |
-| Partition IR drop, power | 1.5% | 0.126% (1.508 mV); 6.017 mW | partition sign-off (flow `e242ea9`, recorded) |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | partition sign-off (flow `e242ea9`, recorded), runs/2026-12-24_west_strip.rst |
+| Partition utilization | 53% | 52.93% placed, 57.17% finished | `make check-utilization`, runs/2026-12-26_axi_slot.rst |
+| Partition setup, slow, extracted | 0 | +0.2296 ns | partition sign-off (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
+| Partition hold, fast, extracted | 0 | +0.1299 ns | partition sign-off (flow `8c53a22`) |
+| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | all pass; DRC 0 with the kit's extra rules (2,648 s) | partition sign-off (flow `8c53a22`) |
+| Partition IR drop, power | 1.5% | 0.103% (1.239 mV); 5.837 mW | partition sign-off (flow `8c53a22`) |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (recorded) | partition sign-off (flow `8c53a22`, RTL `f8f86ec`), runs/2026-12-26_axi_slot.rst |
 | Partition repeatability | identical rebuild | identical on the previous outline (three builds on two machines); not repeated on this outline | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst |
 | Partition die area | at most 1,720,000 um2 | 1,708,414 um2 | partition floorplan report |
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
@@ -155,9 +177,10 @@ from the RTL of commit `5a4ec5d` and the flow of commit `e242ea9`
 | Flat timing | 0 | setup **-1.451 ns**, hold **-0.167 ns** (slow), -0.087 ns (fast), before routed repair | `make check-flat-timing` on the route stage's database |
 | Top port clocks, EM, scan shift | 0.5 ns, 1.0, all chains | port clocks **1.098 ns** (out_data; 0.428 ns after the tree with commit `dc970df`), EM **0.516**, scan shift **21 of 21** chains | own checks on the route stage's database; tree stage of commit `dc970df` |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
-| Late change, instances changed | at most 5% | 1,710 of 44,942 (3.80%) | `make eco-final` (flow `07624b1`), runs/2026-12-24_eco.rst |
-| Late change, setup and hold | 0 | +0.245 ns, +0.096 ns (flow's final reports) | `make eco-final` (flow `07624b1`, 8 threads), runs/2026-12-24_eco.rst |
-| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks | ECO sign-off (flow `07624b1`), runs/2026-12-24_eco.rst |
+| Late change, instances changed | at most 5% | 1,656 of 44,888 (3.69%) | `make eco-final` (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
+| Late change, setup and hold | 0 | +0.230 ns, +0.130 ns (flow's final reports) | `make eco-final` (flow `8c53a22`, 4 threads), runs/2026-12-26_axi_slot.rst |
+| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks (recorded), the macro fault among its faults | ECO sign-off (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
+| Late change, macros | unchanged | 4 of 4 unchanged | `make check-macros` on the routed pair |
 
 Open items:
 
@@ -175,8 +198,15 @@ Open items:
 - Top DRC: sign-off's rule metal1_pin_Offgrid fails on the kit's own
   SRAM layout inside the partitions; the row on signoff/pending starts
   with 'tool:', and `make check-offgrid` stands in for it.
-- Late change: the ECO top on the current flow, its sign-off and flat
-  timing, and the top's hand-off files; release 1.0.
+- The fixed RTL at the top: route, routed repair, final stage, whole
+  sign-off, flat timing and own checks; the scan stage must put the
+  falling-edge flop core_first_axi at the head of the axi_aclk chain.
+- Late change: the ECO top's route, sign-off and flat timing (global
+  route -0.634 ns setup and -0.399 ns hold at slow, the latter from the
+  tree builder's clone of a clock gate joined ahead of the balance), the
+  four-state reset simulation of its RTL, a better test for the late
+  change's surviving mutant 16 (leak_im), and the top's hand-off files;
+  release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
@@ -249,10 +279,12 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make eco-count` | instances that the ECO added, removed or resized, at most 5% of the closed partition's |
 | `make check-macros` | every macro of the closed partition and top (SRAMs and partitions) against the ECO's: the same instances, each with its master, location and orientation |
 
-On the finished partition (flow of commit `e242ea9`) all pass: scan shift
-through all four chains of the routed netlist, utilization 52.83% placed and
-57.23% finished, port-register skew within 0.267 ns of the mean at slow, and
-electromigration at 0.386 of the limit at worst. The four-state reset
+On the finished partition (RTL of commit `f8f86ec`, flow of commit
+`8c53a22`) all pass: scan shift through all four chains of the routed
+netlist, utilization 52.93% placed and 57.17% finished, port-register skew
+within 0.114 ns of the mean at slow, and electromigration at 0.232 of the
+limit at worst. On the late change's partition, scan shift, utilization
+(58.53%), port clocks, electromigration (0.232) and the macro check pass. The four-state reset
 simulation runs in CI. On the top's routed database before routed repair
 (flow of commit `8c22497`, runs/2026-12-26_continue.rst, section 4):
 channels, electromigration (0.516), scan shift (21 of 21 chains) and the
@@ -277,7 +309,8 @@ macros alone. It compares the routed databases of each level, and writes
 floorplan database of the partition it passed against the database
 itself (4 macros unchanged) and failed on the copy that
 `tests/faults/macro_moved.tcl` writes, in which one SRAM is moved 2 um
-north. It has not yet run on a routed pair.
+north. On the routed partition and its late change it passes (4 of 4);
+the top's pair has not run.
 
 ## Layout of the repository
 
