@@ -239,9 +239,12 @@ ECO top then passed its tree stage (one input joined, -0.016 ns setup,
 
 The clone's registers now take their clock from a leaf net of the east tap
 ahead of the tree's balance, 1.1 ns earlier than cfg_req_data[23], which
-the placement put beside them, 2.4 mm from the register file. The joined
-clock needs the balance of its original's subtree, or the clone's loads
-need to return to the original gate.
+the placement put beside them, 2.4 mm from the register file. A trial that
+gave the clone's loads back to the original gate and removed the clone
+left the datapath clock's subtree unbalanced (tree stage -1.553 ns setup,
+u_correction.operand_coefficient[9] to u_cmul.re_re_high[33], launch
+clock 6.180 ns against 5.569 ns) and was not taken. The joined clock needs
+the balance of its original's subtree.
 
 7. Not run and open
 ===================
