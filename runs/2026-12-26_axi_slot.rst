@@ -256,7 +256,11 @@ the balance of its original's subtree.
 - The ECO top's route and sign-off, the balance of the clone's clock
   (section 6), and ``make signoff`` as a whole.
 - Mutant 16 of the late change's partition run ('w[i] == negative' stuck
-  at 1 in g_lane[0].u_lane.leak_im) survives within the bar and needs a
-  better test in the late change's bench.
+  at 1 in g_lane[0].u_lane.leak_im) survived within the bar. The leak runs
+  now hold each power of two from 2^4 to 2^14 (and its negative less one)
+  in every lane and component, which the mutant reads wrongly: on the
+  patched sources the mutation check then catches 28 of 30 (survivors 14
+  and 21, outside the leak). The whole sign-off run of the late change
+  above predates that stimulus.
 - The four-state reset simulation of the late change's RTL (Icarus 13
   does not read its streaming concatenation).

@@ -33,6 +33,7 @@ COUNT_BITS     = 12
 UPDATE_END     = 18
 TOGGLE_SPAN    = 100
 FAST_CHANNELS  = [0, 1, 2, 3]
+CROSSED_POWERS = range(4, 15)
 
 # ----------------------------------------------------------------------------
 # Leak rule
@@ -367,13 +368,34 @@ def case_leak_off():
     return case
 
 
-def decay_case(name, seed, values, plays=1 << COUNT_BITS):
+def crossing_weights(values, sign):
+    """Weights of the ports that values leaves free, which give every lane
+    each power of two from 2^4 to 2^14 once in each component. A positive
+    component sits at 2^k and a negative one at -(2^k + 1), so that its
+    first nonzero leak changes every bit from bit 4 to bit k."""
+    def component(k):
+        return 1 << k if sign > 0 else -(1 << k) - 1
+
+    weights = {}
+    for lane in range(gm.LANES):
+        free = [(channel, port) for channel in FAST_CHANNELS
+                for port in range(len(values.get(channel, [])), gm.PORTS)
+                if port % gm.LANES == lane]
+        assert len(free) >= len(CROSSED_POWERS), f"lane {lane} has {len(free)} free ports"
+        for (channel, port), k_re, k_im in zip(free, CROSSED_POWERS, reversed(CROSSED_POWERS)):
+            weights[channel, port] = (component(k_re), component(k_im))
+    return weights
+
+
+def decay_case(name, seed, values, sign, plays=1 << COUNT_BITS):
     """Pure decay, r = 0, over plays spectra of the fast path."""
     case = LeakCase(name, seed)
     case.setup(20, (6, 2, 9, 15), reserved=(0x0001, 0x0001, 0xFFFF, 0x0001))
     case.load_channels(FAST_CHANNELS, seed << 12)
     for channel, ports in values.items():
         case.weights(channel, ports)
+    for (channel, port), value in crossing_weights(values, sign).items():
+        case.write(gm.weight_address(channel, port), gm.pack_weight(value))
     case.begin()
     case.start()
 
@@ -395,7 +417,7 @@ def case_leak_decay():
         1: [(1000, 100), (2, 3)],
         2: [(100, 1000), (32767, 16384)],
         3: [(1000, 1000), (100, 100), (8191, 12)],
-    })
+    }, sign=1)
 
 
 def case_leak_sign():
@@ -405,7 +427,7 @@ def case_leak_sign():
         1: [(-1000, 100), (-2, -3)],
         2: [(100, -1000), (-32768, -16384)],
         3: [(-1000, 1000), (-100, 100), (-8191, -12)],
-    })
+    }, sign=-1)
 
 
 def pick_sample(w, r0, step, low, high):

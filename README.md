@@ -204,8 +204,7 @@ Open items:
 - Late change: the ECO top's route, sign-off and flat timing (global
   route -0.634 ns setup and -0.399 ns hold at slow, the latter from the
   tree builder's clone of a clock gate joined ahead of the balance), the
-  four-state reset simulation of its RTL, a better test for the late
-  change's surviving mutant 16 (leak_im), and the top's hand-off files;
+  four-state reset simulation of its RTL, and the top's hand-off files;
   release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
