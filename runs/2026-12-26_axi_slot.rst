@@ -243,8 +243,13 @@ the placement put beside them, 2.4 mm from the register file. A trial that
 gave the clone's loads back to the original gate and removed the clone
 left the datapath clock's subtree unbalanced (tree stage -1.553 ns setup,
 u_correction.operand_coefficient[9] to u_cmul.re_re_high[33], launch
-clock 6.180 ns against 5.569 ns) and was not taken. The joined clock needs
-the balance of its original's subtree.
+clock 6.180 ns against 5.569 ns) and was not taken. A second trial let
+the leaf balance of the tree stage also delay registers driven straight by
+a clock gate; it changed neither top (the frozen top's tree came out the
+same, 1,675 delay buffers, and the ECO top read -0.634 ns and -0.399 ns
+again), since the balance takes only registers that it traces to a tap
+through buffers. The joined clock needs the balance of its original's
+subtree.
 
 7. Not run and open
 ===================
