@@ -28,6 +28,8 @@ namespace eval clock_trunk {
     # {clock {group {tap_inst tap_net}}}
     variable taps {}
     variable report_lines {}
+    # {clone original} of the clones whose inputs connect_clones joined
+    variable joined_clones {}
 }
 
 # ----------------------------------------------------------------------------
@@ -702,6 +704,7 @@ proc clock_trunk::balance_leaves {} {
 # input of the cell it was cloned from.
 proc clock_trunk::connect_clones {} {
     variable report_lines
+    variable joined_clones
     set block [ord::get_db_block]
     set joined {}
     foreach inst [$block getInsts] {
@@ -719,9 +722,193 @@ proc clock_trunk::connect_clones {} {
             }
             $iterm connect $net
             lappend joined "[$inst getName]/$pin"
+            dict set joined_clones [$inst getName] $original_name
         }
     }
     lappend report_lines "" "Open inputs of the tree builder's clones joined: [llength $joined] [join $joined { }]"
+}
+
+# Registers and macros that a cell's output clocks, through buffers and
+# inverters of the tree
+proc clock_trunk::subtree_sinks {inst} {
+    set sinks {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                set out [$load findITerm Y]
+                if {$out eq "NULL"} {
+                    set out [$load findITerm X]
+                }
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean arrival of a list of clock pins at each balance corner
+proc clock_trunk::mean_arrivals {iterms arrivals} {
+    variable balance_corners
+    set means {}
+    foreach corner $balance_corners {
+        set times {}
+        foreach iterm $iterms {
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $arrivals $pin $corner]} {
+                lappend times [dict get $arrivals $pin $corner]
+            }
+        }
+        if {![llength $times]} {
+            return {}
+        }
+        dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+# The tree builder balances a clone's subtree only from the clone's own
+# clock pin, and where it leaves that pin open (connect_clones), once it
+# joins the original's net the clone's registers run ahead of the
+# original's by the difference of the two subtrees. On the top of the late
+# change the clone clocks one register, beam_delay[22], that stood far from
+# it: the long wire hid the difference after the tree, and once global
+# route's repair had buffered it, the register was clocked 1.1 ns early and
+# missed hold by 0.399 ns. The clone moves to its registers, and delay
+# buffers ahead of its clock pin bring their mean arrival to that of the
+# original's registers, weighted over the balance corners as the leaves
+# are.
+proc clock_trunk::balance_clones {} {
+    variable delay_buffer
+    variable balance_corners
+    variable balance_weights
+    variable leaf_most
+    variable report_lines
+    variable joined_clones
+    set block [ord::get_db_block]
+    set clones {}
+    dict for {clone_name original_name} $joined_clones {
+        lappend clones [list [$block findInst $clone_name] [$block findInst $original_name]]
+    }
+    lappend report_lines "" "Clones with joined inputs, by round (lag of the clone's registers behind the original's, ns)"
+    if {![llength $clones]} {
+        lappend report_lines "  none"
+        return
+    }
+    # Each clone stands at the centre of its own registers, and its clock
+    # reaches it along a chain of the trunks' repeaters: the tree builder
+    # repaired no wire to the open pin, and the wire on the late change's
+    # top ran 2.9 mm from the east tap's subtree.
+    foreach pair $clones {
+        set clone [lindex $pair 0]
+        set xs {}
+        set ys {}
+        foreach iterm [subtree_sinks $clone] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs]} {
+            $clone setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        }
+        set input [clock_input $clone]
+        set net [$input getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "clock tree: no driver on the clock net of [$clone getName]"
+        }
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$clone getLocation] x1 y1
+        set polyline [lmap value [list $x0 $y0 $x1 $y0 $x1 $y1] {expr {$value / double([dbu])}}]
+        set touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $input disconnect
+        $input connect [repeat_along [$clone getName]_repeater $polyline $net]
+        $net setDoNotTouch $touch
+    }
+    detailed_placement
+    set reference [lindex $balance_corners 0]
+    set done {}
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        dict for {clock pins} [::clock_arrival::latencies] {
+            dict for {pin times} $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || $iterm eq ""} continue
+                set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                dict for {corner time} $times {
+                    dict set arrivals $key $corner [sta::time_sta_ui $time]
+                }
+            }
+        }
+        set changed 0
+        foreach pair $clones {
+            lassign $pair clone original
+            set name [$clone getName]
+            set clone_means [mean_arrivals [subtree_sinks $clone] $arrivals]
+            set original_means [mean_arrivals [subtree_sinks $original] $arrivals]
+            if {![llength $clone_means] || ![llength $original_means]} {
+                error "clock tree: no clocked sinks behind $name or its original"
+            }
+            set sum 0.0
+            set total_weight 0.0
+            foreach corner $balance_corners {
+                set weight [dict get $balance_weights $corner]
+                set scale [expr {[dict get $original_means $reference] / [dict get $original_means $corner]}]
+                set sum [expr {$sum + $weight * $scale * ([dict get $original_means $corner] - [dict get $clone_means $corner])}]
+                set total_weight [expr {$total_weight + $weight}]
+            }
+            set lag [expr {$sum / $total_weight}]
+            set before [expr {[dict exists $done $name] ? [dict get $done $name] : 0}]
+            set count [expr {min(4 * $leaf_most - $before, int(floor($lag / 0.060)))}]
+            lappend report_lines [format "  round %d: %-48s lag %7.3f, %2d delay buffers" $round $name $lag [expr {max(0, $count)}]]
+            if {$count <= 0} continue
+            delay_input $clone [clock_input $clone] $count $delay_buffer
+            dict incr done $name $count
+            incr changed
+        }
+        if {!$changed} break
+        detailed_placement
+    }
+}
+
+# A chain of delay buffers ahead of one input pin, beside its cell
+proc clock_trunk::delay_input {inst input count master} {
+    set name [$inst getName]
+    set net [$input getNet]
+    set first $net
+    set touch [$first isDoNotTouch]
+    lassign [$inst getLocation] x y
+    set index 0
+    while {[[ord::get_db_block] findInst ${name}_delay_$index] ne "NULL"} {
+        incr index
+    }
+    $first setDoNotTouch 0
+    $input disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set net [add_buffer $master ${name}_delay_[expr {$index + $i}] [um $x] [um $y] $net]
+    }
+    $input connect $net
+    $first setDoNotTouch $touch
 }
 
 # ----------------------------------------------------------------------------
@@ -847,6 +1034,7 @@ proc clock_trunk::run {clocks report} {
     pull_leaf_buffers 100.0
     split_fanout $fanout_limit
     detailed_placement
+    balance_clones
     lappend report_lines "" "Early leaves, by round"
     balance_leaves
     detailed_placement
