@@ -29,7 +29,8 @@ garda_rfi_CTS_INPUTS   := flow/clock_trunk.tcl
 # iterations, and does not mend: on build A the mending raised 179
 # violations to 256 and then to about 1,000 (run record "Top level: ties
 # and density in the east strip", section 6). The routed repair's routes
-# end after 30 iterations too.
+# end after 30 iterations too, and its antenna rounds run in a session of
+# their own (flow/repair_routed.tcl).
 #
 # ROUTE_KEEP_VIOLATIONS=1 keeps a routed database that still has
 # violations, so that the later stages and sign-off measure it; sign-off's
@@ -44,7 +45,8 @@ garda_part_MEND_ENV    :=
 garda_rfi_MEND_ENV     := ROUTE_SOURCE=5_2_continue ROUTE_MEND_ROUNDS=0 ROUTE_ANTENNA_ROUNDS=3 \
                           ROUTE_ANTENNA_END_ITERATION=30 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
 garda_part_REPAIR_ENV  :=
-garda_rfi_REPAIR_ENV   := REPAIR_ROUTE_END_ITERATION=30 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)
+garda_rfi_REPAIR_ENV   := REPAIR_ROUTE_END_ITERATION=30 ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS) \
+                          REPAIR_ANTENNAS_APART=1
 
 KLAYOUT ?= klayout
 

@@ -16,6 +16,130 @@ if {$repair_round > 1} {
     set source_odb $build_dir/5_3_repair.odb
 }
 
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts with rules of its own, and the new cells' wires are only
+# estimated here, so the repair keeps a margin at both sides. The nets that
+# it touches are routed again, and on the partition of strips of 490 um the
+# final extraction read up to 0.17 ns less setup slack than the repair had
+# left, so the setup margin is 0.20 ns.
+set routed_setup_margin 0.20
+set routed_hold_margin  0.05
+set design_options [list -cap_margin 10 -slew_margin 10]
+
+# The nets that a round touches are routed again, and their new wires can
+# be slower than the repair assumed. A second round reads their extraction
+# (partition: -0.001 ns after one round, +0.232 ns after two).
+set routed_repair_rounds 2
+
+# ----------------------------------------------------------------------------
+# Detailed route of the touched nets
+# ----------------------------------------------------------------------------
+
+# A level whose route is not yet clean bounds these routes
+# (REPAIR_ROUTE_END_ITERATION) and may keep their violations
+# (ROUTE_KEEP_VIOLATIONS, as in flow/route.tcl), so that the routed
+# database can be measured; by default the stage stops on them.
+#
+# REPAIR_ANTENNAS_APART=1 repairs antennas in a session of its own on the
+# routed database (below).
+set repair_route_end_iteration ""
+set route_keep_violations 0
+set repair_antennas_apart 0
+foreach {name variable} {REPAIR_ROUTE_END_ITERATION repair_route_end_iteration
+                         ROUTE_KEEP_VIOLATIONS route_keep_violations
+                         REPAIR_ANTENNAS_APART repair_antennas_apart} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable $::env($name)
+    }
+}
+set drc_report $report_dir/5_3_repair_drc.rpt
+set route_options [list -output_drc $drc_report -verbose 1]
+if {$repair_route_end_iteration ne ""} {
+    lappend route_options -droute_end_iter $repair_route_end_iteration
+}
+
+# ----------------------------------------------------------------------------
+# Antennas, summary and checkpoint
+# ----------------------------------------------------------------------------
+
+# Antenna rounds, each with a detailed route of the touched nets, then the
+# summary and the checkpoint; a further repair round, if any, follows in a
+# session of its own
+proc finish_repair {counts} {
+    global report_dir build_dir route_options antenna_diode antenna_ratio_margin \
+        route_keep_violations capacitance_scale repair_round routed_repair_rounds
+    set drc_report $report_dir/5_3_repair_drc.rpt
+    set antenna_report $report_dir/5_3_repair_antennas.rpt
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+        puts "antenna repair after the routed repair, round $round"
+        protect_clock_network 0
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+        protect_clock_network 1
+        detailed_route {*}$route_options
+    }
+    set antenna_nets [check_antennas -report_file $antenna_report]
+
+    set markers 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report r]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $handle
+    }
+    set handle [open $report_dir/5_3_repair_summary.rpt w]
+    puts $handle [format "%-34s %d" "cells added" [dict get $counts added]]
+    puts $handle [format "%-34s %d" "cells resized or moved" [dict get $counts changed]]
+    puts $handle [format "%-34s %d" "cells removed" [dict get $counts removed]]
+    puts $handle [format "%-34s %d" "nets routed again" [dict get $counts touched]]
+    puts $handle [format "%-34s %d" "router DRC violations" $markers]
+    puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+    if {$markers && $route_keep_violations} {
+        puts $handle [format "%-34s %s" "violations kept" "yes (ROUTE_KEEP_VIOLATIONS)"]
+    }
+    close $handle
+    puts "router DRC violations: $markers, nets with antenna violations: $antenna_nets"
+
+    foreach corner [array names capacitance_scale] {
+        file delete $build_dir/5_3_repair_input_$corner.spef
+    }
+    report_utilization $report_dir/5_3_repair_utilization.rpt
+    if {$markers} {
+        if {!$route_keep_violations} {
+            write_db $build_dir/5_3_repair_failed.odb
+            error "detailed route after the routed repair left $markers DRC violations, see $drc_report"
+        }
+        puts "detailed route after the routed repair left $markers DRC violations, kept for measurement (ROUTE_KEEP_VIOLATIONS=1), see $drc_report"
+    }
+    save_checkpoint 5_3_repair
+
+    if {$repair_round < $routed_repair_rounds} {
+        set next [expr {$repair_round + 1}]
+        puts "routed repair round $next, log in $build_dir/logs/5_3_repair_round_$next.log"
+        exec env REPAIR_ROUND=$next [info nameofexecutable] -exit -no_init -no_splash \
+            -threads $::env(FLOW_THREADS) [info script] >& $build_dir/logs/5_3_repair_round_$next.log
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Steps in sessions of their own
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(REPAIR_STEP)] && $::env(REPAIR_STEP) eq "antennas"} {
+    load_clocked_checkpoint $build_dir/5_3_repair_routed.odb
+    set_dont_use $dont_use_cells
+    set handle [open $build_dir/5_3_repair_counts.txt r]
+    set counts [string trim [read $handle]]
+    close $handle
+    finish_repair $counts
+    exit
+}
+
 # Extraction drops the router's patches from the database it runs on, so the
 # parasitics come from a session of their own
 if {[info exists ::env(REPAIR_STEP)] && $::env(REPAIR_STEP) eq "extract"} {
@@ -39,24 +163,6 @@ if {$repair_round == 1} {
     report_stage_timing 5_3_repair_round_${repair_round}_before \
         "Routed, before repair round $repair_round, extracted parasitics"
 }
-
-# ----------------------------------------------------------------------------
-# Margins
-# ----------------------------------------------------------------------------
-
-# Sign-off extracts with rules of its own, and the new cells' wires are only
-# estimated here, so the repair keeps a margin at both sides. The nets that
-# it touches are routed again, and on the partition of strips of 490 um the
-# final extraction read up to 0.17 ns less setup slack than the repair had
-# left, so the setup margin is 0.20 ns.
-set routed_setup_margin 0.20
-set routed_hold_margin  0.05
-set design_options [list -cap_margin 10 -slew_margin 10]
-
-# The nets that a round touches are routed again, and their new wires can
-# be slower than the repair assumed. A second round reads their extraction
-# (partition: -0.001 ns after one round, +0.232 ns after two).
-set routed_repair_rounds 2
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -186,74 +292,27 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 # Detailed route of the touched nets, antennas
 # ----------------------------------------------------------------------------
 
-# A level whose route is not yet clean bounds these routes
-# (REPAIR_ROUTE_END_ITERATION) and may keep their violations
-# (ROUTE_KEEP_VIOLATIONS, as in flow/route.tcl), so that the routed
-# database can be measured; by default the stage stops on them.
-set repair_route_end_iteration ""
-set route_keep_violations 0
-foreach {name variable} {REPAIR_ROUTE_END_ITERATION repair_route_end_iteration
-                         ROUTE_KEEP_VIOLATIONS route_keep_violations} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        set $variable $::env($name)
-    }
-}
-set drc_report $report_dir/5_3_repair_drc.rpt
-set route_options [list -output_drc $drc_report -verbose 1]
-if {$repair_route_end_iteration ne ""} {
-    lappend route_options -droute_end_iter $repair_route_end_iteration
-}
 detailed_route {*}$route_options
 
 set antenna_report $report_dir/5_3_repair_antennas.rpt
-for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
-    puts "antenna repair after the routed repair, round $round"
-    protect_clock_network 0
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-    protect_clock_network 1
-    detailed_route {*}$route_options
-}
-set antenna_nets [check_antennas -report_file $antenna_report]
-
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report r]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
+set counts [dict create added $added changed $changed removed $removed touched [dict size $touched]]
+if {$repair_antennas_apart && [check_antennas -report_file $antenna_report]} {
+    # On the top's build A, the first antenna round in this session (after
+    # the repair's incremental global route) set up the global router
+    # anew, and the detailed route of its 20 nets stopped with DRT-0352 on
+    # their guides. The route stage repairs antennas in a session that has
+    # run no global route, and its rounds routed clean, so at the top they
+    # run in a session of their own on the routed database. The partition's
+    # rounds route clean in this session, and a session of their own would
+    # give its late change another layout.
+    write_db $build_dir/5_3_repair_routed.odb
+    set handle [open $build_dir/5_3_repair_counts.txt w]
+    puts $handle $counts
     close $handle
+    puts "antenna repair in a session of its own, log in $build_dir/logs/5_3_repair_antennas_$repair_round.log"
+    exec env REPAIR_STEP=antennas REPAIR_ROUND=$repair_round [info nameofexecutable] -exit -no_init -no_splash \
+        -threads $::env(FLOW_THREADS) [info script] >& $build_dir/logs/5_3_repair_antennas_$repair_round.log
+    file delete $build_dir/5_3_repair_routed.odb $build_dir/5_3_repair_counts.txt
+    exit
 }
-set handle [open $report_dir/5_3_repair_summary.rpt w]
-puts $handle [format "%-34s %d" "cells added" $added]
-puts $handle [format "%-34s %d" "cells resized or moved" $changed]
-puts $handle [format "%-34s %d" "cells removed" $removed]
-puts $handle [format "%-34s %d" "nets routed again" [dict size $touched]]
-puts $handle [format "%-34s %d" "router DRC violations" $markers]
-puts $handle [format "%-34s %d" "nets with antenna violations" $antenna_nets]
-if {$markers && $route_keep_violations} {
-    puts $handle [format "%-34s %s" "violations kept" "yes (ROUTE_KEEP_VIOLATIONS)"]
-}
-close $handle
-puts "router DRC violations: $markers, nets with antenna violations: $antenna_nets"
-
-foreach corner [array names capacitance_scale] {
-    file delete $build_dir/5_3_repair_input_$corner.spef
-}
-report_utilization $report_dir/5_3_repair_utilization.rpt
-if {$markers} {
-    if {!$route_keep_violations} {
-        write_db $build_dir/5_3_repair_failed.odb
-        error "detailed route after the routed repair left $markers DRC violations, see $drc_report"
-    }
-    puts "detailed route after the routed repair left $markers DRC violations, kept for measurement (ROUTE_KEEP_VIOLATIONS=1), see $drc_report"
-}
-save_checkpoint 5_3_repair
-
-if {$repair_round < $routed_repair_rounds} {
-    set next [expr {$repair_round + 1}]
-    puts "routed repair round $next, log in $build_dir/logs/5_3_repair_round_$next.log"
-    exec env REPAIR_ROUND=$next [info nameofexecutable] -exit -no_init -no_splash \
-        -threads $::env(FLOW_THREADS) [info script] >& $build_dir/logs/5_3_repair_round_$next.log
-}
+finish_repair $counts
