@@ -24,16 +24,20 @@ set pin_layers        {horizontal Metal5 vertical Metal4}
 # (slow) of the extracted one. The balance of the taps rests on them.
 set clock_wire_rc {0.9e-03 1.6e-04}
 
-# Signal wires at the slow corner are estimated with 1.25 times the kit's
-# capacitance. On the late change's top (flow of commit 6f25fd9), the slow
-# corner's extraction of the detailed route against the global-route
-# estimate of the same nets read a median of 1.21 for nets estimated at 20
+# Signal wires on the routing layers are estimated at the slow corner with
+# 1.25 times the kit's capacitance. On the late change's top (flow of
+# commit 6f25fd9), the slow corner's extraction of the detailed route
+# against the global-route estimate of the same nets read a median of 1.21 for nets estimated at 20
 # to 50 fF and 1.25 for 50 fF and more (1.32 and 1.23 on their sums; 1.12
 # of it is the slow corner's own scale in flow/extract.tcl), while nets
 # under 5 fF read 0.72. The longest paths there, estimated within 0.1 ns
 # of their limit, came out up to 0.9 ns over it, and the routed repair
-# then sized 693 gates in the east strip. The fast corner keeps the kit's
-# figures, which leave its hold checks on the safe side.
+# then sized 693 gates in the east strip. The scale is on the layers,
+# which the global-route estimate reads; the placement estimate (the kit's
+# wire figures) stays, since timing-driven global placement with it scaled
+# too split the multiplier's logic across the east strip (-4.11 ns at
+# placement on the frozen top, -0.25 ns before). The fast corner keeps the
+# kit's figures, which leave its hold checks on the safe side.
 set slow_signal_capacitance_scale 1.25
 
 rename set_parasitics_and_layers set_parasitics_and_layers_of_kit
@@ -52,14 +56,10 @@ proc set_parasitics_and_layers {} {
             set_layer_rc -corner slow -layer $layer -resistance $resistance \
                 -capacitance [expr {$capacitance * $slow_signal_capacitance_scale}]
             incr scaled
-        } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> resistance capacitance]} {
-            set_wire_rc -corner slow -signal -resistance $resistance \
-                -capacitance [expr {$capacitance * $slow_signal_capacitance_scale}]
-            incr scaled
         }
     }
-    if {$scaled != 6} {
-        error "set_parasitics_and_layers: read $scaled of the kit's 6 signal RC lines in $platform_dir/setRC.tcl"
+    if {$scaled != 5} {
+        error "set_parasitics_and_layers: read $scaled of the kit's 5 routing layers' RC lines in $platform_dir/setRC.tcl"
     }
 }
 
