@@ -243,7 +243,41 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+# On the late change's top (flow of commit 6f25fd9), 693 gates sized up in
+# the full east strip left three cells without a legal site among the
+# locked ones (DPL-0036). The locked cells in the same or a neighbouring
+# 20 um tile as a new or resized cell are then freed too, and the
+# placement is made legal again.
+if {[catch {detailed_placement} message]} {
+    if {![string match "*DPL-0036*" $message]} {
+        error $message
+    }
+    set tile [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+    set moving {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        dict set moving [expr {$x / $tile}],[expr {$y / $tile}] 1
+    }
+    set freed 0
+    foreach inst $locked {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $tile}]
+        set row [expr {$y / $tile}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $moving [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                    break
+                }
+            }
+            if {[$inst getPlacementStatus] eq "PLACED"} break
+        }
+    }
+    puts "legalization with unchanged cells locked failed; $freed cells beside new or resized ones freed"
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
