@@ -13,7 +13,9 @@ extracted parasitics at the final stage. Hold is at the fast corner, before
 the tree at placement. Stages that were not
 reached are marked with a dash, and a stage that stopped on an error with
 "stop" in the DRC column. The row "final, no rep." is the final stage run
-on the route stage's database, without routed repair, for measurement.
+on the route stage's database, without routed repair, for measurement. A
+route-stage row with figures gives the routed repair's extraction of that
+database, before the repair.
 
 .. table:: Runs
 
@@ -107,4 +109,16 @@ on the route stage's database, without routed repair, for measurement.
    2026-12-26  1115be0  garda_rfi, placement        -0.25     -0.67     -0.88   -         -      core 8,908,036   2026-12-26_axi_slot.rst
    2026-12-26  1115be0  garda_rfi, clock tree       -0.030    -0.04     +0.034  -         -      core 8,908,036   2026-12-26_axi_slot.rst
    2026-12-26  1115be0  garda_rfi, global route     -0.549    -2.12     +0.037  0         -      core 8,908,036   2026-12-26_axi_slot.rst
+   2026-12-26  6f25fd9  garda_rfi ECO, clock tree   -0.015    -0.02     +0.034  -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  6f25fd9  garda_rfi ECO, glob. route  -0.387    -0.66     +0.001  0         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  6f25fd9  garda_rfi ECO, route stage  -1.037    -38.72    -0.026  -         0      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  6f25fd9  garda_rfi ECO, routed rep.  -         -         -       -         stop   core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  8e73548  garda_rfi, placement        -4.11     -62.71    -0.88   -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  8e73548  garda_rfi ECO, placement    -2.16     -100.05   -0.88   -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  bf5b6d3  garda_rfi, placement        -0.25     -0.67     -0.88   -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  bf5b6d3  garda_rfi, clock tree       -0.030    -0.04     +0.034  -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  bf5b6d3  garda_rfi, global route     -1.008    -8.04     -0.062  0         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  bf5b6d3  garda_rfi ECO, placement    -0.86     -21.76    -0.88   -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  bf5b6d3  garda_rfi ECO, clock tree   -0.015    -0.02     +0.034  -         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  bf5b6d3  garda_rfi ECO, glob. route  -1.124    -6.33     -0.001  0         -      core 8,908,036   2026-12-26_top_route.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

@@ -47,106 +47,74 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   shift through all four chains, utilization 52.93% placed and 57.17%
   finished, port-register skew within 0.114 ns of the mean, electromigration
   at 0.232 of the limit.
-- On the fixed RTL and the rebuilt partition's views, the top (flow of
-  commit `1115be0`, 8 threads, tree at 1) reads -0.030 ns / +0.034 ns
-  after the tree and **-0.549 ns** / +0.037 ns at the global-route stage
-  (slow setup, fast hold; the correction unit's multiplier, as before),
-  with no overflow. Its detailed route was started for measurement only
-  (42,278, 28,403, 28,319 and 6,556 violations after iterations 0 to 3 at
-  10 threads, about 14 min each) and stopped; it has not been routed
-  (runs/2026-12-26_axi_slot.rst, section 5). The top's bullets below come
-  from the RTL before the fixes, without the offset, on the partition's
-  earlier views.
-- The top `garda_rfi` was rebuilt at the flow's 8 threads (tree at 1) on
-  the flow of commit `ea4e231` (runs/2026-12-25_ties.rst), which adds to
-  the flow of commits `6d24dd0` and `cd709fb` (no Booth multipliers at the
-  top, a buffer of its own for the reset pin's far load, no wider-spacing
-  rule on the tree, one free site each side of every east-strip cell at
-  placement; runs/2026-12-25_east_strip.rst) one change: before each
-  legalization of the placement and tree stages every tie cell moves to
-  its loads. Global placement had put the correction SRAM's 109 test-input
-  tie cells at the die's east edge, 180 um from their pins, and the top's
-  tie nets had grown to 89,015 um at global route; they now come to
-  28,346 um (design review O19). Placement -0.09 ns, tree -0.027 /
-  +0.041 ns, global-route stage **-0.300 ns** (TNS -1.11 ns, slow,
-  global-route parasitics, the complex multiplier) and **+0.031 ns** hold
-  (fast), overflow 0, in 647 s.
-- The top's route is **clean** on build A with the flow of commit
-  `8c22497`. Its first detailed route (14 iterations) left 142
-  violations at the pin access of adder-array cells in front of the
-  correction SRAM's upper data pins; a second detailed route on that
-  database, a stage of its own (`5_2_continue`, 6 threads), took them to
-  0 in 21 iterations (1 h 04 min), and make's run of the stage wrote a
-  database byte-identical to the first run's. The route stage's three
-  antenna rounds (171, 4 and 1 diodes) each routed back to 0 (35 min);
-  one net, station_data[106], keeps an antenna ratio of 391.5 against
-  200 (runs/2026-12-26_continue.rst, sections 1 to 3; design review O17,
-  O18). The mending stage, which raised A's violations, is no longer
-  used.
-- That routed database was measured before routed repair (the final
-  stage run on it in a folder of its own; sign-off's timing, layout and
-  deck checks with `--only`, and the own checks): routing 0 violations,
-  0 opens, 0 shorts; IR drop **1.388%** (VSS) and 0.487% (VDD) against
-  1.5%; power 61.71 mW on the workload (clock network 24.52 mW, with
-  1,353 delay buffers of the tree's balance); electromigration 0.516;
-  channels within 40 um; scan shift through all 21 chains; LVS
-  clean (11 of 11; the partitions, signed off at their own level, and
-  the kit's SRAM as black boxes); DRC (main rules) **fails** one rule,
-  metal1_pin_Offgrid, with 6,144 markers, all on the kit's own off-grid
-  Metal1 pin shapes in the eight SRAMs inside the partitions, which
-  sign-off reads at the top though it leaves the same SRAM out as a
-  black box where the top places it (a 'tool:' row on signoff/pending,
-  with `make check-offgrid` standing in, which passes).
-  Still open on it: setup **-1.322 ns** (slow; a nor4_1 driving 437 um
-  to the correction unit's operand register), recovery -0.289 ns at the
-  out_data registers' resets, hold -0.047 ns (fast), clk port skew
-  0.824 ns at the out_data registers, clock slew 155 ps against 150, a
-  4.4 ns slew on the nor4_1's net, the SRAM's A_DOUT[27] at 68.7 fF
-  against 64, and flat timing (setup -1.451 ns, hold -0.167 ns)
-  (runs/2026-12-26_continue.rst, section 4).
-- The out_data registers' late clock comes from the tree's balance of
-  early leaves, which put delay ahead of a buffer that drives both a
-  register and six leaf buffers, on top of those leaves' own delay
-  (design review O21). The flow of commit `dc970df` puts such a
-  register's delay behind the buffer; its tree stage on build A's scan
-  database brings the clk port registers within 0.428 ns of their mean
-  (was 0.782 ns after the tree), not yet routed
-  (runs/2026-12-26_continue.rst, section 5).
-- The routed repair ran on A's clean route without RSZ-0074: it sized
-  605 gates (-1.209 to -0.430 ns with its 0.2 ns margin) and put in 60
-  hold buffers, but the sized gates and the cells they displaced in the
-  full east strip put 1,276 nets to be routed again, and its detailed
-  route read 17,311 violations after its first iteration and came back
-  to 0 after 20 (2 h 32 min). Its antenna round then put 99 diodes on 20
-  nets, and the detailed route after it stopped with DRT-0352 on the
-  congested guides of the repair's own global route, so the stage failed
-  (runs/2026-12-26_continue.rst, section 6; design review O20). The flow's final stage, the whole
-  sign-off run and flat timing after repair have not run on this
-  outline; the top is **not signed off**.
-- The top on the ECO partition's views (flow of commit `4e8301e`) is
-  built up to global route: -0.634 ns setup (slow) and -0.399 ns hold
-  (slow), no overflow. The tree stage had first
-  stopped on a clone of a clock gate that the tree builder left with its
-  clock pin open; the flow now joins such inputs to the original's net,
-  but the clone's registers then run 1.1 ns early, which the hold miss
-  shows (runs/2026-12-26_axi_slot.rst, section 6).
+- The top `garda_rfi` on the fixed RTL and the rebuilt partition's views
+  is **not routed**. Flow of commit `bf5b6d3` (8 threads, tree at 1):
+  placement -0.25 ns, tree -0.030 / +0.034 ns, global-route stage
+  **-1.008 ns** (TNS -8.04 ns, slow) / -0.062 ns (fast hold), overflow 0
+  (runs/2026-12-26_top_route.rst, section 5). From that commit on the
+  top's global-route estimate puts 1.25 times the kit's capacitance on
+  the routing layers at the slow corner: on the late change's routed
+  top, extraction had read 1.21 to 1.25 times the estimate on nets of
+  20 fF and more, and the routed top had come out 0.65 ns worse than the
+  global-route stage (same record, section 4). The worst path is the
+  correction unit's multiplier, whose cells stand along 1.3 mm of the
+  east strip's height; sizing and buffering do not mend it. Its detailed
+  route (about 3.5 hours) was not run to its end in this session.
+- The top on the late change's views (`make eco`): with commit `6f25fd9`
+  the tree stage balances the tree builder's clone of the datapath clock
+  gate, whose register had missed hold by 0.399 ns (slow) at the
+  global-route stage; the worst hold there is now +0.001 ns (fast;
+  section 1). On that flow it was routed: detailed route 17
+  violations after 14 iterations, 0 after the continued route, the route
+  stage's antenna rounds 0 (2 nets over the antenna rule left), 2 h 04 min
+  in all; extracted before routed repair **-1.037 ns** (TNS -38.7 ns,
+  slow) and -0.026 ns (fast hold). Its routed repair sized 693 gates and
+  stopped at legalization (DPL-0036); commit `e55f5b4` frees the cells
+  beside new and resized ones when that happens, which placed every cell
+  on a copy of that route. On flow `bf5b6d3` its global-route stage reads
+  **-1.124 ns** / -0.001 ns (u_cfg_master.state[3] to cfg_req_data[23],
+  a register that global placement put beside u_part1's configuration
+  pin, 37 repeaters from the configuration master).
+  Its detailed route on flow `bf5b6d3` was running when this session ended.
+- The routed repair of the top now repairs antennas in a session of its
+  own (commit `90b01be`; on build A its antenna round had stopped with
+  DRT-0352 in the repair's session). The partitions keep the rounds in
+  the repair's session: both their repair databases rebuilt
+  byte-identical with the changed script.
+- Earlier top builds, on the RTL before the fixes and the partition's
+  earlier views (runs/2026-12-25_ties.rst, runs/2026-12-26_continue.rst):
+  build A (flow `ea4e231`, `8c22497`) was routed clean through the route
+  stage (142 violations after 14 iterations, 0 after the continued route
+  and each antenna round; station_data[106] kept an antenna ratio of
+  391.5 against 200) and measured before routed repair: routing 0
+  violations; IR drop 1.388% (VSS); power 61.71 mW; electromigration
+  0.516; scan shift 21 of 21 chains; LVS clean; DRC failing only
+  metal1_pin_Offgrid on the kit's SRAM layout inside the partitions (a
+  'tool:' row, `make check-offgrid` passes); setup -1.322 ns, recovery
+  -0.289 ns, hold -0.047 ns, clk port skew 0.824 ns, clock slew 155 ps,
+  flat timing -1.451 / -0.167 ns. Its routed repair routed clean after
+  20 iterations (2 h 32 min) and then stopped in its antenna round.
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
   the rebuilt partition: 1,656 of 44,888 instances changed (3.69%), setup
   +0.230 ns and hold +0.130 ns in the flow's final reports, every macro
   unchanged (`make check-macros`). Scan shift, utilization (58.53%), port
   clocks and electromigration (0.232) pass on it. Its whole sign-off run is
-  **SIGNOFF PASS** (31 checks, recorded; runs/2026-12-26_axi_slot.rst,
-  section 6). `make signoff` now builds and
-  signs off the ECO at both levels too; the ECO top, its sign-off and the
-  top's hand-off files have not run on this RTL.
+  **SIGNOFF PASS** (31 checks, recorded), run again on the bench of commit
+  `4fa5c89`, whose leak runs hold every power of two from 2^4 to 2^14,
+  with the same figures (runs/2026-12-26_top_route.rst, section 2).
+  `make signoff` builds and signs off the ECO at both levels; the ECO
+  top, its sign-off and the top's hand-off files have not run on this
+  RTL.
 
 The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 changes since, each for a reason from a report or a failing test (commits
 `a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c` and `f8f86ec`). The partition's
 and the late change's figures come from the RTL of commit `f8f86ec` and the
-flow of commit `8c53a22`; the top's routed figures come from the RTL of
-commit `5a4ec5d` and the flow of commits `2e38fa9`, `c2034a4`, `cd709fb`,
-`ea4e231`, `8c22497` and `dc970df`, each from the run it names.
+flow of commit `8c53a22`; the tops' figures on that RTL come from the flow
+of commits `6f25fd9` and `bf5b6d3`; the earlier top's routed figures come
+from the RTL of commit `5a4ec5d` and the flow of commits `2e38fa9`,
+`c2034a4`, `cd709fb`, `ea4e231`, `8c22497` and `dc970df`, each from the run
+it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -167,8 +135,8 @@ commit `5a4ec5d` and the flow of commits `2e38fa9`, `c2034a4`, `cd709fb`,
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
-| Top setup, hold after global route | 0 | **-0.300 ns** slow (complex multiplier), **+0.031 ns** fast (flow `ea4e231`, 8 threads); -0.132 ns and -0.014 ns with flow `cd709fb`; -0.671 ns and -0.028 ns with flow `2e38fa9` (2 threads) | runs/2026-12-25_ties.rst, runs/2026-12-25_east_strip.rst |
-| Top detailed route | 0 violations | **0** after the route stage on build A (flow `8c22497`: 142 after 14 iterations, 0 after the continued route, 0 after each antenna round); the routed repair's route 0 after 20 iterations, its antenna round stopped with DRT-0352 | runs/2026-12-26_continue.rst, sections 1 to 3 and 6 |
+| Top setup, hold after global route | 0 | fixed RTL, flow `bf5b6d3` (slow-corner estimate scaled): **-1.008 ns** slow (correction multiplier), **-0.062 ns** fast; late change's top **-1.124 ns** and -0.001 ns. Before the scale (flow `6f25fd9`): -0.549 / +0.037 ns and -0.387 / +0.001 ns. Earlier RTL: -0.300 / +0.031 ns (flow `ea4e231`) | runs/2026-12-26_top_route.rst, sections 1 and 5; runs/2026-12-25_ties.rst |
+| Top detailed route | 0 violations | late change's top on the fixed RTL (flow `6f25fd9`): 17 after 14 iterations, **0** after the continued route and each antenna round; earlier RTL, build A (flow `8c22497`): 142, then **0**; its routed repair's route 0 after 20 iterations, its antenna round stopped with DRT-0352 | runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
@@ -179,33 +147,31 @@ commit `5a4ec5d` and the flow of commits `2e38fa9`, `c2034a4`, `cd709fb`,
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
 | Late change, instances changed | at most 5% | 1,656 of 44,888 (3.69%) | `make eco-final` (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
 | Late change, setup and hold | 0 | +0.230 ns, +0.130 ns (flow's final reports) | `make eco-final` (flow `8c53a22`, 4 threads), runs/2026-12-26_axi_slot.rst |
-| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks (recorded), the macro fault among its faults | ECO sign-off (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
+| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks (recorded), the macro fault among its faults; run again on the bench of commit `4fa5c89` with the same figures | ECO sign-off (flow `8c53a22`), runs/2026-12-26_axi_slot.rst, runs/2026-12-26_top_route.rst |
 | Late change, macros | unchanged | 4 of 4 unchanged | `make check-macros` on the routed pair |
 
 Open items:
 
-- Top routed repair and final stage: the routed repair's antenna round
-  stops with DRT-0352 on congested guides (design review O20); the
-  flow's final stage, the whole sign-off run and flat timing after
-  repair have not run on this outline.
-- Top timing on the routed database before repair: setup -1.322 ns,
-  recovery -0.289 ns, hold -0.047 ns; flat timing -1.451 ns and
-  -0.167 ns (signoff/pending).
-- Top clocks: port skew 0.824 ns (answered at the tree stage by commit
-  `dc970df`, not yet routed; design review O21) and clock slew 155 ps.
-- Top electrical: a 4.4 ns slew on one nor4_1 net and the correction
-  SRAM's A_DOUT[27] at 68.7 fF; one antenna net (station_data[106]).
+- Top timing: the correction multiplier (-1.008 ns at the frozen top's
+  global-route stage, placement along 1.3 mm of the east strip) and, at
+  the late change's top, cfg_req_data[23] (-1.124 ns, a register that
+  global placement put beside its partition pin); neither is mended by
+  sizing or buffering, and no top build has met setup after routing.
+- Top route, routed repair, final stage, whole sign-off, flat timing and
+  own checks on the fixed RTL, at both tops. The frozen top's detailed
+  route takes about 3.5 hours, the late change's about 1.5.
+- The earlier top's misses on signoff/pending (measured on build A,
+  before routed repair): recovery at the out_data registers' resets,
+  hold at scan inputs, clk port skew (answered at the tree stage by
+  commit `dc970df`; design review O21), clock slew 155 ps, a nor4_1
+  slew, the correction SRAM's A_DOUT[27] load, station_data[106]'s
+  antenna ratio; not yet measured on the fixed RTL.
 - Top DRC: sign-off's rule metal1_pin_Offgrid fails on the kit's own
   SRAM layout inside the partitions; the row on signoff/pending starts
-  with 'tool:', and `make check-offgrid` stands in for it.
-- The fixed RTL at the top: route, routed repair, final stage, whole
-  sign-off, flat timing and own checks; the scan stage must put the
-  falling-edge flop core_first_axi at the head of the axi_aclk chain.
-- Late change: the ECO top's route, sign-off and flat timing (global
-  route -0.634 ns setup and -0.399 ns hold at slow, the latter from the
-  tree builder's clone of a clock gate joined ahead of the balance), the
-  four-state reset simulation of its RTL, and the top's hand-off files;
-  release 1.0.
+  with 'tool:', and `make check-offgrid` stands in for it. Not tried
+  again with sign-off 1.6d: no top GDS was written in this session.
+- Late change: the four-state reset simulation of its RTL, and the
+  top's hand-off files; release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
@@ -257,7 +223,9 @@ goes on, so that timing, power and the other checks can be measured on
 it; sign-off's routing check then fails on the violations. The top's
 detailed route runs in two stages: `5_2_droute` (14 iterations) and
 `5_2_continue`, a second detailed route of up to 30 iterations on the
-first one's database, at 6 threads.
+first one's database, at 6 threads. The other stages run at FLOW_THREADS
+(8 by default; NUM_THREADS does not set them), the top's tree at 1. The
+top's routed repair repairs antennas in a session of its own.
 
 ## Own checks
 
