@@ -274,3 +274,17 @@ nets aside) to that median before repair. It moved 686 cells, most of
 them the global placer's repeaters on long nets, up to 1.7 mm, and read
 -0.83 ns and TNS -130.67 ns at placement against -0.86 ns and -21.76 ns
 without it. It was not taken, and no flow file carries it.
+
+A second trial, not taken either: the multiplier kept as a module of its
+own in synthesis (KEEP_MODULES_garda_rfi=garda_cmul_wide) and its 14,878
+cells held by an inclusive region of 326 x 390 um below the correction
+SRAM (x 3,460 to 3,786 um, y 470 to 860 um) during global placement, in
+a build folder of its own (6 threads). Its worst path then stood inside
+the region, operand_coefficient[19] to u_cmul/re_im_high[31]: 1.6 ns of
+fanout buffers from the operand register (buf_1 and buf_2) and 5.5 ns of
+the partial product and its adder. Placement -0.74 ns (TNS -3.37 ns),
+tree -0.454 ns (TNS -3.19 ns) against -0.25 and -0.030 ns without the
+region, and global route stopped on an overflow of 666 (550 cells
+flagged) in the region. The path is one of logic depth as much as of
+wire: a 29 x 7 bit product and its sum in one cycle of 7.518 ns at the
+slow corner.

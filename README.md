@@ -156,7 +156,11 @@ Open items:
   global-route stage, placement along 1.3 mm of the east strip) and, at
   the late change's top, cfg_req_data[23] (-1.124 ns, a register that
   global placement put beside its partition pin); neither is mended by
-  sizing or buffering, and no top build has met setup after routing.
+  sizing or buffering, and no top build has met setup after routing. A
+  region holding the multiplier together left its worst path at 7.5 ns
+  of logic and fanout and overflowed global route (run record, section
+  7): the 29 x 7 bit products and their sums take most of a cycle at the
+  slow corner.
 - Top route, routed repair, final stage, whole sign-off, flat timing and
   own checks on the fixed RTL, at both tops. The frozen top's detailed
   route takes about 3.5 hours, the late change's about 1.5.
