@@ -150,7 +150,9 @@ The frozen top repeated the previous record's first four counts exactly
 the flow changed (below). On the late change's top the continued route
 took 17 to 0 in 8 iterations (1,137 s), and the route stage's antenna
 rounds routed back to 0 each time (1,228 s), leaving 2 nets over the
-antenna rule. The routed repair then read, on its extraction:
+antenna rule (picture: runs/images/garda_rfi_eco_routed.png, drawn from
+a copy of that database). The routed repair then read, on its
+extraction:
 
 .. code-block:: none
 

@@ -10,11 +10,14 @@ SRAMs in all. The block specification, the interface specification (ports,
 registers and access rules), the integration notes and the design review are
 in `doc/`.
 
-![Routed top level on the new outline](runs/images/garda_rfi_routed.png)
+![Routed top level of the late change on the fixed RTL](runs/images/garda_rfi_eco_routed.png)
 
-The picture is the routed top before routed repair (build A, flow of
-commit `8c22497` at 8 threads; runs/2026-12-26_continue.rst, section 4).
-The flow's final stage after routed repair has not run on this outline.
+The picture is the late change's top after its route stage (RTL of
+commit `f8f86ec`, flow of commit `6f25fd9`, 8 threads; 0 router
+violations, before routed repair; runs/2026-12-26_top_route.rst, section
+4). The correction unit and its SRAM fill the east strip on the right.
+No top has been through routed repair and the final stage on the fixed
+RTL.
 
 ## Status
 
