@@ -290,3 +290,43 @@ region, and global route stopped on an overflow of 666 (550 cells
 flagged) in the region. The path is one of logic depth as much as of
 wire: a 29 x 7 bit product and its sum in one cycle of 7.518 ns at the
 slow corner.
+
+8. Checks on the frozen top's global-route database
+===================================================
+
+On build/garda_rfi/5_1_groute.odb of flow ``bf5b6d3`` (estimated
+parasitics, propagated clocks):
+
+- Sign-off's early run (``--early``, ``-j 4``): lock, constrained (19 of
+  19), exceptions (3 of 3) and sdc (23 of 23) pass; SIGNOFF PARTIAL, as an
+  early run always is.
+- The port-clock check (func mode) fails on seven arrivals of clk
+  registers on port paths, all in the correction multiplier:
+
+  .. code-block:: none
+
+     clock     corner mode   regs   mean_ns    min_ns    max_ns worst_off  limit_ns  register
+     axi_aclk  slow   func     93     4.619     4.480     4.648    -0.139     0.500  u_reset_axi.stage2$_DFF_PN0_
+     clk       slow   func    157     4.199     4.111     4.951     0.752     0.500  u_correction.u_cmul.re_im_low[9]$_DFF_P_
+
+  The out_data registers that build A showed 1.098 ns late after routing
+  are no longer among them (the tree stage of commit ``dc970df``). The
+  multiplier's registers hang on the datapath clock gate's subtree, about
+  0.75 ns deeper than the mean.
+
+9. Not run and open
+===================
+
+- The late change's top on flow ``bf5b6d3``: its detailed route converges
+  more slowly than on ``6f25fd9`` (41,334, 30,440, 29,476, 7,064, 4,329,
+  2,974, 2,342, 1,724, 1,261 after iterations 0 to 8, the later ones
+  about 20 minutes each) and had not ended when the session closed; so
+  whether the routed top now tracks the scaled estimate is not known.
+- The frozen top's detailed route on flow ``bf5b6d3`` (about 3.5 hours).
+- Both tops' routed repair, final stage, whole sign-off, flat timing and
+  own checks on the fixed RTL; the top's hand-off files.
+- The correction multiplier's setup (about -1.0 ns at global route with
+  the scaled estimate) and cfg_req_data[23]'s placement at the late
+  change's top.
+- The 'tool:' row metal1_pin_Offgrid was not tried again with sign-off
+  1.6d: no top GDS was written in this session.

@@ -67,7 +67,7 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   the tree stage balances the tree builder's clone of the datapath clock
   gate, whose register had missed hold by 0.399 ns (slow) at the
   global-route stage; the worst hold there is now +0.001 ns (fast;
-  section 1). On that flow it was routed: detailed route 17
+  runs/2026-12-26_top_route.rst, section 1). On that flow it was routed: detailed route 17
   violations after 14 iterations, 0 after the continued route, the route
   stage's antenna rounds 0 (2 nets over the antenna rule left), 2 h 04 min
   in all; extracted before routed repair **-1.037 ns** (TNS -38.7 ns,
@@ -78,7 +78,9 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   **-1.124 ns** / -0.001 ns (u_cfg_master.state[3] to cfg_req_data[23],
   a register that global placement put beside u_part1's configuration
   pin, 37 repeaters from the configuration master).
-  Its detailed route on flow `bf5b6d3` was running when this session ended.
+  Its detailed route on flow `bf5b6d3` converges more slowly (1,261
+  violations after iteration 8, about 20 minutes an iteration by then)
+  and had not ended when this session closed.
 - The routed repair of the top now repairs antennas in a session of its
   own (commit `90b01be`; on build A its antenna round had stopped with
   DRT-0352 in the repair's session). The partitions keep the rounds in
@@ -263,7 +265,10 @@ simulation runs in CI. On the top's routed database before routed repair
 (flow of commit `8c22497`, runs/2026-12-26_continue.rst, section 4):
 channels, electromigration (0.516), scan shift (21 of 21 chains) and the
 off-grid check (6,931,461 Metal1 pin shapes, none off the grid) pass;
-port clocks (1.098 ns) and flat timing fail. The off-grid check has no
+port clocks (1.098 ns) and flat timing fail. On the fixed RTL the port
+clock check reads 0.752 ns at the frozen top's global-route stage (flow
+`bf5b6d3`, estimated parasitics), on the correction multiplier's
+registers (runs/2026-12-26_top_route.rst, section 8). The off-grid check has no
 bad input in `tests/faults/`: it was seen to fail on that GDS with the
 kit's SRAMs not left out, on the kit's own off-grid pin shapes.
 
