@@ -202,7 +202,14 @@ proc detailed_route {args} {
     detailed_route_of_tool {*}$args -drc_report_iter_step 1
 }
 set anchor_port_buffers     1
-set remove_rebuffer_chains  1
+# Series of three or more rebuffers that setup repair strings are taken out
+# after the repairs of placement and of the tree stage, but kept in the
+# global-route stage: on the frozen top (flow of commit bf5b6d3) taking out
+# 21 such cells after the stage's first repair round lowered the worst slack
+# from -0.443 to -0.848 ns in the correction multiplier, and with them kept
+# the stage ended at -0.564 ns against -1.008 ns (run record "Top level:
+# rebuffers kept at global route", section 1).
+set remove_rebuffer_chains  [expr {!([info exists ::env(ROUTE_STEP)] && $::env(ROUTE_STEP) eq "global")}]
 # Long top nets get repeaters from the design repair, which otherwise
 # leaves a band-long net to its driver's size
 set max_wire_length         500
