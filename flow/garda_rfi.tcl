@@ -338,6 +338,79 @@ proc pad_east_strip {} {
     puts "cells padded in the east strip: $padded"
 }
 
+# Global placement left single registers far from every pin on their nets.
+# On the late change's top (flow of commit 104de13) cfg_req_data[23] stood
+# at (150, 1197) um, the mux that drives its D input at (1330, 2256) um and
+# the partition pin that it drives at (1792, 427) um; the global-route
+# stage read its D input at -1.20 ns through 37 repeaters, while its output
+# had 2.6 ns to spare. A register that stands more than
+# outlier_register_distance outside the box of the other pins on its
+# signal nets (clock, scan and tie pins aside, nets of up to
+# outlier_register_fanout other pins) moves to their median, which
+# shortens each of those nets; legalization then places it. The
+# distribution, which is placed on purpose below, keeps its places.
+set outlier_register_distance 200
+set outlier_register_fanout   16
+
+proc pull_outlier_registers {} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $::outlier_register_distance]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        if {[regexp $::channel_height_cells [$inst getName]] || [regexp $::spread_cells [$inst getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set others {}
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+                lassign [$other getAvgXY] found x y
+                if {$found} {
+                    lappend others [list $x $y]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} {
+                    lappend others [list $x $y]
+                }
+            }
+            if {$tied || [llength $others] == 0 || [llength $others] > $::outlier_register_fanout} continue
+            foreach point $others {
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+        }
+        if {[llength $xs] == 0} continue
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set outside [expr {max([lindex $xs 0] - $cx, $cx - [lindex $xs end], 0) +
+                           max([lindex $ys 0] - $cy, $cy - [lindex $ys end], 0)}]
+        if {$outside <= $limit} continue
+        set middle [expr {[llength $xs] / 2}]
+        set x [expr {[lindex $xs $middle] - [$box getDX] / 2}]
+        set y [expr {[lindex $ys $middle] - [$box getDY] / 2}]
+        lappend moved [format "%s (%.0f um)" [$inst getName] [ord::dbu_to_microns $outside]]
+        $inst setLocation $x $y
+    }
+    puts "registers pulled to their nets' pins: [llength $moved]"
+    foreach line $moved {
+        puts "  $line"
+    }
+}
+
 rename global_placement global_placement_of_tool
 proc global_placement {args} {
     set block [ord::get_db_block]
@@ -411,6 +484,8 @@ proc global_placement {args} {
         $inst setLocation $x $held
     }
     puts "cells held to the horizontal channel's height: $moved, spread away from it: $spread"
+
+    pull_outlier_registers
 
     # Cells left over the array go to its nearest edge. Global placement
     # left about 160 of them over the partitions' edges and in the channels,
