@@ -121,4 +121,12 @@ database, before the repair.
    2026-12-26  bf5b6d3  garda_rfi ECO, placement    -0.86     -21.76    -0.88   -         -      core 8,908,036   2026-12-26_top_route.rst
    2026-12-26  bf5b6d3  garda_rfi ECO, clock tree   -0.015    -0.02     +0.034  -         -      core 8,908,036   2026-12-26_top_route.rst
    2026-12-26  bf5b6d3  garda_rfi ECO, glob. route  -1.124    -6.33     -0.001  0         -      core 8,908,036   2026-12-26_top_route.rst
+   2026-12-26  104de13  garda_rfi, global route     -0.564    -7.90     -0.032  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  104de13  garda_rfi ECO, glob. route  -1.204    -7.77     -0.108  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  4a087e6  garda_rfi, placement        -0.07     -0.25     -0.88   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  4a087e6  garda_rfi, clock tree       +0.008    0.00      +0.033  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  4a087e6  garda_rfi, global route     -0.505    -3.33     +0.018  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  4a087e6  garda_rfi ECO, placement    -0.62     -21.86    -0.88   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  4a087e6  garda_rfi ECO, clock tree   -0.010    -0.01     +0.041  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-26  4a087e6  garda_rfi ECO, glob. route  -0.263    -1.56     +0.043  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

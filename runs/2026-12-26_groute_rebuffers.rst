@@ -1,0 +1,120 @@
+.. ============================================================================
+.. 2026-12-26_groute_rebuffers.rst  Rebuffers kept at global route
+.. ============================================================================
+
+==========================================
+Top level: rebuffers kept at global route
+==========================================
+
+This record covers the top's global-route stage on the fixed RTL and the
+detailed routes that followed it. Both tops start from the same tree-stage
+databases as in run record "Top and late-change top routed on the fixed
+RTL" (flow of commit ``bf5b6d3``; the rebuilt frozen top's 5_cts.odb is
+byte-identical to that record's).
+
+1. Where the global-route stage lost its slack
+==============================================
+
+The stage repairs setup in two rounds, each of which ends with an
+incremental route, and then repairs antennas (flow/route.tcl). Its slow
+setup had gone from -0.443 ns at the end of the first round's repair to
+-1.269 ns after that round's route, and from -0.630 ns after the second
+round to -1.008 ns at the end. A copy of the stage script with a timing
+probe after each step (frozen top, 6 threads, the stage's own inputs)
+read:
+
+.. code-block:: none
+
+   PROBE r1 after repair_timing      slow WNS   -0.443 TNS     -1.322
+   rebuffer series removed: 21 cells
+   PROBE r1 after chains             slow WNS   -0.848 TNS     -2.020
+   PROBE r1 after design             slow WNS   -0.849 TNS     -4.079
+   (route of round 1)                slow WNS   -1.269 TNS    -11.996
+   PROBE r2 after repair_timing      slow WNS   -0.488 TNS     -1.738
+   rebuffer series removed: 46 cells
+   PROBE r2 after chains             slow WNS   -0.488 TNS     -3.549
+   PROBE r2 after design             slow WNS   -0.549 TNS     -4.309
+   (route of round 2)                slow WNS   -0.630 TNS     -4.641
+   after antennas (global-route rc)  slow WNS   -0.706 TNS     -6.138
+   after antennas (placement rc)     slow WNS   +0.233 TNS      0.000
+   (end of the stage)                slow WNS   -1.008 TNS     -8.041
+
+The removal of rebuffer series (three or more single-load rebuffers in a
+row, flow/common.tcl) took out buffers that the worst paths in the
+correction multiplier needed: 0.405 ns in the first round. The placement
+estimate of the same database reads the worst path 0.94 ns better than the
+global-route estimate.
+
+Variants of the stage on the same inputs (4 threads, 3 for the last):
+
+.. table:: Global-route stage of the frozen top, slow setup at its end
+
+   =====  ==========================================================  ================  =================
+   Run    Change                                                      WNS (ns)          TNS (ns)
+   =====  ==========================================================  ================  =================
+   base   none (flow ``bf5b6d3``)                                     -1.008            -8.04
+   E1     rebuffer series kept                                        -0.564            -7.90
+   E2     as E1, three repair rounds                                  -0.637            -6.57
+   E3     as E2, setup margin 0.2 ns                                  -0.692 (round 3)  stopped
+   E4     as E2, second design repair without the wire-length limit   -1.092 (round 1)  stopped
+   =====  ==========================================================  ================  =================
+
+The incremental route after each round's repair costs 0.3 to 0.7 ns on
+the worst path (E1: -0.443 to -0.927 ns in round 1, -0.304 to -0.567 ns in
+round 2); a third round or a margin did not recover it. Commit ``104de13`` keeps the rebuffer series in the top's global-route
+stage (flow/garda_rfi.tcl); the placement and tree stages still remove
+them. The frozen top rebuilt with make (8 threads) reproduced E1 exactly:
+-0.564 ns (TNS -7.90 ns) slow, -0.032 ns fast hold. The late change's top
+came out at -1.204 ns (TNS -7.77 ns) and -0.108 ns: -0.543 ns after the
+first round, -0.628 ns after the second, and its worst path,
+u_cfg_master.state[3] to cfg_req_data[23], lost 0.58 ns in the antenna
+step.
+
+2. Registers far from their nets
+================================
+
+On the late change's global-placement database cfg_req_data[23] stood at
+(150, 1197) um, the mux that drives its D input at (1330, 2256) um and the
+one partition pin that it drives, u_part1/cfg_req_data[7], at (1792, 427)
+um: outside the box of every pin it connects to. Its output side had 2.6
+ns to spare after the tree. A scan of both tops' global-placement
+databases for registers standing more than 200 um outside the box of the
+other pins on their signal nets (clock, scan and tie pins aside, nets of
+up to 16 other pins) found 43 on the frozen top and 37 on the late
+change's, among them u_correction.beam_delay[22] (3,316 um out),
+cfg_req_data[18] and [19] (2.3 mm), u_return.first_data[73] to [79] (1.6
+to 1.8 mm) and, in the correction multiplier, re_re_high[18] (1,983 um)
+and re_im_low[30] (1,428 um), the frozen top's second worst endpoint at
+global route.
+
+Commit ``4a087e6`` moves each such register, after global placement, to
+the median of those pins, which shortens each of its nets; legalization
+then places it. The distribution, which the flow places on purpose, keeps
+its places. Both tops rebuilt from the floorplan (8 threads, the tree at
+1):
+
+.. table:: Worst slow setup and fast hold by stage (ns)
+
+   ==================  ===================  ===================  ========================  ========================
+   Stage               frozen, ``104de13``  frozen, ``4a087e6``  late change, ``104de13``  late change, ``4a087e6``
+   ==================  ===================  ===================  ========================  ========================
+   registers pulled    -                    49                   -                         33
+   placement           -0.25                -0.07                -0.86                     -0.62
+   tree                -0.030 / +0.034      +0.008 / +0.033      -0.015 / +0.034           -0.010 / +0.041
+   global-route stage  -0.564 / -0.032      **-0.505 / +0.018**  -1.204 / -0.108           **-0.263 / +0.043**
+   global-route TNS    -7.90                -3.33                -7.77                     -1.56
+   ==================  ===================  ===================  ========================  ========================
+
+Both have no overflow. The worst paths left are all in the correction
+multiplier: im_im_low[32] (-0.51 ns) and re_re_low[33] (-0.49 ns) on the
+frozen top, re_im_high[23] (-0.26 ns) on the late change's, where
+cfg_req_data[23] no longer stands among the worst. The port-clock check
+(func) on the global-route databases: frozen top 0.584 ns at slow on
+u_correction.u_cmul.re_im_low[9] (limit 0.5, 5 arrivals over it), late
+change's 0.445 ns (pass).
+
+A trial of a wider rule, which also moved the gate that holds a
+register's value (its enable mux) with the register, left cfg_req_data[23]
+in place on the pulled database: the global placer's own buffers on the
+mux's data and select nets put the box of its pins around it. No flow file
+carries it.

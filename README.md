@@ -51,36 +51,34 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   finished, port-register skew within 0.114 ns of the mean, electromigration
   at 0.232 of the limit.
 - The top `garda_rfi` on the fixed RTL and the rebuilt partition's views
-  is **not routed**. Flow of commit `bf5b6d3` (8 threads, tree at 1):
-  placement -0.25 ns, tree -0.030 / +0.034 ns, global-route stage
-  **-1.008 ns** (TNS -8.04 ns, slow) / -0.062 ns (fast hold), overflow 0
-  (runs/2026-12-26_top_route.rst, section 5). From that commit on the
-  top's global-route estimate puts 1.25 times the kit's capacitance on
-  the routing layers at the slow corner: on the late change's routed
-  top, extraction had read 1.21 to 1.25 times the estimate on nets of
-  20 fF and more, and the routed top had come out 0.65 ns worse than the
-  global-route stage (same record, section 4). The worst path is the
-  correction unit's multiplier, whose cells stand along 1.3 mm of the
-  east strip's height; sizing and buffering do not mend it. Its detailed
-  route (about 3.5 hours) was not run to its end in this session.
-- The top on the late change's views (`make eco`): with commit `6f25fd9`
-  the tree stage balances the tree builder's clone of the datapath clock
-  gate, whose register had missed hold by 0.399 ns (slow) at the
-  global-route stage; the worst hold there is now +0.001 ns (fast;
-  runs/2026-12-26_top_route.rst, section 1). On that flow it was routed: detailed route 17
-  violations after 14 iterations, 0 after the continued route, the route
-  stage's antenna rounds 0 (2 nets over the antenna rule left), 2 h 04 min
-  in all; extracted before routed repair **-1.037 ns** (TNS -38.7 ns,
-  slow) and -0.026 ns (fast hold). Its routed repair sized 693 gates and
-  stopped at legalization (DPL-0036); commit `e55f5b4` frees the cells
-  beside new and resized ones when that happens, which placed every cell
-  on a copy of that route. On flow `bf5b6d3` its global-route stage reads
-  **-1.124 ns** / -0.001 ns (u_cfg_master.state[3] to cfg_req_data[23],
-  a register that global placement put beside u_part1's configuration
-  pin, 37 repeaters from the configuration master).
-  Its detailed route on flow `bf5b6d3` converges more slowly (1,261
-  violations after iteration 8, about 20 minutes an iteration by then)
-  and had not ended when this session closed.
+  is **not routed to its end**. Flow of commit `4a087e6` (8 threads, tree
+  at 1): placement -0.07 ns, tree +0.008 / +0.033 ns, global-route stage
+  **-0.505 ns** (TNS -3.33 ns, slow) / +0.018 ns (fast hold), overflow 0
+  (runs/2026-12-26_groute_rebuffers.rst, section 2). Two flow changes
+  brought it there from -1.008 ns on flow `bf5b6d3`: the global-route
+  stage keeps the rebuffer series that setup repair strings (commit
+  `104de13`; their removal had cost the multiplier 0.405 ns in the first
+  repair round), and after global placement each register standing more
+  than 200 um outside the box of its nets' other pins moves to their
+  median (commit `4a087e6`; 49 registers on this top, some over 1.9 mm
+  out). The top's global-route estimate puts 1.25 times the kit's
+  capacitance on the routing layers at the slow corner (commit
+  `bf5b6d3`), since extraction of a routed top had read 1.21 to 1.25
+  times the estimate on nets of 20 fF and more
+  (runs/2026-12-26_top_route.rst, section 4). The worst paths left are in
+  the correction unit's multiplier.
+- The top on the late change's views (`make eco`), flow of commit
+  `4a087e6`: placement -0.62 ns, tree -0.010 / +0.041 ns, global-route
+  stage **-0.263 ns** (TNS -1.56 ns) / +0.043 ns, overflow 0; the
+  register cfg_req_data[23], which global placement had left 1.2 mm from
+  every pin it connects to (-1.204 ns on flow `104de13`), is no longer
+  among the worst paths. On flow `6f25fd9` it had been routed clean
+  through the route stage (extracted -1.037 ns before routed repair;
+  runs/2026-12-26_top_route.rst, section 4), and commit `6f25fd9` balances
+  the tree builder's clone of the datapath clock gate (same record,
+  section 1). Commit `e55f5b4` frees the cells beside new and resized
+  ones where the routed repair's legalization fails (DPL-0036, seen after
+  693 gates were sized on that route).
 - The routed repair of the top now repairs antennas in a session of its
   own (commit `90b01be`; on build A its antenna round had stopped with
   DRT-0352 in the repair's session). The partitions keep the rounds in
@@ -116,7 +114,7 @@ changes since, each for a reason from a report or a failing test (commits
 `a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c` and `f8f86ec`). The partition's
 and the late change's figures come from the RTL of commit `f8f86ec` and the
 flow of commit `8c53a22`; the tops' figures on that RTL come from the flow
-of commits `6f25fd9` and `bf5b6d3`; the earlier top's routed figures come
+of commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
 from the RTL of commit `5a4ec5d` and the flow of commits `2e38fa9`,
 `c2034a4`, `cd709fb`, `ea4e231`, `8c22497` and `dc970df`, each from the run
 it names.
@@ -140,7 +138,7 @@ it names.
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
-| Top setup, hold after global route | 0 | fixed RTL, flow `bf5b6d3` (slow-corner estimate scaled): **-1.008 ns** slow (correction multiplier), **-0.062 ns** fast; late change's top **-1.124 ns** and -0.001 ns. Before the scale (flow `6f25fd9`): -0.549 / +0.037 ns and -0.387 / +0.001 ns. Earlier RTL: -0.300 / +0.031 ns (flow `ea4e231`) | runs/2026-12-26_top_route.rst, sections 1 and 5; runs/2026-12-25_ties.rst |
+| Top setup, hold after global route | 0 | fixed RTL, flow `4a087e6` (slow-corner estimate scaled): **-0.505 ns** slow (correction multiplier), +0.018 ns fast; late change's top **-0.263 ns** and +0.043 ns. Flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns. Earlier RTL: -0.300 / +0.031 ns (flow `ea4e231`) | runs/2026-12-26_groute_rebuffers.rst, section 2; runs/2026-12-26_top_route.rst, section 5; runs/2026-12-25_ties.rst |
 | Top detailed route | 0 violations | late change's top on the fixed RTL (flow `6f25fd9`): 17 after 14 iterations, **0** after the continued route and each antenna round; earlier RTL, build A (flow `8c22497`): 142, then **0**; its routed repair's route 0 after 20 iterations, its antenna round stopped with DRT-0352 | runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
@@ -157,15 +155,13 @@ it names.
 
 Open items:
 
-- Top timing: the correction multiplier (-1.008 ns at the frozen top's
-  global-route stage, placement along 1.3 mm of the east strip) and, at
-  the late change's top, cfg_req_data[23] (-1.124 ns, a register that
-  global placement put beside its partition pin); neither is mended by
-  sizing or buffering, and no top build has met setup after routing. A
-  region holding the multiplier together left its worst path at 7.5 ns
-  of logic and fanout and overflowed global route (run record, section
-  7): the 29 x 7 bit products and their sums take most of a cycle at the
-  slow corner.
+- Top timing: the correction multiplier (-0.505 ns at the frozen top's
+  global-route stage and -0.263 ns at the late change's, flow `4a087e6`;
+  its cells stand along 1.3 mm of the east strip), and no top build has
+  met setup after routing. A region holding the multiplier together left
+  its worst path at 7.5 ns of logic and fanout and overflowed global
+  route (runs/2026-12-26_top_route.rst, section 7): the 29 x 7 bit
+  products and their sums take most of a cycle at the slow corner.
 - Top route, routed repair, final stage, whole sign-off, flat timing and
   own checks on the fixed RTL, at both tops. The frozen top's detailed
   route takes about 3.5 hours, the late change's about 1.5.
