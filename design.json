@@ -14,7 +14,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi", "+test=errors", "+test=release", "+test=collide", "+test=saturate", "+test=repeat16", "+test=registers", "+test=test_mode", "+test=shifts", "+test=live"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_axi", "+test=errors", "+test=release +axi_lead_ns=0.2", "+test=collide", "+test=saturate", "+test=repeat16", "+test=registers", "+test=test_mode", "+test=shifts", "+test=live"]
   },
   "spec": "doc/specification.rst",
   "model": "model/garda_model.py",

@@ -14,7 +14,7 @@
     "inc": ["build/eco/src/tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=eco_workload", "+test=eco_reset_core", "+test=eco_reset_axi", "+test=errors", "+test=eco_release", "+test=collide", "+test=saturate,leak_saturate", "+test=repeat16,leak_off", "+test=registers,leak_toggle", "+test=test_mode", "+test=shifts,leak_decay", "+test=eco_live,leak_sign"]
+    "plusargs": ["+test=eco_workload", "+test=eco_reset_core", "+test=eco_reset_axi", "+test=errors", "+test=eco_release +axi_lead_ns=0.2", "+test=collide", "+test=saturate,leak_saturate", "+test=repeat16,leak_off", "+test=registers,leak_toggle", "+test=test_mode", "+test=shifts,leak_decay", "+test=eco_live,leak_sign"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/src/model/garda_model.py",

@@ -38,15 +38,18 @@ their fixes and their coverage are listed below.
        alone the core can repeat the last write. The slave also raised its
        ready outputs while the core was in reset.
      - high
-     - rst_n is brought into both domains. The AXI side's view of it
-       takes its first stage on the falling edge of axi_aclk, so it falls
-       before the core is cleared in either phase of axi_aclk. The AXI
+     - rst_n is brought into both domains from one sample: the AXI side's
+       view takes the first stage of the core's synchronizer into two
+       rising-edge axi_aclk stages, so it falls before the core is cleared
+       in either phase of axi_aclk and at any offset of the clock pins
+       within their tolerance. The AXI
        reset leaves the request toggle and its fields alone, so an
        accepted access always completes in the core. The ready outputs stay low until both domains
        are out of reset and the transfer is idle (block specification,
        sections 2.2 and 2.3).
      - test=reset_core and test=reset_axi, each in mid-traffic with an AXI
-       access in the first cycle after release
+       access in the first cycle after release, and test=release with
+       axi_aclk 0.2 ns ahead of clk and rst_n falling just before edge t
    * - R2
      - An early in_sos starts a partition's next vector 8 cycles into its
        frame and mixes the write-backs of two channels. A core reset released

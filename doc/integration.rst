@@ -41,10 +41,9 @@ synchronous path, and it tolerates an offset of up to 0.25 ns of either sign
 between the rising edges at the two clock pins, at the slow and the fast
 corner and in both modes. The constraints add that offset to the uncertainty
 of every path between the two clocks (0.475 ns for setup, 0.300 ns for hold),
-so sign-off covers it. axi_aclk must have a duty cycle of 50%, because the
-block samples rst_n on its falling edge, which then coincides with the clk
-edge between two rising edges of axi_aclk. No clock of the block is
-asynchronous to another. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
+so sign-off covers it. The block uses only the rising edges of both
+clocks, so their duty cycle is free within the cells' minimum pulse widths.
+No clock of the block is asynchronous to another. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
 225 ps setup uncertainty and 50 ps hold uncertainty, and hold also at the
 fast corner. In shift mode both clock pins carry the 25 MHz shift clock.
 
@@ -167,10 +166,8 @@ electromigration limits.
 7. Test
 =======
 
-Every flip-flop of the block but one is on a scan chain, and the chains are
-listed below. The one left out is the falling-edge first stage of the AXI
-side's view of rst_n, which test_mode bypasses (block specification, section
-9). No chain holds more than 1,000 flip-flops.
+Every flip-flop of the block is on a scan chain, and the chains are listed
+below. No chain holds more than 1,000 flip-flops.
 
 .. table:: Scan chains
 

@@ -69,21 +69,21 @@ with the test enable on scan_en.
 
 Each domain has its own active-low reset input (rst_n, axi_aresetn), which
 is brought into each domain that it clears. The wrapper ``garda_reset_sync``
-has two forms, selected by its parameter ``SYNC_ASSERT``, and the AXI side's
-view of rst_n has a form of its own:
+has two forms, selected by its parameter ``SYNC_ASSERT``. The top's core
+synchronizer ``garda_core_reset`` is the synchronous form with its first
+stage brought out, and the AXI side's view of rst_n takes that stage:
 
 .. table:: Reset synchronizers
 
-   =============================  =============  ====================  ==========
-   Reset into domain              Form           Used at               Stages
-   =============================  =============  ====================  ==========
-   rst_n into clk                 sync assert    top and partition     2 + 1
-   rst_n into axi_aclk            sync assert,   top                   1 falling,
-                                  first stage                          2 rising
-                                  on the
-                                  falling edge
-   axi_aresetn into axi_aclk      async assert   top                   2
-   =============================  =============  ====================  ==========
+   =============================  ================  ====================  ==========
+   Reset into domain              Form              Used at               Stages
+   =============================  ================  ====================  ==========
+   rst_n into clk                 sync assert       top and partition     2 + 1
+   rst_n into axi_aclk            the clk           top                   2 rising
+                                  synchronizer's
+                                  first stage
+   axi_aresetn into axi_aclk      async assert      top                   2
+   =============================  ================  ====================  ==========
 
 The synchronous form samples the reset input in two flip-flops with no reset
 of their own and adds a third register. The output of the second stage
@@ -96,14 +96,19 @@ clock edge after its input falls, and is released at the third rising edge
 after its input rises. The AXI domain holds no SRAM, so axi_aresetn clears the
 AXI slave at once, as AXI requires, and is released through two stages.
 
-The AXI side's view of rst_n samples rst_n on the falling edge of axi_aclk,
-which coincides with the clk edge between two rising edges of axi_aclk, and
-then in two registers on its rising edge. The view is low from the second
-stage's fall to the third stage's rise. It falls at the first rising
-axi_aclk edge after edge t (edge t+1 or t+2), so no ready is high at an
-axi_aclk edge after the core is cleared, and it rises at the second rising
-axi_aclk edge after edge u, after the core runs again. It gates the ready
-outputs of the AXI slave, which are driven by axi_aclk registers only.
+The AXI side's view of rst_n takes the first stage of the core's
+synchronizer, which samples rst_n at edge t, into two registers on the
+rising edge of axi_aclk. Both domains thus act on one sample of the
+asynchronous pin, and the transfer from the clk stage to the first axi_aclk
+register is a synchronous path, timed with the tolerated offset of the
+clock pins in its uncertainty. The view is low from the first axi_aclk
+stage's fall to the second stage's rise. It falls at the first rising
+axi_aclk edge after edge t (edge t+1 or t+2) for every offset within the
+tolerance (integration notes, section 2), so no ready is high at an
+axi_aclk edge after edge t+2, and it rises at the second rising axi_aclk
+edge after the first stage rises, after the core runs again. It gates the
+ready outputs of the AXI slave, which are driven by axi_aclk registers
+only.
 
 test_mode bypasses every synchronizer, so scan sees each reset input directly.
 
@@ -160,8 +165,8 @@ The AXI slave passes each access to the core as a request toggle, answered by
 an acknowledge toggle.
 
 - The slave's view of the core's reset (section 2.2) falls at the first
-  axi_aclk edge after edge t, so no access is accepted at an axi_aclk edge
-  from the clearing of the core until it runs again.
+  rising axi_aclk edge after edge t, so no access is accepted at an
+  axi_aclk edge after edge t+2 until the core runs again.
 - While the core is in reset, the slave answers an access that it had
   accepted and passed on with SLVERR (read data zero), returns its request
   toggle to the acknowledge's reset value at its next edge, and keeps its
@@ -847,10 +852,7 @@ a clock buffer with more than 8 loads gets a level below it.
 9. Test and the late change
 ===========================
 
-Every flip-flop is scanned but one, the first stage of the AXI side's view of
-rst_n (section 2.2). It samples on the falling edge of axi_aclk, so in a chain
-of rising-edge flip-flops it would pass its bit on in the same cycle, and
-test_mode bypasses it. Each partition has four chains, the top has four
+Every flip-flop is scanned. Each partition has four chains, the top has four
 chains of clk flip-flops and one of axi_aclk flip-flops, and no chain holds
 more than 1,000 flip-flops. test_mode forces every SRAM enable low and
 bypasses the reset synchronizers. Both reset inputs therefore stay high while

@@ -1283,13 +1283,10 @@ set scan_port_buffer   sg13g2_buf_1
 # row
 set scan_row_band      200
 
-# First stages of the reset synchronizers, which no chain may end on
-set synchronizer_first_stages {u_reset_core.stage1* u_reset_axi.stage1*}
-
-# The first stage of the AXI side's view of rst_n samples on the falling
-# edge of axi_aclk. In a chain of rising-edge flops it would pass its bit on
-# in the same cycle, and test_mode bypasses it, so it stays out of the chains
-set scan_excluded_flops {core_first_axi*}
+# First stages of the reset synchronizers, which no chain may end on. The
+# core synchronizer's first stage takes the name of the top's signal that it
+# drives, core_rst_first.
+set synchronizer_first_stages {core_rst_first* u_reset_axi.stage1*}
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -48,6 +48,9 @@ module garda_tb;
   localparam logic [7:0] OP_WRITE_SERVED = 8'h0F;
   localparam logic [7:0] OP_WRITE_KEPT   = 8'h10;
 
+  // operation that drives rst_n at its own instant
+  localparam logic [7:0] OP_RESET_WRITE  = 8'h11;
+
   // operation flag: accepted at the first edge at which the slave can take it
   localparam logic [7:0] OP_PROMPT       = 8'h80;
 
@@ -249,13 +252,37 @@ module garda_tb;
   // Clocks
   // ==========================================================================
 
+  real axi_lead_ns;
+
   // axi_aclk toggles on every rising edge of clk, so its rising edges fall
   // on every other rising edge of clk, both in the same time step.
+  // +axi_lead_ns moves every edge of axi_aclk that long ahead. Zero-delay clk
+  // registers then take what an axi_aclk register launched just before,
+  // which the block's hold timing prevents, so transfers from axi_aclk to
+  // clk arrive a clk cycle early. A lag is refused because it would do the
+  // same to the transfers the other way.
   task automatic run_clocks();
+    if (!$value$plusargs("axi_lead_ns=%f", axi_lead_ns)) begin
+      axi_lead_ns = 0.0;
+    end
+    if (axi_lead_ns < 0.0 || axi_lead_ns >= period_ns / 2.0) begin
+      abort_run($sformatf("axi_aclk lead of %0.3f ns outside 0 to half a clk period", axi_lead_ns));
+    end
+    if (axi_lead_ns > 0.0) begin
+      $display("axi_aclk %0.3f ns ahead of clk", axi_lead_ns);
+    end
+
     forever begin
-      #(period_ns / 2.0);
-      clk      = 1'b1;
-      axi_aclk = ~axi_aclk;
+      if (axi_lead_ns > 0.0) begin
+        #(period_ns / 2.0 - axi_lead_ns);
+        axi_aclk = ~axi_aclk;
+        #(axi_lead_ns);
+        clk      = 1'b1;
+      end else begin
+        #(period_ns / 2.0);
+        clk      = 1'b1;
+        axi_aclk = ~axi_aclk;
+      end
       #(period_ns / 2.0);
       clk      = 1'b0;
     end
@@ -274,10 +301,10 @@ module garda_tb;
 
   // Reference synchronizers with the timing of the block specification. The
   // core is cleared just after the third clk edge after rst_n falls and runs
-  // from the third edge after it rises. The AXI side samples rst_n on the
-  // falling edge of axi_aclk and then twice on its rising edge, and its view
-  // is low from the second stage's fall to the third stage's rise. It clears
-  // at once on axi_aresetn and releases after two edges.
+  // from the third edge after it rises. The AXI side takes the core's first
+  // stage into two stages on the rising edge of axi_aclk, and its view is low
+  // from the first of these stages' fall to the second's rise. It clears at
+  // once on axi_aresetn and releases after two edges.
   always @(posedge axi_aclk or negedge axi_aresetn) begin
     if (!axi_aresetn) begin
       axi_sync_axi = 2'b00;
@@ -290,7 +317,10 @@ module garda_tb;
     core_sync_core = {core_sync_core[1:0], rst_n};
   end
 
-  always @(negedge axi_aclk) begin
+  // The core's first stage again, assigned in the nonblocking region, so that
+  // an axi_aclk edge in the same time step as the clk edge takes its value
+  // from before that edge, as the block's registers do.
+  always @(posedge clk) begin
     core_sync_first <= rst_n;
   end
 
@@ -983,6 +1013,186 @@ module garda_tb;
     end
   endtask
 
+  // clk edges of a timed core reset, from the first that samples it low
+  localparam int RESET_EDGES = 32;
+
+  real reset_edge_time [RESET_EDGES];
+  int  reset_edge_count;
+
+  // rst_n falls the given number of picoseconds before clk edge t and rises
+  // as long before edge t+low. AW and W of the write are offered to the idle
+  // slave just after the last rising edge of axi_aclk before edge t, with
+  // BREADY high. No ready may be high at an axi_aclk edge after edge t+2
+  // until the core runs again at edge t+low+3, and only then may the write
+  // be taken. It must be answered OKAY and read back as written.
+  task automatic run_reset_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int before_ps, input int low, input bit rising,
+                                 input logic [31:0] want, input logic [31:0] mask);
+    real         before_ns;
+    real         accept_time;
+    real         edge_time;
+    logic [31:0] read_data;
+    logic [1:0]  resp;
+    bit          aw_done;
+    bit          w_done;
+    bit          b_done;
+    bit          taken;
+    bit          counted;
+    bit          window_done;
+    bit          dropped;
+    bit          touched;
+    int          accept;
+    int          read_accept;
+    int          count;
+    int          checked;
+    int          last_edge;
+    string       phase;
+
+    if (ingress_running && !ingress_done) begin
+      abort_run($sformatf("write to %04h across a timed core reset set during the ingress", addr));
+    end
+    before_ns = real'(before_ps) / 1000.0;
+    if (rising) begin
+      phase = "rising";
+    end else begin
+      phase = "falling";
+    end
+    if (low < 1 || low + 4 > RESET_EDGES || before_ps <= 0 || before_ns >= period_ns) begin
+      abort_run($sformatf("timed core reset of %0d cycles at %0d ps before a clk edge", low, before_ps));
+    end
+
+    count = 0;
+    while (!slave_free()) begin
+      axi_next();
+      count++;
+      if (count > 400) begin
+        abort_run($sformatf("slave not free for the write to %04h across a timed core reset", addr));
+      end
+    end
+
+    // this rising edge of axi_aclk leads clk edge t-1, or edge t-2 if
+    // axi_aclk rises just before edge t
+    @(posedge axi_aclk);
+    reset_edge_count = 0;
+    accept_time      = 0.0;
+    resp             = 2'b00;
+    aw_done          = 1'b0;
+    w_done           = 1'b0;
+    b_done           = 1'b0;
+    counted          = 1'b0;
+    window_done      = 1'b0;
+    accept           = -1;
+    checked          = 0;
+    count            = 0;
+
+    fork
+      // rst_n
+      begin
+        #(axi_lead_ns + (rising ? 2.0 : 1.0) * period_ns - before_ns);
+        rst_n = 1'b0;
+        for (int index = 0; index < low + 4; index++) begin
+          @(posedge clk);
+          reset_edge_time[index] = $realtime;
+          reset_edge_count       = index + 1;
+          if (index == low - 1) begin
+            #(period_ns - before_ns);
+            rst_n = 1'b1;
+          end
+        end
+      end
+
+      // readies at each axi_aclk edge, counted in clk edges from edge t
+      begin
+        while (!window_done) begin
+          @(posedge axi_aclk);
+          edge_time = $realtime;
+          if (reset_edge_count == low + 4 && edge_time > reset_edge_time[low + 3]) begin
+            window_done = 1'b1;
+          end else if (reset_edge_count >= 3 && edge_time > reset_edge_time[2]) begin
+            checked++;
+            if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+              last_edge = reset_edge_count - 1;
+              if (reset_edge_time[last_edge] == edge_time) begin
+                last_edge--;
+              end
+              fail($sformatf("ready high at the axi_aclk edge after clk edge t+%0d of a core reset, rst_n low from %0d ps before edge t, axi_aclk %s there (awready %0b wready %0b arready %0b)",
+                             last_edge, before_ps, phase,
+                             s_axi_awready, s_axi_wready, s_axi_arready));
+            end
+          end
+        end
+      end
+
+      // the write
+      begin
+        if (rising) begin
+          @(posedge axi_aclk);
+        end
+        #(master_delay);
+        s_axi_awaddr = addr;
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+        s_axi_bready = 1'b1;
+        while (!b_done) begin
+          s_axi_awvalid = !aw_done;
+          s_axi_wvalid  = !w_done;
+          axi_sample();
+          if (s_axi_awvalid && s_axi_awready) begin
+            aw_done = 1'b1;
+          end
+          if (s_axi_wvalid && s_axi_wready) begin
+            w_done = 1'b1;
+          end
+          if (counted && s_axi_bvalid) begin
+            resp   = s_axi_bresp;
+            b_done = 1'b1;
+            outstanding--;
+          end
+          taken = aw_done && w_done && !counted;
+          @(posedge axi_aclk);
+          if (taken) begin
+            accept_time = $realtime;
+            accept      = int'(clk_cycles - ingress_origin);
+            counted     = 1'b1;
+            outstanding++;
+          end
+          #(master_delay);
+          count++;
+          if (count > 400) begin
+            abort_run($sformatf("AXI write to %04h across a timed core reset hangs", addr));
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        s_axi_bready  = 1'b0;
+      end
+    join
+
+    note_access("write", addr, data, resp, 1'b0, 1'b1, accept);
+    if (verbose) begin
+      $display("core reset from %0d ps before a clk edge, axi_aclk %s there: write to %04h taken %0.3f ns after the edge, %0d axi_aclk edges checked",
+               before_ps, phase, addr, accept_time - reset_edge_time[0], checked);
+    end
+    if (checked < low / 2) begin
+      fail($sformatf("%0d axi_aclk edges checked across the core reset, at least %0d expected", checked, low / 2));
+    end
+    if (accept_time <= reset_edge_time[low + 3]) begin
+      fail($sformatf("write to %04h taken %0.3f ns after clk edge t of a core reset, before the core ran again at edge t+%0d",
+                     addr, accept_time - reset_edge_time[0], low + 3));
+    end else if (resp != 2'b00) begin
+      fail($sformatf("write to %04h taken after a core reset answered %0d", addr, resp));
+    end
+
+    axi_read(addr, 0, 0, read_data, resp, dropped, touched, read_accept);
+    note_access("read", addr, read_data, resp, dropped, touched, read_accept);
+    if (dropped || resp != 2'b00) begin
+      fail($sformatf("read of %04h after a core reset answered %0d", addr, resp));
+    end else if ((read_data & mask) != (want & mask)) begin
+      fail($sformatf("write to %04h taken after a core reset was lost: read back %08h, expected %08h",
+                     addr, read_data, want));
+    end
+  endtask
+
   task automatic run_operations();
     logic [175:0] line;
     logic [7:0]   code;
@@ -1119,6 +1329,10 @@ module garda_tb;
 
         OP_WRITE_KEPT: begin
           run_write_kept(addr, data, strobe, aw_delay, w_delay, want, mask);
+        end
+
+        OP_RESET_WRITE: begin
+          run_reset_write(addr, data, strobe, aw_delay, w_delay, ready_delay != 0, want, mask);
         end
 
         default: begin

@@ -50,7 +50,7 @@ module garda_rfi (
     logic             core_rst_early;
     logic             core_rst_n;
     logic             axi_rst_n;
-    logic             core_first_axi;
+    logic             core_rst_first;
     logic             core_early_axi;
     logic             core_out_axi;
     logic             core_run;
@@ -124,10 +124,11 @@ module garda_rfi (
     // ========================================================================
     // Reset synchronizers
     // ========================================================================
-    garda_reset_sync #(.SYNC_ASSERT(1)) u_reset_core (
+    garda_core_reset u_reset_core (
         .clk         (clk),
         .rst_n_in    (rst_n),
         .test_mode   (test_mode),
+        .rst_n_first (core_rst_first),
         .rst_n_early (core_rst_early),
         .rst_n_out   (core_rst_n)
     );
@@ -143,17 +144,15 @@ module garda_rfi (
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // rst_n into axi_aclk. The first stage samples on the falling edge of
-    // axi_aclk, which coincides with the clk edge between two rising edges,
-    // so the view falls at the first rising axi_aclk edge after edge t and
-    // never after the core is cleared. It runs from the second stage to the
-    // third, so it covers the whole time that the core is cleared.
-    always_ff @(negedge axi_aclk) begin
-        core_first_axi <= rst_n;
-    end
-
+    // rst_n into axi_aclk. The AXI side takes the core synchronizer's first
+    // stage, a clk register, into two rising-edge stages: a synchronous
+    // transfer, timed like the others, so the view falls at the first
+    // rising axi_aclk edge after that stage falls (clk edge t+1 or t+2) and
+    // never after the core is cleared, whatever the offset of the clock
+    // pins within its tolerance. It runs from the first of the two stages to
+    // the second, so it covers the whole time that the core is cleared.
     always_ff @(posedge axi_aclk) begin
-        core_early_axi <= core_first_axi;
+        core_early_axi <= core_rst_first;
         core_out_axi   <= core_early_axi;
     end
 

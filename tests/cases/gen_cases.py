@@ -69,6 +69,14 @@ CASES = pathlib.Path(__file__).resolve().parent
 #     10 write accepted with BREADY low, with axi_aresetn low for W clk
 #        cycles from A clk cycles after the edge that accepts it, then a
 #        read of the word, which must give E under the mask M
+#     11 write offered to the idle slave with BREADY high, across a core
+#        reset that falls A picoseconds before a clk edge t and lasts W clk
+#        cycles. B is 0 if axi_aclk falls just before edge t and 1 if it
+#        rises there. AW and W come just after the last rising axi_aclk
+#        edge before edge t. No ready may be high at an axi_aclk edge after
+#        edge t+2 until the core runs again, the write must be taken only
+#        then and answered OKAY, and a read of the word must give E under
+#        the mask M
 #
 # Bit 7 of O marks a prompt access, offered while a reset holds the slave
 # off or in the first cycle after it ends, with the core idle. Its ready
@@ -112,6 +120,7 @@ OP_WATCHED      = 0x0B
 OP_READ_COUNT   = 0x0C
 OP_WRITE_SERVED = 0x0F
 OP_WRITE_KEPT   = 0x10
+OP_RESET_WRITE  = 0x11
 
 OP_PROMPT       = 0x80
 
@@ -286,6 +295,15 @@ class Case:
         expect, _ = self.model.read(address)
         self.operation(OP_WRITE_KEPT, address, data, expect=expect, mask=MASK_32,
                        aw_delay=fall, w_delay=low)
+
+    def reset_write(self, address, data, before_ps, low, rising):
+        """A write outside the ingress across a core reset that falls
+        before_ps picoseconds before a clk edge, then read back."""
+        assert 0 < before_ps < 0x100 and 0 < low < 0x100
+        assert self.model.write(address, data) == gm.OKAY
+        expect, _ = self.model.read(address)
+        self.operation(OP_RESET_WRITE, address, data, expect=expect, mask=MASK_32,
+                       aw_delay=before_ps, w_delay=low, ready_delay=int(rising))
 
     def read_count(self, address, cycle):
         """A counter read during the ingress, checked against the bench's
@@ -524,7 +542,7 @@ def count_accesses(operations):
             total += operation[8] >> 16
         elif code in (OP_WRITE, OP_WRITE_SHADOW, OP_READ, OP_WRITE_SERVED):
             total += 1
-        elif code in (OP_WRITE_READ, OP_WRITE_KEPT):
+        elif code in (OP_WRITE_READ, OP_WRITE_KEPT, OP_RESET_WRITE):
             total += 2
     return total
 
@@ -946,6 +964,17 @@ def case_release():
     case.finish_stimulus()
     case.read_weights(active)
     case.standard_checks()
+
+    # The run has axi_aclk 0.2 ns ahead of clk (+axi_lead_ns=0.2). rst_n
+    # falls between the falling edge of axi_aclk and the rising edge of clk,
+    # and in the other phase just before or after its rising edge, against a
+    # write of CONTROL offered before the core is cleared.
+    instants = [(False, before) for before in (20, 60, 100, 150, 190)]
+    instants += [(True, before) for before in (20, 60, 100, 150, 190, 250)]
+    for index, (rising, before) in enumerate(instants):
+        value = 0x20 + index
+        assert value != gm.CONTROL_RESET
+        case.reset_write(gm.ADDRESS_CONTROL, value, before, low=10, rising=rising)
     return case
 
 
