@@ -720,7 +720,7 @@ adjustments and the strap's via stacks. Their load is kept below that as follows
 * One vector bus for each pair of partitions (85 wires, and a valid and a
   first for each partition) runs east along the horizontal channel from a
   station in the west strip at the channel's height, and branches at the
-  crossing to the vec_ pins of u_part2 and u_part3.
+  crossing to the ``vec_`` pins of u_part2 and u_part3.
 * The returns and configuration responses of u_part0 and u_part1 leave the
   vertical channel at its ends and run along the bands.
 * The partitions' scan chains reach their ports on the south edge below the
@@ -780,6 +780,11 @@ reason from a report, a review or a failing test.
    f8f86ec     the AXI side's view of rst_n samples rst_n first on    top simulation: a write offered back to
                the falling edge of axi_aclk, so the readies are       back was accepted one clk cycle after the
                low from the core's clearing (sections 2.2, 2.3)       core was cleared and answered SLVERR
+   7b7b88e     the AXI side's view of rst_n takes the first stage     top simulation with axi_aclk 0.2 ns ahead
+               of the core's synchronizer (garda_core_reset) into     of clk and rst_n falling 20 to 190 ps
+               its two rising-edge stages, in place of a sample of    before clk edge t: the falling-edge sample
+               its own on the falling edge of axi_aclk; every         missed the reset that the core took, and
+               flip-flop is scanned (sections 2.2, 2.3, 9)            a write was accepted before edge t+3
    ==========  =====================================================  =========================================
 
 The outline was first fixed at freeze with the partition's width set by its

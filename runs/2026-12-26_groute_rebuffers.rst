@@ -6,8 +6,9 @@
 Top level: rebuffers kept at global route
 ==========================================
 
-This record covers the top's global-route stage on the fixed RTL and the
-detailed routes that followed it. Both tops start from the same tree-stage
+This record covers the top's global-route stage on the fixed RTL, the
+change of the AXI side's view of rst_n (commit ``7b7b88e``) and its bench
+runs, and the top runs that followed. Both tops start from the same tree-stage
 databases as in run record "Top and late-change top routed on the fixed
 RTL" (flow of commit ``bf5b6d3``; the rebuilt frozen top's 5_cts.odb is
 byte-identical to that record's).
@@ -118,3 +119,48 @@ register's value (its enable mux) with the register, left cfg_req_data[23]
 in place on the pulled database: the global placer's own buffers on the
 mux's data and select nets put the box of its pins around it. No flow file
 carries it.
+
+3. The AXI side's view of rst_n
+===============================
+
+Commit ``7b7b88e`` feeds the AXI side's two rising-edge stages from the
+first stage of the core's synchronizer (block specification, section 2.2)
+and removes the falling-edge sample. The bench can now run axi_aclk ahead
+of clk (+axi_lead_ns), and the run release ends with eleven core resets
+against a write of CONTROL offered just after the last rising axi_aclk
+edge before edge t: five with rst_n falling 20, 60, 100, 150 and 190 ps
+before edge t between the falling edge of axi_aclk and that clk edge, six
+in the other phase (20 to 250 ps). The run has axi_aclk 0.2 ns ahead of
+clk. It is also the late change's eco_release. The bench's run limit of
+twelve left no room for a run of its own.
+
+.. table:: Bench runs (sign-off --only lock,design,bench, Verilator)
+
+   ====================================  ===============================  ==============================
+   Bench and RTL                         release, axi_aclk 0.2 ns ahead   other runs
+   ====================================  ===============================  ==============================
+   top, RTL before the change            **fail**, 20 errors              11 of 11 pass
+   top, RTL of ``7b7b88e``               pass                             11 of 11 pass
+   late change's top, ``7b7b88e``        pass (eco_release)               11 of 11 pass
+   ====================================  ===============================  ==============================
+
+On the RTL before the change each of the five resets in the falling phase
+fails the same three ways, for example at 190 ps:
+
+.. code-block:: none
+
+   ready high at the axi_aclk edge after clk edge t+2 of a core reset, rst_n low from 190 ps before edge t, axi_aclk falling there (awready 1 wready 1 arready 0)
+   write to 0004 taken 22.354 ns after clk edge t of a core reset, before the core ran again at edge t+13
+   write to 0004 taken after a core reset was lost: read back 00000016, expected 00000024
+
+The resets in the rising phase pass on both. The bench's figures are
+unchanged (vector interval 4 cycles, latency 40 cycles, 118,600 cycles).
+With zero-delay RTL a lead lets clk registers take what an axi_aclk
+register launched just before, one clk cycle early, which the block's
+hold timing prevents in silicon. Before the resets were added to release,
+every run of the bench also passed with the lead on both RTLs.
+
+The top synthesizes to 22,062 cells (20,985 without buffers), against
+22,165 before; the register of the core's first stage is named
+core_rst_first, which the flow's list of synchronizer first stages now
+names.

@@ -29,16 +29,22 @@ The west strip was then widened from 100 to 160 um at the bands' expense
 (commit `02b03a5`, design review row O11), which made the partition
 1,625.76 x 1,050.84 um and kept the die's size.
 
-- The RTL of commits `0dc920c` and `f8f86ec` mends three bugs of the AXI
-  port and the slot grant: the readies are low at every axi_aclk edge after
-  the core is cleared (the AXI side's view of rst_n takes its first stage
-  on the falling edge of axi_aclk), an access that the slave has accepted
-  completes in the core across an AXI reset, and a host access of a
-  channel takes frame cycles 14 and 15 between that channel's frames
-  (specification, sections 2.2, 2.3, 6.3 and 8.3). The top's constraints
-  carry a tolerated pin offset of 0.25 ns of either sign between clk and
-  axi_aclk (integration notes, section 2). The bench has a check of each
-  fix that fails on the RTL before it (runs/2026-12-26_axi_slot.rst).
+- The RTL of commits `0dc920c`, `f8f86ec` and `7b7b88e` mends three bugs
+  of the AXI port and the slot grant: the readies are low at every
+  axi_aclk edge after edge t+2 until the core runs again, for every offset
+  of the clock pins within the tolerance (the AXI side's view of rst_n
+  takes the first stage of the core's synchronizer into two rising-edge
+  axi_aclk stages, so both domains act on one sample of rst_n), an access
+  that the slave has accepted completes in the core across an AXI reset,
+  and a host access of a channel takes frame cycles 14 and 15 between that
+  channel's frames (specification, sections 2.2, 2.3, 6.3, 8.3 and 9).
+  Every flip-flop is on a scan chain, and axi_aclk's duty cycle is free.
+  The top's constraints carry a tolerated pin offset of 0.25 ns of either
+  sign between clk and axi_aclk (integration notes, section 2). The bench
+  has a check of each fix that fails on the RTL before it
+  (runs/2026-12-26_axi_slot.rst; the run release, with axi_aclk 0.2 ns
+  ahead of clk, for commit `7b7b88e`: runs/2026-12-26_groute_rebuffers.rst,
+  section 3).
 - The partition `garda_part` was rebuilt on that RTL (flow of commit
   `8c53a22`, 8 threads), whose routed repair repeats its setup repair with
   sizing alone after RSZ-0074. Final stage: setup +0.2296 ns (slow), hold
@@ -111,7 +117,7 @@ The west strip was then widened from 100 to 160 um at the bands' expense
 
 The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 changes since, each for a reason from a report or a failing test (commits
-`a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c` and `f8f86ec`). The partition's
+`a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c`, `f8f86ec` and `7b7b88e`). The partition's
 and the late change's figures come from the RTL of commit `f8f86ec` and the
 flow of commit `8c53a22`; the tops' figures on that RTL come from the flow
 of commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
