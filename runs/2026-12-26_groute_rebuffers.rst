@@ -164,3 +164,76 @@ The top synthesizes to 22,062 cells (20,985 without buffers), against
 22,165 before; the register of the core's first stage is named
 core_rst_first, which the flow's list of synchronizer first stages now
 names.
+
+4. Both tops on the RTL of ``7b7b88e``
+======================================
+
+Both tops were built again from synthesis on the RTL of commit
+``7b7b88e`` (flow of the same commit, 8 threads, the tree at 1). The
+routes of section 2's databases, which had been started, were stopped.
+
+.. table:: Worst slow setup and fast hold by stage, RTL of ``7b7b88e`` (ns)
+
+   ==================  =======================  =======================
+   Stage               frozen top               late change's top
+   ==================  =======================  =======================
+   registers pulled    30                       74
+   placement           -0.66 (TNS -3.55)        -0.10 (TNS -0.25)
+   tree                -0.435 / +0.034          -0.054 / +0.035
+   round 1             -1.006                   -0.815
+   round 2             -4.659                   -0.506
+   global-route stage  **-7.291** / -0.106      **-1.032** / -0.013
+   global-route TNS    -104.68                  -10.31
+   ==================  =======================  =======================
+
+The late change's top was routed (below). Its worst path,
+u_correction.operand_coefficient[2] to u_cmul.im_re_low[12], lost 0.52 ns
+in the antenna step: the design repair that follows antenna repair runs
+on placement parasitics, where the path reads positive, and put
+fanout18040, a buf_1, on a net that the diodes had taken over the fanout
+limit (8 loads, 76 fF, 0.459 ns). No timing repair follows it in the
+stage; the routed repair, which sizes gates, can size it up.
+
+The frozen top's worst paths end at cfg_req_data[30], [23], [62] and [55]
+and u_return.first_data[14] (-7.29 to -5.45 ns). On the first of them a
+two-pin repeater net, net12872 from wire12873 at (3440, 1176) um in the
+horizontal channel's east end to wire14883 at (3461, 869) um below the
+correction SRAM, 307 um apart, has 86 guides spanning x 1,793 to 3,499
+um and y 86 to 1,181 um, and 1.196 pF: global route took it west along
+the channel, down the vertical channel and east along the south band.
+The channel's east end opens onto the SRAM's west face across the 20.16
+um gap between u_part3 and the SRAM (rows blocked), which carries the
+channel's own wires. The tree stage had read -0.435 ns on one endpoint.
+This database was not routed. A scan of every signal net for guides
+spanning over 1 mm and over three times its pins' span plus 200 um found
+these 40 nets on it, and none on the other five global-route databases of
+this record.
+
+The late change's top was routed on this flow: detailed route 39,094,
+25,897, 23,751, 4,211, 1,747, 1,001, 550, 257, 134, 64, 49, 15, 10, 8 and
+8 violations after iterations 0 to 14 (4,386 s), and the continued route
+took the 8 shorts in the east strip to 0 in 11 iterations (1,255 s).
+
+5. The channel's east end
+=========================
+
+Two trials of the frozen top on the RTL of ``7b7b88e``, each in a build
+folder of its own from synthesis:
+
+.. table:: Frozen top, global-route stage
+
+   ================================================  ========  ========  ======  ========
+   Trial                                             WNS (ns)  TNS (ns)  Hold    Detours
+   ================================================  ========  ========  ======  ========
+   none (flow of ``7b7b88e``)                        -7.291    -104.68   -0.106  40
+   the channel's last 60 um under a hard blockage    -1.002    -8.87     -0.085  0
+   gap between array and SRAM 40.32 um (not 20.16)   stopped   -         -       -
+   ================================================  ========  ========  ======  ========
+
+The trial with the wider gap stopped on an overflow of 50 after the first
+repair round and a new route. The blockage trial ran at 6 and at 8 threads and gave byte-identical
+global-route databases (placement -0.53 ns, tree -0.023 ns). Commit
+``17f7167`` takes it; the rest of the channel keeps its soft blockage. The
+frozen top's stages up to global route were copied from the 8-thread
+trial's folder into the build, with their stamps, and make found them
+current.

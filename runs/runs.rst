@@ -129,4 +129,10 @@ database, before the repair.
    2026-12-26  4a087e6  garda_rfi ECO, placement    -0.62     -21.86    -0.88   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-26  4a087e6  garda_rfi ECO, clock tree   -0.010    -0.01     +0.041  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-26  4a087e6  garda_rfi ECO, glob. route  -0.263    -1.56     +0.043  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  7b7b88e  garda_rfi, placement        -0.66     -3.55     -0.88   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  7b7b88e  garda_rfi, clock tree       -0.435    -0.44     +0.034  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  7b7b88e  garda_rfi, global route     -7.291    -104.68   -0.106  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  7b7b88e  garda_rfi ECO, placement    -0.10     -0.25     -0.87   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  7b7b88e  garda_rfi ECO, clock tree   -0.054    -0.05     +0.035  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  7b7b88e  garda_rfi ECO, glob. route  -1.032    -10.31    -0.013  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

@@ -56,35 +56,42 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   shift through all four chains, utilization 52.93% placed and 57.17%
   finished, port-register skew within 0.114 ns of the mean, electromigration
   at 0.232 of the limit.
-- The top `garda_rfi` on the fixed RTL and the rebuilt partition's views
-  is **not routed to its end**. Flow of commit `4a087e6` (8 threads, tree
-  at 1): placement -0.07 ns, tree +0.008 / +0.033 ns, global-route stage
-  **-0.505 ns** (TNS -3.33 ns, slow) / +0.018 ns (fast hold), overflow 0
-  (runs/2026-12-26_groute_rebuffers.rst, section 2). Two flow changes
-  brought it there from -1.008 ns on flow `bf5b6d3`: the global-route
-  stage keeps the rebuffer series that setup repair strings (commit
-  `104de13`; their removal had cost the multiplier 0.405 ns in the first
-  repair round), and after global placement each register standing more
-  than 200 um outside the box of its nets' other pins moves to their
-  median (commit `4a087e6`; 49 registers on this top, some over 1.9 mm
-  out). The top's global-route estimate puts 1.25 times the kit's
+- The top `garda_rfi` on the fixed RTL (commit `7b7b88e`) and the rebuilt
+  partition's views is **not signed off**. Flow of commit `17f7167` (8
+  threads, tree at 1): placement -0.53 ns, tree -0.023 ns, global-route
+  stage **-1.002 ns** (TNS -8.87 ns, slow) / -0.085 ns (fast hold),
+  overflow 0 (runs/2026-12-26_groute_rebuffers.rst, section 5).
+  FROZEN_ROUTE_STATUS On the flow of `7b7b88e` the stage had read -7.291
+  ns: global route took 40 repeater nets about 2.8 mm round by the
+  vertical channel and the south band, from the horizontal channel's east
+  end, which opens onto the correction SRAM across a 20.16 um gap, to the
+  strip above and below the SRAM; commit `17f7167` keeps the channel's
+  last 60 um free of cells (same record, sections 4 and 5).
+  On the RTL before that commit (`f8f86ec`) the same flow had given
+  -0.505 ns (TNS -3.33 ns) / +0.018 ns (same record, section 2), after two
+  flow changes from -1.008 ns on flow `bf5b6d3`: the global-route stage
+  keeps the rebuffer series that setup repair strings (commit `104de13`),
+  and after global placement each register standing more than 200 um
+  outside the box of its nets' other pins moves to their median (commit
+  `4a087e6`). The top's global-route estimate puts 1.25 times the kit's
   capacitance on the routing layers at the slow corner (commit
   `bf5b6d3`), since extraction of a routed top had read 1.21 to 1.25
   times the estimate on nets of 20 fF and more
-  (runs/2026-12-26_top_route.rst, section 4). The worst paths left are in
-  the correction unit's multiplier.
-- The top on the late change's views (`make eco`), flow of commit
-  `4a087e6`: placement -0.62 ns, tree -0.010 / +0.041 ns, global-route
-  stage **-0.263 ns** (TNS -1.56 ns) / +0.043 ns, overflow 0; the
-  register cfg_req_data[23], which global placement had left 1.2 mm from
-  every pin it connects to (-1.204 ns on flow `104de13`), is no longer
-  among the worst paths. On flow `6f25fd9` it had been routed clean
-  through the route stage (extracted -1.037 ns before routed repair;
-  runs/2026-12-26_top_route.rst, section 4), and commit `6f25fd9` balances
-  the tree builder's clone of the datapath clock gate (same record,
-  section 1). Commit `e55f5b4` frees the cells beside new and resized
-  ones where the routed repair's legalization fails (DPL-0036, seen after
-  693 gates were sized on that route).
+  (runs/2026-12-26_top_route.rst, section 4).
+- The top on the late change's views (`make eco`), RTL and flow of commit
+  `7b7b88e`: placement -0.10 ns, tree -0.054 / +0.035 ns, global-route
+  stage **-1.032 ns** (TNS -10.31 ns) / -0.013 ns, overflow 0; its worst
+  path, in the correction multiplier, lost 0.52 ns in the stage's antenna
+  step, whose design repair put a buf_1 on a net that the diodes had
+  taken over the fanout limit (same record, section 4). On the RTL of
+  `f8f86ec` the same flow gave -0.263 ns. ROUTE_STATUS_ECO
+- Earlier routes on the fixed RTL (flow `6f25fd9`): the late change's top
+  was routed clean through the route stage (extracted -1.037 ns before
+  routed repair; runs/2026-12-26_top_route.rst, section 4), and commit
+  `6f25fd9` balances the tree builder's clone of the datapath clock gate
+  (same record, section 1). Commit `e55f5b4` frees the cells beside new
+  and resized ones where the routed repair's legalization fails
+  (DPL-0036, seen after 693 gates were sized on that route).
 - The routed repair of the top now repairs antennas in a session of its
   own (commit `90b01be`; on build A its antenna round had stopped with
   DRT-0352 in the repair's session). The partitions keep the rounds in
@@ -144,7 +151,7 @@ it names.
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
-| Top setup, hold after global route | 0 | fixed RTL, flow `4a087e6` (slow-corner estimate scaled): **-0.505 ns** slow (correction multiplier), +0.018 ns fast; late change's top **-0.263 ns** and +0.043 ns. Flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns. Earlier RTL: -0.300 / +0.031 ns (flow `ea4e231`) | runs/2026-12-26_groute_rebuffers.rst, section 2; runs/2026-12-26_top_route.rst, section 5; runs/2026-12-25_ties.rst |
+| Top setup, hold after global route | 0 | RTL `7b7b88e`: frozen top **-1.002 ns** slow, -0.085 ns fast (flow `17f7167`; -7.291 ns on flow `7b7b88e`, 40 nets detoured at the correction SRAM's gap); late change's top **-1.032 ns** and -0.013 ns (flow `7b7b88e`). RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
 | Top detailed route | 0 violations | late change's top on the fixed RTL (flow `6f25fd9`): 17 after 14 iterations, **0** after the continued route and each antenna round; earlier RTL, build A (flow `8c22497`): 142, then **0**; its routed repair's route 0 after 20 iterations, its antenna round stopped with DRT-0352 | runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
@@ -161,13 +168,17 @@ it names.
 
 Open items:
 
-- Top timing: the correction multiplier (-0.505 ns at the frozen top's
-  global-route stage and -0.263 ns at the late change's, flow `4a087e6`;
-  its cells stand along 1.3 mm of the east strip), and no top build has
-  met setup after routing. A region holding the multiplier together left
-  its worst path at 7.5 ns of logic and fanout and overflowed global
-  route (runs/2026-12-26_top_route.rst, section 7): the 29 x 7 bit
-  products and their sums take most of a cycle at the slow corner.
+- Top timing: the correction multiplier (-0.5 to -1.0 ns at the
+  global-route stage, varying by up to 0.9 ns between placements of
+  nearly the same netlist; its cells stand along 1.3 mm of the east
+  strip), and no top build has met setup after routing. A region holding
+  the multiplier together left its worst path at 7.5 ns of logic and
+  fanout and overflowed global route (runs/2026-12-26_top_route.rst,
+  section 7): the 29 x 7 bit products and their sums take most of a cycle
+  at the slow corner. The global-route stage's antenna step ends with a
+  design repair on placement parasitics and no timing repair, which cost
+  the late change's top 0.52 ns (runs/2026-12-26_groute_rebuffers.rst,
+  section 4).
 - Top route, routed repair, final stage, whole sign-off, flat timing and
   own checks on the fixed RTL, at both tops. The frozen top's detailed
   route takes about 3.5 hours, the late change's about 1.5.
