@@ -61,7 +61,7 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   threads, tree at 1): placement -0.53 ns, tree -0.023 ns, global-route
   stage **-1.002 ns** (TNS -8.87 ns, slow) / -0.085 ns (fast hold),
   overflow 0 (runs/2026-12-26_groute_rebuffers.rst, section 5).
-  FROZEN_ROUTE_STATUS On the flow of `7b7b88e` the stage had read -7.291
+  Its detailed route was started on that database. On the flow of `7b7b88e` the stage had read -7.291
   ns: global route took 40 repeater nets about 2.8 mm round by the
   vertical channel and the south band, from the horizontal channel's east
   end, which opens onto the correction SRAM across a 20.16 um gap, to the
@@ -84,7 +84,10 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   path, in the correction multiplier, lost 0.52 ns in the stage's antenna
   step, whose design repair put a buf_1 on a net that the diodes had
   taken over the fanout limit (same record, section 4). On the RTL of
-  `f8f86ec` the same flow gave -0.263 ns. ROUTE_STATUS_ECO
+  `f8f86ec` the same flow gave -0.263 ns. Its detailed route ended
+  with 8 violations after 14 iterations (4,386 s) and the continued route
+  with 0 (1,255 s), on the flow of `7b7b88e`, before commit `17f7167`
+  changed the channel's east end.
 - Earlier routes on the fixed RTL (flow `6f25fd9`): the late change's top
   was routed clean through the route stage (extracted -1.037 ns before
   routed repair; runs/2026-12-26_top_route.rst, section 4), and commit
