@@ -212,7 +212,36 @@ this record.
 The late change's top was routed on this flow: detailed route 39,094,
 25,897, 23,751, 4,211, 1,747, 1,001, 550, 257, 134, 64, 49, 15, 10, 8 and
 8 violations after iterations 0 to 14 (4,386 s), and the continued route
-took the 8 shorts in the east strip to 0 in 11 iterations (1,255 s).
+took the 8 shorts in the east strip to 0 in 11 iterations (1,255 s). The
+route stage's antenna rounds (1,915 s) put in 221, 11 and 4 diodes for
+183, 10 and 3 antenna violations, each round's route ending at 0
+violations; one net was left over the antenna rule.
+
+The routed repair then ran on the flow of commit ``17f7167``, whose change
+touches only the floorplan, so its later stages' stamps differ from the
+earlier ones and make will build this top again from the floorplan:
+
+.. table:: Late change's top, routed repair (RTL of ``7b7b88e``)
+
+   ===========================================  ========================
+   Step                                         Figure
+   ===========================================  ========================
+   extracted before repair, slow setup          -0.632 ns (TNS -5.14 ns)
+   extracted before repair, fast hold           -0.069 ns (TNS -0.11 ns)
+   setup repair (gates sized, 196 up)           203, -0.371 ns in session
+   hold buffers                                 34
+   cells added, resized or moved                37, 188
+   nets routed again                            455
+   route after repair, violations by iteration  4,982 ... 26, 1 ... 0 (14)
+   antenna round in a session of its own        6 nets, 10 diodes, 0 left
+   round 1 result                               0 violations, 0 antenna
+   ===========================================  ========================
+
+The worst path before repair was response_rdata[20] (-0.632 ns), then the
+multiplier's im_im_low[30] (-0.47 ns). Extraction read the routed top 0.40
+ns better than the global-route stage's estimate (-1.032 ns); on flow
+``6f25fd9``, before the scaled estimate, it had read 0.65 ns worse. The
+routed repair's second round was running when the session ended.
 
 5. The channel's east end
 =========================
