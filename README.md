@@ -61,7 +61,9 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   threads, tree at 1): placement -0.53 ns, tree -0.023 ns, global-route
   stage **-1.002 ns** (TNS -8.87 ns, slow) / -0.085 ns (fast hold),
   overflow 0 (runs/2026-12-26_groute_rebuffers.rst, section 5).
-  Its detailed route was started on that database. On the flow of `7b7b88e` the stage had read -7.291
+  Its detailed route was started on that database and stopped unfinished
+  (36,261 violations after two iterations) when this session closed. On
+  the flow of `7b7b88e` the stage had read -7.291
   ns: global route took 40 repeater nets about 2.8 mm round by the
   vertical channel and the south band, from the horizontal channel's east
   end, which opens onto the correction SRAM across a 20.16 um gap, to the
@@ -84,10 +86,16 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   path, in the correction multiplier, lost 0.52 ns in the stage's antenna
   step, whose design repair put a buf_1 on a net that the diodes had
   taken over the fanout limit (same record, section 4). On the RTL of
-  `f8f86ec` the same flow gave -0.263 ns. Its detailed route ended
-  with 8 violations after 14 iterations (4,386 s) and the continued route
-  with 0 (1,255 s), on the flow of `7b7b88e`, before commit `17f7167`
-  changed the channel's east end.
+  `f8f86ec` the same flow gave -0.263 ns. On the flow of `7b7b88e` it
+  was routed: detailed route 8 violations after 14 iterations (4,386 s),
+  continued route 0 (1,255 s), route stage 0 with one net over the
+  antenna rule (1,915 s); extracted before routed repair **-0.632 ns**
+  (TNS -5.14 ns, slow) and -0.069 ns (fast hold), 0.40 ns better than the
+  global-route estimate. The first round of its routed repair (flow
+  `17f7167`, whose change touches only the floorplan) sized 203 gates and
+  put in 34 hold buffers, and routed clean with no antenna net left
+  (same record, section 4). Its second round, the final stage and its
+  sign-off had not run when this session closed.
 - Earlier routes on the fixed RTL (flow `6f25fd9`): the late change's top
   was routed clean through the route stage (extracted -1.037 ns before
   routed repair; runs/2026-12-26_top_route.rst, section 4), and commit
@@ -155,12 +163,12 @@ it names.
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
 | Top setup, hold after global route | 0 | RTL `7b7b88e`: frozen top **-1.002 ns** slow, -0.085 ns fast (flow `17f7167`; -7.291 ns on flow `7b7b88e`, 40 nets detoured at the correction SRAM's gap); late change's top **-1.032 ns** and -0.013 ns (flow `7b7b88e`). RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
-| Top detailed route | 0 violations | late change's top on the fixed RTL (flow `6f25fd9`): 17 after 14 iterations, **0** after the continued route and each antenna round; earlier RTL, build A (flow `8c22497`): 142, then **0**; its routed repair's route 0 after 20 iterations, its antenna round stopped with DRT-0352 | runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
+| Top detailed route | 0 violations | late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
-| Top setup, hold (extracted) | 0 | **-1.322 ns** slow, **-0.047 ns** fast, recovery -0.289 ns, before routed repair | same |
-| Top clocks, electrical | 0.5 ns port skew, 150 ps, 2.507 ns | port skew **0.824 ns**, clock slew 155 ps, slew 4.401 ns, SRAM output 68.7 fF against 64 | same |
+| Top setup, hold (extracted) | 0 | late change's top, RTL `7b7b88e`, route stage before routed repair: **-0.632 ns** slow, **-0.069 ns** fast. Earlier RTL, build A: **-1.322 ns** slow, **-0.047 ns** fast, recovery -0.289 ns, before routed repair | runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_continue.rst |
+| Top clocks, electrical | 0.5 ns port skew, 150 ps, 2.507 ns | port skew **0.824 ns**, clock slew 155 ps, slew 4.401 ns, SRAM output 68.7 fF against 64 | sign-off `--only` on build A's route stage database, runs/2026-12-26_continue.rst, section 4 |
 | Flat timing | 0 | setup **-1.451 ns**, hold **-0.167 ns** (slow), -0.087 ns (fast), before routed repair | `make check-flat-timing` on the route stage's database |
 | Top port clocks, EM, scan shift | 0.5 ns, 1.0, all chains | port clocks **1.098 ns** (out_data; 0.428 ns after the tree with commit `dc970df`), EM **0.516**, scan shift **21 of 21** chains | own checks on the route stage's database; tree stage of commit `dc970df` |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
