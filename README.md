@@ -191,8 +191,10 @@ Open items:
   the late change's top 0.52 ns (runs/2026-12-26_groute_rebuffers.rst,
   section 4).
 - Top route, routed repair, final stage, whole sign-off, flat timing and
-  own checks on the fixed RTL, at both tops. The frozen top's detailed
-  route takes about 3.5 hours, the late change's about 1.5.
+  own checks on the RTL of `7b7b88e`, at both tops. On the late change's
+  top the detailed route, continued route and route stage took 2 h 9 min
+  together; the frozen top's detailed route read 44,496 and 36,261
+  violations after its first two iterations (64 min).
 - The earlier top's misses on signoff/pending (measured on build A,
   before routed repair): recovery at the out_data registers' resets,
   hold at scan inputs, clk port skew (answered at the tree stage by
