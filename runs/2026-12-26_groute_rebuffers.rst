@@ -240,8 +240,18 @@ earlier ones and make will build this top again from the floorplan:
 The worst path before repair was response_rdata[20] (-0.632 ns), then the
 multiplier's im_im_low[30] (-0.47 ns). Extraction read the routed top 0.40
 ns better than the global-route stage's estimate (-1.032 ns); on flow
-``6f25fd9``, before the scaled estimate, it had read 0.65 ns worse. The
-routed repair's second round was running when the session ended.
+``6f25fd9``, before the scaled estimate, it had read 0.65 ns worse.
+
+The routed repair's second round does not repair at the top. With the
+antenna rounds in a session of their own (REPAIR_ANTENNAS_APART=1, the
+top's setting), that session ends the first round and starts the second
+with exec env REPAIR_ROUND=2 (flow/repair_routed.tcl), which passes on its
+own REPAIR_STEP=antennas; the second round therefore ran the antenna step
+again on the same routed database, with the same counts (6 antenna nets,
+10 diodes, 300 ... 39 violations), instead of a new extraction and
+repair. The partitions, which keep the rounds in the repair's session,
+are not affected. The second round was stopped when the session ended,
+before the final stage.
 
 5. The channel's east end
 =========================

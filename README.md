@@ -94,8 +94,11 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   global-route estimate. The first round of its routed repair (flow
   `17f7167`, whose change touches only the floorplan) sized 203 gates and
   put in 34 hold buffers, and routed clean with no antenna net left
-  (same record, section 4). Its second round, the final stage and its
-  sign-off had not run when this session closed.
+  (same record, section 4). Its second round ran the antenna step again
+  instead of a repair (the antenna session starts the next round with its
+  own REPAIR_STEP in the environment; the partitions do not use that
+  session), and the final stage and sign-off had not run when this
+  session closed.
 - Earlier routes on the fixed RTL (flow `6f25fd9`): the late change's top
   was routed clean through the route stage (extracted -1.037 ns before
   routed repair; runs/2026-12-26_top_route.rst, section 4), and commit
@@ -190,6 +193,9 @@ Open items:
   design repair on placement parasitics and no timing repair, which cost
   the late change's top 0.52 ns (runs/2026-12-26_groute_rebuffers.rst,
   section 4).
+- The routed repair's second round at the top repeats the antenna step
+  instead of repairing (flow/repair_routed.tcl passes REPAIR_STEP=antennas
+  on to it).
 - Top route, routed repair, final stage, whole sign-off, flat timing and
   own checks on the RTL of `7b7b88e`, at both tops. On the late change's
   top the detailed route, continued route and route stage took 2 h 9 min
