@@ -139,9 +139,11 @@ The west strip was then widened from 100 to 160 um at the bands' expense
 The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 changes since, each for a reason from a report or a failing test (commits
 `a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c`, `f8f86ec` and `7b7b88e`). The partition's
-and the late change's figures come from the RTL of commit `f8f86ec` and the
-flow of commit `8c53a22`; the tops' figures on that RTL come from the flow
-of commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
+and the late change's figures come from the RTL of commit `f8f86ec` (whose
+partition RTL `7b7b88e` leaves unchanged) and the flow of commit `8c53a22`;
+the tops' figures on the RTL of `7b7b88e` come from the flow of commits
+`7b7b88e` and `17f7167`, and on the RTL of `f8f86ec` from the flow of
+commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
 from the RTL of commit `5a4ec5d` and the flow of commits `2e38fa9`,
 `c2034a4`, `cd709fb`, `ea4e231`, `8c22497` and `dc970df`, each from the run
 it names.
