@@ -250,8 +250,14 @@ own REPAIR_STEP=antennas; the second round therefore ran the antenna step
 again on the same routed database, with the same counts (6 antenna nets,
 10 diodes, 300 ... 39 violations), instead of a new extraction and
 repair. The partitions, which keep the rounds in the repair's session,
-are not affected. The second round was stopped when the session ended,
-before the final stage.
+are not affected. The final stage then ran on the repaired database
+(71 s) and read, extracted, **-5.310 ns** (TNS -78.44 ns, slow) and +0.045
+ns (fast hold). Its worst path, u_correction.operand_coefficient[18] to
+u_cmul.re_im_high[29], passes place10841, a buf_4 that drives 1.216 pF
+(about 5 mm of wire) and gives the gates after it 1.3 ns of slew: a net
+that the repair's routes took far round, as global route did on the
+frozen top (section 4). Before the repair the same top read -0.632 ns.
+No sign-off was run on it.
 
 5. The channel's east end
 =========================

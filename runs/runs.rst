@@ -137,6 +137,7 @@ database, before the repair.
    2026-12-27  7b7b88e  garda_rfi ECO, glob. route  -1.032    -10.31    -0.013  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  7b7b88e  garda_rfi ECO, route stage  -0.632    -5.14     -0.069  -         0      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  17f7167  garda_rfi ECO, routed rep.  -         -         -       -         0      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  17f7167  garda_rfi ECO, final        -5.310    -78.44    +0.045  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  17f7167  garda_rfi, placement        -0.53     -6.97     -0.88   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  17f7167  garda_rfi, clock tree       -0.023    -0.05     +0.041  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  17f7167  garda_rfi, global route     -1.002    -8.87     -0.085  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst

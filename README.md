@@ -97,8 +97,10 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   (same record, section 4). Its second round ran the antenna step again
   instead of a repair (the antenna session starts the next round with its
   own REPAIR_STEP in the environment; the partitions do not use that
-  session), and the final stage and sign-off had not run when this
-  session closed.
+  session). The final stage on that database read **-5.310 ns** (TNS
+  -78.44 ns, slow) and +0.045 ns (fast hold): a repeater net in the
+  multiplier came out at 1.216 pF, about 5 mm, after the repair's routes.
+  No sign-off was run on it.
 - Earlier routes on the fixed RTL (flow `6f25fd9`): the late change's top
   was routed clean through the route stage (extracted -1.037 ns before
   routed repair; runs/2026-12-26_top_route.rst, section 4), and commit
@@ -172,7 +174,7 @@ it names.
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
-| Top setup, hold (extracted) | 0 | late change's top, RTL `7b7b88e`, route stage before routed repair: **-0.632 ns** slow, **-0.069 ns** fast. Earlier RTL, build A: **-1.322 ns** slow, **-0.047 ns** fast, recovery -0.289 ns, before routed repair | runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_continue.rst |
+| Top setup, hold (extracted) | 0 | late change's top, RTL `7b7b88e`, route stage before routed repair: **-0.632 ns** slow, **-0.069 ns** fast. After its routed repair, final stage: **-5.310 ns** slow (a 1.216 pF repeater net), +0.045 ns fast. Earlier RTL, build A: **-1.322 ns** slow, **-0.047 ns** fast, recovery -0.289 ns, before routed repair | runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_continue.rst |
 | Top clocks, electrical | 0.5 ns port skew, 150 ps, 2.507 ns | port skew **0.824 ns**, clock slew 155 ps, slew 4.401 ns, SRAM output 68.7 fF against 64 | sign-off `--only` on build A's route stage database, runs/2026-12-26_continue.rst, section 4 |
 | Flat timing | 0 | setup **-1.451 ns**, hold **-0.167 ns** (slow), -0.087 ns (fast), before routed repair | `make check-flat-timing` on the route stage's database |
 | Top port clocks, EM, scan shift | 0.5 ns, 1.0, all chains | port clocks **1.098 ns** (out_data; 0.428 ns after the tree with commit `dc970df`), EM **0.516**, scan shift **21 of 21** chains | own checks on the route stage's database; tree stage of commit `dc970df` |
