@@ -118,10 +118,12 @@ proc finish_repair {counts} {
     }
     save_checkpoint 5_3_repair
 
+    # The next round starts as a whole repair session, also from the
+    # antenna session, whose step setting it must not inherit
     if {$repair_round < $routed_repair_rounds} {
         set next [expr {$repair_round + 1}]
         puts "routed repair round $next, log in $build_dir/logs/5_3_repair_round_$next.log"
-        exec env REPAIR_ROUND=$next [info nameofexecutable] -exit -no_init -no_splash \
+        exec env -u REPAIR_STEP REPAIR_ROUND=$next [info nameofexecutable] -exit -no_init -no_splash \
             -threads $::env(FLOW_THREADS) [info script] >& $build_dir/logs/5_3_repair_round_$next.log
     }
 }
