@@ -149,8 +149,6 @@ set correction_master  RM_IHPSG13_1P_256x48_c2_bm_bist
 # Gap between the array and the correction SRAM, which faces east into the
 # strip's logic
 set sram_gap           20.16
-# Cell-free end of the horizontal channel, which opens onto the SRAM
-set channel_mouth      60.0
 
 set keepout_other      2.0
 array set keepout_pin_edge [list $correction_master 10.0]
@@ -1203,36 +1201,26 @@ proc floorplan_macros {} {
     # leaves them to the wires, and repair and the clock tree can still put
     # repeaters there, since no net may cross the array without one.
     set block [ord::get_db_block]
-    #
-    # The horizontal channel's east end opens onto the correction SRAM's
-    # west face across the gap below, so a net from there to the strip above
-    # or below the SRAM has only that gap. Its last channel_mouth um keep no
-    # cells: on the frozen top (commit 7b7b88e) repair put repeaters there,
-    # and global route took 40 such nets round by the vertical channel and
-    # the south band, about 2.8 mm each (run record "Top level: rebuffers
-    # kept at global route", section 5).
-    set mouth [expr {$array_right - $::channel_mouth}]
     foreach area [list \
             [list [expr {$west_x + $partition_width}] $south_y $east_x $array_top] \
-            [list $west_x [expr {$south_y + $partition_height}] $mouth $north_y]] {
+            [list $west_x [expr {$south_y + $partition_height}] $array_right $north_y]] {
         lassign $area x0 y0 x1 y1
         set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
             [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
         $blockage setSoft
     }
-    odb::dbBlockage_create $block [expr {round($mouth * $dbu)}] [expr {round(($south_y + $partition_height) * $dbu)}] \
-        [expr {round($array_right * $dbu)}] [expr {round($north_y * $dbu)}]
     set channel_x_middle [expr {$west_x + $partition_width + $channel_x / 2}]
 
     # Rotated a quarter turn, the SRAM stands on its side with its pin edge
-    # to the east, centred on the horizontal channel
+    # to the east, above the horizontal channel, whose east end then opens
+    # onto the strip
     set srams [instances_of $correction_master]
     if {[llength $srams] != 1} {
         error "expected one $correction_master, found [llength $srams]"
     }
     lassign [master_size $correction_master] sram_width sram_height
     set sram_x [expr {$array_right + $sram_gap}]
-    set sram_y [expr {floor(($channel_middle - $sram_width / 2) / 0.42) * 0.42}]
+    set sram_y [expr {ceil($north_y / 0.42) * 0.42}]
     # place_macro checks the core bounds against the unrotated outline,
     # which no longer fits the narrower east strip
     set sram [lindex $srams 0]
