@@ -664,7 +664,9 @@ faces the horizontal channel and every ``beam_`` group faces away from it. A
 west strip holds the ingress registers and the first distribution stations,
 an east strip the return merge, the correction unit with its SRAM and the
 egress registers. u_part2 and u_part3 return straight into the east strip.
-u_part0 and u_part1 return along the north and south bands. The AXI slave and
+The correction SRAM stands on its side with its pin edge to the logic and its
+foot on the horizontal channel's top edge, so that the channel opens straight
+into the strip. u_part0 and u_part1 return along the north and south bands. The AXI slave and
 the register file sit at the east end of the north band, below the AXI pins.
 The top routes signals through TopMetal1, and its grid is TopMetal1 and
 TopMetal2, joined to the partitions' TopMetal1 pins.

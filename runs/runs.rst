@@ -141,4 +141,15 @@ database, before the repair.
    2026-12-27  17f7167  garda_rfi, placement        -0.53     -6.97     -0.88   -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  17f7167  garda_rfi, clock tree       -0.023    -0.05     +0.041  -         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
    2026-12-27  17f7167  garda_rfi, global route     -1.002    -8.87     -0.085  0         -      core 8,908,036   2026-12-26_groute_rebuffers.rst
+   2026-12-27  17f7167  garda_rfi ECO, placement    -0.18     -2.05     -0.88   -         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  17f7167  garda_rfi ECO, clock tree   -0.058    -0.22     +0.035  -         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  17f7167  garda_rfi ECO, glob. route  -1.155    -33.17    -0.045  0         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  17f7167  garda_rfi ECO, droute stop  -         -         -       -         20628  core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  17f7167  garda_rfi, droute stopped   -         -         -       -         6617   core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi, placement        -0.24     -0.53     -0.88   -         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi, clock tree       +0.030    0.00      +0.038  -         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi, global route     -0.271    -0.61     +0.036  0         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi ECO, placement    -0.08     -0.67     -0.88   -         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi ECO, clock tree   +0.016    0.00      +0.046  -         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi ECO, glob. route  -0.339    -1.83     -0.049  0         -      core 8,908,036   2026-12-27_route_hotspot.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

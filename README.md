@@ -10,14 +10,14 @@ SRAMs in all. The block specification, the interface specification (ports,
 registers and access rules), the integration notes and the design review are
 in `doc/`.
 
-![Routed top level of the late change on the fixed RTL](runs/images/garda_rfi_eco_routed.png)
+![Placed top level with the correction SRAM above the channel](runs/images/garda_rfi_place_sram_north.png)
 
-The picture is the late change's top after its route stage (RTL of
-commit `f8f86ec`, flow of commit `6f25fd9`, 8 threads; 0 router
-violations, before routed repair; runs/2026-12-26_top_route.rst, section
-4). The correction unit and its SRAM fill the east strip on the right.
-No top has been through routed repair and the final stage on the fixed
-RTL.
+The picture is the frozen top after placement (RTL of commit `7b7b88e`,
+flow of commit `cb402d0`; runs/2026-12-27_route_hotspot.rst, section 5).
+The correction SRAM stands in the east strip on the right, above the
+horizontal channel, and the correction unit fills the strip below and
+beside it. No top has been through routed repair and the final stage on
+the fixed RTL.
 
 ## Status
 
@@ -57,50 +57,40 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   finished, port-register skew within 0.114 ns of the mean, electromigration
   at 0.232 of the limit.
 - The top `garda_rfi` on the fixed RTL (commit `7b7b88e`) and the rebuilt
-  partition's views is **not signed off**. Flow of commit `17f7167` (8
-  threads, tree at 1): placement -0.53 ns, tree -0.023 ns, global-route
-  stage **-1.002 ns** (TNS -8.87 ns, slow) / -0.085 ns (fast hold),
-  overflow 0 (runs/2026-12-26_groute_rebuffers.rst, section 5).
-  Its detailed route was started on that database and stopped unfinished
-  (36,261 violations after two iterations) when this session closed. On
-  the flow of `7b7b88e` the stage had read -7.291
-  ns: global route took 40 repeater nets about 2.8 mm round by the
-  vertical channel and the south band, from the horizontal channel's east
-  end, which opens onto the correction SRAM across a 20.16 um gap, to the
-  strip above and below the SRAM; commit `17f7167` keeps the channel's
-  last 60 um free of cells (same record, sections 4 and 5).
-  On the RTL before that commit (`f8f86ec`) the same flow had given
-  -0.505 ns (TNS -3.33 ns) / +0.018 ns (same record, section 2), after two
-  flow changes from -1.008 ns on flow `bf5b6d3`: the global-route stage
-  keeps the rebuffer series that setup repair strings (commit `104de13`),
-  and after global placement each register standing more than 200 um
-  outside the box of its nets' other pins moves to their median (commit
-  `4a087e6`). The top's global-route estimate puts 1.25 times the kit's
-  capacitance on the routing layers at the slow corner (commit
-  `bf5b6d3`), since extraction of a routed top had read 1.21 to 1.25
-  times the estimate on nets of 20 fF and more
-  (runs/2026-12-26_top_route.rst, section 4).
-- The top on the late change's views (`make eco`), RTL and flow of commit
-  `7b7b88e`: placement -0.10 ns, tree -0.054 / +0.035 ns, global-route
-  stage **-1.032 ns** (TNS -10.31 ns) / -0.013 ns, overflow 0; its worst
-  path, in the correction multiplier, lost 0.52 ns in the stage's antenna
-  step, whose design repair put a buf_1 on a net that the diodes had
-  taken over the fanout limit (same record, section 4). On the RTL of
-  `f8f86ec` the same flow gave -0.263 ns. On the flow of `7b7b88e` it
-  was routed: detailed route 8 violations after 14 iterations (4,386 s),
-  continued route 0 (1,255 s), route stage 0 with one net over the
-  antenna rule (1,915 s); extracted before routed repair **-0.632 ns**
-  (TNS -5.14 ns, slow) and -0.069 ns (fast hold), 0.40 ns better than the
-  global-route estimate. The first round of its routed repair (flow
-  `17f7167`, whose change touches only the floorplan) sized 203 gates and
-  put in 34 hold buffers, and routed clean with no antenna net left
-  (same record, section 4). Its second round ran the antenna step again
-  instead of a repair (the antenna session starts the next round with its
-  own REPAIR_STEP in the environment; the partitions do not use that
-  session). The final stage on that database read **-5.310 ns** (TNS
-  -78.44 ns, slow) and +0.045 ns (fast hold): a repeater net in the
-  multiplier came out at 1.216 pF, about 5 mm, after the repair's routes.
-  No sign-off was run on it.
+  partition's views is **not signed off**. Since commit `cb402d0` the
+  correction SRAM stands above the horizontal channel, whose east end now
+  opens straight into the east strip (before, it opened onto the SRAM's
+  back face across a 20.16 um gap). On that flow (8 threads, tree at 1):
+  placement -0.24 ns, tree +0.030 ns, global-route stage **-0.271 ns**
+  (TNS -0.61 ns, slow), hold met, overflow 0; its detailed route read
+  31,385 violations after the first iteration and had not ended when
+  this session closed (runs/2026-12-27_route_hotspot.rst, section 5).
+  Earlier flows on the same RTL: commit `17f7167` (the channel's last 60
+  um under a hard blockage) -1.002 ns at global route, and a detailed
+  route that converged too slowly to finish (44,496 ... 6,617 violations
+  after seven iterations in 3 h 37 min, stopped), held up by a hot spot
+  of the correction multiplier's own nets beside the SRAM (same record,
+  sections 2 and 3); commit `7b7b88e` -7.291 ns, with 40 nets detoured
+  about 2.8 mm round the SRAM's gap (runs/2026-12-26_groute_rebuffers.rst,
+  sections 4 and 5).
+- The top on the late change's views (`make eco`), RTL of `7b7b88e`, is
+  **not signed off**. On the flow of `cb402d0`: placement -0.08 ns, tree
+  +0.016 ns, global-route stage **-0.339 ns** (TNS -1.83 ns) / -0.049 ns
+  (fast hold), overflow 0; its detailed route had just started when this
+  session closed (runs/2026-12-27_route_hotspot.rst, section 5). On the
+  flow of `17f7167` it read -1.155 ns at global route, and its detailed
+  route (53,554 ... 20,628 violations after four iterations in 2 h 16
+  min) was stopped; its tree stage had put 1,599 delay buffers ahead of
+  154 early leaves, most of them in the east strip (same record, sections
+  2 and 3). On the flow of `7b7b88e` it had been routed clean through the
+  route stage and measured -0.632 ns (slow) and -0.069 ns (fast) before
+  routed repair; that repair's second round repeated the antenna step
+  instead of repairing, and the final stage read -5.310 ns on a 1.216 pF
+  repeater net that the repair's routes had taken far round
+  (runs/2026-12-26_groute_rebuffers.rst, section 4). Commit `f063222`
+  mends the second round: the antenna session no longer passes its
+  REPAIR_STEP on to it (the partitions' repair databases rebuilt
+  byte-identical with the changed script).
 - Earlier routes on the fixed RTL (flow `6f25fd9`): the late change's top
   was routed clean through the route stage (extracted -1.037 ns before
   routed repair; runs/2026-12-26_top_route.rst, section 4), and commit
@@ -144,7 +134,7 @@ changes since, each for a reason from a report or a failing test (commits
 and the late change's figures come from the RTL of commit `f8f86ec` (whose
 partition RTL `7b7b88e` leaves unchanged) and the flow of commit `8c53a22`;
 the tops' figures on the RTL of `7b7b88e` come from the flow of commits
-`7b7b88e` and `17f7167`, and on the RTL of `f8f86ec` from the flow of
+`7b7b88e`, `17f7167` and `cb402d0` (with `f063222`), and on the RTL of `f8f86ec` from the flow of
 commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
 from the RTL of commit `5a4ec5d` and the flow of commits `2e38fa9`,
 `c2034a4`, `cd709fb`, `ea4e231`, `8c22497` and `dc970df`, each from the run
@@ -168,9 +158,9 @@ it names.
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
-| Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb` and `ea4e231`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst |
-| Top setup, hold after global route | 0 | RTL `7b7b88e`: frozen top **-1.002 ns** slow, -0.085 ns fast (flow `17f7167`; -7.291 ns on flow `7b7b88e`, 40 nets detoured at the correction SRAM's gap); late change's top **-1.032 ns** and -0.013 ns (flow `7b7b88e`). RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
-| Top detailed route | 0 violations | late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
+| Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb`, `ea4e231` and, at both tops on the RTL of `7b7b88e`, `cb402d0`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst, runs/2026-12-27_route_hotspot.rst |
+| Top setup, hold after global route | 0 | RTL `7b7b88e`, flow `cb402d0`: frozen top **-0.271 ns** slow, hold met; late change's top **-0.339 ns** and -0.049 ns fast. Flow `17f7167`: -1.002 / -0.085 ns and -1.155 / -0.045 ns; flow `7b7b88e`: -7.291 ns (40 nets detoured at the correction SRAM's gap) and -1.032 / -0.013 ns. RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
+| Top detailed route | 0 violations | RTL `7b7b88e`, flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: not finished (frozen top 31,385 after its first iteration). Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
@@ -186,10 +176,10 @@ it names.
 
 Open items:
 
-- Top timing: the correction multiplier (-0.5 to -1.0 ns at the
-  global-route stage, varying by up to 0.9 ns between placements of
-  nearly the same netlist; its cells stand along 1.3 mm of the east
-  strip), and no top build has met setup after routing. A region holding
+- Top timing: the correction multiplier (-0.27 and -0.34 ns at the
+  global-route stage with the SRAM above the channel, -0.5 to -1.2 ns
+  before, varying between placements of nearly the same netlist), and no
+  top build has met setup after routing. A region holding
   the multiplier together left its worst path at 7.5 ns of logic and
   fanout and overflowed global route (runs/2026-12-26_top_route.rst,
   section 7): the 29 x 7 bit products and their sums take most of a cycle
@@ -197,14 +187,19 @@ Open items:
   design repair on placement parasitics and no timing repair, which cost
   the late change's top 0.52 ns (runs/2026-12-26_groute_rebuffers.rst,
   section 4).
-- The routed repair's second round at the top repeats the antenna step
-  instead of repairing (flow/repair_routed.tcl passes REPAIR_STEP=antennas
-  on to it).
-- Top route, routed repair, final stage, whole sign-off, flat timing and
-  own checks on the RTL of `7b7b88e`, at both tops. On the late change's
-  top the detailed route, continued route and route stage took 2 h 9 min
-  together; the frozen top's detailed route read 44,496 and 36,261
-  violations after its first two iterations (64 min).
+- Top route, routed repair (whose second round at the top first runs
+  with commit `f063222`), final stage, whole sign-off, flat timing and
+  own checks on the RTL of `7b7b88e`, at both tops, on the floorplan of
+  commit `cb402d0`. On the late change's top (flow `7b7b88e`) the
+  detailed route, continued route and route stage took 2 h 9 min
+  together; on the flow of `17f7167` neither top's detailed route could
+  finish in a session, held up by a hot spot in the east strip beside
+  the SRAM that density alone does not explain
+  (runs/2026-12-27_route_hotspot.rst, section 3).
+- The tree stage's leaf balance chases a mean that its own delays raise,
+  bounded only by 16 delay buffers a leaf: on the late change's top on
+  the flow of `17f7167` it put in 1,599 delay buffers, against 16 to 82
+  on the other builds of the same record (section 3).
 - The earlier top's misses on signoff/pending (measured on build A,
   before routed repair): recovery at the out_data registers' resets,
   hold at scan inputs, clk port skew (answered at the tree stage by
@@ -214,7 +209,8 @@ Open items:
 - Top DRC: sign-off's rule metal1_pin_Offgrid fails on the kit's own
   SRAM layout inside the partitions; the row on signoff/pending starts
   with 'tool:', and `make check-offgrid` stands in for it. Not tried
-  again with sign-off 1.6d: no top GDS was written in this session.
+  again with sign-off 1.6d: no top GDS on the current flow has been
+  written.
 - Late change: the four-state reset simulation of its RTL, and the
   top's hand-off files; release 1.0.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
