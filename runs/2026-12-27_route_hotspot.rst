@@ -191,9 +191,28 @@ u_correction.operand_coefficient[14] to u_cmul.re_im_low[31]; late
 change's top: u_cmul.re_re_high[1] to u_cmul.re_re[35]). The global-route
 stage took 341 s and 265 s (about 850 to 970 s before), since its setup
 repair had less to do. The floorplan check passes on both (28 of 28).
-The frozen top's detailed route read 31,385 violations after its first
-iteration, within 16 minutes of its start (44,496 on the flow of
-``17f7167``). Commit ``cb402d0`` takes the trial into the flow; the
+The detailed routes then ran side by side at 8 threads (beside a CI run
+for 19 minutes):
+
+.. table:: SRAM above the channel, detailed route, violations by iteration
+
+   ============  ==========================  ==========================
+   Iteration     frozen top                  late change's top
+   ============  ==========================  ==========================
+   0 to 3        31,385 19,815 19,145 2,596  32,823 20,130 19,147 2,938
+   4 to 7        760 503 348 308             1,430 739 483 387
+   8 to 11       251 189 84 54               286 240 154 117
+   12 to 14      49 49 7                     112 93 57
+   stage time    5,587 s                     5,171 s
+   ============  ==========================  ==========================
+
+Both converge as the late change's top did on the flow of ``7b7b88e``
+(8 after 14 iterations, 4,386 s), and unlike both tops on the flow of
+``17f7167``. The frozen top's continued route (6 threads) read 7, 7, 7,
+2, 2, 2 and 2 violations after its first seven iterations, and the late
+change's top's 56, 57, 57 and 45 after four, when both were stopped
+for the end of this session; neither route stage, routed repair or final
+stage has run on this floorplan. Commit ``cb402d0`` takes the trial into the flow; the
 block specification's floorplan section says where the SRAM stands.
 
 .. figure:: images/garda_rfi_place_sram_north.png

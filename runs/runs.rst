@@ -152,4 +152,6 @@ database, before the repair.
    2026-12-27  cb402d0  garda_rfi ECO, placement    -0.08     -0.67     -0.88   -         -      core 8,908,036   2026-12-27_route_hotspot.rst
    2026-12-27  cb402d0  garda_rfi ECO, clock tree   +0.016    0.00      +0.046  -         -      core 8,908,036   2026-12-27_route_hotspot.rst
    2026-12-27  cb402d0  garda_rfi ECO, glob. route  -0.339    -1.83     -0.049  0         -      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi, detailed route   -         -         -       -         7      core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-27  cb402d0  garda_rfi ECO, det. route   -         -         -       -         57     core 8,908,036   2026-12-27_route_hotspot.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

@@ -62,9 +62,11 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   opens straight into the east strip (before, it opened onto the SRAM's
   back face across a 20.16 um gap). On that flow (8 threads, tree at 1):
   placement -0.24 ns, tree +0.030 ns, global-route stage **-0.271 ns**
-  (TNS -0.61 ns, slow), hold met, overflow 0; its detailed route read
-  31,385 violations after the first iteration and had not ended when
-  this session closed (runs/2026-12-27_route_hotspot.rst, section 5).
+  (TNS -0.61 ns, slow), hold met, overflow 0; detailed route 31,385
+  violations after the first iteration and 7 after 14 (5,587 s); its
+  continued route stood at 2 after seven iterations when this session
+  closed, and the route stage, routed repair and final stage have not
+  run (runs/2026-12-27_route_hotspot.rst, section 5).
   Earlier flows on the same RTL: commit `17f7167` (the channel's last 60
   um under a hard blockage) -1.002 ns at global route, and a detailed
   route that converged too slowly to finish (44,496 ... 6,617 violations
@@ -76,8 +78,10 @@ The west strip was then widened from 100 to 160 um at the bands' expense
 - The top on the late change's views (`make eco`), RTL of `7b7b88e`, is
   **not signed off**. On the flow of `cb402d0`: placement -0.08 ns, tree
   +0.016 ns, global-route stage **-0.339 ns** (TNS -1.83 ns) / -0.049 ns
-  (fast hold), overflow 0; its detailed route had just started when this
-  session closed (runs/2026-12-27_route_hotspot.rst, section 5). On the
+  (fast hold), overflow 0; detailed route 32,823 violations after the
+  first iteration and 57 after 14 (5,171 s); its continued route stood
+  at 45 after four iterations when this session closed
+  (runs/2026-12-27_route_hotspot.rst, section 5). On the
   flow of `17f7167` it read -1.155 ns at global route, and its detailed
   route (53,554 ... 20,628 violations after four iterations in 2 h 16
   min) was stopped; its tree stage had put 1,599 delay buffers ahead of
@@ -160,7 +164,7 @@ it names.
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb`, `ea4e231` and, at both tops on the RTL of `7b7b88e`, `cb402d0`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst, runs/2026-12-27_route_hotspot.rst |
 | Top setup, hold after global route | 0 | RTL `7b7b88e`, flow `cb402d0`: frozen top **-0.271 ns** slow, hold met; late change's top **-0.339 ns** and -0.049 ns fast. Flow `17f7167`: -1.002 / -0.085 ns and -1.155 / -0.045 ns; flow `7b7b88e`: -7.291 ns (40 nets detoured at the correction SRAM's gap) and -1.032 / -0.013 ns. RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
-| Top detailed route | 0 violations | RTL `7b7b88e`, flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: not finished (frozen top 31,385 after its first iteration). Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
+| Top detailed route | 0 violations | RTL `7b7b88e`, flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: frozen top 7 after 14 iterations, continued route at 2 when stopped; late change's top 57 after 14. Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
@@ -192,8 +196,9 @@ Open items:
   own checks on the RTL of `7b7b88e`, at both tops, on the floorplan of
   commit `cb402d0`. On the late change's top (flow `7b7b88e`) the
   detailed route, continued route and route stage took 2 h 9 min
-  together; on the flow of `17f7167` neither top's detailed route could
-  finish in a session, held up by a hot spot in the east strip beside
+  together, and on the floorplan of `cb402d0` both tops' detailed routes
+  ended at 7 and 57 violations in about 1.5 h each; on the flow of
+  `17f7167` neither top's detailed route could finish in a session, held up by a hot spot in the east strip beside
   the SRAM that density alone does not explain
   (runs/2026-12-27_route_hotspot.rst, section 3).
 - The tree stage's leaf balance chases a mean that its own delays raise,
