@@ -126,6 +126,26 @@ foreach inst [$block getInsts] {
 }
 set signatures_before [net_signatures]
 
+# Gates on each hardened block's output nets in the closed database, each as
+# its instance and pin, which have their diode beside them (flow/route.tcl)
+proc block_output_loads {} {
+    set loads {}
+    foreach hardened [[ord::get_db_block] getInsts] {
+        if {![[$hardened getMaster] isBlock]} continue
+        foreach iterm [$hardened getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    dict set loads [list [$net getName] [[$load getInst] getName] [[$load getMTerm] getName]] 1
+                }
+            }
+        }
+    }
+    return $loads
+}
+set block_loads_before [block_output_loads]
+
 global_route -start_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
@@ -748,6 +768,57 @@ if {$chained} {
     repair_timing -setup -setup_margin $setup_margin -max_passes 20 -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin -max_passes 20
+
+# As in the route stage (flow/route.tcl), each gate that a hardened block's
+# output drives has a diode beside it, and each block input has one beside
+# its pin: the new gates on those nets get theirs, and a block input whose
+# net has none gets one again.
+proc place_new_block_pin_diodes {master_name} {
+    global block block_loads_before
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach hardened [$block getInsts] {
+        if {![[$hardened getMaster] isBlock]} continue
+        foreach iterm [$hardened getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set places {}
+            if {[$iterm isInputSignal]} {
+                set diodes [lmap load [$net getITerms] {
+                    if {![is_diode $load]} continue
+                    set load
+                }]
+                if {![llength $diodes]} {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend places [list $x $y]
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal] || [is_diode $load]} continue
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] isBlock]} continue
+                    if {[dict exists $block_loads_before [list [$net getName] [$inst getName] [[$load getMTerm] getName]]]} continue
+                    lappend places [$inst getLocation]
+                }
+            }
+            foreach place $places {
+                lassign $place x y
+                set diode [odb::dbInst_create $block $master eco_block_pin_diode_$count]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                [$diode findITerm A] connect $net
+                $net setDoNotTouch $held
+                incr count
+            }
+        }
+    }
+    puts "ECO: block pin diodes added: $count"
+    return $count
+}
+place_new_block_pin_diodes $antenna_diode
+global_connect
 place_changed_cells
 report_stage_timing 5_3_eco_placed "ECO after repair, placement parasitics"
 

@@ -268,6 +268,9 @@ set repair_hold          1
 set groute_repair_timing 1
 
 set antenna_diode        sg13g2_antennanp
+# A diode stands beside each input of the four SRAMs and beside each gate
+# that one of their outputs drives (flow/route.tcl)
+set block_pin_diodes     1
 set antenna_iterations   5
 set antenna_ratio_margin 30
 set filler_cells         {sg13g2_fill_2 sg13g2_fill_1}

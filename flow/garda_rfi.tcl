@@ -1321,12 +1321,12 @@ set repair_hold          1
 set groute_repair_timing 1
 
 set antenna_diode        sg13g2_antennanp
-# The partition's abstract has no antenna values, so a diode stands beside
-# each of its inputs and beside each gate that one of its outputs drives.
-# Outputs with more than one load first get a buffer at the pin
-# (flow/route.tcl), which is then the only gate they drive.
+# A diode stands beside each input of the partitions and the correction SRAM
+# and beside each gate that one of their outputs drives (flow/route.tcl).
+# Partition outputs with more than one load first get a buffer at the pin,
+# which is then the only gate they drive.
 set partition_output_buffer sg13g2_buf_4
-set partition_pin_diodes 1
+set block_pin_diodes     1
 set antenna_iterations   5
 set antenna_ratio_margin 30
 set filler_cells         {sg13g2_fill_2 sg13g2_fill_1}

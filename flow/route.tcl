@@ -11,18 +11,26 @@ set step $::env(ROUTE_STEP)
 # Global route
 # ----------------------------------------------------------------------------
 
-# The partition's abstract has no antenna values, so the router and the
-# antenna check see no gate behind its inputs and no metal ahead of the gates
-# that its outputs drive. A diode stands beside each of its inputs and
-# beside each gate that one of its outputs drives.
-proc place_partition_pin_diodes {master_name} {
+# The router's antenna check reads the LEF abstracts, which give neither the
+# metal and gates inside a hardened block nor its drivers: the partition's
+# abstract has no antenna values, and an SRAM's own wire takes up to 41% of
+# the kit's ratio. A net across a block's edge can then break the rule in
+# the GDS, where a driver or diode counts only from the metal that joins it,
+# while check_antennas passes. A diode stands beside each input of every
+# hardened block, SRAM or partition, and beside each gate that one of its
+# outputs drives, so that the diode joins the net next to the gate on
+# whatever course the route takes. Supply nets are left out. Clock inputs
+# get one too: the tree's nets are held from change (flow/common.tcl), so
+# the hold is lifted for the diode's connection and then put back.
+proc place_block_pin_diodes {master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set count 0
-    foreach partition [instances_of garda_part] {
-        foreach iterm [$partition getITerms] {
+    foreach hardened [$block getInsts] {
+        if {![[$hardened getMaster] isBlock]} continue
+        foreach iterm [$hardened getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             set places {}
             if {[$iterm isInputSignal]} {
                 lassign [$iterm getAvgXY] found x y
@@ -37,15 +45,18 @@ proc place_partition_pin_diodes {master_name} {
             }
             foreach place $places {
                 lassign $place x y
-                set diode [odb::dbInst_create $block $master partition_diode_$count]
+                set diode [odb::dbInst_create $block $master block_pin_diode_$count]
                 $diode setLocation $x $y
                 $diode setPlacementStatus PLACED
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
                 [$diode findITerm A] connect $net
+                $net setDoNotTouch $held
                 incr count
             }
         }
     }
-    puts "partition pin diodes: $count"
+    puts "block pin diodes: $count"
     return $count
 }
 
@@ -138,8 +149,9 @@ if {$step eq "global"} {
     if {[info exists partition_output_buffer]} {
         buffer_partition_outputs $partition_output_buffer
     }
-    if {[info exists partition_pin_diodes] && $partition_pin_diodes} {
-        place_partition_pin_diodes $antenna_diode
+    if {[info exists block_pin_diodes] && $block_pin_diodes} {
+        place_block_pin_diodes $antenna_diode
+        global_connect
         detailed_placement
     }
 
