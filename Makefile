@@ -148,7 +148,7 @@ include flow/handoff.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-reset ci-bench-part ci-bench-top ci-early-part ci-early-top
+.PHONY: ci ci-model ci-reset ci-antenna ci-bench-part ci-bench-top ci-early-part ci-early-top
 
 # Model arithmetic against hand-computed values
 ci-model:
@@ -157,6 +157,10 @@ ci-model:
 # Four-state reset simulation of both levels in Icarus
 ci-reset:
 	tests/reset/run.sh
+
+# The GDS antenna check (check-antenna-gds) on small layouts of known result
+ci-antenna:
+	PYTHON_EXE=$(PYTHON_EXE) KLAYOUT=$(KLAYOUT) tests/antenna/run.sh $(BUILD)/checks/antenna_test
 
 # The bench on the RTL, with coverage and mutants, at both levels
 ci-bench-part:
@@ -179,7 +183,7 @@ ci-scan: garda_part-check-scan
 	python3 tests/scan/run.py --level garda_part --netlist $(BUILD)/garda_part/4_2_scan.v \
 	    --chains $(BUILD)/garda_part/reports/scan_chains.txt
 
-CI_STEPS := ci-model ci-reset ci-bench-part ci-bench-top ci-flow ci-scan ci-early-part ci-early-top
+CI_STEPS := ci-model ci-reset ci-antenna ci-bench-part ci-bench-top ci-flow ci-scan ci-early-part ci-early-top
 
 # Every step runs; the last line counts them
 ci:
@@ -209,7 +213,8 @@ FINAL_PART := $(BUILD)/garda_part/6_final.odb
 FINAL_TOP  := $(BUILD)/garda_rfi/6_final.odb
 
 .PHONY: check-scan check-utilization check-utilization-place check-utilization-final check-channels \
-        check-port-clocks check-em check-flat-timing check-offgrid check-macros own-checks
+        check-port-clocks check-em check-flat-timing check-offgrid check-macros own-checks \
+        check-antenna-gds check-antenna-gds-part check-antenna-gds-top
 
 # Shift through every chain of the routed netlists
 check-scan: $(FINAL_PART) $(FINAL_TOP)
@@ -269,6 +274,24 @@ check-offgrid: $(BUILD)/garda_rfi/6_final.gds
 	$(PYTHON_EXE) flow/check_offgrid.py $(BUILD)/garda_rfi/6_final.gds --top garda_rfi \
 	    $(foreach cell,$(KIT_SRAMS),--black-box $(cell)) --report $(CHECK_DIR)/offgrid.rpt
 
+# Antenna ratios on each level's GDS, with the metal and gates inside its
+# macros, by a stricter copy of the kit's deck made at run time: a diode or
+# driver counts only from the metal layer that joins it to the gate. Neither
+# sign-off's antenna check (the router's, on the LEF abstracts) nor the kit's
+# deck sees these (signoff/pending). Each level takes over half an hour.
+ANTENNA_THREADS ?= 4
+check-antenna-gds: check-antenna-gds-part check-antenna-gds-top
+
+check-antenna-gds-part: $(BUILD)/garda_part/6_final.gds
+	$(PYTHON_EXE) flow/check_antenna_gds.py $< --top garda_part --threads $(ANTENNA_THREADS) \
+	    --klayout $(KLAYOUT) --work $(CHECK_DIR)/antenna_gds/garda_part \
+	    --report $(CHECK_DIR)/antenna_gds_garda_part.rpt
+
+check-antenna-gds-top: $(BUILD)/garda_rfi/6_final.gds
+	$(PYTHON_EXE) flow/check_antenna_gds.py $< --top garda_rfi --threads $(ANTENNA_THREADS) \
+	    --klayout $(KLAYOUT) --work $(CHECK_DIR)/antenna_gds/garda_rfi \
+	    --report $(CHECK_DIR)/antenna_gds_garda_rfi.rpt
+
 # Every macro of the closed partition and top, SRAMs and partitions, keeps
 # its instance name, master, location and orientation in the ECO. The
 # frozen check of sign-off has no key for macros alone.
@@ -297,7 +320,7 @@ define check_steps
 endef
 
 own-checks:
-	$(call check_steps,own checks,ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid)
+	$(call check_steps,own checks,ci-reset check-scan check-utilization check-channels check-port-clocks check-em check-flat-timing check-offgrid check-antenna-gds)
 
 # ----------------------------------------------------------------------------
 # Own checks of the ECO
@@ -311,12 +334,17 @@ own-checks:
 # simulation is not run on the ECO, because Icarus does not read the
 # streaming concatenation of the late change's sequencer.
 ECO_CHECKS := check-scan check-utilization-final check-channels check-port-clocks check-em \
-              check-flat-timing check-offgrid
+              check-flat-timing check-offgrid check-antenna-gds
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS)) own-checks-eco
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_TOP)/6_final.odb
 	+@$(ECO_MAKE) $*
+
+# The ECO partition's GDS alone, without its top
+.PHONY: eco-check-antenna-gds-part
+eco-check-antenna-gds-part: $(ECO_PART)/6_final.odb
+	+@$(ECO_MAKE) check-antenna-gds-part
 
 own-checks-eco:
 	$(call check_steps,own checks of the ECO,eco-count check-macros $(addprefix eco-,$(ECO_CHECKS)))
