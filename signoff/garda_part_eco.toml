@@ -29,8 +29,9 @@ reason = "the spectrum count and the leak registers of the late change are new s
 # Size of the change
 # ---------------------------------------------------------------------------
 
-# Five percent of the closed partition's 44,924 instances, fill and decap
-# cells aside; flow/eco_count.py holds the same sum to the same limit
+# At most 2,246 instances, under five percent of the closed partition's
+# 46,147 (fill and decap cells aside); flow/eco_count.py holds the same sum
+# to five percent of that count
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
