@@ -192,8 +192,8 @@ come from a review of the strips and bands of O11, which was given only the
 requirements and the revised section 8, before their first run. O15 was
 found on the top's global route of that outline, O16 on the global-route
 stage of a later build, O17 and O18 on the top's detailed route, O19
-and O20 on the top's placement and routed repair, and O21 on the first
-routed top of this outline.
+and O20 on the top's placement and routed repair, O21 on the first
+routed top of this outline, and O22 on the partition's GDS.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -535,3 +535,19 @@ routed top of this outline.
        their mean (slow). Not yet routed.
      - the tree stage and the port-clock check
        (runs/2026-12-26_continue.rst, sections 4 and 5)
+   * - O22
+     - Measured on the partition's GDS with the SRAMs' own metal and
+       gates, and a driver or diode counting only from the metal layer
+       that joins it, 10 gates inside the weight SRAMs broke the antenna
+       rule (cumulative metal ratio up to 263.5 against 200, from Metal3
+       or Metal4), while sign-off's antenna check (check_antennas on the
+       LEF abstracts) and the kit's antenna deck passed.
+     - high
+     - The global-route stage places a diode beside each input of every
+       hardened block and beside each gate that a block output drives,
+       at the partition and at the top, and the ECO does the same for its
+       new gates. On the partition and the late change's partition the
+       stricter deck then finds no marker. Closed for both partitions;
+       the top has not been built with it.
+     - make check-antenna-gds, make ci-antenna
+       (runs/2026-12-28_antenna_gds.rst, sections 1 to 4)

@@ -154,4 +154,8 @@ database, before the repair.
    2026-12-27  cb402d0  garda_rfi ECO, glob. route  -0.339    -1.83     -0.049  0         -      core 8,908,036   2026-12-27_route_hotspot.rst
    2026-12-27  cb402d0  garda_rfi, detailed route   -         -         -       -         7      core 8,908,036   2026-12-27_route_hotspot.rst
    2026-12-27  cb402d0  garda_rfi ECO, det. route   -         -         -       -         57     core 8,908,036   2026-12-27_route_hotspot.rst
+   2026-12-28  d20cf60  garda_part, final (6 thr.)  +0.222    0.00      +0.132  0         0      core 1,686,107   2026-12-28_antenna_gds.rst
+   2026-12-28  bc69093  garda_part, global route    +0.393    0.00      +0.153  0         -      core 1,686,107   2026-12-28_antenna_gds.rst
+   2026-12-28  bc69093  garda_part, final           +0.232    0.00      +0.101  0         0      core 1,686,107   2026-12-28_antenna_gds.rst
+   2026-12-28  bc69093  garda_part ECO, final       +0.365    0.00      +0.101  0         0      core 1,686,107   2026-12-28_antenna_gds.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

@@ -4,38 +4,38 @@ garda_part,bench_latency_cycles,40
 garda_part,bench_traffic_end_ns,882730
 garda_part,bench_traffic_start_ns,870695
 garda_part,bench_vector_cycles,4
-garda_part,cell_area_um2,629664
+garda_part,cell_area_um2,636308
 garda_part,core_area_um2,1.68611e+06
 garda_part,die_area_um2,1.70841e+06
 garda_part,excepted_endpoints,6654
 garda_part,exceptions,6
-garda_part,hold_slack_ns,0.129949
+garda_part,hold_slack_ns,0.100841
 garda_part,max_delays_ns,7.5
 garda_part,period_ns,7.518
-garda_part,power_mw,5.83723
-garda_part,setup_slack_ns,0.229583
+garda_part,power_mw,5.83118
+garda_part,setup_slack_ns,0.398014
 garda_part,synth_cells,38873
 garda_part,timed_endpoints,21199
-garda_part,wire_length_um,2.07758e+06
+garda_part,wire_length_um,2.0871e+06
 garda_part-eco,bench_cycles,118602
 garda_part-eco,bench_latency_cycles,40
 garda_part-eco,bench_traffic_end_ns,882730
 garda_part-eco,bench_traffic_start_ns,870695
 garda_part-eco,bench_vector_cycles,4
-garda_part-eco,cell_area_um2,652623
-garda_part-eco,cells_changed,1646
+garda_part-eco,cell_area_um2,659137
+garda_part-eco,cells_changed,1639
 garda_part-eco,core_area_um2,1.68611e+06
 garda_part-eco,die_area_um2,1.70841e+06
 garda_part-eco,excepted_endpoints,6878
 garda_part-eco,exceptions,6
-garda_part-eco,hold_slack_ns,0.12995
+garda_part-eco,hold_slack_ns,0.10118
 garda_part-eco,max_delays_ns,7.5
 garda_part-eco,period_ns,7.518
-garda_part-eco,power_mw,5.86349
-garda_part-eco,setup_slack_ns,0.229593
+garda_part-eco,power_mw,5.8579
+garda_part-eco,setup_slack_ns,0.389678
 garda_part-eco,synth_cells,31806
 garda_part-eco,timed_endpoints,21871
-garda_part-eco,wire_length_um,2.157e+06
+garda_part-eco,wire_length_um,2.16609e+06
 garda_rfi,bench_cycles,118602
 garda_rfi,bench_latency_cycles,40
 garda_rfi,bench_traffic_end_ns,882730

@@ -45,17 +45,22 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   (runs/2026-12-26_axi_slot.rst; the run release, with axi_aclk 0.2 ns
   ahead of clk, for commit `7b7b88e`: runs/2026-12-26_groute_rebuffers.rst,
   section 3).
-- The partition `garda_part` was rebuilt on that RTL (flow of commit
-  `8c53a22`, 8 threads), whose routed repair repeats its setup repair with
-  sizing alone after RSZ-0074. Final stage: setup +0.2296 ns (slow), hold
-  +0.1299 ns (fast), DRC 0 with the kit's extra rules, LVS clean, IR drop
-  0.103%, power 5.837 mW, 38,873 cells synthesized. Its whole sign-off run
-  is **SIGNOFF PASS** (29 checks, recorded with `--record`; a first run
-  had failed 'record' alone, on power moved from the earlier record's
-  6.017 mW; runs/2026-12-26_axi_slot.rst, sections 3 and 6). Its own checks pass: scan
-  shift through all four chains, utilization 52.93% placed and 57.17%
-  finished, port-register skew within 0.114 ns of the mean, electromigration
-  at 0.232 of the limit.
+- The partition `garda_part` is built on that RTL with a diode beside each
+  input of its four SRAMs and beside each gate that their outputs drive
+  (flow of commit `bc69093`, 8 threads; 1,276 diodes): measured on its GDS
+  with the SRAMs' own metal and gates, the flow before it left 10 gates
+  inside the weight SRAMs over the antenna rule (up to 263.5 against 200)
+  while sign-off's antenna and design-rule checks passed
+  (runs/2026-12-28_antenna_gds.rst, sections 1 and 2). Final stage:
+  setup +0.398 ns (slow, sign-off; the flow's own report, which leaves
+  scan_en free, reads +0.232 ns at scan-enable pins), hold +0.101 ns
+  (fast), DRC 0 (862 rules), LVS clean, IR drop 0.103%, power 5.831 mW,
+  38,873 cells synthesized; the stricter antenna deck (`make check-antenna-gds-part`)
+  finds **0** markers. Its whole sign-off run is **SIGNOFF PASS** (29 checks, recorded with
+  `--record`; runs/2026-12-28_antenna_gds.rst, section 5). Its own checks pass: scan
+  shift through all four chains, utilization 52.93% placed and 57.56%
+  finished, port-register skew within 0.093 ns of the mean, electromigration
+  at 0.233 of the limit.
 - The top `garda_rfi` on the fixed RTL (commit `7b7b88e`) and the rebuilt
   partition's views is **not signed off**. Since commit `cb402d0` the
   correction SRAM stands above the horizontal channel, whose east end now
@@ -121,13 +126,17 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   flat timing -1.451 / -0.167 ns. Its routed repair routed clean after
   20 iterations (2 h 32 min) and then stopped in its antenna round.
 - The late change (leaky LMS) is built as an ECO by `make eco` (eco/) on
-  the rebuilt partition: 1,656 of 44,888 instances changed (3.69%), setup
-  +0.230 ns and hold +0.130 ns in the flow's final reports, every macro
-  unchanged (`make check-macros`). Scan shift, utilization (58.53%), port
-  clocks and electromigration (0.232) pass on it. Its whole sign-off run is
-  **SIGNOFF PASS** (31 checks, recorded), run again on the bench of commit
-  `4fa5c89`, whose leak runs hold every power of two from 2^4 to 2^14,
-  with the same figures (runs/2026-12-26_top_route.rst, section 2).
+  the partition of flow `bc69093`: 1,651 of 46,147 instances changed
+  (3.58%), setup +0.365 ns and hold +0.101 ns in the flow's final reports;
+  no new gate stands on an SRAM's net, so the ECO added no diode, and the
+  stricter antenna deck finds **0** markers on its GDS. Its whole sign-off
+  run is **SIGNOFF PASS** (31 checks, recorded with `--record`): setup
+  +0.390 ns (slow), hold +0.101 ns (fast), power 5.858 mW, DRC 0, LVS
+  clean, 1,639 cells changed by sign-off's count
+  (runs/2026-12-28_antenna_gds.rst, sections 4 and 5).
+  Scan shift (4 of 4 chains), utilization (58.91%), port clocks (0.087
+  ns), electromigration (0.233) and the macro check (4 of 4 unchanged)
+  pass on it.
   `make signoff` builds and signs off the ECO at both levels; the ECO
   top, its sign-off and the top's hand-off files have not run on this
   RTL.
@@ -136,28 +145,31 @@ The RTL is frozen at commit `a23be56` (specification, section 8.3), with
 changes since, each for a reason from a report or a failing test (commits
 `a8d568f`, `8e3e881`, `5a4ec5d`, `0dc920c`, `f8f86ec` and `7b7b88e`). The partition's
 and the late change's figures come from the RTL of commit `f8f86ec` (whose
-partition RTL `7b7b88e` leaves unchanged) and the flow of commit `8c53a22`;
+partition RTL `7b7b88e` leaves unchanged) and the flow of commit `bc69093`;
 the tops' figures on the RTL of `7b7b88e` come from the flow of commits
 `7b7b88e`, `17f7167` and `cb402d0` (with `f063222`), and on the RTL of `f8f86ec` from the flow of
 commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
 from the RTL of commit `5a4ec5d` and the flow of commits `2e38fa9`,
 `c2034a4`, `cd709fb`, `ea4e231`, `8c22497` and `dc970df`, each from the run
-it names.
+it names. Every top figure was measured with the partition of flow `8c53a22`,
+before its SRAM pin diodes (flow `bc69093`), whose pins and outline are
+unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector interval | 4 cycles | 4.000 cycles | partition sign-off, bench test=workload |
 | Fixed latency | at most 48 cycles | 40 cycles on every vector | partition sign-off, bench test=workload |
 | Bench, coverage, mutants on RTL | all pass | pass at both levels (top: 16 of 16 runs, 3 surviving mutants within the bar) | partition sign-off; `make ci-bench-top` |
-| Partition cells | 34,000 setting, 1.5x allowed | 38,873 synthesized | partition sign-off (size), runs/2026-12-26_axi_slot.rst |
+| Partition cells | 34,000 setting, 1.5x allowed | 38,873 synthesized | partition sign-off (size), runs/2026-12-28_antenna_gds.rst |
 | Top cells | 26,000 setting, 1.5x allowed | 22,165 synthesized (21,071 without buffers) | `make synth-all` (flow of commit `6d24dd0`) |
-| Partition utilization | 53% | 52.93% placed, 57.17% finished | `make check-utilization`, runs/2026-12-26_axi_slot.rst |
-| Partition setup, slow, extracted | 0 | +0.2296 ns | partition sign-off (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
-| Partition hold, fast, extracted | 0 | +0.1299 ns | partition sign-off (flow `8c53a22`) |
-| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | all pass; DRC 0 with the kit's extra rules (2,648 s) | partition sign-off (flow `8c53a22`) |
-| Partition IR drop, power | 1.5% | 0.103% (1.239 mV); 5.837 mW | partition sign-off (flow `8c53a22`) |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (recorded) | partition sign-off (flow `8c53a22`, RTL `f8f86ec`), runs/2026-12-26_axi_slot.rst |
-| Partition repeatability | identical rebuild | identical on the previous outline (three builds on two machines); not repeated on this outline | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst |
+| Partition utilization | 53% | 52.93% placed, 57.56% finished | `make check-utilization`, runs/2026-12-28_antenna_gds.rst, section 5 |
+| Partition setup, slow, extracted | 0 | +0.3980 ns | partition sign-off (flow `bc69093`), runs/2026-12-28_antenna_gds.rst |
+| Partition hold, fast, extracted | 0 | +0.1008 ns | partition sign-off (flow `bc69093`) |
+| Partition routing, DRC, LVS | 0 DRC, 0 antenna, LVS clean | all pass; DRC 0 (862 rules, 2,261 s) | partition sign-off (flow `bc69093`) |
+| Partition antenna on the GDS, macros included | 0 (ratio 200) | **0** markers (flow `d20cf60`: 10 gates in the weight SRAMs, up to 263.5) | `make check-antenna-gds-part`, runs/2026-12-28_antenna_gds.rst, sections 1 and 2 |
+| Partition IR drop, power | 1.5% | 0.103% (1.23 mV); 5.831 mW | partition sign-off (flow `bc69093`) |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (recorded) | partition sign-off (flow `bc69093`, RTL `f8f86ec`), runs/2026-12-28_antenna_gds.rst |
+| Partition repeatability | identical rebuild | identical on the previous outline (three builds on two machines); on this outline (flow `bc69093`, one machine) the global-route, detailed-route and route-stage databases rebuilt byte-identical in a folder of their own, so the later stages' inputs are the same | runs/2026-12-23_outline.rst, runs/2026-12-24_top.rst, runs/2026-12-28_antenna_gds.rst, section 2 |
 | Partition die area | at most 1,720,000 um2 | 1,708,414 um2 | partition floorplan report |
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
@@ -173,9 +185,10 @@ it names.
 | Flat timing | 0 | setup **-1.451 ns**, hold **-0.167 ns** (slow), -0.087 ns (fast), before routed repair | `make check-flat-timing` on the route stage's database |
 | Top port clocks, EM, scan shift | 0.5 ns, 1.0, all chains | port clocks **1.098 ns** (out_data; 0.428 ns after the tree with commit `dc970df`), EM **0.516**, scan shift **21 of 21** chains | own checks on the route stage's database; tree stage of commit `dc970df` |
 | Scan chains | none over 1,000 flops | 4 chains in the partition, shift passes | `make check-scan` (partition) |
-| Late change, instances changed | at most 5% | 1,656 of 44,888 (3.69%) | `make eco-final` (flow `8c53a22`), runs/2026-12-26_axi_slot.rst |
-| Late change, setup and hold | 0 | +0.230 ns, +0.130 ns (flow's final reports) | `make eco-final` (flow `8c53a22`, 4 threads), runs/2026-12-26_axi_slot.rst |
-| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks (recorded), the macro fault among its faults; run again on the bench of commit `4fa5c89` with the same figures | ECO sign-off (flow `8c53a22`), runs/2026-12-26_axi_slot.rst, runs/2026-12-26_top_route.rst |
+| Late change, instances changed | at most 5% | 1,651 of 46,147 (3.58%) | `make eco-final` (flow `bc69093`), runs/2026-12-28_antenna_gds.rst, section 4 |
+| Late change, setup and hold | 0 | +0.365 ns, +0.101 ns (flow's final reports) | `make eco-final` (flow `bc69093`), runs/2026-12-28_antenna_gds.rst, section 4 |
+| Late change, antenna on the GDS | 0 (ratio 200) | **0** markers | `make eco-check-antenna-gds-part` (flow `bc69093`) |
+| Late change, sign-off | SIGNOFF PASS | **SIGNOFF PASS** (partition level), 31 checks (recorded), the macro fault among its faults | ECO sign-off (flow `bc69093`), runs/2026-12-28_antenna_gds.rst, section 5 |
 | Late change, macros | unchanged | 4 of 4 unchanged | `make check-macros` on the routed pair |
 
 Open items:
@@ -218,6 +231,10 @@ Open items:
   written.
 - Late change: the four-state reset simulation of its RTL, and the
   top's hand-off files; release 1.0.
+- Antennas at the top: the global-route stage now places diodes at the
+  partitions' pins (clock pins included) and the correction SRAM's pins
+  too (commit `bc69093`); no top has been built with it, and
+  `make check-antenna-gds-top` has not run on a top GDS.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
@@ -235,7 +252,8 @@ SG13G2 kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 
     make ci
 
-It runs the model's unit tests, the four-state reset simulation, the bench
+It runs the model's unit tests, the four-state reset simulation, the GDS
+antenna check on three small generated layouts of known result, the bench
 with coverage and mutants at both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), the partition through global placement
 with the floorplan check, the partition's scan stitching with its chain
@@ -277,7 +295,8 @@ top's routed repair repairs antennas in a session of its own.
 
 `signoff` is the project's sign-off. These short scripts cover only what it
 does not check, and each has been seen to fail on a bad input kept in
-`tests/faults/`.
+`tests/faults/` (the GDS antenna check on the layouts that
+`tests/cases/antenna_gds/gen_antenna_gds.py` writes, in `make ci-antenna`).
 
 | Target | Check |
 |---|---|
@@ -289,15 +308,18 @@ does not check, and each has been seen to fail on a bad input kept in
 | `make check-em` | supply currents against the technology LEF's DC current limits |
 | `make check-flat-timing` | timing across both levels with extracted parasitics, both modes at slow and fast |
 | `make check-offgrid` | Metal1 pin shapes of the top's GDS on the 5 nm grid, partitions included, the kit's SRAMs left out; stands in for sign-off's rule metal1_pin_Offgrid at the top (signoff/pending, a 'tool:' row) |
+| `make check-antenna-gds` | antenna ratios on each level's GDS, the macros' metal and gates included, by a stricter copy of the kit's antenna deck made at run time, in which a diode or driver counts only from the metal layer that joins it to the gate; stands in for sign-off's antenna check, which sees neither (signoff/pending, a 'tool:' row). `check-antenna-gds-part` and `-top` run one level (about 8 minutes at 3 threads for the partition), `eco-check-antenna-gds-part` the late change's partition |
 | `make eco-count` | instances that the ECO added, removed or resized, at most 5% of the closed partition's |
 | `make check-macros` | every macro of the closed partition and top (SRAMs and partitions) against the ECO's: the same instances, each with its master, location and orientation |
 
 On the finished partition (RTL of commit `f8f86ec`, flow of commit
-`8c53a22`) all pass: scan shift through all four chains of the routed
-netlist, utilization 52.93% placed and 57.17% finished, port-register skew
-within 0.114 ns of the mean at slow, and electromigration at 0.232 of the
-limit at worst. On the late change's partition, scan shift, utilization
-(58.53%), port clocks, electromigration (0.232) and the macro check pass. The four-state reset
+`bc69093`) all pass: scan shift through all four chains of the routed
+netlist, utilization 52.93% placed and 57.56% finished, port-register skew
+within 0.093 ns of the mean at slow, electromigration at 0.233 of the
+limit at worst, and the GDS antenna check (0 markers). On the late
+change's partition, scan shift, utilization (58.91%), port clocks (0.087
+ns), electromigration (0.233), the GDS antenna check (0 markers) and the
+macro check pass. The four-state reset
 simulation runs in CI. On the top's routed database before routed repair
 (flow of commit `8c22497`, runs/2026-12-26_continue.rst, section 4):
 channels, electromigration (0.516), scan shift (21 of 21 chains) and the
