@@ -90,9 +90,10 @@ current patch it added none.
 Setup is at the slow corner and hold at the fast one. The stages of
 ``bc69093`` took 106 s (global route), 390 s (detailed route), 176 s
 (route stage), 488 s (routed repair) and 42 s (final stage). Its
-route-stage and routed-repair antenna checks found 0 nets. The global-route
-stage's database, rebuilt in a folder of its own on the committed
-script, is byte-identical.
+route-stage and routed-repair antenna checks found 0 nets. Rebuilt in a
+folder of its own on the committed scripts (8 threads), the global-route,
+detailed-route and route-stage databases came out byte-identical, so make
+found the routed repair's and final stage's inputs unchanged.
 
 3. The check's own test
 =======================
