@@ -156,9 +156,31 @@ and the GDS antenna check (0 markers; 463 s and 496 s at 3 threads).
 The CI run (``.ci/run`` on a clean clone of ``5f7fcf6``, empty HOME)
 passed 9 of 9 steps in 8 min 54 s, ``make ci-antenna`` among them.
 
-6. Open
+6. The top on this partition
+============================
+
+The frozen top was built on the views of this partition to its
+global-route stage (8 threads, tree at 1; floorplan of ``cb402d0``):
+placement 100 s and 21 s, tree 148 s, tree stage -0.012 ns (slow setup)
+and +0.026 ns (fast hold). The global-route stage placed 1,066 diodes
+(legalization moved cells 16,563 um in all, 71.6 um at most) and stopped
+on an overflow of 45 after layer assignment: 42 of the congested cells lie
+in the east strip beside the correction SRAM's pin face (the SRAM stands
+R90, its 266 signal pins on its east edge at x = 3,597 um, 110 of them
+tied), at x 3,456 to 3,765 um and y 1,490 to 1,584 um, and 3 at the
+channels' crossing (x 1,793 to 1,836 um, y 1,202 um).
+
+The same stage on the same tree database, with diodes at the partitions'
+non-clock pins only as the flow placed them before (764 diodes; a trial
+copy of the script in a folder of its own, not committed), also stopped:
+overflow 4 (3 at the crossing, 1 in the east strip). On the partition of
+flow ``8c53a22`` the frozen top's global-route stage had passed with
+overflow 0 (run record "Top level: the detailed route's hot spot in the
+strip", section 5).
+
+7. Open
 =======
 
-- The top's flow places the same diodes at the partitions' clock pins and
-  at the correction SRAM's pins; no top has been built with it.
-- check-antenna-gds has not run on a top GDS.
+- The top's global route on this partition (overflow 45 with the diodes
+  at the correction SRAM, 4 without); no top has been routed with the
+  diodes, and check-antenna-gds has not run on a top GDS.

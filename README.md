@@ -232,9 +232,15 @@ Open items:
 - Late change: the four-state reset simulation of its RTL, and the
   top's hand-off files; release 1.0.
 - Antennas at the top: the global-route stage now places diodes at the
-  partitions' pins (clock pins included) and the correction SRAM's pins
-  too (commit `bc69093`); no top has been built with it, and
-  `make check-antenna-gds-top` has not run on a top GDS.
+  partitions' pins (clock pins included) and at the correction SRAM's
+  pins too (commit `bc69093`). On the partition of that flow the frozen
+  top's global-route stage stops on overflow: **45** (42 in the east
+  strip beside the SRAM's pin face, x 3,456 to 3,765 um, y 1,490 to 1,584
+  um; 3 at the channels' crossing), against **4** on the same tree with
+  diodes at the partitions' non-clock pins only, as the flow placed them
+  before (runs/2026-12-28_antenna_gds.rst, section 6). The top was not
+  taken further, and `make check-antenna-gds-top` has not run on a top
+  GDS.
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
