@@ -69,9 +69,17 @@ proc set_parasitics_and_layers {} {
 # close to full, and the router sent some of u_part1's returns north, along
 # the horizontal channel and back down the east strip: 4.8 mm of wire for
 # 1.1 mm of distance, behind gates that repair had sized for the short
-# course. The nets with the least slack are routed first, and repair and
-# the incremental route take turns twice.
-set groute_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.1}
+# course. The router rounds each 7.2 um cell's tracks down after the
+# adjustment. Metal2's pitch of 0.48 um gives 15 tracks a cell, of which
+# 0.1 takes two and 0.065 one, as 0.05 does on Metal4; with two taken, the
+# east strip beside the correction SRAM's pin edge and the vertical
+# channel's north mouth came out one track short after repair. TopMetal1's
+# pitch of 2.28 um gives three tracks a cell, so that any adjustment takes
+# one of three (0.1 derates the layer by 34.55%, not 10%), and over the
+# SRAM, where TopMetal1 is the only free upright layer, leaves two: it
+# keeps all its tracks. The nets with the least slack are routed first, and
+# repair and the incremental route take turns twice.
+set groute_layer_adjustments {Metal2 0.065 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 set groute_critical_nets     10
 set groute_repair_rounds     2
 
@@ -766,6 +774,29 @@ proc split_reset_port_net {root_x root_y} {
             set net [[$inst findITerm X] getNet]
         }
     }
+    # A buffer that the placer's repair puts on the net can serve near and
+    # far loads together, such as one in the east strip that drives the
+    # bypass gates beside the pin, so the net's loads are taken through such
+    # buffers and the buffers go
+    set buffers {}
+    set sinks [reset_tree_sinks $net buffers]
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+    }
+    set outs {}
+    foreach buffer $buffers {
+        set out [[$buffer findITerm X] getNet]
+        if {$out ne "NULL"} {
+            lappend outs $out
+        }
+        odb::dbInst_destroy $buffer
+    }
+    foreach out $outs {
+        if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+            odb::dbNet_destroy $out
+        }
+    }
     set limit [ord::microns_to_dbu $reset_near_distance]
     set far {}
     foreach term [$net getITerms] {
@@ -790,7 +821,7 @@ proc split_reset_port_net {root_x root_y} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out
-    puts "reset pin net [$net getName]: [llength $far] far loads on a branch of their own"
+    puts "reset pin net [$net getName]: [llength $buffers] buffers removed, [llength $far] far loads on a branch of their own"
 }
 
 # Design repair spaces a long wire's repeaters evenly along the straight line
@@ -1322,11 +1353,16 @@ set groute_repair_timing 1
 
 set antenna_diode        sg13g2_antennanp
 # A diode stands beside each input of the partitions and the correction SRAM
-# and beside each gate that one of their outputs drives (flow/route.tcl).
+# and beside each gate that a partition's output drives (flow/route.tcl).
 # Partition outputs with more than one load first get a buffer at the pin,
-# which is then the only gate they drive.
+# which is then the only gate they drive. The SRAM's tied inputs have their
+# tie cells beside them (ties_at_loads), and its outputs' loads are judged by
+# the router's antenna repair against the diffusion area that the SRAM's LEF
+# gives, so neither gets a diode of its own.
 set partition_output_buffer sg13g2_buf_4
 set block_pin_diodes     1
+set block_pin_diodes_known 1
+set block_diode_reach    40.0
 set antenna_iterations   5
 set antenna_ratio_margin 30
 set filler_cells         {sg13g2_fill_2 sg13g2_fill_1}

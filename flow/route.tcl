@@ -22,20 +22,53 @@ set step $::env(ROUTE_STEP)
 # whatever course the route takes. Supply nets are left out. Clock inputs
 # get one too: the tree's nets are held from change (flow/common.tcl), so
 # the hold is lifted for the diode's connection and then put back.
+#
+# A level may count the diffusion that is there already
+# (block_pin_diodes_known), within block_diode_reach um of an input:
+# - a tie cell that alone drives the input: its drain (ANTENNADIFFAREA
+#   0.30 um2 on sg13g2_tielo, 0.39 on sg13g2_tiehi, above the 0.16 um2 from
+#   which the kit's antenna deck counts a diode) joins the net on Metal1
+#   beside the gate, as the diode would;
+# - the diode of another input on the same net;
+# - an output whose LEF pin gives its diffusion area (the kit's SRAMs give
+#   0.988 um2): the router's antenna repair then sees that driver as it sees
+#   any cell's output, and the loads are cells whose gate areas it has. The
+#   partition's abstract gives none, so its loads keep their diodes.
 proc place_block_pin_diodes {master_name} {
+    global block_pin_diodes_known block_diode_reach
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
+    set known [expr {[info exists block_pin_diodes_known] && $block_pin_diodes_known}]
     set count 0
+    set tied 0
+    set shared 0
+    set driven 0
     foreach hardened [$block getInsts] {
         if {![[$hardened getMaster] isBlock]} continue
+        set drivers_known {}
+        if {$known} {
+            set drivers_known [lef_diffusion_outputs [$hardened getMaster]]
+        }
         foreach iterm [$hardened getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             set places {}
             if {[$iterm isInputSignal]} {
+                if {$known && [tie_beside $iterm $net [ord::microns_to_dbu $block_diode_reach]]} {
+                    incr tied
+                    continue
+                }
+                if {$known && [diode_beside $iterm $net $master [ord::microns_to_dbu $block_diode_reach]]} {
+                    incr shared
+                    continue
+                }
                 lassign [$iterm getAvgXY] found x y
                 lappend places [list $x $y]
             } elseif {[$iterm isOutputSignal]} {
+                if {[[$iterm getMTerm] getName] in $drivers_known} {
+                    incr driven
+                    continue
+                }
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     set inst [$load getInst]
@@ -57,7 +90,80 @@ proc place_block_pin_diodes {master_name} {
         }
     }
     puts "block pin diodes: $count"
+    if {$known} {
+        puts "block inputs with their tie cell beside them: $tied"
+        puts "block inputs with another input's diode beside them: $shared"
+        puts "block outputs with a diffusion area in their LEF: $driven"
+    }
     return $count
+}
+
+# True if a tie cell alone drives the net from within reach (database units)
+# of the input
+proc tie_beside {iterm net reach} {
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers $other
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set driver [lindex $drivers 0]
+    if {[[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        return 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found dx dy
+    return [expr {abs($dx - $x) + abs($dy - $y) <= $reach}]
+}
+
+# True if a diode of the master stands on the net within reach (database
+# units) of the input
+proc diode_beside {iterm net master reach} {
+    lassign [$iterm getAvgXY] found x y
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$inst getMaster] ne $master} continue
+        lassign [$inst getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Output pins to which a macro's LEF gives an ANTENNADIFFAREA. The kit's
+# SRAMs are read from their own LEF; the partition's abstract gives none.
+proc lef_diffusion_outputs {master} {
+    global sram_dir sram_masters
+    set name [$master getName]
+    if {$name ni $sram_masters} {
+        return {}
+    }
+    set handle [open $sram_dir/lef/$name.lef r]
+    set pins {}
+    set pin ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            set output 0
+            set diffusion 0
+        } elseif {$pin eq ""} {
+            continue
+        } elseif {[regexp {^\s*DIRECTION\s+OUTPUT} $line]} {
+            set output 1
+        } elseif {[regexp {^\s*ANTENNADIFFAREA\s} $line]} {
+            set diffusion 1
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin} {
+            if {$output && $diffusion} {
+                lappend pins $pin
+            }
+            set pin ""
+        }
+    }
+    close $handle
+    return $pins
 }
 
 # The resizer does not buffer a net that a partition's output drives
