@@ -193,7 +193,8 @@ requirements and the revised section 8, before their first run. O15 was
 found on the top's global route of that outline, O16 on the global-route
 stage of a later build, O17 and O18 on the top's detailed route, O19
 and O20 on the top's placement and routed repair, O21 on the first
-routed top of this outline, and O22 on the partition's GDS.
+routed top of this outline, O22 on the partition's GDS, and O23 on the
+tops' global-route stage with the diodes of O22.
 
 .. list-table:: Outline review findings
    :header-rows: 1
@@ -551,3 +552,23 @@ routed top of this outline, and O22 on the partition's GDS.
        the top has not been built with it.
      - make check-antenna-gds, make ci-antenna
        (runs/2026-12-28_antenna_gds.rst, sections 1 to 4)
+   * - O23
+     - With a diode at every pin of the correction SRAM and at every load
+       of its outputs as well as at the partitions' pins (1,066 in all),
+       the frozen top's global-route stage stopped on an overflow of 45
+       in the east strip before the SRAM's pin edge. The late change's
+       top passed, but its rst_n max_delay paths missed by 1.54 ns: a
+       buffer that the placer's repair had put on the reset pin's net
+       drove the bypass gates beside the pin from the east end of the
+       horizontal channel.
+     - high
+     - The SRAM's tied inputs count their tie cell's drain as the diode,
+       its outputs' loads the diffusion area that its LEF gives, and
+       inputs on one net within 40 um share a diode (840 diodes);
+       TopMetal1 keeps all its tracks at global route and Metal2 loses
+       one of fifteen; the reset pin's net is split through the placer's
+       buffers. The late change's top's stage then passes (overflow 0,
+       -0.270 ns, hold met). Open for the frozen top, whose repair
+       rounds' routes still detour and overflow in the same strip.
+     - the global-route stage of both tops
+       (runs/2026-12-28_top_diodes.rst)

@@ -158,4 +158,13 @@ database, before the repair.
    2026-12-28  bc69093  garda_part, global route    +0.393    0.00      +0.153  0         -      core 1,686,107   2026-12-28_antenna_gds.rst
    2026-12-28  bc69093  garda_part, final           +0.232    0.00      +0.101  0         0      core 1,686,107   2026-12-28_antenna_gds.rst
    2026-12-28  bc69093  garda_part ECO, final       +0.365    0.00      +0.101  0         0      core 1,686,107   2026-12-28_antenna_gds.rst
+   2026-12-28  de9b66a  garda_rfi, clock tree       -0.012    -0.015    +0.026  -         -      core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  de9b66a  garda_rfi, global route     -         -         -       45        stop   core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  de9b66a  garda_rfi ECO, clock tree   +0.044    0.00      +0.038  -         -      core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  de9b66a  garda_rfi ECO, glob. route  -1.544    -489.53   -0.029  0         -      core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  5fdca49  garda_rfi, clock tree       -0.012    -0.015    +0.026  -         -      core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  5fdca49  garda_rfi, global route     -         -         -       499       stop   core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  5fdca49  garda_rfi ECO, clock tree   +0.038    0.00      +0.037  -         -      core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  5fdca49  garda_rfi ECO, glob. route  -0.270    -1.49     +0.016  0         -      core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  5fdca49  garda_rfi ECO, droute 3/14  -         -         -       -         24015  core 8,908,036   2026-12-28_top_diodes.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

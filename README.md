@@ -61,8 +61,14 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   shift through all four chains, utilization 52.93% placed and 57.56%
   finished, port-register skew within 0.093 ns of the mean, electromigration
   at 0.233 of the limit.
-- The top `garda_rfi` on the fixed RTL (commit `7b7b88e`) and the rebuilt
-  partition's views is **not signed off**. Since commit `cb402d0` the
+- The top `garda_rfi` on the fixed RTL (commit `7b7b88e`) is **not signed
+  off**. On the partition of flow `bc69093` (SRAM pin diodes) and the flow
+  of commit `5fdca49` its global-route stage **stops**: the first route
+  passes (overflow 0, 840 block pin diodes), but the first repair round's
+  new route takes nets far round in the east strip beside the correction
+  SRAM (-6.347 ns) and the second round's route overflows there (499)
+  (runs/2026-12-28_top_diodes.rst, section 3). The rest of this item was
+  measured on the partition of flow `8c53a22`. Since commit `cb402d0` the
   correction SRAM stands above the horizontal channel, whose east end now
   opens straight into the east strip (before, it opened onto the SRAM's
   back face across a 20.16 um gap). On that flow (8 threads, tree at 1):
@@ -81,7 +87,15 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   about 2.8 mm round the SRAM's gap (runs/2026-12-26_groute_rebuffers.rst,
   sections 4 and 5).
 - The top on the late change's views (`make eco`), RTL of `7b7b88e`, is
-  **not signed off**. On the flow of `cb402d0`: placement -0.08 ns, tree
+  **not signed off**. On the late change's partition of flow `bc69093`
+  and the flow of commit `5fdca49`: tree +0.038 ns, global-route stage
+  **-0.270 ns** (TNS -1.49 ns, slow), hold met, overflow 0 at every route,
+  841 block pin diodes; detailed route 39,276, 25,266 and 24,015
+  violations after its first three of 14 iterations, most of them in the
+  east strip (still running when this was written)
+  (runs/2026-12-28_top_diodes.rst, sections 4 and 6). The rest of this
+  item was measured on the partition of flow `8c53a22`. On the flow of
+  `cb402d0`: placement -0.08 ns, tree
   +0.016 ns, global-route stage **-0.339 ns** (TNS -1.83 ns) / -0.049 ns
   (fast hold), overflow 0; detailed route 32,823 violations after the
   first iteration and 57 after 14 (5,171 s); its continued route stood
@@ -151,9 +165,10 @@ the tops' figures on the RTL of `7b7b88e` come from the flow of commits
 commits `6f25fd9`, `bf5b6d3`, `104de13` and `4a087e6`; the earlier top's routed figures come
 from the RTL of commit `5a4ec5d` and the flow of commits `2e38fa9`,
 `c2034a4`, `cd709fb`, `ea4e231`, `8c22497` and `dc970df`, each from the run
-it names. Every top figure was measured with the partition of flow `8c53a22`,
-before its SRAM pin diodes (flow `bc69093`), whose pins and outline are
-unchanged.
+it names. The tops' figures of the flow of commit `5fdca49` were measured
+with the partitions of flow `bc69093` (runs/2026-12-28_top_diodes.rst);
+every other top figure with the partition of flow `8c53a22`, before its
+SRAM pin diodes, whose pins and outline are unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -174,9 +189,9 @@ unchanged.
 | Top die area | at most 9,000,000 um2 | 8,959,304 um2 | top floorplan report |
 | Outline ratio | 1.6:1 | 1.600 (3,786.24 x 2,366.28 um) | top floorplan report |
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
-| Top global-route overflow | 0 | **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb`, `ea4e231` and, at both tops on the RTL of `7b7b88e`, `cb402d0`) | runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst, runs/2026-12-27_route_hotspot.rst |
-| Top setup, hold after global route | 0 | RTL `7b7b88e`, flow `cb402d0`: frozen top **-0.271 ns** slow, hold met; late change's top **-0.339 ns** and -0.049 ns fast. Flow `17f7167`: -1.002 / -0.085 ns and -1.155 / -0.045 ns; flow `7b7b88e`: -7.291 ns (40 nets detoured at the correction SRAM's gap) and -1.032 / -0.013 ns. RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
-| Top detailed route | 0 violations | RTL `7b7b88e`, flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: frozen top 7 after 14 iterations, continued route at 2 when stopped; late change's top 57 after 14. Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
+| Top global-route overflow | 0 | flow `5fdca49`, partitions of flow `bc69093`: late change's top **0** at every route; frozen top 0 at the first route and after the first repair round, **499** after the second, stage stops. Earlier **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb`, `ea4e231` and, at both tops on the RTL of `7b7b88e`, `cb402d0`) | runs/2026-12-28_top_diodes.rst, sections 3 and 4; runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst, runs/2026-12-27_route_hotspot.rst |
+| Top setup, hold after global route | 0 | RTL `7b7b88e`, flow `5fdca49` (partitions of flow `bc69093`): late change's top **-0.270 ns** slow (TNS -1.49 ns), hold met; frozen top not reached (stage stops). Flow `cb402d0`: frozen top **-0.271 ns** slow, hold met; late change's top **-0.339 ns** and -0.049 ns fast. Flow `17f7167`: -1.002 / -0.085 ns and -1.155 / -0.045 ns; flow `7b7b88e`: -7.291 ns (40 nets detoured at the correction SRAM's gap) and -1.032 / -0.013 ns. RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-28_top_diodes.rst, section 4; runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
+| Top detailed route | 0 violations | RTL `7b7b88e`, flow `5fdca49` (partitions of flow `bc69093`): late change's top 24,015 after three of 14 iterations (running). Flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: frozen top 7 after 14 iterations, continued route at 2 when stopped; late change's top 57 after 14. Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-28_top_diodes.rst, section 6; runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
@@ -231,16 +246,16 @@ Open items:
   written.
 - Late change: the four-state reset simulation of its RTL, and the
   top's hand-off files; release 1.0.
-- Antennas at the top: the global-route stage now places diodes at the
-  partitions' pins (clock pins included) and at the correction SRAM's
-  pins too (commit `bc69093`). On the partition of that flow the frozen
-  top's global-route stage stops on overflow: **45** (42 in the east
-  strip beside the SRAM's pin face, x 3,456 to 3,765 um, y 1,490 to 1,584
-  um; 3 at the channels' crossing), against **4** on the same tree with
-  diodes at the partitions' non-clock pins only, as the flow placed them
-  before (runs/2026-12-28_antenna_gds.rst, section 6). The top was not
-  taken further, and `make check-antenna-gds-top` has not run on a top
-  GDS.
+- Antennas and global route at the top: the global-route stage places a
+  diode beside each input of the partitions and of the correction SRAM
+  and beside each gate that a partition's output drives; the SRAM's tied
+  inputs count their tie cell, its outputs' loads the diffusion area in its
+  LEF (commit `5fdca49`). The frozen top's global-route stage stops in its
+  repair rounds (above; every trial's congestion lay in the east strip
+  beside the SRAM's pin edge, which is full: with two free sites kept
+  beside each of its cells, the placement stage's legalization fails),
+  and `make check-antenna-gds-top` has not
+  run on a top GDS (runs/2026-12-28_top_diodes.rst, section 7).
 - The partition's `rtl` check leaves 370 of 11,699 compare points to
   random cycles rather than proof. The top's DRC runs without the kit's
   extra rules, as a release run does at this size.
