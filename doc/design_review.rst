@@ -568,7 +568,9 @@ tops' global-route stage with the diodes of O22.
        TopMetal1 keeps all its tracks at global route and Metal2 loses
        one of fifteen; the reset pin's net is split through the placer's
        buffers. The late change's top's stage then passes (overflow 0,
-       -0.270 ns, hold met). Open for the frozen top, whose repair
-       rounds' routes still detour and overflow in the same strip.
+       -0.270 ns, hold met), though its detailed route still held
+       1,825 violations in the strip after eight iterations. Open for
+       the frozen top, whose repair rounds' routes still detour and
+       overflow in the same strip, which is full.
      - the global-route stage of both tops
        (runs/2026-12-28_top_diodes.rst)

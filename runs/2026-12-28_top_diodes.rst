@@ -204,13 +204,23 @@ sign-off stand.
 6. Detailed route
 =================
 
-The late change's top's detailed route (make, 8 threads, 14 iterations)
-read 39,276, 25,266 and 24,015 violations after its first three
-iterations (11 to 14 minutes each), most of them in the east strip (x
-3,600 um and beyond); on the floorplan of ``cb402d0`` and the partition
-of ``8c53a22`` the same stage had read 32,823, 20,130, 19,147 and 2,938
-after its first four and 57 after 14. It was still running when this
-was written.
+The late change's top's detailed route (make, 8 threads, 14 iterations):
+
+.. table:: Late change's top, detailed route, violations by iteration
+
+   ============  ==============================  ==============================
+   Iteration     flow ``5fdca49``                floorplan ``cb402d0``, partition ``8c53a22``
+   ============  ==============================  ==============================
+   0 to 3        39,276 25,266 24,015 5,515      32,823 20,130 19,147 2,938
+   4 to 7        2,883 2,587 2,117 1,825         1,430 739 483 387
+   ============  ==============================  ==============================
+
+The first three iterations took 11 to 14 minutes each, the next ones 4
+to 8; eight took about 1 h 47 min. After the eighth every one of the
+1,825 violations lay in the east strip (x beyond 3,597 um), 1,069 of them
+at y 1,500 to 1,600 um beside the middle of the SRAM's pin edge, where
+the frozen top's global route overflowed. The stage was still running
+when this was written; the route stage has not run.
 
 7. Open
 =======

@@ -166,5 +166,5 @@ database, before the repair.
    2026-12-28  5fdca49  garda_rfi, global route     -         -         -       499       stop   core 8,908,036   2026-12-28_top_diodes.rst
    2026-12-28  5fdca49  garda_rfi ECO, clock tree   +0.038    0.00      +0.037  -         -      core 8,908,036   2026-12-28_top_diodes.rst
    2026-12-28  5fdca49  garda_rfi ECO, glob. route  -0.270    -1.49     +0.016  0         -      core 8,908,036   2026-12-28_top_diodes.rst
-   2026-12-28  5fdca49  garda_rfi ECO, droute 3/14  -         -         -       -         24015  core 8,908,036   2026-12-28_top_diodes.rst
+   2026-12-28  5fdca49  garda_rfi ECO, droute 8/14  -         -         -       -         1825   core 8,908,036   2026-12-28_top_diodes.rst
    ==========  =======  ==========================  ========  ========  ======  ========  =====  ===============  ==========================

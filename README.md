@@ -90,9 +90,11 @@ The west strip was then widened from 100 to 160 um at the bands' expense
   **not signed off**. On the late change's partition of flow `bc69093`
   and the flow of commit `5fdca49`: tree +0.038 ns, global-route stage
   **-0.270 ns** (TNS -1.49 ns, slow), hold met, overflow 0 at every route,
-  841 block pin diodes; detailed route 39,276, 25,266 and 24,015
-  violations after its first three of 14 iterations, most of them in the
-  east strip (still running when this was written)
+  841 block pin diodes; detailed route 39,276 violations after its first
+  iteration and 1,825 after eight of 14 (about 1 h 47 min; still running
+  when this was written), all of them in the east strip beside the
+  correction SRAM's pin edge, against 387 after eight on the partition of
+  flow `8c53a22`
   (runs/2026-12-28_top_diodes.rst, sections 4 and 6). The rest of this
   item was measured on the partition of flow `8c53a22`. On the flow of
   `cb402d0`: placement -0.08 ns, tree
@@ -191,7 +193,7 @@ SRAM pin diodes, whose pins and outline are unchanged.
 | Channels | at most 40 um | 39.84 and 39.90 um; `make check-channels` passes on the routed top | top floorplan report; own check on the route stage's database |
 | Top global-route overflow | 0 | flow `5fdca49`, partitions of flow `bc69093`: late change's top **0** at every route; frozen top 0 at the first route and after the first repair round, **499** after the second, stage stops. Earlier **0** (flows `e66e80d`, `cd4f4ab`, `2e38fa9`, `cd709fb`, `ea4e231` and, at both tops on the RTL of `7b7b88e`, `cb402d0`) | runs/2026-12-28_top_diodes.rst, sections 3 and 4; runs/2026-12-24_correction.rst, runs/2026-12-25_route.rst, runs/2026-12-25_ties.rst, runs/2026-12-27_route_hotspot.rst |
 | Top setup, hold after global route | 0 | RTL `7b7b88e`, flow `5fdca49` (partitions of flow `bc69093`): late change's top **-0.270 ns** slow (TNS -1.49 ns), hold met; frozen top not reached (stage stops). Flow `cb402d0`: frozen top **-0.271 ns** slow, hold met; late change's top **-0.339 ns** and -0.049 ns fast. Flow `17f7167`: -1.002 / -0.085 ns and -1.155 / -0.045 ns; flow `7b7b88e`: -7.291 ns (40 nets detoured at the correction SRAM's gap) and -1.032 / -0.013 ns. RTL `f8f86ec`, flow `4a087e6`: -0.505 / +0.018 ns and -0.263 / +0.043 ns; flow `bf5b6d3`: -1.008 / -0.062 ns and -1.124 / -0.001 ns | runs/2026-12-28_top_diodes.rst, section 4; runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, sections 2, 4 and 5; runs/2026-12-26_top_route.rst, section 5 |
-| Top detailed route | 0 violations | RTL `7b7b88e`, flow `5fdca49` (partitions of flow `bc69093`): late change's top 24,015 after three of 14 iterations (running). Flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: frozen top 7 after 14 iterations, continued route at 2 when stopped; late change's top 57 after 14. Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-28_top_diodes.rst, section 6; runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
+| Top detailed route | 0 violations | RTL `7b7b88e`, flow `5fdca49` (partitions of flow `bc69093`): late change's top 1,825 after eight of 14 iterations, all in the east strip (running when written). Flow `17f7167`: both tops stopped unfinished (frozen top 6,617 after seven iterations in 3 h 37 min; late change's top 20,628 after four); flow `cb402d0`: frozen top 7 after 14 iterations, continued route at 2 when stopped; late change's top 57 after 14. Late change's top on the RTL of `7b7b88e` (flow `7b7b88e`): 8 after 14 iterations, **0** after the continued route and each antenna round (one net over the antenna rule); its first routed-repair round (flow `17f7167`) **0**, no antenna net. Flow `6f25fd9` (RTL `f8f86ec`): 17, then 0. Earlier RTL, build A (flow `8c22497`): 142, then **0** | runs/2026-12-28_top_diodes.rst, section 6; runs/2026-12-27_route_hotspot.rst, sections 2 and 5; runs/2026-12-26_groute_rebuffers.rst, section 4; runs/2026-12-26_top_route.rst, section 4; runs/2026-12-26_continue.rst |
 | Top routing, antenna (sign-off) | 0 violations | routing **pass** (0 violations, 0 opens, 0 shorts); antenna **1 net** (station_data[106], 391.5 against 200) | sign-off `--only` on the route stage's database, runs/2026-12-26_continue.rst, section 4 |
 | Top IR drop, power | 1.5% | **1.388%** VSS, 0.487% VDD; 61.71 mW | same |
 | Top DRC, LVS | 0, clean | DRC: one rule fails, 6,144 markers, all on the kit's own off-grid Metal1 pin shapes in the eight SRAMs inside the partitions ('tool:' row; `make check-offgrid` passes); LVS **clean** (11 of 11) | same |
